@@ -1,0 +1,476 @@
+Interface of cascavel-rtg
+=========================
+
+cascavel-rtg plays back the radar echoes of up to ``8 * 4 * LANES`` point
+targets (64 with ``LANES = 2``), with clutter and receiver noise, as 16-bit
+complex baseband at 125 MS/s. This note gives everything that is seen at the
+block's ports and registers. The bench and the reference model are written
+from it, so every number that they need is stated here once.
+
+Numbers are exact. Signed values are two's complement, ``>>>`` is an
+arithmetic shift right (it rounds towards minus infinity) and ``sat16(x)``
+clamps ``x`` to -32768 .. 32767.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz (100 MHz in the scan modes)
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI clock, 500 MHz, rising with every second ``core_clk`` rising edge
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI reset, active low
+   * - ``trigger``
+     - in
+     - 1
+     - async
+     - a rising edge starts a pulse
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 16
+     - ``axi_clk``
+     - byte address
+   * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready``, ``s_axi_arvalid``, ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - AXI4-Lite handshakes
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``axi_clk``
+     - write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``axi_clk``
+     - write strobes, all four must be set
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - AXI4-Lite handshakes
+   * - ``s_axi_bresp``, ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - ``00`` OKAY, ``10`` SLVERR, ``11`` DECERR
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - read data
+   * - ``dac_i``, ``dac_q``
+     - out
+     - 16
+     - ``core_clk``
+     - sample, held until the next one
+   * - ``dac_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - high for one cycle with each new sample
+   * - ``tck``
+     - in
+     - 1
+     -
+     - test clock, 50 MHz, asynchronous to the others
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - ``tms``, ``tdi``
+     - in
+     - 1
+     - ``tck`` rising
+     - IEEE 1149.1
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck`` falling
+     - IEEE 1149.1, driven 0 outside Shift-IR and Shift-DR
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in the scan modes, 0 otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     - ``core_clk``
+     - 1 shifts the chains
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     - ``core_clk``
+     - chain ends (``doc/spec.rst``, scan)
+
+Target numbering
+----------------
+
+Target ``k`` (0 .. ``32*LANES-1``) is served by partition ``p = k / (8*LANES)``,
+lane ``l = (k / 8) % LANES`` and ring slot ``s = k % 8``. The partitions are
+numbered 0 ``u_part_sw``, 1 ``u_part_se``, 2 ``u_part_nw`` and 3
+``u_part_ne``. The code memory of partition ``p``, lane ``l`` is code memory
+``g = p*LANES + l``, and it serves targets ``8g`` to ``8g+7``.
+
+Registers
+---------
+
+All registers are 32 bits wide and lie on the AXI side unless marked core.
+A write whose ``s_axi_wstrb`` is not ``1111``, or whose address is not a
+multiple of four, is not performed and gets SLVERR. A read of an address
+that is not a multiple of four gets SLVERR. An address that the tables below
+do not name gets DECERR, and a read then returns 0. Bits not named read 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0xCA5C0001``
+     - part and version
+   * - ``0x0004``
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``RUN``, [1] ``BANK``, [2] ``CLUTTER_EN``, [3] ``NOISE_EN``
+   * - ``0x0008``
+     - ``STATUS``
+     - core
+     - 0
+     - [0] ``LOAD_BUSY`` (RO), [1] ``LATCHED_BANK`` (RO), [2] ``OVERRUN`` (write 1 to clear), [3] ``CORE_RESET`` (RO)
+   * - ``0x000C``
+     - ``CODE_LENGTH``
+     - RW
+     - 0
+     - [11:0] number of valid code phases
+   * - ``0x0010``
+     - ``SCAN_STEP``
+     - RW
+     - 0
+     - [7:0] scan position step per pulse
+   * - ``0x0014``
+     - ``SCAN_POS``
+     - core, RO
+     - 0
+     - [7:0] scan position of the last load
+   * - ``0x0018``
+     - ``CLUTTER_A1``
+     - RW
+     - 0
+     - [15:0] real, [31:16] imaginary part of ``a1``, signed, scaled by 2^14
+   * - ``0x001C``
+     - ``CLUTTER_A2``
+     - RW
+     - 0
+     - [15:0] real, [31:16] imaginary part of ``a2``, signed, scaled by 2^14
+   * - ``0x0020``
+     - ``NOISE_LEVEL``
+     - RW
+     - 0
+     - [15:0] noise amplitude, unsigned
+
+``STATUS`` and ``SCAN_POS`` are kept in the core domain. While the core side
+is in reset ``STATUS`` reads ``0x8`` (only ``CORE_RESET`` set), and
+``SCAN_POS`` gets SLVERR like every other core-side address.
+
+Memory windows
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - range
+     - memory
+     - entry ``e`` at
+     - layout
+   * - ``0x1000`` .. ``0x17FF``
+     - target table, 256 x 64
+     - ``0x1000 + 8e``
+     - low word (+0): Doppler step [31:0]. High word (+4): [11:0] delay, [23:12] gain, [31:24] beam index
+   * - ``0x2000`` .. ``0x23FF``
+     - antenna-pattern table, 256 x 32
+     - ``0x2000 + 4e``
+     - [15:0] amplitude (unsigned), [31:16] phase
+   * - ``0x4000`` .. ``0x4FFF``
+     - clutter profile, 256 x 128
+     - ``0x4000 + 16e``
+     - word ``w`` (+4w) holds the scale of bin ``8e + 2w`` in [15:0] and of bin ``8e + 2w + 1`` in [31:16]
+   * - ``0x8000`` .. ``0x8000 + 0x800*4*LANES - 1``
+     - code memory ``g``, 256 x 64 each
+     - ``0x8000 + 0x800g + 8e``
+     - low word (+0): code phases ``8e`` .. ``8e+3``, phase ``8e+i`` in bits [8i+7:8i]; high word (+4): phases ``8e+4`` .. ``8e+7``
+
+An entry wider than 32 bits is written whole. A write to a low word (the
+target table's or a code memory's +0, or clutter words 0 to 2) only fills a
+write buffer of that memory region, and the write to the last word (+4, or
+clutter word 3) writes the entry from that buffer and the last word
+together. Software writes the words of an entry in ascending order. Reads
+read the entry from the memory and return the addressed word.
+
+Bank ``b`` of the target table is entries ``128b`` to ``128b + 127``, and
+target ``k`` takes entry ``128b + k``.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI slave serves one access at a time, and the order of its responses
+is the order in which it accepted the accesses. When a read and a write are
+both waiting as it becomes idle, the write is served first. A write address
+and its data may arrive in either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AXI access to the target or antenna table while ``LOAD_BUSY``
+     - waits until the load ends, then completes OKAY. This covers writes to the latched bank. Loads never overlap, so the wait is at most one load.
+   * - AXI access to the clutter profile during playback
+     - completes OKAY within 16 core cycles. The clutter generator reads a whole row, so a sample uses the row either before or after the write, never part of each; which one is free for the row being read in that window.
+   * - AXI access to a code memory while ``RUN`` is 1, or within 40 core cycles after it was cleared
+     - SLVERR, not performed. Software waits 40 core cycles after clearing ``RUN``.
+   * - AXI access to any memory while BIST runs
+     - SLVERR, not performed
+   * - AXI access to a core-side address while the core side is in reset
+     - SLVERR, not performed. An access in flight when the core reset asserts also ends with SLVERR, and if it was a write, the memory word may or may not have been written.
+   * - trigger during a load
+     - a pulse starts, the lanes keep their active parameter set and ``OVERRUN`` is set. The load is not restarted, its bank and scan position do not change, and no new load starts.
+   * - bank select while ``RUN`` is 0
+     - starts a load of the selected bank, unless a load is running. A select during a load is taken by the next load.
+   * - bank select while ``RUN`` is 1
+     - taken by the next load, which starts at the next accepted pulse, so it plays from the trigger after that
+   * - ``RUN`` rising
+     - starts a load with scan position 0. Triggers are accepted from the cycle after the load ends.
+
+Playback
+--------
+
+Loads
+~~~~~
+
+A load copies the parameters of every target into the lanes' shadow
+registers. It latches ``BANK`` and the scan position as it starts, and takes
+exactly ``LOAD_CYCLES = 32*LANES + 32`` core cycles (96 with ``LANES = 2``),
+during which ``LOAD_BUSY`` reads 1. A load starts when ``RUN`` rises, when
+``BANK`` is written while ``RUN`` is 0, and at every accepted pulse that
+does not fall in a load.
+
+For target ``k`` the load reads entry ``128b + k`` of the target table and
+entry ``(beam + P) mod 256`` of the antenna table, with ``P`` the load's scan
+position, and gives the lane:
+
+- Doppler step ``step = entry[31:0]``,
+- delay ``delay = entry[43:32]``, in samples,
+- effective gain ``gain = (entry[55:44] * amplitude) >> 12``, 16 bits unsigned,
+- pattern phase ``phase = antenna[31:16]``.
+
+The scan position is 0 after a core reset and for the load that ``RUN``
+starts. A load started by a pulse uses ``P + SCAN_STEP`` (mod 256), where
+``P`` is the position of the previous load, and ``SCAN_POS`` then shows it.
+A load started by a bank select keeps ``P``.
+
+Pulses
+~~~~~~
+
+While ``RUN`` is 1 and no load started by ``RUN`` is running, a rising edge
+on ``trigger`` starts a pulse. Let ``T`` be the first ``core_clk`` rising
+edge at which the trigger is seen high, counted as in the timing reference
+below. The pulse's sample ``n`` (``n = 0, 1, 2 ...``) has its accumulation
+window in cycles ``T + 5 + 8n`` to ``T + 12 + 8n``, and is output with
+``dac_valid`` high in cycle ``T + 32 + 8n``. The trigger latency is
+therefore 32 cycles from the edge that samples the trigger, and 32 or 33
+cycles from the trigger pin, depending on its phase. A new pulse ends the
+previous one, and stopping ends it too. Samples go on until then. The sample
+number saturates at 8191, where no target and no clutter contribute.
+
+At the start of every pulse whose trigger did not fall in a load, each
+lane copies the shadow set into its active set. A target takes its new
+parameters at its first ring pass in window 0, so its Doppler phase runs on
+across the change.
+
+The sample whose window was cut short by a pulse start is discarded: it has
+no ``dac_valid``, and the clutter filter and noise source do not advance on
+it. All samples whose window ended before ``T + 5`` are still output. So
+``dac_valid`` comes every 8 cycles within a pulse, and the interval that
+spans a trigger ``T'`` following trigger ``T`` is ``8 + ((T' - T) mod 8)``
+cycles, 8 to 15. That interval depends on the trigger's phase against the
+sample window, not on the ring phase.
+
+``RUN`` cleared ends the pulse. ``dac_valid`` stays low from 40 cycles after
+the write's response until the next pulse. Whether the samples whose
+windows end within those 40 cycles are output is free.
+
+Timing reference
+~~~~~~~~~~~~~~~~
+
+Cycles are counted at ``core_clk`` rising edges. Cycle ``c`` is the period
+after edge ``c``. Let ``R`` be the first edge at which ``core_rst_n`` is
+seen high after a reset. Each lane's ring holds its eight targets and passes
+slot ``(c - R - 5) mod 8`` in cycle ``c``, from cycle ``R + 5`` on. Target
+``k`` passes in the cycles where that value equals ``k % 8``, in every lane
+at once.
+
+Per target, the lane keeps a 32-bit Doppler phase ``phi``, which is 0 after
+a core reset. At each pass, ``phi`` takes the value ``phi + step`` at the
+end of that cycle, with the active step, whether or not a pulse runs. The
+sum of a pass uses ``phi`` before that addition.
+
+A pass in cycle ``c`` inside window ``n`` contributes, for the target's lane
+and its code memory ``g``:
+
+- code index ``i = n - delay``, with the contribution 0 unless
+  ``0 <= i < min(CODE_LENGTH, 2048)``,
+- code phase ``q`` = byte ``i[2:0]`` of word ``i[10:3]`` of code memory ``g``,
+- phase ``theta = (phi[31:22] + 4*q + phase[15:6]) mod 1024``,
+- ``I = (C(theta) * gain) >>> 14`` and ``Q = (S(theta) * gain) >>> 14``.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+With ``W[j] = floor(2047 * sin(2 * pi * (j + 0.5) / 1024) + 0.5)`` for
+``j = 0 .. 255``, ``a = theta[9:8]`` and ``j = theta[7:0]``:
+
+- ``S(theta)`` is ``W[j]``, ``W[255-j]``, ``-W[j]`` and ``-W[255-j]`` for
+  ``a = 0, 1, 2, 3``,
+- ``C(theta) = S((theta + 256) mod 1024)``.
+
+Both are 12-bit signed, -2047 to 2047. ``rtl/cascavel_sine_pkg.sv`` holds
+``W`` as made by ``scripts/gen_sine_table.py``.
+
+Clutter and noise
+~~~~~~~~~~~~~~~~~
+
+Each source draws from 32-bit xorshift generators: a draw sets
+``s = s ^ (s << 13)``, then ``s = s ^ (s >> 17)``, then ``s = s ^ (s << 5)``
+(32 bits, logical shifts), and gives ``g = s[7:0] + s[15:8] + s[23:16] +
+s[31:24] - 510``, from -510 to 510. The four generators start after a core
+reset at ``0x2545F491`` (clutter I), ``0x9E3779B9`` (clutter Q),
+``0x6A09E667`` (noise I) and ``0xBB67AE85`` (noise Q).
+
+For each output sample ``n`` of a pulse, while ``CLUTTER_EN`` is 1, the
+clutter generators draw once each, giving ``x``, and the filter state
+``y1 = y[n-1]``, ``y2 = y[n-2]`` (complex, 16-bit signed parts, 0 after a
+core reset) advances:
+
+- ``y = sat16(((a1*y1 + a2*y2) >>> 14) + 16*x)``, on the real and imaginary
+  parts separately, with the complex products summed exactly before the
+  shift,
+- clutter ``c = (y * scale) >>> 16`` on each part, with ``scale`` the profile
+  entry of bin ``n``, or 0 for ``n >= 2048``.
+
+While ``NOISE_EN`` is 1 the noise generators draw once each for each output
+sample, giving ``v``, and noise ``w = (v * NOISE_LEVEL) >>> 12``. A disabled
+source contributes 0 and keeps its state. A change of an enable, a
+coefficient or the level takes effect at a sample whose window begins at
+least 40 cycles after the write's response.
+
+Output
+~~~~~~
+
+With ``I_k`` and ``Q_k`` the contributions of target ``k``'s pass in the
+window of sample ``n``:
+
+- ``total_i = sum_k I_k + 16 * c_i + 16 * w_i``, and the same for Q,
+- ``dac_i = sat16((total_i + 8) >>> 4)``, and the same for Q.
+
+``dac_i`` and ``dac_q`` hold their value between samples, and are 0 after a
+core reset.
+
+Resets
+------
+
+Each reset may be asserted at any time and on its own. Assertion takes
+effect at once, release is synchronised to the domain's clock. No port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - seen from the other domains
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - rings, Doppler phases, active and shadow sets, pulse and sample counters, load engine, scan position, ``OVERRUN``, clutter and noise state, BIST controllers and results, the adder tree, ``dac_*``, and pending core-side accesses. Memory contents are kept.
+     - ``CORE_RESET`` reads 1 from at most 8 ``axi_clk`` cycles after assertion until at most 8 ``axi_clk`` cycles after release. Core-side AXI accesses end with SLVERR meanwhile. AXI registers keep their values, and since the core's copy of ``RUN`` restarts at 0, a ``RUN`` that is still 1 starts a load at release.
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - AXI slave, registers on the AXI side (``RUN`` falls, so playback stops), write buffers, and every pending core-side access, which is cancelled.
+     - the core side sees ``RUN`` low. The slave accepts no transfer until both its reset and the core side's copy of it have ended.
+   * - ``trst_n``
+     - 20 ns, with ``tck`` running or stopped
+     - TAP controller (to Test-Logic-Reset), instruction register (to ``IDCODE``), BIST control register (start bit 0)
+     - a BIST that runs goes on to its end. The core side sees the start bit low.
+
+The minimum lengths cover the reset synchronisers (two stages and two
+stages more), the two registers that carry the core reset to the partitions,
+and the synchroniser that carries the AXI reset to the core-side access
+logic. ``tdo`` is 0 while ``trst_n`` is low.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures ``0101``. It has no boundary-scan register, since the block is
+embedded in a larger die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - ``IDCODE``
+     - ``0001``, after reset
+     - 32 bits, ``0x1CA5C001`` (version 1, part ``0xCA5C``, manufacturer field left 0 for the integrator, bit 0 set)
+   * - ``BIST_CTRL``
+     - ``1000``
+     - 1 bit, start. Update-DR writes it, Capture-DR loads its current value.
+   * - ``BIST_STATUS``
+     - ``1001``
+     - ``4*LANES + 5`` bits: [0] done, [1] pass (done and no fail), [2 + m] fail of memory ``m``
+   * - ``BYPASS``
+     - ``1111`` and every other code
+     - 1 bit, captures 0
+
+Memory ``m`` is code memory ``g = m`` for ``m < 4*LANES``, then the target
+table, the antenna-pattern table and the clutter profile.
+
+A rising start bit runs March C- on every memory at once, at the core clock.
+Done is set when all have finished and holds, with the fail bits, until the
+next start or a core reset. A BIST destroys the memories' contents. The
+sequence from the first TAP reset to reading done takes about 3,500 core
+cycles: the limit is 20,000.
