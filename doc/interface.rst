@@ -126,7 +126,7 @@ Ports
      - in, out
      - 32
      - ``core_clk``
-     - chain ends (``doc/spec.rst``, scan)
+     - chain ends (Specification of cascavel-rtg, Scan chains)
 
 Target numbering
 ----------------
@@ -285,7 +285,9 @@ registers. It latches ``BANK`` and the scan position as it starts, and takes
 exactly ``LOAD_CYCLES = 32*LANES + 32`` core cycles (96 with ``LANES = 2``),
 during which ``LOAD_BUSY`` reads 1. A load starts when ``RUN`` rises, when
 ``BANK`` is written while ``RUN`` is 0, and at every accepted pulse that
-does not fall in a load.
+does not fall in a load. A pulse whose trigger is sampled at edge ``T'``
+falls in the load started by the pulse of edge ``T`` when
+``T' - T < LOAD_CYCLES``.
 
 For target ``k`` the load reads entry ``128b + k`` of the target table and
 entry ``(beam + P) mod 256`` of the antenna table, with ``P`` the load's scan
@@ -305,7 +307,8 @@ Pulses
 ~~~~~~
 
 While ``RUN`` is 1 and no load started by ``RUN`` is running, a rising edge
-on ``trigger`` starts a pulse. Let ``T`` be the first ``core_clk`` rising
+on ``trigger`` starts a pulse. The trigger must stay high, and then low,
+for at least two core cycles each. Let ``T`` be the first ``core_clk`` rising
 edge at which the trigger is seen high, counted as in the timing reference
 below. The pulse's sample ``n`` (``n = 0, 1, 2 ...``) has its accumulation
 window in cycles ``T + 5 + 8n`` to ``T + 12 + 8n``, and is output with
@@ -411,8 +414,9 @@ core reset.
 Resets
 ------
 
-Each reset may be asserted at any time and on its own. Assertion takes
-effect at once, release is synchronised to the domain's clock. No port
+Each reset may be asserted at any time and on its own. Assertion reaches
+every port of its domain within four cycles of that domain's clock, and
+release is synchronised to the clock. No port
 accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
@@ -470,6 +474,7 @@ Memory ``m`` is code memory ``g = m`` for ``m < 4*LANES``, then the target
 table, the antenna-pattern table and the clutter profile.
 
 A rising start bit runs March C- on every memory at once, at the core clock.
+BIST is run with ``RUN`` at 0. Data registers shift out bit 0 first.
 Done is set when all have finished and holds, with the fail bits, until the
 next start or a core reset. A BIST destroys the memories' contents. The
 sequence from the first TAP reset to reading done takes about 3,500 core

@@ -1,11 +1,379 @@
 Specification of cascavel-rtg
 =============================
 
-.. This section is the contract between the partition and the top. The rest
-   of the specification is written around it.
+cascavel-rtg plays back the echoes that a radar would see from up to 64
+point targets, with clutter and receiver noise, as complex baseband at
+125 MS/s. It is the echo block of a radar test set's signal ASIC, built in
+ASAP7 with a 1.0 GHz core clock, so every output sample takes eight core
+cycles. Four identical partitions hold the targets, and the top holds the
+parameter engine, the clutter and noise sources, the adder tree and the
+control and test logic.
+
+The ports, registers and the cycle timing seen at the pins are fixed in the
+Interface of cascavel-rtg. This specification says how we build the block
+to meet it.
+
+Levels and names
+----------------
+
+We harden one partition and place it four times in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - sign-off name
+     - instances
+   * - top
+     - ``cascavel``
+     - ``cascavel``
+     - one
+   * - partition
+     - ``echo_partition``
+     - ``echo_partition``
+     - ``u_part_sw`` (R0), ``u_part_se`` (MY), ``u_part_nw`` (MX), ``u_part_ne`` (R180)
+
+The size is set by ``LANES`` in ``cascavel_pkg``. It is 2, and 1 to 3 are
+accepted (32 to 96 targets, one code memory per lane). It is set in the
+package only and never overridden at an instance. Targets are numbered as in
+the Interface of cascavel-rtg, Target numbering.
+
+Data flow
+---------
+
+Ring
+~~~~
+
+Each lane keeps its eight targets in a ring of registers that moves one
+place every cycle. The ring never stops and never realigns, so each target
+passes the ring's head once in any eight consecutive cycles. A free-running
+3-bit ring index tells which slot is at the head. It is reset with the core,
+and the reset reaches the four partitions through pipelines of equal depth,
+so every lane in the block works on the same slot in the same cycle. The
+lane sums therefore line up at the adder tree without alignment buffers.
+
+The Doppler update is a one-cycle loop per target. Because the phases, steps
+and gains rotate with the ring, the adder works on the head only and no
+eight-way read multiplexer sits in the loop. Lane clock gates cover the
+datapath behind the ring and never the ring itself.
+
+For each target and sample, as it passes the head, a lane:
+
+- advances the target's 32-bit Doppler phase by its Doppler step,
+- forms the code index ``sample - delay`` and reads the code memory at word
+  ``index[10:3]``, byte ``index[2:0]``,
+- adds the Doppler phase, the 8-bit code phase and the antenna-pattern phase,
+- converts the sum to 12-bit cosine and sine,
+- scales both by the target's effective gain and accumulates them over the
+  eight-cycle window.
+
+The arithmetic, with its roundings and the range in which a target
+contributes, is in the Interface of cascavel-rtg, Timing reference. The
+Doppler phase runs on between pulses, so the echo stays coherent from pulse
+to pulse.
+
+Pulses
+~~~~~~
+
+A rising edge on ``trigger`` starts a pulse. The top synchronises it once,
+never once per partition, detects the edge and sends ``pulse_start`` to the
+four partitions through pipelines of equal depth. ``pulse_start`` restarts
+the sample counter and the accumulation window, and leaves the ring alone.
+The sample in progress is discarded. It gets no ``dac_valid``, and the
+clutter filter and the noise source do not advance on it.
+
+Samples go on until the next pulse or until ``RUN`` is cleared. The 13-bit
+sample number saturates at 8191. There no target can contribute, since its
+code index is at least 8191 - 4095, and the clutter scale is 0 beyond bin
+2047, so a pulse that runs that long carries noise only.
+
+Loads and the copy
+~~~~~~~~~~~~~~~~~~
+
+``param_engine`` fills each lane's shadow registers from the target table
+and the antenna-pattern table. It starts a load when ``RUN`` rises, when a
+bank is selected while playback is stopped, and at every pulse whose trigger
+did not fall in a load, so the first pulse after a start already plays the
+selected targets. The engine latches the bank and the scan position as the
+load starts and has priority on both tables, so a load takes a fixed
+``LOAD_CYCLES = 32*LANES + 32`` cycles. That time is the minimum trigger
+interval. The engine reads the tables at one target per cycle in the first
+part of the load. Its last cycles carry the final targets through its
+pipeline, and during them the tables' port serves a waiting AXI access. Even
+with back-to-back loads at the shortest trigger interval, an AXI access to
+the tables is therefore never held off for more than one load.
+
+``pulse_commit`` travels beside ``pulse_start`` through pipelines of the
+same depth. The top raises it when the trigger did not fall in a load, which
+means that every shadow set is complete. Each slot then copies its shadow
+set into its active set at its head pass in window 0, so its Doppler phase
+carries on across the change. A trigger during a load still starts a pulse,
+with ``pulse_commit`` low. The lanes keep their active sets and the sticky
+``OVERRUN`` bit is set. The running load is neither restarted nor changed in
+bank or scan position.
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+Let ``T`` be the ``core_clk`` edge at which the first synchroniser stage
+samples the trigger high. Every count below is fixed by the RTL and not by
+the data, and the paths to and from the four partitions have equal depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers or cycles
+     - last edge or cycle
+   * - synchroniser (two stages) and edge detect
+     - 3
+     - edge ``T+2``
+   * - ``pulse_start`` and ``pulse_commit`` to the partitions (top register, partition input register)
+     - 2
+     - edge ``T+4``
+   * - accumulation window 0 (eight ring passes)
+     - 8 cycles
+     - cycle ``T+12``
+   * - partition pipeline to ``sum_valid``
+     - 14
+     - edge ``T+26``
+   * - top input register, three adder stages, saturation, DAC output register
+     - 6
+     - edge ``T+32``
+
+``dac_valid`` for sample 0 is therefore high 32 cycles after the sampling
+edge. The trigger can rise anywhere in the cycle before ``T``, so the
+latency from the pin is 32 or 33 cycles, and this one cycle of spread comes
+from the synchroniser alone. Under the 40-cycle limit, 7 to 8 cycles are
+spare for wire stages. None is used. A wire stage must go into all four
+partitions' paths at once, and the cycle numbers of the Interface of
+cascavel-rtg move with it.
+
+The partition pipeline holds the code index and address register, the code
+memory read with its BIST multiplexer and word select, the phase sum, cosine
+and sine from the quarter-wave table, the gain multiply, the accumulator and
+the lane sum. How the 14 cycles are shared among them is the partition's own
+choice.
+
+Units
+-----
+
+Each partition holds:
+
+- ``LANES`` lanes, each with its ring of active sets and Doppler phases, its
+  shadow sets, its code memory and the datapath behind the ring,
+- the lane summer,
+- a March C- controller for its code memories,
+- a register next to the pin on every input and output.
+
+The top holds:
+
+- ``axi_lite_slave`` and the register file, on ``axi_clk``,
+- ``param_engine``, which reads the latched bank of the target table and the
+  antenna-pattern table once per load, multiplies each target's gain by the
+  pattern amplitude and sends one target per cycle to the partitions,
+- ``clutter_gen``, a Gaussian source through a complex second-order AR filter
+  at the sample rate, scaled per range bin from the clutter profile,
+- ``noise_gen``, an independent complex Gaussian source with a programmable
+  level,
+- ``adder_tree``, which sums the four partitions, clutter and noise, rounds
+  and saturates to 16-bit I and Q and drives the DAC pins,
+- ``pulse_timer``, with the trigger synchroniser, the edge detect and the
+  sample counter,
+- ``jtag_tap``, an IEEE 1149.1 TAP controller with the instructions of the
+  Interface of cascavel-rtg, Test access port,
+- a March C- controller for the top's three memories,
+- the reset synchronisers and the test clock multiplexer of the AXI
+  registers.
+
+Every SRAM, clock gate and synchroniser is used through a wrapper of ours.
+The SRAM wrappers hold the BIST multiplexer in front of the macro pins.
+
+Memories
+--------
+
+With ``LANES = 2`` there are 11 macros, all single-port fakeram views of the
+kit with typical timing only. Their paths carry the 10% derate, and every
+figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - kit macro
+     - size (um)
+     - count
+     - read by
+     - written by
+   * - code memory
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - ``4*LANES``, one per lane
+     - its lane every cycle while running, AXI while stopped, BIST
+     - AXI while stopped, BIST
+   * - target table
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1
+     - ``param_engine`` once per target per load, AXI, BIST
+     - AXI, BIST
+   * - antenna-pattern table
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1
+     - ``param_engine`` once per target per load, AXI, BIST
+     - AXI, BIST
+   * - clutter profile
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 1
+     - ``clutter_gen`` one row per eight samples, AXI, BIST
+     - AXI, BIST
+
+- A code memory word holds eight 8-bit code phases, 2,048 phases in all.
+- The target table holds two banks of 128 entries. An entry holds the Doppler
+  step, the delay, the gain and a beam index.
+- An antenna-pattern entry holds a 16-bit amplitude and a 16-bit phase. It is
+  indexed by the target's beam index plus the scan position.
+- A clutter profile row holds the 16-bit scales of eight consecutive range
+  bins, 2,048 bins in all.
+
+The kit's behavioural models OR each write into the old word and return X
+while ``ce_in`` is low. We therefore model the three macros ourselves, and
+every simulation uses our models. A write replaces the word, read data holds
+while the macro is idle, and an unknown enable or address makes every word
+unknown.
+
+All signal pins of these macros lie on their west edge on M4. A macro is
+placed R0 or MY, never turned by 90 degrees, with its pin edge facing the
+logic that uses it.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period in func and bist
+     - period in shift and capture
+   * - ``core_clk``
+     - port
+     - 1.0 ns
+     - 10.0 ns
+   * - ``axi_clk``
+     - port, from the source of ``core_clk``
+     - 2.0 ns, rising with every second ``core_clk`` rising edge
+     - not used
+   * - ``tck``
+     - port, asynchronous
+     - 20.0 ns
+     - 20.0 ns
+
+``axi_clk`` is divided outside the block and arrives at its own port, so the
+AXI ports are timed on the clock that the master uses and no reset inside
+the block can move its phase. The two clocks are timed together and listed
+as related in sign-off, so paths between them are synchronous and have no
+synchroniser. Their trees are balanced against each other. The chip keeps
+the skew between the two ports within 50 ps either way, and the constraints
+add those 50 ps to the uncertainty between the two clocks, giving 80 ps for
+setup and 60 ps for hold. Within one clock the uncertainty is 30 ps for
+setup and 10 ps for hold in every mode. In test mode a clock multiplexer
+puts ``core_clk`` on the AXI registers.
+
+Timing is signed off at SS (0.63 V, 100 C) with maximum RC and 5% OCV, and
+hold also at FF (0.77 V, 0 C) with minimum RC.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - reaches
+   * - ``core_rst_n``
+     - ``core_clk``
+     - the top's core logic, and the partitions through the top register and the partition input register
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - the AXI slave and register file, and through a synchroniser the core-side access logic
+   * - ``trst_n``
+     - ``tck``
+     - the TAP controller, its instruction register and the BIST control register
+
+Each reset asserts asynchronously and is released through a two-stage
+synchroniser whose flops it clears directly. For the core and AXI resets,
+two flops without asynchronous reset follow the synchroniser, and every
+synchronous reset and every clock gate's reset term is taken from the
+second. A reset that asserts in mid cycle therefore reaches the logic only
+at a clock edge, and cannot cut a memory access or a gate enable short and
+so corrupt a word. ``trst_n`` instead clears its registers directly through
+its synchroniser, so that it works with ``tck`` stopped. The minimum reset
+lengths in the Interface of cascavel-rtg, Resets, cover these stages, the
+two registers to the partitions and the synchroniser of the AXI reset's
+core-side copy.
+
+- Functional flops have a synchronous reset or none, because no ASAP7 scan
+  flop has an asynchronous reset. Asynchronous-reset flops are used only in
+  the reset synchronisers, which are bypassed in test mode, and in the
+  ``trst_n`` domain, which must clear while ``tck`` is stopped. Both stay out
+  of the scan chains.
+- Every clock gate's enable includes its domain's reset and a BIST-active
+  bit, so gated registers see their reset and the macros see BIST. The
+  Doppler phases, the clutter filter state and the noise source are reset,
+  so no loop starts from an unknown value.
+- The AXI slave takes a register of the partitions' reset, which is released
+  last. While it is set, core-side accesses end with SLVERR and are not
+  forwarded, and an access in flight ends with SLVERR.
+- The AXI reset cancels every pending core-side access through its copy in
+  the core domain. The slave accepts nothing until both the reset and that
+  copy have ended, so no stale response can answer a later read.
+
+Modes
+~~~~~
+
+Sign-off has four modes, one SDC each, sharing common files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``test_mode``
+     - ``scan_en``
+     - what is timed
+   * - ``func``
+     - 1.0 GHz
+     - 0
+     - 0
+     - playback and AXI
+   * - ``bist``
+     - 1.0 GHz
+     - 0
+     - 0
+     - ``func`` with the BIST multiplexers selected, so the March controllers' paths into the macros
+   * - ``shift``
+     - 100 MHz
+     - 1
+     - 1
+     - scan shift
+   * - ``capture``
+     - 100 MHz
+     - 1
+     - 0
+     - scan capture
 
 Partition interface
 -------------------
+
+This section is the contract between the partition and the top.
 
 ``echo_partition`` has no parameters: ``LANES`` and every width come from
 ``cascavel_pkg``. Every input is registered next to its pin, and every
@@ -115,7 +483,369 @@ edge ``c``.
 The top registers ``pulse_start`` and ``core_rst_n`` once before the
 partition pins and once more inside the partition, so the head slot in
 cycle ``c`` is ``(c - R - 5) mod 8`` and window ``n`` starts in cycle
-``T + 5 + 8n`` in the terms of the interface note. The top's six stages from
-the partition pins to the DAC pins (input register, three adder stages,
-saturation and the DAC register) bring sample ``n`` to the DAC in cycle
-``T + 32 + 8n``.
+``T + 5 + 8n`` in the terms of the Interface of cascavel-rtg. The top's six
+stages from the partition pins to the DAC pins (input register, three adder
+stages, saturation and the DAC register) bring sample ``n`` to the DAC in
+cycle ``T + 32 + 8n``.
+
+Partition port timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered at both ends, in the partition next to
+its pin and in the top, so a path between the levels holds one register's
+clock-to-output, the wire between the two and the other register's setup.
+We give the wire's side the larger share. The partition's constraints set
+the outside share as input and output delays, and the partition keeps the
+rest. As at the top, the budgets count from the mean clock arrival at the
+partition's registers, and the top's tree is balanced to the clock latency
+that the partition's timing views give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - period
+     - outside the partition
+     - inside the partition
+   * - every port but the scan ports
+     - ``func``, ``bist``
+     - 1.0 ns
+     - 600 ps
+     - 400 ps
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - ``shift``, ``capture``
+     - 10.0 ns
+     - 7.0 ns
+     - 3.0 ns
+   * - ``scan_out``
+     - ``shift``, ``capture``
+     - 10.0 ns
+     - 3.0 ns
+     - 7.0 ns
+
+The minimum outside delay is 0 on every port, so the partition meets hold
+at its pins on its own. The scan inputs' outside share is the top's 6 ns at its pins plus
+1 ns for the wire to the notch. A partition chain ends on a lockup latch
+that passes data at the falling edge, so ``scan_out`` changes about 5 ns
+after the rising edge and the 7 ns inside share holds it. The top's wire to
+the end flop near the south pins then has 3 ns.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - budget inside the block
+   * - AXI4-Lite slave
+     - ``s_axi_*``
+     - west
+     - 1,000 ps each way, on ``axi_clk``
+   * - trigger
+     - ``trigger``
+     - west
+     - asynchronous
+   * - AXI clock
+     - ``axi_clk``
+     - west
+     -
+   * - resets
+     - ``core_rst_n``, ``axi_rst_n``
+     - west
+     - asynchronous
+   * - DAC
+     - ``dac_i``, ``dac_q``, ``dac_valid``
+     - east
+     - 400 ps out, on ``core_clk``
+   * - core clock
+     - ``core_clk``
+     - south
+     -
+   * - TAP
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - south
+     - 8 ns (inputs sampled on the rising edge, ``tdo`` launched on the falling edge)
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - 4 ns each way at 100 MHz
+
+The budgets count from the mean clock arrival at the port registers, so the
+clock's insertion delay is not charged to them. Sign-off holds those
+registers near the mean. Inputs are driven by a ``BUFx2`` and outputs see
+4 fF.
+
+Floorplan
+---------
+
+Shape
+~~~~~
+
+The die is a rectangle with one partition at each corner, mirrored so that
+every notch faces the centre. A partition is an L, a square bounding box
+less a square notch at its inner corner. The four notches and the crossing
+of the channels form a central square that holds the top's logic and its
+three memories, equally far from all four partitions. Partition pins lie
+only on the two notch edges. The channels between partitions carry the
+top's wires from the edge ports to the centre. Top ports sit on their edge
+at the mouth of that edge's channel, because nothing but M7 can cross a
+partition.
+
+Every side and offset is a multiple of 8.64 um vertically and 1.728 um
+horizontally. 8.64 um is the least common multiple of two cell rows
+(0.54 um) and the track pitches of the horizontal layers M2, M4 and M6
+(0.27 um per seven M2 tracks, 0.048 and 0.064 um). 1.728 um is the least
+common multiple of the site width (0.054 um) and the pitches of the vertical
+layers M1, M3, M5 and M7 (0.036, 0.036, 0.048 and 0.064 um). The mirrored
+copies then keep rows, row supplies, tracks and pins on the top's grid.
+
+Sizes
+~~~~~
+
+Two areas wait for synthesis, the partition's cell area ``A_p`` and the
+top's ``A_t``, and every size but the channel width follows from them. The
+table gives each rule and its first estimate, which counts 24,000 cells per
+partition and 16,000 in the top at about 0.14 um2 each. The estimates are
+replaced at RTL freeze by the synthesized areas with scan flops. The top is
+held to the partitions' 54% utilization as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - rule
+     - first estimate
+   * - channel width ``w``
+     - largest grid step not over 10 um
+     - 8.64 um
+   * - top macro area ``M_t``
+     - 16.72 x 42.0 + 8.36 x 42.0 + 16.72 x 84.0
+     - 2,458 um2
+   * - notch side ``N``
+     - smallest grid step with ``2N + w >= sqrt((A_t + M_t) / 0.54)``
+     - 43.2 um (``A_t`` = 2,270 um2)
+   * - central square side ``C``
+     - ``2N + w``
+     - 95.04 um (52% used)
+   * - partition code memory area ``M_p``
+     - ``LANES`` x 16.72 x 42.0
+     - 1,404 um2
+   * - partition area ``A_L``
+     - ``(A_p + M_p) / 0.54``
+     - 8,900 um2 (``A_p`` = 3,400 um2)
+   * - partition side ``S``
+     - ``sqrt(A_L + N*N)``, to the nearest grid step
+     - 103.68 um (54.1% used)
+   * - die side
+     - ``2S + w``
+     - 216 um, 46,656 um2
+
+The channel width follows from the 10 um limit and the grid. Along a channel
+the top has three routing layers, with 224 tracks of M2, 180 of M4 and 135 of
+M6 in a horizontal channel and 240, 180 and 135 of M3, M5 and M7 in a
+vertical one. The busiest channel is the west one, with 118 signals (the
+AXI bus, ``trigger``, ``axi_clk`` and both resets), which is under a quarter
+of its tracks. The south channel carries 72 and the east channel 33. Pins
+on every second track of M4 and M6 on the west and east edges, or of M5 and
+M7 on the south edge, give 157 places in the 8.64 um of a channel's mouth,
+enough for the 118 on the west edge.
+
+A partition has 297 pins at ``LANES = 2``. The two notch edges are 86.4 um
+long, and every second track of M4 on the vertical edge and of M5 on the
+horizontal one gives 900 places, three times the need.
+
+Placement
+~~~~~~~~~
+
+Inside a partition, each lane fills one arm of the L from the notch outward.
+The code memories sit next to the notch edges with their pin edges facing
+their lanes, and the BIST controller lies between them. The parameter bus
+enters and the sums leave at the notch. The macros block M1 to M4 only, so
+wires from the notch pins cross them on M5 and M6.
+
+In the central square, ``clutter_gen`` and the clutter profile sit in the
+middle. The target and antenna-pattern tables lie beside ``param_engine`` on
+the west half, near the AXI channel. The adder tree is at the centre, and the
+DAC output registers are at the east edge beside their pins. The trigger
+synchroniser sits by the trigger pin, and the TAP and the scan end flops lie
+near the south pins.
+
+Power
+-----
+
+Partitions route signals and supplies on M1 to M6, with their supply pins on
+M6. The top routes signals on M1 to M7, and its grid uses M7 to M9, with M8
+and M9 for supplies only.
+
+Supply enters from bumps on one 50 um array across the die, with VDD and VSS
+alternating in a checkerboard, so each rail's nearest bumps are 70.7 um
+apart. The array is centred on the die with VDD at the centre, which gives 25
+bumps (13 VDD, 12 VSS) on the first estimate's 216 um die. The flow and
+sign-off read the same list of bump coordinates.
+
+Peak load is all 64 targets at full gain with clutter and noise on, and the
+bench's workload run plays exactly that. The macros are counted at 2.5 mW
+for each 256x64, 1.5 mW for the 256x32 and 4 mW for the 256x128, 28 mW in
+all.
+
+The requirement is a static drop within 3% per rail at 1.25 times peak-load
+power. Static drop is proportional to current, so at the workload's own
+power the limit is 3% / 1.25 = 2.4%. A partition's cells see the top grid's
+drop at the partition pins plus the partition's own, so the two levels share
+the 2.4%. The top carries the whole block's current from the bumps down to
+M7 and gets 1.8%. A partition takes its current from M6 pins spread over its
+own area and gets 0.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit at workload power
+     - at 0.7 V
+   * - ``cascavel``
+     - 1.8%
+     - 12.6 mV
+   * - ``echo_partition``
+     - 0.6%
+     - 4.2 mV
+   * - sum, against 3% at 1.25 times peak
+     - 2.4%
+     - 16.8 mV
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+There are 32 chains, 6 in each partition instance and 8 in the top. Each
+chain is within 5% of its level's mean length and is ordered by placement.
+Flops become ``SDFHx*`` scan flops after the floorplan. These have only an
+inverting output, so chains invert, and the chain order files give each
+chain's flops in shift order with their polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ``scan_in`` and ``scan_out`` bits
+   * - ``u_part_sw`` chain ``j``
+     - ``j``
+   * - ``u_part_se`` chain ``j``
+     - ``6 + j``
+   * - ``u_part_nw`` chain ``j``
+     - ``12 + j``
+   * - ``u_part_ne`` chain ``j``
+     - ``18 + j``
+   * - top chain ``j``
+     - ``24 + j``
+
+- A lockup latch (``DLLx1``) sits wherever a chain changes clock domain, as
+  between the AXI registers behind the test clock multiplexer and the rest of
+  the top, and at the end of every partition chain.
+- The lockup latch passes data at the falling edge, about 5 ns after the
+  rising edge at 100 MHz, which is too late for the 4 ns scan output budget.
+  Each partition chain therefore enters one rising-edge flop in the top near
+  the south pins before its ``scan_out`` pin. That flop counts in the
+  chain's length.
+- The TAP's registers and the reset synchronisers stay out of the chains.
+- Clock gates with a test enable (``ICGx*``) gate each lane, ``clutter_gen``
+  and ``noise_gen``. The test enable forces them on in test mode.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- runs on all 11 macros at once at 1.0 GHz. It is ten operations per
+word, up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and
+up (r0), so 2,560 cycles for a 256-word memory at one operation per cycle,
+plus a few cycles at each change of element. Every macro has 256 words, so
+all finish together. Each partition's controller runs its code memories, and
+the top's runs the other three.
+
+The TAP's ``BIST_CTRL`` start bit crosses into the core domain through one
+synchroniser and reaches the partitions as ``bist_start``. Done comes back
+to the TAP through a synchronised done bit, and the fail bits are held
+steady while done is set. A BIST destroys the memories' contents.
+
+The requirement is a passing BIST, TAP access included, within 20,000 core
+cycles. One TCK period is 20 core cycles, so we keep the TAP sequence short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - TCK cycles
+     - core cycles
+   * - ``trst_n`` pulse and move to Run-Test/Idle
+     - 2
+     - 40
+   * - 4-bit instruction scan of ``BIST_CTRL``
+     - 10
+     - 200
+   * - 1-bit data scan of the start bit
+     - 6
+     - 120
+   * - start synchroniser, March C- and done synchroniser, waited in Run-Test/Idle
+     - 130
+     - about 2,600
+   * - 4-bit instruction scan of ``BIST_STATUS``
+     - 10
+     - 200
+   * - 13-bit data scan of the status
+     - 18
+     - 360
+   * - total
+     - 176
+     - about 3,500
+
+The sequence therefore takes about 3,500 core cycles against the limit of
+20,000.
+
+Sign-off
+--------
+
+Both levels are signed off by the sign-off command against the limits of
+``cascavel`` and ``echo_partition``, in the four modes above at the slow
+and fast corners. The limits plan 48,000 cells for the partition and 32,000
+for the top, and allow synthesis up to 1.5 times that. The bench has ten runs: ``workload``,
+``ring_phase``, ``bank``, ``clutter``, ``latency_spread``, ``bist``,
+``core_reset``, ``axi_reset``, ``resets`` (``trst_n`` alone and all resets
+together) and ``registers``. It prints these figures, which the limits hold
+as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - goal
+   * - ``cycles_per_sample``
+     - longest ``dac_valid`` interval within a pulse in the workload run, leaving out the one that spans a trigger
+     - exactly 8
+   * - ``trigger_latency_cycles``
+     - largest latency seen from a trigger to the first sample of a zero-range target
+     - at most 40
+   * - ``trigger_latency_spread_cycles``
+     - largest less smallest latency over triggers at random phases
+     - at most 1
+   * - ``bist_cycles``
+     - core cycles from the first TAP reset to the read of a passing BIST status
+     - at most 20,000
+
+Our own scripts measure what the sign-off command does not:
+
+- partition utilization on the L-shaped area, and the floorplan's sizes, pin
+  sides, macro orientations and routing layers,
+- the SLVT share of each level, at most 35% of its cells,
+- chain count, balance, order and lockup latches, and a scan shift
+  simulation through every chain,
+- a four-state reset simulation in which no control output is unknown after
+  reset,
+- flat timing across the hierarchy, with each partition's parasitics.
+
+A figure that rests on the fakeram views' typical timing is an estimate, and
+the run records say so.
