@@ -23,6 +23,8 @@ package cascavel_pkg;
   localparam int LOAD_CYCLES = 32 * LANES + 32;
   localparam int TRIGGER_LATENCY = 32;
   localparam int PART_LATENCY = 14;               // last ring pass to sum_valid at the partition pin
+  localparam int CODE_READ_LATENCY = 3;           // code_req to code_rvalid at the partition pins
+  localparam int LANE_SUM_WIDTH = 17;             // one lane's sum per sample
 
   // SCAN
   localparam int PART_CHAINS = 6;

@@ -1,0 +1,119 @@
+// Receiver noise: a complex Gaussian draw scaled by the programmed level.
+module noise_gen (
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic               test_mode,
+  input  logic               bist_active,
+  input  logic               enable,
+  input  logic [15:0]        level,
+  input  logic               sample_valid,        // partition sums at the adder tree's input register
+  output logic signed [14:0] noise_i,
+  output logic signed [14:0] noise_q
+);
+
+  localparam int ENABLE_DELAY = 24;
+
+  logic               gate_enable;
+  logic               gated_clk;
+  logic               enable_previous;
+  logic [4:0]         settle_count;
+  logic               active;
+  logic               contribute;
+  logic               commit;
+  logic signed [10:0] draw_i;
+  logic signed [10:0] draw_q;
+  logic [15:0]        level_copy;
+  logic signed [27:0] scaled_i;
+  logic signed [27:0] scaled_q;
+
+  // ENABLE AND CLOCK GATE
+  // A sample's source is enabled or not as the enable stood when its window
+  // began, about 22 cycles before its sums reach the adder tree. The enable
+  // is therefore followed once it has held for ENABLE_DELAY cycles, which
+  // also lets the gated pipeline refresh its output before the first use.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      enable_previous <= 1'b0;
+      settle_count <= '0;
+      active <= 1'b0;
+    end else begin
+      enable_previous <= enable;
+      if (enable != enable_previous) begin
+        settle_count <= '0;
+      end else if (settle_count != 5'(ENABLE_DELAY)) begin
+        settle_count <= settle_count + 5'd1;
+      end
+      if (settle_count == 5'(ENABLE_DELAY - 1)) begin
+        active <= enable_previous;
+      end
+    end
+  end
+
+  assign commit = sample_valid && active;
+  assign gate_enable = enable || active || !reset_n || bist_active;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      contribute <= 1'b0;
+    end else begin
+      contribute <= active;
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  // GAUSSIAN DRAWS
+  gaussian_source #(
+    .SEED (32'h6A09E667)
+  ) u_source_i (
+    .clk     (gated_clk),
+    .reset_n (reset_n),
+    .advance (commit),
+    .draw    (draw_i)
+  );
+
+  gaussian_source #(
+    .SEED (32'hBB67AE85)
+  ) u_source_q (
+    .clk     (gated_clk),
+    .reset_n (reset_n),
+    .advance (commit),
+    .draw    (draw_q)
+  );
+
+  // LEVEL
+  // The level is copied into the core clock first, so the multiplier has a
+  // full core cycle.
+  always_ff @(posedge gated_clk) begin
+    level_copy <= level;
+  end
+
+  pipelined_multiplier #(
+    .A_WIDTH (11),
+    .B_WIDTH (17)
+  ) u_level_i (
+    .clk     (gated_clk),
+    .a       (draw_i),
+    .b       ($signed({1'b0, level_copy})),
+    .product (scaled_i)
+  );
+
+  pipelined_multiplier #(
+    .A_WIDTH (11),
+    .B_WIDTH (17)
+  ) u_level_q (
+    .clk     (gated_clk),
+    .a       (draw_q),
+    .b       ($signed({1'b0, level_copy})),
+    .product (scaled_q)
+  );
+
+  assign noise_i = contribute ? 15'(scaled_i >>> 12) : 15'sd0;
+  assign noise_q = contribute ? 15'(scaled_q >>> 12) : 15'sd0;
+
+endmodule
