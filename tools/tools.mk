@@ -1,0 +1,51 @@
+# PLACE AND ROUTE
+# The ORFS Makefile runs every OpenROAD step with this executable.
+export OPENROAD_EXE := $(shell command -v laypnr)
+
+# SYNTHESIS
+build/synth/echo_partition/echo_partition.v: $(PARTITION_RTL) $(wildcard constraints/echo_partition/*.sdc) tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl echo_partition $(@D) constraints/echo_partition/func.sdc "" $(PARTITION_RTL) > $(@D)/synth.log 2>&1
+	grep -h "FLOW-040" $(@D)/synth.log
+	cat $(@D)/units.txt
+
+build/synth/cascavel/cascavel.v: $(TOP_RTL) $(wildcard constraints/cascavel/*.sdc) tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl cascavel $(@D) constraints/cascavel/func.sdc echo_partition $(TOP_RTL) > $(@D)/synth.log 2>&1
+	grep -h "FLOW-040" $(@D)/synth.log
+	cat $(@D)/units.txt
+
+# EQUIVALENCE
+# eqcheck refuses a path through a link and inputs in its own folder, so each
+# job runs in the real synthesis folder with its level's files one below.
+SYNTH_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) \
+	$(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+comma := ,
+equivalence_job = printf '%s\n' \
+	"input_paths:" \
+	"  - ['$(1)/reference.v', '$(1)/reference.v.boxes']" \
+	"  - ['$(1)/$(1).v', '$(1)/reference.v.boxes']" \
+	"verilog_design1_top: '$(1)'" \
+	"verilog_design2_top: '$(1)'" \
+	"liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: [$(2)]" \
+	$(3) \
+	"hints: ['$(1)/stages']" \
+	"budget_wall_s: 900" \
+	"threads: 4"
+
+build/synth/echo_partition/equivalence.log: build/synth/echo_partition/echo_partition.v
+	$(call equivalence_job,echo_partition,'core_clk',) > $(realpath build/synth)/echo_partition.yaml
+	cd $(realpath build/synth) && eqcheck --config echo_partition.yaml > echo_partition/equivalence.log 2>&1
+	grep -h "Verdict" $@
+
+# Several clocks leave the checker's clock rule to the crossings check of sign-off.
+build/synth/cascavel/equivalence.log: build/synth/cascavel/cascavel.v
+	$(call equivalence_job,cascavel,'core_clk'$(comma) 'axi_clk'$(comma) 'tck',"control_rule: off") > $(realpath build/synth)/cascavel.yaml
+	cd $(realpath build/synth) && eqcheck --config cascavel.yaml > cascavel/equivalence.log 2>&1
+	grep -h "Verdict" $@
