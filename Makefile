@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PARTITION_RTL := $(call design_files,designs/echo_partition.json)
+TOP_RTL := $(call design_files,designs/cascavel.json)
+
+include tools/tools.mk
+
+.PHONY: synth-partition synth-top equiv-partition equiv-top place-partition place-top early-partition early-top
+
+# SYNTHESIS
+synth-partition: build/synth/echo_partition/echo_partition.v
+
+synth-top: build/synth/cascavel/cascavel.v
+
+# EQUIVALENCE
+equiv-partition: build/synth/echo_partition/equivalence.log
+
+equiv-top: build/synth/cascavel/equivalence.log
+
+# LAYOUT
+place-partition: synth-partition
+	$(MAKE) -f flow/flow.mk DESIGN=echo_partition NETLIST=build/synth/echo_partition/echo_partition.v place
+
+place-top: synth-top place-partition
+	$(MAKE) -f flow/flow.mk DESIGN=cascavel NETLIST=build/synth/cascavel/cascavel.v place
+
+# SIGN-OFF
+# The partition is judged once its chains are stitched, since its mission-mode
+# false path to scan_out matches no path before.
+early-partition: place-partition
+	signoff run signoff/echo_partition.toml -j 4 --early build/flow/echo_partition/placed.def
+
+early-top: synth-top
+	signoff run signoff/cascavel.toml -j 4 --early build/synth/cascavel/cascavel.v

@@ -1,0 +1,53 @@
+include = "signoff/echo_partition.limits.toml"
+design = "designs/echo_partition.json"
+
+[files]
+synth = "build/synth/echo_partition/echo_partition.v"
+def = "build/flow/echo_partition/final.def"
+gds = "build/flow/echo_partition/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/echo_partition/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/echo_partition/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/echo_partition/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/echo_partition/capture.sdc"]
+
+# PORTS
+# The lockup latch at each chain's end passes its bit at the falling edge,
+# so scan_out leaves the top 3 ns of the 10 ns period.
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 3.0]
+
+# Every other port is registered next to its pin, and the top takes 60% of
+# the period on its side.
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops and stitched into chains after the floorplan"
