@@ -2,7 +2,7 @@
 package cascavel_pkg;
 
   // SIZING
-  localparam int LANES = 2;                       // lanes per partition, 1 to 3
+  localparam int LANES = 3;                       // lanes per partition, 1 to 3
   localparam int PARTITIONS = 4;
   localparam int SLOTS = 8;                       // targets per lane
   localparam int PART_TARGETS = SLOTS * LANES;
