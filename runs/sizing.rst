@@ -42,5 +42,5 @@ complex multiplier over the eight cycles of a sample.
 The S1 top slack of -581 ps came from the test clock multiplexer, which
 synthesis had built so that ``core_clk`` reached the AXI registers in
 functional mode. The multiplexer is now built from kit cells inside its
-wrapper, and S2 meets 1.0 GHz in the synthesis estimate at both levels
-after its own repair.
+wrapper. At S2 the worst slack before any repair, with ideal clocks and
+fan-out wire loads, is -56 ps in the partition and -74 ps in the top.
