@@ -4,6 +4,7 @@ module axi_lite_slave
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        port_reset_n,              // one stage ahead of reset_n
   input  logic        access_reset_n,            // core-side copy of the AXI reset
   input  logic        core_ready,                // register of the partitions' reset
 
@@ -102,11 +103,11 @@ module axi_lite_slave
   // The ready outputs leave registers, so each takes the next value of the
   // holding and state flags. A read is only taken while no write is held,
   // so responses leave in the order in which the accesses were taken.
-  assign aw_taken = s_axi_awvalid && s_axi_awready;
-  assign w_taken = s_axi_wvalid && s_axi_wready;
-  assign ar_taken = s_axi_arvalid && s_axi_arready;
-  assign write_finished = s_axi_bvalid && s_axi_bready;
-  assign read_finished = s_axi_rvalid && s_axi_rready;
+  assign aw_taken = s_axi_awvalid && aw_ready;
+  assign w_taken = s_axi_wvalid && w_ready;
+  assign ar_taken = s_axi_arvalid && ar_ready;
+  assign write_finished = b_valid && s_axi_bready;
+  assign read_finished = r_valid && s_axi_rready;
   assign aw_full_next = aw_taken || (aw_full && !write_finished);
   assign w_full_next = w_taken || (w_full && !write_finished);
   assign ar_full_next = ar_taken || (ar_full && !read_finished);
@@ -124,13 +125,15 @@ module axi_lite_slave
     end
   end
 
-  // The synchronous reset ends every handshake in the cycle that it reaches,
-  // one edge before the handshake registers clear.
-  assign s_axi_awready = aw_ready && reset_n;
-  assign s_axi_wready = w_ready && reset_n;
-  assign s_axi_arready = ar_ready && reset_n;
-  assign s_axi_bvalid = b_valid && reset_n;
-  assign s_axi_rvalid = r_valid && reset_n;
+  // The handshakes close one stage ahead of the synchronous reset, so no
+  // transfer is taken from the second edge after assertion. Inner logic still
+  // counts a handshake in that cycle, but the reset clears it at the next
+  // edge before it writes anything.
+  assign s_axi_awready = aw_ready && port_reset_n;
+  assign s_axi_wready = w_ready && port_reset_n;
+  assign s_axi_arready = ar_ready && port_reset_n;
+  assign s_axi_bvalid = b_valid && port_reset_n;
+  assign s_axi_rvalid = r_valid && port_reset_n;
 
   // ACCESS SELECTION
   assign start_write = aw_full && w_full;

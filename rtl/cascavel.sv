@@ -53,6 +53,7 @@ module cascavel
   logic                                   axi_side_clk;
   logic                                   core_reset_n;
   logic                                   axi_reset_n;
+  logic                                   axi_port_reset_n;
   logic                                   access_reset_n;
   logic                                   access_logic_reset_n;
   logic [PARTITIONS-1:0]                  part_reset_n;
@@ -194,24 +195,27 @@ module cascavel
 
   // RESETS
   reset_sync u_core_reset_sync (
-    .clk         (core_clk),
-    .test_mode   (test_mode),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (core_reset_n)
+    .clk           (core_clk),
+    .test_mode     (test_mode),
+    .reset_in_n    (core_rst_n),
+    .reset_out_n   (core_reset_n),
+    .reset_early_n ()
   );
 
   reset_sync u_axi_reset_sync (
-    .clk         (axi_side_clk),
-    .test_mode   (test_mode),
-    .reset_in_n  (axi_rst_n),
-    .reset_out_n (axi_reset_n)
+    .clk           (axi_side_clk),
+    .test_mode     (test_mode),
+    .reset_in_n    (axi_rst_n),
+    .reset_out_n   (axi_reset_n),
+    .reset_early_n (axi_port_reset_n)
   );
 
   reset_sync u_access_reset_sync (
-    .clk         (core_clk),
-    .test_mode   (test_mode),
-    .reset_in_n  (axi_rst_n),
-    .reset_out_n (access_reset_n)
+    .clk           (core_clk),
+    .test_mode     (test_mode),
+    .reset_in_n    (axi_rst_n),
+    .reset_out_n   (access_reset_n),
+    .reset_early_n ()
   );
 
   // The partitions' reset leaves one register per partition. Its AND is
@@ -228,6 +232,7 @@ module cascavel
   axi_lite_slave u_axi_lite_slave (
     .clk              (axi_side_clk),
     .reset_n          (axi_reset_n),
+    .port_reset_n     (axi_port_reset_n),
     .access_reset_n   (access_reset_n),
     .core_ready       (core_ready),
     .s_axi_awaddr     (s_axi_awaddr),

@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic test_mode,
   input  logic reset_in_n,
-  output logic reset_out_n
+  output logic reset_out_n,
+  output logic reset_early_n                     // one stage ahead, for port handshakes only
 );
 
   logic [1:0] release_stage;
@@ -30,5 +31,6 @@ module reset_sync (
   end
 
   assign reset_out_n = plain_stage[1];
+  assign reset_early_n = plain_stage[0];
 
 endmodule
