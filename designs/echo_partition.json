@@ -52,7 +52,17 @@
     ],
     "instance": "dut.u_part_sw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ring_phase",
+      "+test=bank",
+      "+test=clutter",
+      "+test=latency +seed=3",
+      "+test=bist +verilator+rand+reset+2",
+      "+test=registers",
+      "+test=core_reset +seed=5",
+      "+test=axi_reset +seed=4",
+      "+test=tap_reset",
+      "+test=all_resets +seed=11 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",
