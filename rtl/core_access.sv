@@ -92,6 +92,7 @@ module core_access
   logic [31:0]          target_buffer;
   logic [31:0]          code_buffer;
   logic [95:0]          profile_buffer;
+  logic [31:0]          profile_word [4];
 
   // DECODE
   assign status_selected = access_address == STATUS_ADDRESS;
@@ -135,6 +136,12 @@ module core_access
   assign profile_we = !clutter_profile_read && access_write;
   assign profile_address = clutter_profile_read ? clutter_profile_address : access_address[11:4];
   assign profile_wdata = {access_wdata, profile_buffer};
+
+  // Words of a profile row, for reads
+  assign profile_word[0] = profile_rdata[31:0];
+  assign profile_word[1] = profile_rdata[63:32];
+  assign profile_word[2] = profile_rdata[95:64];
+  assign profile_word[3] = profile_rdata[127:96];
 
   // ACCESS SEQUENCE
   always_ff @(posedge clk) begin
@@ -206,7 +213,7 @@ module core_access
           end else if (antenna_selected) begin
             rdata <= antenna_rdata;
           end else begin
-            rdata <= profile_rdata[32*access_address[3:2] +: 32];
+            rdata <= profile_word[access_address[3:2]];
           end
         end
 
@@ -267,8 +274,14 @@ module core_access
       if (code_selected && lanes_stopped) begin
         code_buffer <= access_wdata;
       end
-      if (profile_selected) begin
-        profile_buffer[32*access_address[3:2] +: 32] <= access_wdata;
+      if (profile_selected && access_address[3:2] == 2'd0) begin
+        profile_buffer[31:0] <= access_wdata;
+      end
+      if (profile_selected && access_address[3:2] == 2'd1) begin
+        profile_buffer[63:32] <= access_wdata;
+      end
+      if (profile_selected && access_address[3:2] == 2'd2) begin
+        profile_buffer[95:64] <= access_wdata;
       end
     end
   end
