@@ -1,0 +1,77 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set micron [$block getDbUnitsPerMicron]
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BUMP PADS
+# Supply enters from the bumps of the list that sign-off reads too. Each bump
+# lands on an M9 pad of its own net. VDD and VSS alternate in a checkerboard,
+# so no M9 strap could serve a column of bumps.
+set pad 16.0
+set die [$block getDieArea]
+set file [open $::env(BUMPS)]
+gets $file
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+while {[gets $file line] >= 0} {
+    lassign [split $line ,] net x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+    set x0 [expr {round(($x - $pad / 2) * $micron)}]
+    set y0 [expr {round(($y - $pad / 2) * $micron)}]
+    set x1 [expr {round(($x + $pad / 2) * $micron)}]
+    set y1 [expr {round(($y + $pad / 2) * $micron)}]
+    if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+        utl::error FLW 921 "Bump $net at ($x, $y) lies off the die; the bump list was made for another outline."
+    }
+    set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    odb::dbSBox_create $wire [$tech findLayer M9] $x0 $y0 $x1 $y1 STRIPE
+}
+close $file
+if {abs($sum_x / $count - [$die xMax] / 2.0 / $micron) > 0.01 || abs($sum_y / $count - [$die yMax] / 2.0 / $micron) > 0.01} {
+    utl::error FLW 922 "The bump array is not centred on the die; write it again with the flow's bumps target."
+}
+
+# CORE GRID
+# Rails on M1 and M2 and straps on M5 and M6 serve the rows in the channels,
+# where the partitions leave those layers free. M7 straps run across the
+# whole die and also feed the partitions, and M8 straps of both nets stand
+# under every bump pad.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.592 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# The pads drawn above join the M8 straps. The via pitch keeps the V8 cuts
+# clear of the M9 shapes' spacing rule.
+define_pdn_grid -existing
+add_pdn_connect -grid existing_grid -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# The partitions' supply pins are their M6 straps, which the M7 straps
+# cross. pdngen puts V6 cuts closer than the deck's V6 spacing unless the
+# pitch is given, here and in the core grid.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells echo_partition
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# MEMORIES
+# The memories' supply is on M4 bars across the macro, which the M5 straps
+# cross.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_256x32 fakeram_256x128} -halo {2 2 2 2}
+add_pdn_connect -grid memories -layers {M4 M5}
+

@@ -1,0 +1,59 @@
+export DESIGN_NAME = echo_partition
+export DESIGN_NICKNAME = echo_partition
+export PLATFORM = asap7
+
+# LIBRARIES
+# RVT comes first, so flops, clock buffers and tie cells are RVT and the other
+# flavours are there for timing repair.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The netlist comes from our own synthesis and is only read here.
+export SYNTH_NETLIST_FILES = $(NETLIST)
+export SDC_FILE = $(FLOW_DIR)/../constraints/echo_partition/flow.sdc
+
+# FLOORPLAN
+# The outline is worked out from the netlist in outline.tcl. The notch is the
+# first estimate until the top's area is frozen.
+export PARTITION_NOTCH = 43.2
+export PARTITION_UTILIZATION = 0.54
+export CORE_MARGIN = 0.54
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/echo_partition/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/echo_partition/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/echo_partition/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/echo_partition/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/echo_partition/grid.tcl
+
+# Each code memory stands this far from its notch edge, room for the vias of
+# the pins beside it. The rows between are too short for taps and are dropped.
+export MEMORY_SETBACK = 1.728
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# SCAN
+export SCAN_CHAINS = 6
+export SCAN_EXCLUDE =
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/echo_partition/scan_stitch.tcl
+
+# PLACEMENT
+# The L holds its cells at 54% before scan, buffers and the tree, so the
+# placer spreads them a little above that.
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,170 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN ?= echo_partition
+NETLIST ?= build/synth/$(DESIGN)/$(DESIGN).v
+FLOW_HOME ?= /opt/orfs/flow
+
+ifeq ($(OPENROAD_EXE),)
+include tools/tools.mk
+endif
+
+WORK := $(abspath build/flow/$(DESIGN))
+RESULTS := $(WORK)/results/asap7/$(DESIGN)/base
+STAMPS := $(WORK)/stamps
+CONFIG := flow/$(DESIGN)/config.mk
+HOOKS := $(wildcard flow/$(DESIGN)/*.tcl) flow/tapcell.tcl flow/pin_groups.tcl
+PLACED := $(RESULTS)/3_5_place_dp.odb
+CORES := 4
+
+config_value = $(shell sed -n 's/^export $(1) *= *//p' $(CONFIG))
+
+# The top reads the partition's abstract and its chain order, so the
+# partition is placed first.
+PARTITION := build/flow/echo_partition
+ifeq ($(DESIGN),cascavel)
+BLOCK_LEFS := $(abspath $(PARTITION))/abstract/echo_partition.lef
+BLOCK_LIBS := $(abspath $(PARTITION))/abstract/echo_partition_slow.lib
+BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_LIBS) $(foreach corner,typical fast,$(abspath $(PARTITION))/abstract/echo_partition_$(corner).lib)
+BLOCK_CHAINS := $(abspath $(PARTITION))/scan_chains.tsv
+endif
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(LEF_DIR)/$(macro).lef) \
+	$(BLOCK_LEFS)
+export FLOW_HOME DESIGN
+export MIN_LAYER := $(call config_value,MIN_ROUTING_LAYER)
+export MAX_LAYER := $(call config_value,MAX_ROUTING_LAYER)
+export PARTITION_NOTCH := $(call config_value,PARTITION_NOTCH)
+export EXTRA_LIBS := $(BLOCK_LIBS)
+
+.PHONY: place check clean
+place: $(WORK)/placed.def $(WORK)/timing.rpt $(WORK)/layout.png $(WORK)/scan_chains.tsv
+check: $(WORK)/check.log
+
+# FLOW SETTINGS
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# Scan flops stay usable, so that repair can size them. DFFHQx4 and DFFLQx4
+# have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(CONFIG)) \
+	FLOW_DIR=$(abspath flow) \
+	WORK_HOME=$(WORK) \
+	NETLIST=$(abspath $(NETLIST)) \
+	NUM_CORES=$(CORES) \
+	OPENROAD_EXE=$(OPENROAD_EXE) \
+	DONT_USE_CELLS='$(DONT_USE)' \
+	SCAN_CHAIN_FILE=$(WORK)/scan_chains.tsv \
+	$(FLOW_ARGS)
+
+# STAGES
+# Make would rerun a stage whenever an input is newer, and rerun nothing when
+# a hook changes that the flow does not list. Each stage gets a stamp instead:
+# a sum over its inputs' content and the stamp of the stage before it. A stage
+# whose stamp differs from the last run's is deleted with all that follow, and
+# the inputs are handed to make with -o, so that their dates count for
+# nothing.
+STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+inputs.1_synth := $(NETLIST) $(wildcard constraints/$(DESIGN)/*.sdc) $(CONFIG) flow/flow.mk $(BLOCK_VIEWS)
+inputs.2_1_floorplan := $(filter %/outline.tcl %/floorplan.tcl %/pins.tcl %/pin_groups.tcl,$(HOOKS)) scripts/scan_chains.tcl
+inputs.2_2_floorplan_macro := $(filter %/macros.tcl,$(HOOKS))
+inputs.2_3_floorplan_tapcell := $(filter %/tapcell.tcl,$(HOOKS))
+inputs.2_4_floorplan_pdn := $(filter %/grid.tcl %/supply_pins.tcl,$(HOOKS)) $(wildcard flow/$(DESIGN)/*.csv)
+inputs.3_1_place_gp_skip_io := $(filter %/scan_stitch.tcl,$(HOOKS)) scripts/scan_chains.tcl $(BLOCK_CHAINS)
+inputs.3_2_place_iop :=
+inputs.3_3_place_gp :=
+inputs.3_4_place_resized :=
+inputs.3_5_place_dp :=
+comma := ,
+empty :=
+space := $(empty) $(empty)
+STAGE_INPUTS := $(foreach stage,$(STAGES),$(stage)=$(subst $(space),$(comma),$(strip $(inputs.$(stage)))))
+KEEP_DATES := $(foreach file,$(sort $(HOOKS) $(CONFIG) scripts/scan_chains.tcl),-o $(abspath $(file))) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: stages
+stages: $(BLOCK_VIEWS)
+	@mkdir -p $(RESULTS) $(STAMPS)
+	@cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	@cmp -s constraints/$(DESIGN)/flow.sdc $(RESULTS)/1_2_yosys.sdc || cp constraints/$(DESIGN)/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	@previous=$$($(OPENROAD_EXE) -version 2>&1 | head -1); stale=0; \
+	for entry in $(STAGE_INPUTS); do \
+	    stage=$${entry%%=*}; files=$${entry#*=}; \
+	    sum=$$( { echo "$$previous"; for file in $${files//,/ }; do echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16); \
+	    if [ $$stale = 1 ] || [ ! -f $(RESULTS)/$$stage.odb ] || [ "$$(cat $(STAMPS)/$$stage 2>/dev/null)" != "$$sum" ]; then \
+	        [ $$stale = 1 ] || echo "Stage $$stage and those after it are out of date"; \
+	        stale=1; rm -f $(RESULTS)/$$stage.odb $(STAMPS)/$$stage; \
+	    fi; \
+	    echo "$$sum" > $(STAMPS)/$$stage.next; previous=$$sum; \
+	done
+
+# PLACEMENT
+# Global placement, the repair after it and legalization.
+$(PLACED): stages FORCE
+	@$(ORFS) $(KEEP_DATES) $(PLACED); status=$$?; \
+	for stage in $(STAGES); do \
+	    [ -f $(RESULTS)/$$stage.odb ] && mv $(STAMPS)/$$stage.next $(STAMPS)/$$stage || true; \
+	done; \
+	exit $$status
+
+$(WORK)/scan_chains.tsv: $(PLACED)
+	@test -s $@
+
+# VIEWS OF THE PLACED DESIGN
+# The placed database is read only by the router's own tool, so the other
+# tools get a DEF.
+$(WORK)/placed.def: $(PLACED) flow/export.tcl
+	DATABASE=$(PLACED) DEF=$@ $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/export.tcl > $(WORK)/export.log 2>&1
+
+$(WORK)/timing.rpt: $(PLACED) flow/report.tcl $(wildcard constraints/$(DESIGN)/*.sdc)
+	DATABASE=$(PLACED) SDC=constraints/$(DESIGN)/func.sdc REPORT=$@ CONGESTION=$(WORK)/congestion.rpt \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/report.tcl > $(WORK)/report.log 2>&1
+	@grep -h "^wns\|^tns" $@
+	@grep -h "GRT-0115\|GRT-9010" $(WORK)/report.log || true
+
+$(WORK)/layout.png: $(WORK)/placed.def flow/picture.tcl
+	LEFS='$(LEFS)' DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(WORK)/picture.log 2>&1
+
+# ABSTRACT
+# The top reads the partition as a LEF and one timing view per corner, each
+# written in a session of its own, so that the fast view keeps the fast
+# clock-to-output.
+.PHONY: abstract
+abstract: $(foreach view,$(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_typical.lib $(DESIGN)_fast.lib,$(WORK)/abstract/$(view))
+
+$(WORK)/abstract/$(DESIGN).lef: $(PLACED) flow/abstract.tcl
+	@mkdir -p $(@D)
+	DATABASE=$(PLACED) LEF=$@ $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/abstract/lef.log 2>&1
+
+$(WORK)/abstract/$(DESIGN)_%.lib: $(PLACED) flow/abstract.tcl constraints/$(DESIGN)/views.sdc
+	@mkdir -p $(@D)
+	DATABASE=$(PLACED) CORNER=$* SDC=constraints/$(DESIGN)/views.sdc LIBERTY=$@ \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/abstract/$*.log 2>&1
+
+# FLOORPLAN AND SCAN CHECK
+$(WORK)/check.log: $(PLACED) scripts/check_floorplan.tcl $(CONFIG)
+	DATABASE=$(PLACED) DESIGN=$(DESIGN) CONFIG=$(CONFIG) CHAINS=$(WORK)/scan_chains.tsv \
+	    $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $@.tmp
+	@mv $@.tmp $@
+
+# BUMPS
+# The bump list follows the top's outline, and sign-off reads it too, so it
+# is written again only on request, once the outline has changed.
+.PHONY: bumps
+bumps:
+	DATABASE=$(RESULTS)/2_1_floorplan.odb BUMPS=flow/cascavel/bumps.csv \
+	    $(OPENROAD_EXE) -exit -no_init flow/cascavel/bumps.tcl > $(WORK)/bumps.log 2>&1
+	@cat flow/cascavel/bumps.csv
+
+$(BLOCK_VIEWS):
+	$(MAKE) -f flow/flow.mk DESIGN=echo_partition abstract
+
+clean:
+	rm -rf $(WORK)
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,346 @@
+proc scan_master_twin {master_name} {
+    if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
+        return SDFHx${drive}_ASAP7_75t_$flavour
+    }
+    return ""
+}
+
+proc scan_is_excluded {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc scan_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Follows a clock net back through buffers, inverters and clock gates to the
+# port or cell that makes it. The name returned stands for the clock domain.
+proc scan_clock_root {net} {
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [scan_driver $net]
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] == 1 && [regexp {^(BUF|INV|HB)} $master]} {
+            set net [[lindex $inputs 0] getNet]
+            continue
+        }
+        return [$inst getName]
+    }
+    return ""
+}
+
+proc scan_net_of {iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc scan_port_net {port} {
+    set block [ord::get_db_block]
+    set pin [$block findBTerm $port]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $port]
+        $pin connect $net
+    }
+    return $net
+}
+
+proc scan_centre {object} {
+    set box [$object getBBox]
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+
+# SWAP
+# Every DFFHQN becomes the SDFH of the same drive and flavour, with SE on the
+# scan_en port. Both have QN only, so the function is unchanged. The two
+# masters differ in pins, so each flop is made anew under its own name.
+proc scan_swap {exclude_patterns exclude_clocks} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm scan_en] getNet]
+
+    set swapped 0
+    set kept {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match DFF* [$master getName]]} {
+            continue
+        }
+        set twin [scan_master_twin [$master getName]]
+        set name [$inst getName]
+        set clock [scan_clock_root [[$inst findITerm CLK] getNet]]
+        if {$twin eq "" || [scan_is_excluded $name $exclude_patterns] || $clock in $exclude_clocks} {
+            lappend kept "$name ([$master getName], $clock)"
+            continue
+        }
+
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+                lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+        foreach {pin net} $connections {
+            [$scan_flop findITerm $pin] connect $net
+        }
+        [$scan_flop findITerm SE] connect $enable
+        incr swapped
+    }
+
+    utl::report "Scan: $swapped flops swapped for scan flops, [llength $kept] kept out"
+    foreach line $kept {
+        utl::report "Scan: kept out $line"
+    }
+}
+
+# ORDER
+# Flops are taken in angle around the scan pins and cut into chains of equal
+# length. Each chain runs outward through the first half of its wedge and back
+# through the second, band by band in a serpentine, so both of its ends lie
+# near the pins. Within a chain the flops of each clock domain stay together.
+proc scan_order {flops anchor chain_count band domain_rank} {
+    lassign $anchor anchor_x anchor_y
+    set pi 3.141592653589793
+
+    set angled {}
+    foreach flop $flops {
+        lassign [scan_centre $flop] x y
+        set angle [expr {atan2($y - $anchor_y, $x - $anchor_x)}]
+        set radius [expr {hypot($x - $anchor_x, $y - $anchor_y)}]
+        lappend angled [list $flop $angle $radius]
+    }
+    set angled [lsort -real -index 1 $angled]
+
+    # Start after the widest empty sector, so that no wedge wraps around.
+    set count [llength $angled]
+    set widest -1.0
+    set start 0
+    for {set i 0} {$i < $count} {incr i} {
+        set here [lindex $angled $i 1]
+        set next [lindex $angled [expr {($i + 1) % $count}] 1]
+        set gap [expr {$next - $here}]
+        if {$gap <= 0} {
+            set gap [expr {$gap + 2 * $pi}]
+        }
+        if {$gap > $widest} {
+            set widest $gap
+            set start [expr {($i + 1) % $count}]
+        }
+    }
+    set angled [concat [lrange $angled $start end] [lrange $angled 0 [expr {$start - 1}]]]
+
+    set chains {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set first [expr {$chain * $count / $chain_count}]
+        set last [expr {($chain + 1) * $count / $chain_count - 1}]
+        set wedge [lrange $angled $first $last]
+        set half [expr {[llength $wedge] / 2}]
+        set legs [list [lrange $wedge 0 [expr {$half - 1}]] [lrange $wedge $half end]]
+
+        set keyed {}
+        foreach leg {0 1} {
+            foreach item [lindex $legs $leg] {
+                lassign $item flop angle radius
+                set domain [dict get $domain_rank $flop]
+                set ring [expr {int($radius / $band)}]
+                if {$leg == 1} {
+                    set ring [expr {100000 - $ring}]
+                }
+                set turn [expr {($ring % 2) ? -$angle : $angle}]
+                lappend keyed [list $flop $domain $leg $ring $turn]
+            }
+        }
+        # lsort is stable, so the last sort gives the first key.
+        set keyed [lsort -real -index 4 $keyed]
+        set keyed [lsort -integer -index 3 $keyed]
+        set keyed [lsort -integer -index 2 $keyed]
+        set keyed [lsort -integer -index 1 $keyed]
+        lappend chains [lmap item $keyed {lindex $item 0}]
+    }
+    return $chains
+}
+
+# STITCH
+# Chain k runs from scan_in[first + k] to scan_out[first + k]. A DLLx1 lockup
+# latch, open while its clock is low, goes wherever the chain changes clock
+# domain, on the launching flop's clock, and at the chain's end when asked.
+# SDFH has QN only, so every flop inverts. The chain file lists each element
+# in shift order with 1 where it holds the complement of the bit shifted in.
+proc scan_stitch {chain_count first_port end_latch band chain_file} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+
+    set flops {}
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+            dict lappend domains [scan_clock_root [[$inst findITerm CLK] getNet]] $inst
+        }
+    }
+
+    # Larger domains come first in every chain.
+    set domain_rank {}
+    set rank 0
+    foreach domain [lsort -command {apply {{a b} {
+        upvar 1 domains domains
+        expr {[llength [dict get $domains $b]] - [llength [dict get $domains $a]]}
+    }}} [dict keys $domains]] {
+        foreach inst [dict get $domains $domain] {
+            dict set domain_rank $inst $rank
+        }
+        utl::report "Scan: domain $domain has [llength [dict get $domains $domain]] flops"
+        incr rank
+    }
+
+    set pins {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set port [expr {$first_port + $chain}]
+        lappend pins [$block findBTerm "scan_in\[$port\]"] [$block findBTerm "scan_out\[$port\]"]
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [scan_centre $pin] pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $pins]}]
+        set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+    set chains [scan_order $flops [list $x $y] $chain_count $band $domain_rank]
+
+    set file [open $chain_file w]
+    puts $file "chain\tposition\tinstance\tcell\tinverted"
+    set latches 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set port [expr {$first_port + $chain}]
+        set net [scan_port_net "scan_in\[$port\]"]
+        set inverted 0
+        set position 0
+        set previous ""
+        foreach flop [lindex $chains $chain] {
+            set clock [[$flop findITerm CLK] getNet]
+            if {$previous ne "" && [dict get $domain_rank $flop] != [dict get $domain_rank $previous]} {
+                set net [scan_lockup $previous $net "scan_lockup_${chain}_$latches" $latch_master]
+                puts $file "$chain\t[incr position]\tscan_lockup_${chain}_$latches\tDLLx1_ASAP7_75t_R\t$inverted"
+                incr latches
+            }
+            [$flop findITerm SI] connect $net
+            set net [scan_net_of [$flop findITerm QN] "scan_chain_${chain}_$position"]
+            set inverted [expr {1 - $inverted}]
+            puts $file "$chain\t[incr position]\t[$flop getName]\t[[$flop getMaster] getName]\t$inverted"
+            set previous $flop
+        }
+
+        scan_free_output "scan_out\[$port\]"
+        if {$end_latch} {
+            set net [scan_lockup $previous $net "scan_lockup_${chain}_end" $latch_master]
+            puts $file "$chain\t[incr position]\tscan_lockup_${chain}_end\tDLLx1_ASAP7_75t_R\t$inverted"
+            incr latches
+        }
+        scan_join $net "scan_out\[$port\]"
+        utl::report "Scan: chain $chain has [llength [lindex $chains $chain]] flops, scan_in\[$port\] to scan_out\[$port\]"
+    }
+    close $file
+    utl::report "Scan: [llength $flops] flops in $chain_count chains, $latches lockup latches"
+}
+
+proc scan_lockup {launch data_net name master} {
+    set block [ord::get_db_block]
+    set latch [odb::dbInst_create $block $master $name]
+    [$latch findITerm D] connect $data_net
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    set out [odb::dbNet_create $block "${name}_q"]
+    [$latch findITerm Q] connect $out
+    lassign [$launch getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    return $out
+}
+
+# Cuts an output port loose from what drove it before the chains, a tie cell
+# behind a buffer as a rule, and removes those cells once they drive nothing.
+proc scan_free_output {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set driver [scan_driver $net]
+    while {$driver ne ""} {
+        set inst [$driver getInst]
+        $driver disconnect
+        scan_remove_if_idle $inst
+        set driver [scan_driver $net]
+    }
+}
+
+proc scan_remove_if_idle {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]] > 0} {
+                return
+            }
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            $iterm disconnect
+            if {[$iterm isInputSignal]} {
+                lappend inputs $net
+            } elseif {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        set driver [scan_driver $net]
+        if {$driver ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            scan_remove_if_idle [$driver getInst]
+        }
+    }
+}
+
+# Moves the port onto the chain's last net, which may also feed logic.
+proc scan_join {chain_net port} {
+    set pin [[ord::get_db_block] findBTerm $port]
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect $chain_net
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+    }
+}
