@@ -49,3 +49,30 @@ build/synth/cascavel/equivalence.log: build/synth/cascavel/cascavel.v
 	$(call equivalence_job,cascavel,'core_clk'$(comma) 'axi_clk'$(comma) 'tck',"control_rule: off") > $(realpath build/synth)/cascavel.yaml
 	cd $(realpath build/synth) && eqcheck --config cascavel.yaml > cascavel/equivalence.log 2>&1
 	grep -h "Verdict" $@
+
+# EQUIVALENCE OF THE PLACED PARTITION
+# The placed netlist carries the stitched chains, so the check holds
+# scan_en and test_mode at 0 and leaves the chain outputs out of both sides.
+PLACED_EQUIVALENCE := build/equivalence/echo_partition_placed
+$(PLACED_EQUIVALENCE)/equivalence.log: build/flow/echo_partition/placed.def scripts/drop_ports.py $(PARTITION_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)/placed
+	gatesyn ref --top echo_partition $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+	    -o $(@D)/placed/reference.v $(PARTITION_RTL) > $(@D)/reference.log 2>&1
+	python3 scripts/drop_ports.py build/flow/echo_partition/placed.v $(@D)/placed/echo_partition.v scan_out
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['placed/reference.v', 'placed/reference.v.boxes']" \
+	    "  - ['placed/echo_partition.v', 'placed/reference.v.boxes']" \
+	    "verilog_design1_top: 'echo_partition'" \
+	    "verilog_design2_top: 'echo_partition'" \
+	    "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['core_clk']" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "budget_wall_s: 900" \
+	    "threads: 4" > $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && eqcheck --config job.yaml > equivalence.log.tmp 2>&1; status=$$?; \
+	    grep -h "Verdict" equivalence.log.tmp; mv equivalence.log.tmp equivalence.log; exit $$status
