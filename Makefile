@@ -32,5 +32,28 @@ place-top: synth-top place-partition
 early-partition: place-partition
 	signoff run signoff/echo_partition.toml -j 4 --early build/flow/echo_partition/placed.def
 
-early-top: synth-top
-	signoff run signoff/cascavel.toml -j 4 --early build/synth/cascavel/cascavel.v
+# The top is judged on its placed DEF too, once its own chains are stitched.
+early-top: place-top
+	signoff run signoff/cascavel.toml -j 4 --early build/flow/cascavel/placed.def
+
+# CONTINUOUS INTEGRATION
+# The bench with its mutants at both levels, the partition through global
+# placement with its own checks and a proof against the RTL, and the early
+# sign-off of both levels' constraints.
+.PHONY: ci model-tests function-partition function-top placed-checks-partition equiv-placed-partition
+ci: model-tests function-top function-partition placed-checks-partition equiv-placed-partition early-partition early-top
+
+model-tests:
+	python3 -m pytest -q tests
+
+function-top:
+	signoff run signoff/cascavel.toml --only lock,design,bench,mutants -j 8 --out build/ci/cascavel
+
+function-partition:
+	signoff run signoff/echo_partition.toml --only lock,design,bench,mutants -j 8 --out build/ci/echo_partition
+
+placed-checks-partition: place-partition
+	$(MAKE) -f flow/flow.mk DESIGN=echo_partition placed-checks check
+
+equiv-placed-partition: place-partition
+	$(MAKE) build/equivalence/echo_partition_placed/equivalence.log

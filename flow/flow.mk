@@ -168,3 +168,15 @@ clean:
 
 .PHONY: FORCE
 FORCE:
+
+# PLACED DESIGN CHECKS
+# Illegal macros or cells, floating supply pins, a split grid, and SDC names
+# that match nothing stop the landing.
+.PHONY: placed-checks
+placed-checks: $(WORK)/placed_checks.log
+$(WORK)/placed_checks.log: $(PLACED) flow/placed_checks.tcl $(wildcard constraints/$(DESIGN)/*.sdc)
+	DATABASE=$(PLACED) SDC=constraints/$(DESIGN)/flow.sdc \
+	    $(OPENROAD_EXE) -exit -no_init flow/placed_checks.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@if grep -E "STA-0366|STA-0367|STA-0368|STA-0369| not found" $@.tmp; then echo "the SDC names objects that do not exist"; exit 1; fi
+	@grep -E "^(ok|FAIL|PLACED)" $@.tmp
+	@mv $@.tmp $@

@@ -76,3 +76,8 @@ close $file
 file delete $::env(SCAN_CHAIN_FILE).top
 close $handoff
 utl::report "Scan: [expr {4 * $chains}] partition chain ends, hand-off in $::env(SCAN_CHAIN_FILE)"
+
+# SUPPLIES
+# The lockup latches and end flops are new cells, so the global supply
+# rules are applied once more.
+global_connect

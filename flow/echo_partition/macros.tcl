@@ -18,7 +18,9 @@ set site 0.054
 # the notch pins cross them on M5 and M6, and the setback leaves room for the
 # pins' vias. Lane 0's memory touches the core's north edge and lane 1's its
 # east edge, or its south edge too where the east arm is lower than the
-# memory. A third lane's memory goes below lane 1's.
+# memory. A third lane's memory stands west of lane 1's along the same notch
+# edge, with a channel of two halos between them for lane 1's pin wires, and
+# its lane fills the corner of the L.
 set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
@@ -45,8 +47,8 @@ foreach item [lsort -integer -index 0 $memories] {
             set y [expr {max($core_bottom, $height - $notch - $setback - $macro_height)}]
         }
         2 {
-            set x [expr {floor(($core_right - $macro_width) / $site) * $site}]
-            set y [expr {max($core_bottom, $height - $notch - $setback - $macro_height) - $macro_height - 2 * $halo}]
+            set x [expr {floor(($core_right - 2 * $macro_width - 4 * $halo) / $site) * $site}]
+            set y [expr {max($core_bottom, $height - $notch - $setback - $macro_height)}]
         }
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0

@@ -18,3 +18,8 @@ if {$unplaced > 0} {
 # Every partition chain ends on a lockup latch, because the top's end flop
 # takes it on another branch of the clock tree.
 scan_stitch $::env(SCAN_CHAINS) 0 1 3.0 $::env(SCAN_CHAIN_FILE)
+
+# SUPPLIES
+# The lockup latches and end flops are new cells, so the global supply
+# rules are applied once more.
+global_connect
