@@ -45,6 +45,16 @@ load_ff = 4.0
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# The partition is tested where it stands, so the top's memories are in the
+# bench's files too and need their models.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
