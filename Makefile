@@ -23,7 +23,9 @@ equiv-top: build/synth/cascavel/equivalence.log
 place-partition: synth-partition
 	$(MAKE) -f flow/flow.mk DESIGN=echo_partition NETLIST=build/synth/echo_partition/echo_partition.v place
 
+# The top reads the partition's views, which follow the partition's layout.
 place-top: synth-top place-partition
+	$(MAKE) -f flow/flow.mk DESIGN=echo_partition abstract
 	$(MAKE) -f flow/flow.mk DESIGN=cascavel NETLIST=build/synth/cascavel/cascavel.v place
 
 # SIGN-OFF
