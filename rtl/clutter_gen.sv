@@ -56,25 +56,22 @@ module clutter_gen
   logic signed [15:0]      next_i;
   logic signed [15:0]      next_q;
 
-  logic                    issue_second;
-  logic                    issue_first_next;
-  logic [1:0]              issue_tag;
-  logic signed [15:0]      coefficient_i;
-  logic signed [15:0]      coefficient_q;
-  logic signed [15:0]      state_i;
-  logic signed [15:0]      state_q;
-  logic signed [31:0]      product_ii;
-  logic signed [31:0]      product_qq;
-  logic signed [31:0]      product_iq;
-  logic signed [31:0]      product_qi;
-  logic signed [33:0]      first_i;
-  logic signed [33:0]      first_q;
+  logic [31:0]             a1_copy;
+  logic [31:0]             a2_copy;
+  logic signed [31:0]      product_ii [1:2];    // a1*y1 and a2*y2
+  logic signed [31:0]      product_qq [1:2];
+  logic signed [31:0]      product_iq [1:2];
+  logic signed [31:0]      product_qi [1:2];
+  logic [33:0]             rows_i [5];
+  logic [33:0]             rows_q [5];
+  logic [33:0]             sum_row_i;
+  logic [33:0]             sum_row_q;
+  logic [33:1]             carry_row_i;         // bit 0 of a carry row is always 0
+  logic [33:1]             carry_row_q;
   logic signed [33:0]      sum_i;
   logic signed [33:0]      sum_q;
-  logic signed [20:0]      filtered_i;
-  logic signed [20:0]      filtered_q;
-  logic signed [33:0]      scaled_i;
-  logic signed [33:0]      scaled_q;
+  logic signed [32:0]      scaled_i;
+  logic signed [32:0]      scaled_q;
 
   // ENABLE AND CLOCK GATE
   // A sample's source is enabled or not as the enable stood when its window
@@ -193,93 +190,118 @@ module clutter_gen
     end
   end
 
-  // SHARED COMPLEX MULTIPLIER
-  // a1*y1 issues in the cycle after a commit and a2*y2 in the next. Between
-  // commits the pair repeats, so a new coefficient reaches the next value.
-  // The operands are registered a cycle ahead, which keeps the select's
-  // fan-out out of the half products.
-  assign issue_first_next = commit || issue_second;
-
+  // COEFFICIENTS
+  // The coefficients are copied into the core clock first, so the
+  // multipliers have a full core cycle.
   always_ff @(posedge gated_clk) begin
-    if (!reset_n || commit) begin
-      issue_second <= 1'b0;
-    end else begin
-      issue_second <= !issue_second;
-    end
-    issue_tag <= {issue_tag[0], issue_second};
+    a1_copy <= a1;
+    a2_copy <= a2;
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (issue_first_next) begin
-      coefficient_i <= a1[15:0];
-      coefficient_q <= a1[31:16];
-      state_i <= commit ? next_i : y1_i;
-      state_q <= commit ? next_q : y1_q;
-    end else begin
-      coefficient_i <= a2[15:0];
-      coefficient_q <= a2[31:16];
-      state_i <= y2_i;
-      state_q <= y2_q;
-    end
+  // COMPLEX PRODUCTS
+  // Each term has its own four multipliers on the state registers, so its
+  // products follow y1 and y2 from the cycle after a commit and hold until
+  // the next one. Every register is the recoded operand b of exactly one
+  // multiplier, so no recoding is shared between two multipliers.
+  for (genvar term = 1; term <= 2; term++) begin : g_term
+    logic signed [15:0] coefficient_i;
+    logic signed [15:0] coefficient_q;
+    logic signed [15:0] state_i;
+    logic signed [15:0] state_q;
+
+    assign coefficient_i = term == 1 ? a1_copy[15:0] : a2_copy[15:0];
+    assign coefficient_q = term == 1 ? a1_copy[31:16] : a2_copy[31:16];
+    assign state_i = term == 1 ? y1_i : y2_i;
+    assign state_q = term == 1 ? y1_q : y2_q;
+
+    pipelined_multiplier #(
+      .A_WIDTH (16),
+      .B_WIDTH (16)
+    ) u_multiplier_ii (
+      .clk     (gated_clk),
+      .a       (coefficient_i),
+      .b       (state_i),
+      .product (product_ii[term])
+    );
+
+    pipelined_multiplier #(
+      .A_WIDTH (16),
+      .B_WIDTH (16)
+    ) u_multiplier_qq (
+      .clk     (gated_clk),
+      .a       (coefficient_q),
+      .b       (state_q),
+      .product (product_qq[term])
+    );
+
+    pipelined_multiplier #(
+      .A_WIDTH (16),
+      .B_WIDTH (16)
+    ) u_multiplier_iq (
+      .clk     (gated_clk),
+      .a       (state_q),
+      .b       (coefficient_i),
+      .product (product_iq[term])
+    );
+
+    pipelined_multiplier #(
+      .A_WIDTH (16),
+      .B_WIDTH (16)
+    ) u_multiplier_qi (
+      .clk     (gated_clk),
+      .a       (state_i),
+      .b       (coefficient_q),
+      .product (product_qi[term])
+    );
   end
 
-  pipelined_multiplier #(
-    .A_WIDTH (16),
-    .B_WIDTH (16)
-  ) u_multiplier_ii (
-    .clk     (gated_clk),
-    .a       (coefficient_i),
-    .b       (state_i),
-    .product (product_ii)
-  );
+  // CARRY-SAVE ROWS
+  // The draw enters at 2^18, which the shift by 14 leaves at 16 times its
+  // value. A subtracted product enters as its complement, and the two ones
+  // that complete the negations sit in the draw's empty low bits.
+  assign rows_i[0] = 34'(product_ii[1]);
+  assign rows_i[1] = ~34'(product_qq[1]);
+  assign rows_i[2] = 34'(product_ii[2]);
+  assign rows_i[3] = ~34'(product_qq[2]);
+  assign rows_i[4] = (34'(draw_i) << 18) | 34'd2;
+  assign rows_q[0] = 34'(product_iq[1]);
+  assign rows_q[1] = 34'(product_qi[1]);
+  assign rows_q[2] = 34'(product_iq[2]);
+  assign rows_q[3] = 34'(product_qi[2]);
+  assign rows_q[4] = 34'(draw_q) << 18;
 
-  pipelined_multiplier #(
-    .A_WIDTH (16),
-    .B_WIDTH (16)
-  ) u_multiplier_qq (
-    .clk     (gated_clk),
-    .a       (coefficient_q),
-    .b       (state_q),
-    .product (product_qq)
-  );
-
-  pipelined_multiplier #(
-    .A_WIDTH (16),
-    .B_WIDTH (16)
-  ) u_multiplier_iq (
-    .clk     (gated_clk),
-    .a       (coefficient_i),
-    .b       (state_q),
-    .product (product_iq)
-  );
-
-  pipelined_multiplier #(
-    .A_WIDTH (16),
-    .B_WIDTH (16)
-  ) u_multiplier_qi (
-    .clk     (gated_clk),
-    .a       (coefficient_q),
-    .b       (state_i),
-    .product (product_qi)
-  );
-
-  // PRODUCT SUMS
   always_ff @(posedge gated_clk) begin
-    if (!issue_tag[1]) begin
-      first_i <= 34'(product_ii) - 34'(product_qq);
-      first_q <= 34'(product_iq) + 34'(product_qi);
-    end else begin
-      sum_i <= first_i + 34'(product_ii) - 34'(product_qq);
-      sum_q <= first_q + 34'(product_iq) + 34'(product_qi);
-    end
+    {carry_row_i, sum_row_i} <= compress(rows_i);
+    {carry_row_q, sum_row_q} <= compress(rows_q);
   end
 
-  // SHIFT, DRAW AND SATURATION
+  // Five rows to two by three levels of full adders.
+  function automatic logic [66:0] compress(input logic [33:0] rows [5]);
+    logic [33:0] sum;
+    logic [33:0] carry;
+    logic [33:0] next_carry;
+
+    sum = rows[0];
+    carry = rows[1];
+    for (int row = 2; row < 5; row++) begin
+      next_carry = ((sum & carry) | (sum & rows[row]) | (carry & rows[row])) << 1;
+      sum = sum ^ carry ^ rows[row];
+      carry = next_carry;
+    end
+    return {carry[33:1], sum};
+  endfunction
+
+  // SUM AND SATURATION
+  // Sample n commits in cycle t, and the next sample at t+8 at the earliest.
+  // The products of the new y1 and y2 are registered at the end of t+2, the
+  // rows at t+3 with the draw that is in place from t+2, and next_i holds
+  // the following value from t+6, a cycle before the scale multiplier reads
+  // it.
   always_ff @(posedge gated_clk) begin
-    filtered_i <= 21'(sum_i >>> 14) + (21'(draw_i) <<< 4);
-    filtered_q <= 21'(sum_q >>> 14) + (21'(draw_q) <<< 4);
-    next_i <= saturate(filtered_i);
-    next_q <= saturate(filtered_q);
+    sum_i <= sum_row_i + {carry_row_i, 1'b0};
+    sum_q <= sum_row_q + {carry_row_q, 1'b0};
+    next_i <= saturate(21'(sum_i >>> 14));
+    next_q <= saturate(21'(sum_q >>> 14));
   end
 
   function automatic logic signed [15:0] saturate(input logic signed [20:0] value);
@@ -293,23 +315,25 @@ module clutter_gen
   endfunction
 
   // RANGE SCALE
+  // The narrower operand is the one that a multiplier recodes, so each
+  // multiplier recodes its own next value rather than the shared scale.
   pipelined_multiplier #(
     .A_WIDTH (17),
-    .B_WIDTH (17)
+    .B_WIDTH (16)
   ) u_scale_i (
     .clk     (gated_clk),
-    .a       (17'(next_i)),
-    .b       ($signed({1'b0, scale})),
+    .a       ($signed({1'b0, scale})),
+    .b       (next_i),
     .product (scaled_i)
   );
 
   pipelined_multiplier #(
     .A_WIDTH (17),
-    .B_WIDTH (17)
+    .B_WIDTH (16)
   ) u_scale_q (
     .clk     (gated_clk),
-    .a       (17'(next_q)),
-    .b       ($signed({1'b0, scale})),
+    .a       ($signed({1'b0, scale})),
+    .b       (next_q),
     .product (scaled_q)
   );
 
