@@ -63,5 +63,72 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 13,436
      - 4,434
      - sizing_
+   * - P1
+     - echo_partition, ``LANES = 2``
+     - global placement
+     - +42.3
+     - 0
+     -
+     - 25 edges, free tracks
+     -
+     - 13,630
+     - 3,508
+     - placement_
+   * - T1
+     - cascavel, ``LANES = 2``
+     - global placement
+     - -77.6
+     - -326.6
+     -
+     - 4 edges, free tracks
+     -
+     - 13,398
+     - 4,425
+     - placement_
+   * - P2
+     - echo_partition, ``LANES = 3``
+     - global placement
+     - +47.3
+     - 0
+     -
+     - free tracks
+     -
+     - 19,945
+     - 5,189
+     - placement_
+   * - T2
+     - cascavel, two-lane views
+     - global placement
+     - -53.8
+     - -299.5
+     -
+     - 3 edges, free tracks
+     -
+     - 13,436
+     - 4,434
+     - placement_
+   * - T3
+     - cascavel, two-lane views
+     - global placement
+     - +17.0
+     - 0
+     -
+     - 14 edges, free tracks
+     -
+     - 16,771
+     -
+     - placement_
+   * - T4
+     - cascavel, three-lane views
+     - global placement
+     - -348.3
+     - -3,284.0
+     -
+     - 45 edges, free tracks
+     -
+     - 16,771
+     -
+     - placement_
 
 .. _sizing: sizing.rst
+.. _placement: placement.rst
