@@ -76,3 +76,19 @@ $(PLACED_EQUIVALENCE)/equivalence.log: build/flow/echo_partition/placed.def scri
 	    "threads: 4" > $(@D)/job.yaml
 	cd "$$(realpath $(@D))" && eqcheck --config job.yaml > equivalence.log.tmp 2>&1; status=$$?; \
 	    grep -h "Verdict" equivalence.log.tmp; mv equivalence.log.tmp equivalence.log; exit $$status
+
+# FOUR-STATE SIMULATION
+# Every bench run in the simulator, from X, with the kit's models of the clock
+# gate and the test clock multiplexer's cells.
+CELL_MODELS := $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arguments.replace(" ", ",") for arguments in json.load(open("designs/cascavel.json"))["bench"]["plusargs"]))')
+
+.PHONY: sim-rtl
+sim-rtl:
+	mkdir -p build/sim
+	{ printf '%s\n' $(TOP_RTL) models/*.v; printf -- '-v %s\n' $(CELL_MODELS); printf '%s\n' +incdir+. tb/cascavel_tb.sv; } > build/sim/rtl.f
+	status=0; for run in $(BENCH_RUNS); do \
+	    poppy sim -f build/sim/rtl.f -nospecify --top cascavel_tb --seed 1 $${run//,/ } +period_ns=1 > build/sim/$${run//[=+,]/_}.log 2>&1; \
+	    result=$$(tail -1 build/sim/$${run//[=+,]/_}.log); echo "$$run: $$result"; \
+	    [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
