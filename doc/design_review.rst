@@ -2,11 +2,12 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it. Each row below is a fault that they showed
-with a worked case, and the plan was fixed before the specification was
-written (DR-1 to DR-11). The specification then had the same review, and its
+reviewers who had no part in it. They showed each fault with a worked case,
+and the plan was fixed before the specification was written (DR-1 to
+DR-11). The specification then had the same review, and its
 six faults (SR-1 to SR-6) were fixed in the specification, the Interface of
-cascavel-rtg and the integration notes.
+cascavel-rtg and the integration notes. Layout later showed a fault in the
+plan's floorplan (FR-1), which is open.
 
 Bench runs are named by their plusargs (``+test=bank``). Sign-off items are
 named as the sign-off command reports them, with the mode where it matters.
@@ -34,7 +35,7 @@ named as the sign-off command reports them, with the mode where it matters.
      - A trigger cut the sample in progress short, giving a partial sum and a ``dac_valid`` interval under eight cycles.
      - medium
      - The cut sample is discarded, with no ``dac_valid`` and no advance of clutter or noise. The interval that spans a trigger is specified, and ``cycles_per_sample`` leaves it out.
-     - ``+test=latency_spread``, ``+test=workload``
+     - ``+test=latency``, ``+test=workload``
    * - DR-4
      - The engine read the deselected bank for about 70 cycles after a trigger while software rewrote it, so a pulse mixed two parameter sets or took a torn entry. A trigger during the load copied a half-loaded set.
      - medium
@@ -44,7 +45,7 @@ named as the sign-off command reports them, with the mode where it matters.
      - Shadows were loaded only at a trigger, so the first pulse after a start played no targets, or unknown values in four-state simulation.
      - medium
      - The engine also loads when ``RUN`` rises and when a bank is selected while stopped.
-     - ``+test=latency_spread`` (first trigger after each start), ``+test=bank``
+     - ``+test=latency`` (first trigger after the start), ``+test=bank``
    * - DR-6
      - Clock gates opened only in test mode, and resets are synchronous. At power-up with playback off, the lanes, the clutter filter and the noise source never saw a reset edge, so the Doppler loop and the filter started from X and stayed there.
      - high
@@ -54,7 +55,7 @@ named as the sign-off command reports them, with the mode where it matters.
      - With ``tck`` stopped and ``trst_n`` low, as a board holds them in mission mode, a TAP of synchronously reset flops powered up at random and could start BIST or hold the BIST multiplexers.
      - high
      - The TAP controller, its instruction register and the BIST control register are cleared by ``trst_n`` asynchronously, and stay out of the scan chains.
-     - ``+test=resets`` (``trst_n`` alone with ``tck`` stopped), ``+test=bist``
+     - ``+test=tap_reset`` (``trst_n`` with ``tck`` stopped), ``+test=bist``
    * - DR-8
      - A core reset alone, one cycle before a forwarded request reached a partition, cleared the request. RVALID never came and the bus hung, and a write in the same window answered OKAY and was lost.
      - medium
@@ -105,3 +106,8 @@ named as the sign-off command reports them, with the mode where it matters.
      - medium
      - A trigger during a load neither restarts it nor changes its bank or scan position, and the last cycles of every load leave the tables' port to a waiting AXI access.
      - ``+test=bank``
+   * - FR-1
+     - Found in layout. The notches were to hold the top's logic and memories, with channels of at most 10 um. The placer, the legalizer and the placement check treat a hardened partition as its bounding box, and its abstract is a rectangle, so a top cell placed in a notch fails the legality check. A polygonal top die left router violations that could not be fixed. With 8.64 um channels the top's 5,328 um2 of cells and memories had nowhere to go.
+     - high
+     - Open. The channels are widened to 25.92 um and hold the top's logic and memories, and the die grows to 250.56 um (Specification of cascavel-rtg, Top outline). No fix is in. Both ways tried to put the top's cells in the notches failed, in the legality check and in the router, and a floorplan that meets 10 um otherwise changes the plan and needs the same review first.
+     - the floorplan check (``scripts/check_floorplan.tcl``), which fails the top on its channel width

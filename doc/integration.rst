@@ -6,7 +6,9 @@ placed copies of the hardened ``echo_partition``. It is built in ASAP7 on a
 0.7 V supply, with signal routing up to M7 and its power grid on M7 to M9,
 so no chip wire can cross it. Its ports, registers and pin timing are given
 in the Interface of cascavel-rtg, and its floorplan and test structures in
-the Specification of cascavel-rtg.
+the Specification of cascavel-rtg. The outline is square, about 250.6 um on
+a side by the outline rule (Specification of cascavel-rtg, Top outline). The
+delivered LEF gives the exact size.
 
 Clocks
 ------
@@ -127,7 +129,7 @@ steps of 50 um with the rails matched.
 
 The block keeps its static drop within 3% of the supply per rail at 1.25
 times peak-load power, counted from the bumps. Drop in the package and the
-bumps themselves is the chip's. Peak load is all 64 targets at full gain
+bumps themselves is the chip's. Peak load is all 96 targets at full gain
 with clutter and noise on.
 
 Views
@@ -207,7 +209,7 @@ reset), ``BIST_CTRL`` (``1000``), ``BIST_STATUS`` (``1001``) and ``BYPASS``
 (``1111`` and every other code). ``IDCODE`` reads ``0x1CA5C001``, with the
 manufacturer field left 0 for the chip's owner to set.
 
-BIST runs March C- on all 11 memories at once, at 1.0 GHz. It is run and
+BIST runs March C- on all 15 memories at once, at 1.0 GHz. It is run and
 read as follows, with ``core_clk`` at 1.0 GHz, the core out of reset,
 ``test_mode`` low and playback stopped, since the test takes the memories:
 
@@ -215,13 +217,13 @@ read as follows, with ``core_clk`` at 1.0 GHz, the core out of reset,
 #. Load ``BIST_CTRL`` and shift a 1 into its start bit. Update-DR writes it,
    and the rising start bit starts the test.
 #. Wait at least 2,600 core cycles (130 ``tck`` cycles) in Run-Test/Idle.
-#. Load ``BIST_STATUS`` and shift out its 13 bits, bit 0 first. Bit 0 is
+#. Load ``BIST_STATUS`` and shift out its 17 bits, bit 0 first. Bit 0 is
    done, bit 1 is pass (done and no fail), and bit ``2 + m`` is the fail bit
-   of memory ``m``. Memories 0 to 7 are the code memories, 8 the target
-   table, 9 the antenna-pattern table and 10 the clutter profile.
+   of memory ``m``. Memories 0 to 11 are the code memories, 12 the target
+   table, 13 the antenna-pattern table and 14 the clutter profile.
 #. To run again, write the start bit 0 and then 1.
 
-The sequence takes about 3,500 core cycles. BIST destroys the memories'
+The sequence takes about 3,600 core cycles. BIST destroys the memories'
 contents, so software loads the code memories and tables again afterwards,
 and AXI accesses to the memories end with SLVERR while it runs.
 

@@ -2,7 +2,7 @@ Interface of cascavel-rtg
 =========================
 
 cascavel-rtg plays back the radar echoes of up to ``8 * 4 * LANES`` point
-targets (64 with ``LANES = 2``), with clutter and receiver noise, as 16-bit
+targets (96 with ``LANES = 3``), with clutter and receiver noise, as 16-bit
 complex baseband at 125 MS/s. This note gives everything that is seen at the
 block's ports and registers. The bench and the reference model are written
 from it, so every number that they need is stated here once.
@@ -227,7 +227,7 @@ Memory windows
      - clutter profile, 256 x 128
      - ``0x4000 + 16e``
      - word ``w`` (+4w) holds the scale of bin ``8e + 2w`` in [15:0] and of bin ``8e + 2w + 1`` in [31:16]
-   * - ``0x8000`` .. ``0x8000 + 0x800*4*LANES - 1``
+   * - ``0x8000`` .. ``0x8000 + 0x800*4*LANES - 1`` (``0xDFFF`` with ``LANES = 3``)
      - code memory ``g``, 256 x 64 each
      - ``0x8000 + 0x800g + 8e``
      - low word (+0): code phases ``8e`` .. ``8e+3``, phase ``8e+i`` in bits [8i+7:8i]; high word (+4): phases ``8e+4`` .. ``8e+7``
@@ -282,7 +282,7 @@ Loads
 
 A load copies the parameters of every target into the lanes' shadow
 registers. It latches ``BANK`` and the scan position as it starts, and takes
-exactly ``LOAD_CYCLES = 32*LANES + 32`` core cycles (96 with ``LANES = 2``),
+exactly ``LOAD_CYCLES = 32*LANES + 32`` core cycles (128 with ``LANES = 3``),
 during which ``LOAD_BUSY`` reads 1. A load starts when ``RUN`` rises, when
 ``BANK`` is written while ``RUN`` is 0, and at every accepted pulse that
 does not fall in a load. A pulse whose trigger is sampled at edge ``T'``
@@ -444,6 +444,13 @@ stages more), the two registers that carry the core reset to the partitions,
 and the synchroniser that carries the AXI reset to the core-side access
 logic. ``tdo`` is 0 while ``trst_n`` is low.
 
+The AXI slave closes its handshakes one stage ahead of its synchronous
+reset. From the second ``axi_clk`` rising edge after ``axi_rst_n`` falls,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low until the slave accepts transfers again, so no
+transfer is taken at that edge or later. A transfer taken at the first edge
+is cancelled with the other pending accesses and gets no response.
+
 Test access port
 ----------------
 
@@ -465,17 +472,18 @@ embedded in a larger die.
      - 1 bit, start. Update-DR writes it, Capture-DR loads its current value.
    * - ``BIST_STATUS``
      - ``1001``
-     - ``4*LANES + 5`` bits: [0] done, [1] pass (done and no fail), [2 + m] fail of memory ``m``
+     - ``4*LANES + 5`` bits (17 with ``LANES = 3``): [0] done, [1] pass (done and no fail), [2 + m] fail of memory ``m``
    * - ``BYPASS``
      - ``1111`` and every other code
      - 1 bit, captures 0
 
 Memory ``m`` is code memory ``g = m`` for ``m < 4*LANES``, then the target
-table, the antenna-pattern table and the clutter profile.
+table, the antenna-pattern table and the clutter profile (memories 12, 13
+and 14 with ``LANES = 3``).
 
 A rising start bit runs March C- on every memory at once, at the core clock.
 BIST is run with ``RUN`` at 0. Data registers shift out bit 0 first.
 Done is set when all have finished and holds, with the fail bits, until the
-next start or a core reset. A BIST destroys the memories' contents. The
-sequence from the first TAP reset to reading done takes about 3,500 core
-cycles: the limit is 20,000.
+next start or a core reset. A BIST destroys the memories' contents. From the
+first TAP reset to the read of a passing status, TAP access included, BIST
+must take at most 20,000 core cycles.

@@ -1,7 +1,7 @@
 Specification of cascavel-rtg
 =============================
 
-cascavel-rtg plays back the echoes that a radar would see from up to 64
+cascavel-rtg plays back the echoes that a radar would see from up to 96
 point targets, with clutter and receiver noise, as complex baseband at
 125 MS/s. It is the echo block of a radar test set's signal ASIC, built in
 ASAP7 with a 1.0 GHz core clock, so every output sample takes eight core
@@ -34,10 +34,13 @@ We harden one partition and place it four times in the top.
      - ``echo_partition``
      - ``u_part_sw`` (R0), ``u_part_se`` (MY), ``u_part_nw`` (MX), ``u_part_ne`` (R180)
 
-The size is set by ``LANES`` in ``cascavel_pkg``. It is 2, and 1 to 3 are
-accepted (32 to 96 targets, one code memory per lane). It is set in the
-package only and never overridden at an instance. Targets are numbered as in
-the Interface of cascavel-rtg, Target numbering.
+The size is set by ``LANES`` in ``cascavel_pkg``, which may be 1 to 3 (32 to
+96 targets, one code memory per lane). It is 3, so the block serves 96
+targets from 12 code memories. The first synthesis gave 13,350 partition
+cells with two lanes and 19,945 with three, and three is nearer the planned
+24,000 (run record Sizing the partition). ``LANES`` is set in the package
+only and never overridden at an instance. Targets are numbered as in the
+Interface of cascavel-rtg, Target numbering.
 
 Data flow
 ---------
@@ -97,8 +100,8 @@ bank is selected while playback is stopped, and at every pulse whose trigger
 did not fall in a load, so the first pulse after a start already plays the
 selected targets. The engine latches the bank and the scan position as the
 load starts and has priority on both tables, so a load takes a fixed
-``LOAD_CYCLES = 32*LANES + 32`` cycles. That time is the minimum trigger
-interval. The engine reads the tables at one target per cycle in the first
+``LOAD_CYCLES = 32*LANES + 32`` cycles, 128 with three lanes. That time is
+the minimum trigger interval. The engine reads the tables at one target per cycle in the first
 part of the load. Its last cycles carry the final targets through its
 pipeline, and during them the tables' port serves a waiting AXI access. Even
 with back-to-back loads at the shortest trigger interval, an AXI access to
@@ -193,9 +196,10 @@ The SRAM wrappers hold the BIST multiplexer in front of the macro pins.
 Memories
 --------
 
-With ``LANES = 2`` there are 11 macros, all single-port fakeram views of the
-kit with typical timing only. Their paths carry the 10% derate, and every
-figure that rests on them is an estimate.
+With ``LANES = 3`` there are 15 macros, the 12 code memories and the top's
+three tables, all single-port fakeram views of the kit with typical timing
+only. Their paths carry the 10% derate, and every figure that rests on them
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +318,12 @@ two flops without asynchronous reset follow the synchroniser, and every
 synchronous reset and every clock gate's reset term is taken from the
 second. A reset that asserts in mid cycle therefore reaches the logic only
 at a clock edge, and cannot cut a memory access or a gate enable short and
-so corrupt a word. ``trst_n`` instead clears its registers directly through
+so corrupt a word. The AXI slave's ready and valid outputs alone are gated
+by the first of the two flops, so its handshakes close one stage ahead of its
+synchronous reset and no transfer is taken from the second ``axi_clk`` edge
+after ``axi_rst_n`` falls. The slave's logic may still count a handshake in
+that cycle, and the reset clears it at the next edge before it writes
+anything. ``trst_n`` instead clears its registers directly through
 its synchroniser, so that it works with ``tck`` stopped. The minimum reset
 lengths in the Interface of cascavel-rtg, Resets, cover these stages, the
 two registers to the partitions and the synchroniser of the AXI reset's
@@ -369,6 +378,41 @@ Sign-off has four modes, one SDC each, sharing common files.
      - 1
      - 0
      - scan capture
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+In ``func`` and ``bist`` the scan paths are false: those from ``scan_in``,
+those through the partitions' ``scan_out`` pins and those to ``scan_out``
+(SCAN PATHS in the top's ``func`` and ``bist`` constraints). The partition's
+own ``func`` and ``bist`` constraints cut the paths to its ``scan_out`` pins
+for the same reason. Inside ``core_clk`` these paths carry nothing:
+
+- Each partition chain ends on a lockup latch, which feeds only the top's
+  end flop for that chain through the partition's ``scan_out`` pin. The end
+  flop feeds only its ``scan_out`` port.
+- ``scan_out`` carries no function outside the shift mode.
+- The scan inputs reach only the scan pins of the scan flops, and
+  ``scan_en = 0`` deselects those pins in both modes.
+
+The exceptions are needed because the partition's timing views keep their
+scan arcs whatever ``scan_en`` holds, so the top cannot see that they are
+off. The same paths are timed for setup and hold in ``shift`` and
+``capture`` at 100 MHz. The placement constraints cut only their setup, so
+that hold repair covers them from the first placement.
+
+Two checks hold the argument to the layout. The floorplan check traces every
+partition chain through its end flop to its ``scan_out`` port, and
+equivalence in functional mode is proved with ``scan_en`` and ``test_mode``
+held at 0 and the scan outputs left out, so no function depends on a cut
+path.
+
+The other exceptions are on the asynchronous inputs (``trigger``, the three
+resets) and on the two TAP crossings into and out of the core domain. Each
+is bounded to one core period, or ``trst_n`` to the TAP's 8 ns, without the
+clock trees' latency, and has no hold or removal check, because it enters
+its domain through a synchroniser or, as the BIST fail bits do, is held
+steady behind a synchronised bit.
 
 Partition interface
 -------------------
@@ -587,13 +631,15 @@ Shape
 
 The die is a rectangle with one partition at each corner, mirrored so that
 every notch faces the centre. A partition is an L, a square bounding box
-less a square notch at its inner corner. The four notches and the crossing
-of the channels form a central square that holds the top's logic and its
-three memories, equally far from all four partitions. Partition pins lie
-only on the two notch edges. The channels between partitions carry the
-top's wires from the edge ports to the centre. Top ports sit on their edge
-at the mouth of that edge's channel, because nothing but M7 can cross a
-partition.
+less a square notch at its inner corner, and its pins lie only on the two
+notch edges. Top ports sit on their edge at the mouth of that edge's
+channel, because nothing but M7 can cross a partition.
+
+The plan put the top's logic and its three memories in the central square
+that the four notches and the crossing of the channels form, equally far
+from all four partitions, with channels of at most 10 um that carry only
+the top's wires from the edge ports. As built, the notches hold none of the
+top's cells, and the top sits in channels 25.92 um wide (Top outline).
 
 Every side and offset is a multiple of 8.64 um vertically and 1.728 um
 horizontally. 8.64 um is the least common multiple of two cell rows
@@ -603,76 +649,138 @@ common multiple of the site width (0.054 um) and the pitches of the vertical
 layers M1, M3, M5 and M7 (0.036, 0.036, 0.048 and 0.064 um). The mirrored
 copies then keep rows, row supplies, tracks and pins on the top's grid.
 
-Sizes
+Notch
 ~~~~~
 
-Two areas wait for synthesis, the partition's cell area ``A_p`` and the
-top's ``A_t``, and every size but the channel width follows from them. The
-table gives each rule and its first estimate, which counts 24,000 cells per
-partition and 16,000 in the top at about 0.14 um2 each. The estimates are
-replaced at RTL freeze by the synthesized areas with scan flops. The top is
-held to the partitions' 54% utilization as well.
+The notch was sized so that the central square holds the top's cells
+``A_t`` and memories ``M_t`` at the partitions' 54% utilization. Its side
+``N`` is the smallest multiple of 8.64 um with
+``2N + w >= sqrt((A_t + M_t) / 0.54)``, where ``w`` is the channel width,
+the largest grid step not over 10 um (8.64 um). With
+``M_t = 16.72 x 42.0 + 8.36 x 42.0 + 16.72 x 84.0 = 2,458 um2`` and the first
+estimate ``A_t = 2,270 um2`` (16,000 cells at about 0.14 um2), ``N`` is
+43.2 um and the central square is 95.04 um on a side, 52% used.
+
+The flow keeps ``N = 43.2 um``. The synthesized top, at 2,870 um2 with its
+scan flops (Top outline), would give 51.84 um, but as built the notch holds none of the
+top's cells, so its size waits until FR-1 is settled (Design review).
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's outline is worked out from its synthesized netlist as the
+floorplan starts. The cell area ``A_p`` counts every flop at the area of the
+scan flop that replaces it and adds one lockup latch per chain, and ``M_p``
+is the area of the code memories. The core stands ``m = 0.54 um`` inside the
+die, so that no rail reaches the die edge and the supply pins stay on M6.
+
+- The core's L must hold ``A_L = (A_p + M_p) / 0.54``.
+- The height ``H`` is the multiple of 8.64 um nearest to
+  ``sqrt(A_L + (N - m)^2) + 2m``.
+- The width ``W`` is the narrowest multiple of 1.728 um for which the core's
+  L, ``(W - 2m)(H - 2m) - (N - m)^2``, holds ``A_L``.
 
 .. list-table::
    :header-rows: 1
 
    * - size
-     - rule
-     - first estimate
-   * - channel width ``w``
-     - largest grid step not over 10 um
-     - 8.64 um
-   * - top macro area ``M_t``
-     - 16.72 x 42.0 + 8.36 x 42.0 + 16.72 x 84.0
+     - value
+   * - cell area ``A_p``
+     - 3,564 um2 (19,945 cells)
+   * - code memory area ``M_p``
+     - 3 x 16.72 x 42.0 = 2,107 um2
+   * - L needed, ``A_L``
+     - 10,500 um2
+   * - die ``W x H``
+     - 112.32 x 112.32 um
+   * - notch ``N``
+     - 43.2 um
+   * - core L
+     - 10,554.5 um2
+   * - utilization
+     - 53.7% at the floorplan, 54.8% after placement
+
+The notch holds no row, cell, signal wire or supply strap of the partition.
+The partition's abstract leaves it open on every layer, so the top's wires
+reach the pins across it.
+
+The partition has 300 signal pins. They are 0.3 um long and end on the
+notch edges, 238 on the west edge on M4 (pulse and configuration, the
+parameter bus and the code memory access) and 62 on the south edge on M5
+(clock and reset, the sums, BIST and scan). Each group runs from the inner
+corner outward on every second track, which gives 450 places on each
+43.2 um edge, so the west edge is just over half full.
+
+Lane 0 fills the north arm of the L, lane 1 the east arm and lane 2 the
+corner between them. Lane 0's code memory stands beside the notch's west
+edge at the inner end of the north arm, against the core's north edge. The
+memories of lanes 1 and 2 stand side by side below the notch's south edge,
+lane 1's against the core's east edge and lane 2's west of it, with an 8 um
+channel between them for lane 1's pin wires. All three are placed R0, so
+their pin edges (west) face their lanes. Each stands 1.728 um back from its
+notch edge, room for the vias of the pins beside it, and the rows in that
+gap are left out because they are too short for taps. The macros block M1
+to M4 only, so the wires from the notch pins cross them on M5 and M6.
+
+Top outline
+~~~~~~~~~~~
+
+The placer, the legalizer and the placement check treat a hardened
+partition as its bounding box, and the partition's abstract is a rectangle.
+No top cell or memory can therefore stand in a notch. Cells placed there
+fail the legality check, and a polygonal die, tried instead, left router
+violations that could not be fixed. The top's logic and its three memories
+sit in the channels between the partitions, and the channels are widened
+until they hold them. This misses the requirement of at most 10 um and is
+open (Design review, FR-1). The floorplan check fails the top on its
+channel width.
+
+The channel width ``w`` is the least multiple of 8.64 um for which the cross
+of channels holds the top at 54% and each arm takes the widest memory with
+its halos:
+
+- ``2Dw - w^2 >= (A_t + M_t) / 0.54``, where ``D = 2S + w`` is the die side
+  and ``S`` the partition side,
+- ``w >= 16.72 + 2 x 2 um``, the widest memory with a 2 um halo on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+   * - top cell area ``A_t``, with scan flops, the 24 end flops and the 8 lockup latches
+     - 2,870 um2
+   * - top memory area ``M_t``
      - 2,458 um2
-   * - notch side ``N``
-     - smallest grid step with ``2N + w >= sqrt((A_t + M_t) / 0.54)``
-     - 43.2 um (``A_t`` = 2,270 um2)
-   * - central square side ``C``
-     - ``2N + w``
-     - 95.04 um (52% used)
-   * - partition code memory area ``M_p``
-     - ``LANES`` x 16.72 x 42.0
-     - 1,404 um2
-   * - partition area ``A_L``
-     - ``(A_p + M_p) / 0.54``
-     - 8,900 um2 (``A_p`` = 3,400 um2)
+   * - cross needed, ``(A_t + M_t) / 0.54``
+     - 9,867 um2
    * - partition side ``S``
-     - ``sqrt(A_L + N*N)``, to the nearest grid step
-     - 103.68 um (54.1% used)
-   * - die side
-     - ``2S + w``
-     - 216 um, 46,656 um2
+     - 112.32 um
+   * - channel ``w``
+     - 25.92 um (17.28 um gives 8,062 um2 and is narrower than a memory with its halos)
+   * - cross of channels
+     - 12,317 um2, 43.3% used
+   * - die side ``D``
+     - 250.56 um, 62,780 um2
 
-The channel width follows from the 10 um limit and the grid. Along a channel
-the top has three routing layers, with 224 tracks of M2, 180 of M4 and 135 of
-M6 in a horizontal channel and 240, 180 and 135 of M3, M5 and M7 in a
-vertical one. The busiest channel is the west one, with 118 signals (the
-AXI bus, ``trigger``, ``axi_clk`` and both resets), which is under a quarter
-of its tracks. The south channel carries 72 and the east channel 33. Pins
-on every second track of M4 and M6 on the west and east edges, or of M5 and
-M7 on the south edge, give 157 places in the 8.64 um of a channel's mouth,
-enough for the 118 on the west edge.
+These figures come from the outline rule applied to the synthesized
+netlists. None of them is yet recorded from a placed top with the
+three-lane partition.
 
-A partition has 297 pins at ``LANES = 2``. The two notch edges are 86.4 um
-long, and every second track of M4 on the vertical edge and of M5 on the
-horizontal one gives 900 places, three times the need.
+The clutter profile stands in the north arm just above the crossing, where
+``clutter_gen`` meets the adder tree. The target and antenna-pattern tables
+stand in the south arm below the crossing, near the inner end of the west
+arm, which holds the AXI slave and the parameter engine, and their pin
+edges face west towards the parameter engine. The 24 end flops of the
+partition chains are placed by their ``scan_out`` pins in the south
+channel's mouth. The rest of the top's logic is left to the placer, which
+draws it towards its ports, its memories and the partition pins.
 
-Placement
-~~~~~~~~~
-
-Inside a partition, each lane fills one arm of the L from the notch outward.
-The code memories sit next to the notch edges with their pin edges facing
-their lanes, and the BIST controller lies between them. The parameter bus
-enters and the sums leave at the notch. The macros block M1 to M4 only, so
-wires from the notch pins cross them on M5 and M6.
-
-In the central square, ``clutter_gen`` and the clutter profile sit in the
-middle. The target and antenna-pattern tables lie beside ``param_engine`` on
-the west half, near the AXI channel. The adder tree is at the centre, and the
-DAC output registers are at the east edge beside their pins. The trigger
-synchroniser sits by the trigger pin, and the TAP and the scan end flops lie
-near the south pins.
+The west channel carries 118 port signals (the AXI bus, ``trigger``,
+``axi_clk`` and both resets), the south channel 72 and the east channel 33.
+Ports take every second M4 track on the west and east edges and every
+second M5 track on the south edge, centred in the channel's mouth, which
+gives 270 places in 25.92 um.
 
 Power
 -----
@@ -684,12 +792,12 @@ and M9 for supplies only.
 Supply enters from bumps on one 50 um array across the die, with VDD and VSS
 alternating in a checkerboard, so each rail's nearest bumps are 70.7 um
 apart. The array is centred on the die with VDD at the centre, which gives 25
-bumps (13 VDD, 12 VSS) on the first estimate's 216 um die. The flow and
-sign-off read the same list of bump coordinates.
+bumps (13 VDD, 12 VSS) on the 250.56 um die of the outline rule. The flow
+and sign-off read the same list of bump coordinates.
 
-Peak load is all 64 targets at full gain with clutter and noise on, and the
+Peak load is all 96 targets at full gain with clutter and noise on, and the
 bench's workload run plays exactly that. The macros are counted at 2.5 mW
-for each 256x64, 1.5 mW for the 256x32 and 4 mW for the 256x128, 28 mW in
+for each 256x64, 1.5 mW for the 256x32 and 4 mW for the 256x128, 38 mW in
 all.
 
 The requirement is a static drop within 3% per rail at 1.25 times peak-load
@@ -759,12 +867,12 @@ chain's flops in shift order with their polarity.
 Memory BIST
 ~~~~~~~~~~~
 
-March C- runs on all 11 macros at once at 1.0 GHz. It is ten operations per
+March C- runs on all 15 macros at once at 1.0 GHz. It is ten operations per
 word, up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and
 up (r0), so 2,560 cycles for a 256-word memory at one operation per cycle,
 plus a few cycles at each change of element. Every macro has 256 words, so
-all finish together. Each partition's controller runs its code memories, and
-the top's runs the other three.
+all finish together. Each partition's controller runs its three code
+memories, and the top's runs the other three.
 
 The TAP's ``BIST_CTRL`` start bit crosses into the core domain through one
 synchroniser and reaches the partitions as ``bist_start``. Done comes back
@@ -795,15 +903,17 @@ cycles. One TCK period is 20 core cycles, so we keep the TAP sequence short.
    * - 4-bit instruction scan of ``BIST_STATUS``
      - 10
      - 200
-   * - 13-bit data scan of the status
-     - 18
-     - 360
+   * - 17-bit data scan of the status
+     - 22
+     - 440
    * - total
-     - 176
-     - about 3,500
+     - 180
+     - about 3,600
 
-The sequence therefore takes about 3,500 core cycles against the limit of
-20,000.
+The shortest sequence therefore takes about 3,600 core cycles against the
+limit of 20,000. The bench's ``bist`` run on the RTL also reads ``IDCODE``,
+checks ``BYPASS`` and polls the status until done, and measures
+``bist_cycles`` at 7,351.
 
 Sign-off
 --------
@@ -811,11 +921,10 @@ Sign-off
 Both levels are signed off by the sign-off command against the limits of
 ``cascavel`` and ``echo_partition``, in the four modes above at the slow
 and fast corners. The limits plan 48,000 cells for the partition and 32,000
-for the top, and allow synthesis up to 1.5 times that. The bench has ten runs: ``workload``,
-``ring_phase``, ``bank``, ``clutter``, ``latency_spread``, ``bist``,
-``core_reset``, ``axi_reset``, ``resets`` (``trst_n`` alone and all resets
-together) and ``registers``. It prints these figures, which the limits hold
-as goals.
+for the top, and allow synthesis up to 1.5 times that. The bench has eleven
+runs: ``workload``, ``ring_phase``, ``bank``, ``clutter``, ``latency``,
+``bist``, ``registers``, ``core_reset``, ``axi_reset``, ``tap_reset`` and
+``all_resets``. It prints these figures, which the limits hold as goals.
 
 .. list-table::
    :header-rows: 1
