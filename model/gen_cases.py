@@ -349,7 +349,7 @@ def clutter():
         script.profile_row(row, scales)
     for row in range(12, 16):
         script.profile_row(row, [0] * 8)
-    a1, a2 = ar2_words(cmath.rect(0.985, 0.15), cmath.rect(0.97, -0.6))
+    a1, a2 = ar2_words(cmath.rect(0.99, 0.15), cmath.rect(0.98, -0.6))
     script.write(CLUTTER_A1, a1)
     script.write(CLUTTER_A2, a2)
     script.write(NOISE_LEVEL, 0xC000)

@@ -1,6 +1,7 @@
   // DAC EXPECTATIONS
   localparam int SCENE_STATIC = 1;                  // samples from the static scene
   localparam int SCENE_ANY = 2;                     // timing only
+  localparam int SCENE_SOURCES = 3;                 // static scene with clutter and noise switched together
 
   bit vector_mode;
   int expect_count;
@@ -145,6 +146,8 @@
           scene_sample(sample, want_i, want_q);
           if (dac_i !== want_i || dac_q !== want_q)
             error($sformatf("sample %0d at cycle %0d is %h %h, expected %h %h", sample, now, dac_i, dac_q, want_i, want_q));
+        end else if (scene == SCENE_SOURCES && !optional) begin
+          sources_check(sample, now);
         end
       end else if (expected && !optional) begin
         error($sformatf("no dac_valid for sample %0d due at cycle %0d", sample, now));

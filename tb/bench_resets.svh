@@ -177,9 +177,15 @@
     scene_write();
     write_entry(target_address(200), 64'h0700_0070_0000_0070);
     for (int word = 0; word < 4; word++) write_ok(CLUTTER_PROFILE + 16'(16 * 5 + 4 * word), 32'h0505_0000 + word);
+
+    // Doppler steps move every phase until the long reset, which must clear them. The table's steps go back
+    // to 0 before it, so the pulse after it plays the static scene.
+    for (int target = 0; target < TARGETS; target++)
+      write_entry(target_address(target), {scene_entry_high(target), random_next() | 32'h0040_0000});
     playback_start(32'h0);
-    trigger_at(cycle + 4, random_phase(), SCENE_STATIC, 1'b1);
+    trigger_at(cycle + 4, random_phase(), SCENE_ANY, 1'b1);
     wait_cycles(60);
+    for (int target = 0; target < TARGETS; target++) write_entry(target_address(target), {scene_entry_high(target), 32'h0});
 
     // Long reset in mid-pulse and mid-access, checked inside and after
     fork

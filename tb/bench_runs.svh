@@ -228,8 +228,24 @@
     write_ok(target_address(0), 32'h1234_5678);
     write_ok(target_address(0) + 4, 32'h9ABC_DEF0);
     check_entry(target_address(0), 64'h9ABC_DEF0_1234_5678, "target table after BIST");
+    for (int memory = 0; memory < CODE_MEMS; memory++)
+      write_entry(code_address(memory, 200 + memory), {32'h5A00_0000 + memory, 32'h0000_00A5 + memory});
+    for (int memory = 0; memory < CODE_MEMS; memory++)
+      check_entry(code_address(memory, 200 + memory), {32'h5A00_0000 + memory, 32'h0000_00A5 + memory}, "code memory after BIST");
+    write_ok(ANTENNA_TABLE + 16'(4 * 77), 32'h7777_0770);
+    read_ok(ANTENNA_TABLE + 16'(4 * 77), 32'h7777_0770);
+    for (int word = 0; word < 4; word++) write_ok(CLUTTER_PROFILE + 16'(16 * 99 + 4 * word), 32'h0990_0099 + word);
+    for (int word = 0; word < 4; word++) read_ok(CLUTTER_PROFILE + 16'(16 * 99 + 4 * word), 32'h0990_0099 + word);
     tap_bist_control(1'b0, previous);
     if (previous !== 1'b1) error("BIST_CTRL did not capture its start bit");
+
+    // Every lane reads its code memory again in playback
+    scene_write();
+    playback_start(32'h0);
+    trigger_at(cycle + 4, random_phase(), SCENE_STATIC, 1'b1);
+    wait_cycles(250);
+    playback_stop();
+    wait_cycles(RUN_CLEAR_WAIT + 10);
 
     // A core reset clears done and the fail bits
     core_reset_pulse(CORE_RESET_MINIMUM, random_phase());
@@ -338,6 +354,9 @@
 
     // PLAYBACK REGISTERS
     playback_register_checks();
+
+    // SOURCE ENABLES
+    source_enable_checks();
   endtask
 
   task automatic memory_window_checks();
@@ -448,4 +467,45 @@
     read_ok(STATUS, LATCHED_BANK);
     read_ok(SCAN_POS, 32'hF);
     read_ok(CONTROL, BANK);
+  endtask
+
+  task automatic sources_write(input logic [31:0] control);
+    source_issue = cycle;
+    source_response = NEVER;
+    source_request = (control & CLUTTER_EN) != 0;
+    write_ok(CONTROL, control);
+    source_response = response_cycle - 2;
+  endtask
+
+  // Each write turns both sources on or off. Its start steps through the four AXI phases of the sample
+  // window, and the two pulses start on an even and an odd edge, so the switch meets all eight window phases.
+  task automatic source_enable_checks();
+    int rise_after;
+    int start;
+    write_ok(SCAN_STEP, 32'h0);
+    write_ok(CLUTTER_A1, SOURCE_A1);
+    write_ok(CLUTTER_A2, SOURCE_A2);
+    write_ok(NOISE_LEVEL, SOURCE_LEVEL);
+    for (int row = 0; row < SOURCE_ROWS; row++)
+      for (int word = 0; word < 4; word++)
+        write_ok(CLUTTER_PROFILE + 16'(16 * row + 4 * word), {16'(source_scale(8 * row + 2 * word + 1)), 16'(source_scale(8 * row + 2 * word))});
+    sources_reset();
+    playback_start(BANK);
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      rise_after = cycle + 4;
+      if ((rise_after + 1) % 2 != pulse) rise_after++;
+      trigger_at(rise_after, random_phase(), SCENE_SOURCES, 1'b1);
+      start = rise_after + 1;
+      for (int change = 0; change < 16; change++) begin
+        wait_cycle(start + 40 + 96 * change + 2 * ((change / 2) % 4));
+        sources_write(change % 2 == 0 ? RUN | BANK | CLUTTER_EN | NOISE_EN : RUN | BANK);
+      end
+      wait_cycles(96);
+    end
+
+    playback_stop();
+    wait_cycles(STOP_QUIET + 8);
+    if (source_switches != 32) error($sformatf("clutter and noise switched %0d times for 32 enable changes", source_switches));
+    $display("registers: clutter and noise switched together %0d times", source_switches);
   endtask

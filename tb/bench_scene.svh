@@ -1,5 +1,6 @@
   // STATIC SCENE
   // Every Doppler step is 0, so each phase stays at its reset value of 0 and a sample depends only on its number.
+  // Every target has a gain, so a phase that a reset left standing shows in the samples.
   localparam int SCENE_CODE_LENGTH = 24;
   localparam int SCENE_CODE_WORDS = 4;              // 32 code phases written per code memory
   localparam int SCENE_BEAMS = 3;
@@ -13,9 +14,9 @@
 
   function automatic void scene_define();
     for (int target = 0; target < TARGETS; target++) begin
-      scene_delay[target] = 0;
-      scene_gain[target] = 0;
-      scene_beam[target] = 0;
+      scene_delay[target] = target % 5;
+      scene_gain[target] = 200 + (target * 97) % 900;
+      scene_beam[target] = target % SCENE_BEAMS;
     end
     scene_delay[0] = 0;
     scene_gain[0] = 4095;
@@ -75,9 +76,8 @@
     return 16'(value);
   endfunction
 
-  function automatic void scene_sample(input int sample, output logic [15:0] out_i, output logic [15:0] out_q);
-    longint total_i;
-    longint total_q;
+  // Target sum of a sample, before rounding.
+  function automatic void scene_total(input int sample, output longint total_i, output longint total_q);
     total_i = 0;
     total_q = 0;
     for (int target = 0; target < TARGETS; target++) begin
@@ -92,8 +92,157 @@
       total_i += (cosine(theta) * gain) >>> 14;
       total_q += (sine(theta) * gain) >>> 14;
     end
+  endfunction
+
+  function automatic void scene_sample(input int sample, output logic [15:0] out_i, output logic [15:0] out_q);
+    longint total_i;
+    longint total_q;
+    scene_total(sample, total_i, total_q);
     out_i = saturate((total_i + 8) >>> 4);
     out_q = saturate((total_q + 8) >>> 4);
+  endfunction
+
+  // CLUTTER AND NOISE
+  localparam logic [31:0] SOURCE_A1 = 32'h2872_3FAC;         // poles 0.9 at 1.2 rad and 0.7 at -0.3 rad
+  localparam logic [31:0] SOURCE_A2 = 32'hE06B_E6F0;
+  localparam logic [31:0] SOURCE_LEVEL = 32'h1800;
+  localparam int SOURCE_ROWS = 32;                           // profile rows written, bins 0 to 255
+  localparam int SOURCE_SETTLE = 40;                         // write response to the first window that must follow it
+
+  int unsigned source_state [4];                             // clutter I, clutter Q, noise I, noise Q
+  int source_y1 [2];
+  int source_y2 [2];
+  bit sources_on;                                            // as the last checked sample showed
+  bit source_request;                                        // as the last CONTROL write asked
+  int source_issue;                                          // cycle before the last CONTROL write started
+  int source_response;                                       // first BVALID cycle of that write
+  int source_switches;
+
+  function automatic int source_scale(input int bin);
+    return 2048 + (bin * 471) % 14336;
+  endfunction
+
+  function automatic void sources_reset();
+    source_state = '{32'h2545_F491, 32'h9E37_79B9, 32'h6A09_E667, 32'hBB67_AE85};
+    source_y1 = '{0, 0};
+    source_y2 = '{0, 0};
+    sources_on = 1'b0;
+    source_request = 1'b0;
+    source_issue = NEVER;
+    source_response = NEVER;
+    source_switches = 0;
+  endfunction
+
+  function automatic int gaussian_draw(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return int'(state[7:0]) + int'(state[15:8]) + int'(state[23:16]) + int'(state[31:24]) - 510;
+  endfunction
+
+  function automatic int clamp16(input longint value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return int'(value);
+  endfunction
+
+  // Both sources drawn for one sample: the new states and the clutter and noise parts.
+  function automatic void sources_draw(input int sample, inout int unsigned state [4], inout int y1 [2], inout int y2 [2],
+                                       output longint clutter [2], output longint noise [2]);
+    longint a1 [2];
+    longint a2 [2];
+    longint filtered [2];
+    int x [2];
+    int v [2];
+    int y [2];
+    int scale;
+    a1 = '{longint'($signed(SOURCE_A1[15:0])), longint'($signed(SOURCE_A1[31:16]))};
+    a2 = '{longint'($signed(SOURCE_A2[15:0])), longint'($signed(SOURCE_A2[31:16]))};
+    x[0] = gaussian_draw(state[0]);
+    x[1] = gaussian_draw(state[1]);
+    v[0] = gaussian_draw(state[2]);
+    v[1] = gaussian_draw(state[3]);
+    filtered[0] = a1[0] * y1[0] - a1[1] * y1[1] + a2[0] * y2[0] - a2[1] * y2[1];
+    filtered[1] = a1[0] * y1[1] + a1[1] * y1[0] + a2[0] * y2[1] + a2[1] * y2[0];
+    y[0] = clamp16((filtered[0] >>> 14) + 16 * x[0]);
+    y[1] = clamp16((filtered[1] >>> 14) + 16 * x[1]);
+    y2 = y1;
+    y1 = y;
+    scale = source_scale(sample);
+    for (int part = 0; part < 2; part++) begin
+      clutter[part] = (longint'(y[part]) * scale) >>> 16;
+      noise[part] = (longint'(v[part]) * longint'(SOURCE_LEVEL)) >>> 12;
+    end
+  endfunction
+
+  // One CONTROL write switches clutter and noise together, so a sample shows both sources or neither. The
+  // switch may fall at any sample whose window begins between the write and SOURCE_SETTLE cycles after its response.
+  function automatic void sources_check(input int sample, input int now);
+    longint total_i;
+    longint total_q;
+    longint clutter [2];
+    longint noise [2];
+    int unsigned state [4];
+    int y1 [2];
+    int y2 [2];
+    int window;
+    bit allow_on;
+    bit allow_off;
+    bit matches_on;
+    bit matches_off;
+    logic [15:0] off_i;
+    logic [15:0] off_q;
+    logic [15:0] on_i;
+    logic [15:0] on_q;
+
+    if (sample >= 8 * SOURCE_ROWS) begin
+      error($sformatf("sample %0d lies beyond the clutter profile rows written", sample));
+      return;
+    end
+    scene_total(sample, total_i, total_q);
+    off_i = saturate((total_i + 8) >>> 4);
+    off_q = saturate((total_q + 8) >>> 4);
+    state = source_state;
+    y1 = source_y1;
+    y2 = source_y2;
+    sources_draw(sample, state, y1, y2, clutter, noise);
+    on_i = saturate((total_i + 16 * clutter[0] + 16 * noise[0] + 8) >>> 4);
+    on_q = saturate((total_q + 16 * clutter[1] + 16 * noise[1] + 8) >>> 4);
+
+    window = now - SAMPLE_LATENCY + WINDOW_START;
+    allow_on = sources_on;
+    allow_off = !sources_on;
+    if (source_issue != NEVER && window >= source_issue) begin
+      if (source_request) allow_on = 1'b1;
+      else allow_off = 1'b1;
+      if (source_response != NEVER && window >= source_response + SOURCE_SETTLE) begin
+        allow_on = source_request;
+        allow_off = !source_request;
+      end
+    end
+
+    matches_on = allow_on && dac_i === on_i && dac_q === on_q;
+    matches_off = allow_off && dac_i === off_i && dac_q === off_q;
+
+    // Where both fit, the sources keep their state.
+    if (matches_on && (sources_on || !matches_off)) begin
+      if (!sources_on) source_switches++;
+      sources_on = 1'b1;
+      source_state = state;
+      source_y1 = y1;
+      source_y2 = y2;
+    end else if (matches_off) begin
+      if (sources_on) source_switches++;
+      sources_on = 1'b0;
+    end else if (allow_on && allow_off) begin
+      error($sformatf("sample %0d at cycle %0d is %h %h, expected %h %h with clutter and noise or %h %h with neither",
+                      sample, now, dac_i, dac_q, on_i, on_q, off_i, off_q));
+    end else if (allow_on) begin
+      error($sformatf("sample %0d at cycle %0d is %h %h, expected %h %h with clutter and noise", sample, now, dac_i, dac_q,
+                      on_i, on_q));
+    end else begin
+      error($sformatf("sample %0d at cycle %0d is %h %h, expected %h %h with neither", sample, now, dac_i, dac_q, off_i, off_q));
+    end
   endfunction
 
   // SCENE SETUP
