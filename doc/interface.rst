@@ -397,7 +397,9 @@ While ``NOISE_EN`` is 1 the noise generators draw once each for each output
 sample, giving ``v``, and noise ``w = (v * NOISE_LEVEL) >>> 12``. A disabled
 source contributes 0 and keeps its state. A change of an enable, a
 coefficient or the level takes effect at a sample whose window begins at
-least 40 cycles after the write's response.
+least 40 cycles after the write's response. One ``CONTROL`` write switches
+clutter and noise at the same sample, and a sample whose window began
+before the write started keeps the old setting.
 
 Output
 ~~~~~~
