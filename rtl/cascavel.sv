@@ -98,7 +98,6 @@ module cascavel
   logic [7:0]                             scan_position;
   logic                                   clutter_enable;
   logic                                   noise_enable;
-  logic [11:0]                            part_code_length;
 
   // TABLES AND PROFILE
   logic                                   table_hold;
@@ -153,10 +152,7 @@ module cascavel
   logic                                   bist_control_tdo;
   logic                                   bist_status_tdo;
 
-  // PARTITION PINS
-  logic [PARTITIONS-1:0]                  part_pulse_start;
-  logic [PARTITIONS-1:0]                  part_pulse_commit;
-  logic [PARTITIONS-1:0]                  part_run;
+  // PARAMETER BUS AND CODE ACCESS
   logic [PARTITIONS-1:0]                  param_valid;
   logic [TARGET_BITS-1:0]                 param_target;
   logic [11:0]                            param_delay;
@@ -167,9 +163,30 @@ module cascavel
   logic                                   code_write;
   logic [LANE_BITS-1:0]                   code_lane;
   logic [7:0]                             code_address;
+  logic                                   code_high;
   logic [63:0]                            code_wdata;
   logic [PARTITIONS-1:0]                  code_rvalid;
-  logic [PARTITIONS-1:0][63:0]            code_rdata;
+  logic [PARTITIONS-1:0][31:0]            code_rdata;
+
+  // PARTITION PINS
+  logic [PARTITIONS-1:0]                  part_pulse_start;
+  logic [PARTITIONS-1:0]                  part_pulse_commit;
+  logic [PARTITIONS-1:0]                  part_run;
+  logic [PARTITIONS-1:0][11:0]            part_code_length;
+  logic [PARTITIONS-1:0]                  part_param_valid;
+  logic [PARTITIONS-1:0][TARGET_BITS-1:0] part_param_target;
+  logic [PARTITIONS-1:0][11:0]            part_param_delay;
+  logic [PARTITIONS-1:0][31:0]            part_param_step;
+  logic [PARTITIONS-1:0][15:0]            part_param_gain;
+  logic [PARTITIONS-1:0][15:0]            part_param_phase;
+  logic [PARTITIONS-1:0]                  part_code_request;
+  logic [PARTITIONS-1:0]                  part_code_write;
+  logic [PARTITIONS-1:0][LANE_BITS-1:0]   part_code_lane;
+  logic [PARTITIONS-1:0][7:0]             part_code_address;
+  logic [PARTITIONS-1:0]                  part_code_high;
+  logic [PARTITIONS-1:0][63:0]            part_code_wdata;
+  logic [PARTITIONS-1:0]                  part_code_rvalid;
+  logic [PARTITIONS-1:0][63:0]            part_code_rdata;
   logic [PARTITIONS-1:0]                  part_bist_start;
   logic [PARTITIONS-1:0]                  part_bist_done;
   logic [PARTITIONS-1:0][LANES-1:0]       part_bist_fail;
@@ -297,10 +314,6 @@ module cascavel
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    part_code_length <= code_length;
-  end
-
   // CORE-SIDE ACCESS
   core_access u_core_access (
     .clk                     (core_clk),
@@ -345,6 +358,7 @@ module cascavel
     .code_write              (code_write),
     .code_lane               (code_lane),
     .code_address            (code_address),
+    .code_high               (code_high),
     .code_wdata              (code_wdata),
     .code_rvalid             (code_rvalid),
     .code_rdata              (code_rdata)
@@ -579,6 +593,41 @@ module cascavel
     .bist_running     (bist_running)
   );
 
+  // PARTITION PORT REGISTERS
+  // Each partition has its own copy of the registers that drive its
+  // parameter, configuration and code request pins, and its own register of
+  // the read data, so that every copy can stand at its partition's notch.
+  // The parameter bus and code accesses take one cycle more for it, which
+  // the load schedule and the AXI handshake absorb. The copies have no
+  // reset of their own, because every valid or request copy follows a
+  // source that is reset.
+  for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_port
+    always_ff @(posedge core_clk) begin
+      part_code_length[partition] <= code_length;
+      part_param_valid[partition] <= param_valid[partition];
+      part_param_target[partition] <= param_target;
+      part_param_delay[partition] <= param_delay;
+      part_param_step[partition] <= param_step;
+      part_param_gain[partition] <= param_gain;
+      part_param_phase[partition] <= param_phase;
+    end
+
+    always_ff @(posedge core_clk) begin
+      part_code_request[partition] <= code_request[partition];
+      part_code_write[partition] <= code_write;
+      part_code_lane[partition] <= code_lane;
+      part_code_address[partition] <= code_address;
+      part_code_high[partition] <= code_high;
+      part_code_wdata[partition] <= code_wdata;
+    end
+
+    // Only the addressed word goes on to the access logic.
+    always_ff @(posedge core_clk) begin
+      code_rvalid[partition] <= part_code_rvalid[partition];
+      code_rdata[partition] <= part_code_high[partition] ? part_code_rdata[partition][63:32] : part_code_rdata[partition][31:0];
+    end
+  end
+
   // PARTITIONS
   echo_partition u_part_sw (
     .core_clk        (core_clk),
@@ -586,20 +635,20 @@ module cascavel
     .pulse_start     (part_pulse_start[0]),
     .pulse_commit    (part_pulse_commit[0]),
     .cfg_run         (part_run[0]),
-    .cfg_code_length (part_code_length),
-    .param_valid     (param_valid[0]),
-    .param_target    (param_target),
-    .param_delay     (param_delay),
-    .param_step      (param_step),
-    .param_gain      (param_gain),
-    .param_phase     (param_phase),
-    .code_req        (code_request[0]),
-    .code_write      (code_write),
-    .code_lane       (code_lane),
-    .code_addr       (code_address),
-    .code_wdata      (code_wdata),
-    .code_rvalid     (code_rvalid[0]),
-    .code_rdata      (code_rdata[0]),
+    .cfg_code_length (part_code_length[0]),
+    .param_valid     (part_param_valid[0]),
+    .param_target    (part_param_target[0]),
+    .param_delay     (part_param_delay[0]),
+    .param_step      (part_param_step[0]),
+    .param_gain      (part_param_gain[0]),
+    .param_phase     (part_param_phase[0]),
+    .code_req        (part_code_request[0]),
+    .code_write      (part_code_write[0]),
+    .code_lane       (part_code_lane[0]),
+    .code_addr       (part_code_address[0]),
+    .code_wdata      (part_code_wdata[0]),
+    .code_rvalid     (part_code_rvalid[0]),
+    .code_rdata      (part_code_rdata[0]),
     .bist_start      (part_bist_start[0]),
     .bist_done       (part_bist_done[0]),
     .bist_fail       (part_bist_fail[0]),
@@ -618,20 +667,20 @@ module cascavel
     .pulse_start     (part_pulse_start[1]),
     .pulse_commit    (part_pulse_commit[1]),
     .cfg_run         (part_run[1]),
-    .cfg_code_length (part_code_length),
-    .param_valid     (param_valid[1]),
-    .param_target    (param_target),
-    .param_delay     (param_delay),
-    .param_step      (param_step),
-    .param_gain      (param_gain),
-    .param_phase     (param_phase),
-    .code_req        (code_request[1]),
-    .code_write      (code_write),
-    .code_lane       (code_lane),
-    .code_addr       (code_address),
-    .code_wdata      (code_wdata),
-    .code_rvalid     (code_rvalid[1]),
-    .code_rdata      (code_rdata[1]),
+    .cfg_code_length (part_code_length[1]),
+    .param_valid     (part_param_valid[1]),
+    .param_target    (part_param_target[1]),
+    .param_delay     (part_param_delay[1]),
+    .param_step      (part_param_step[1]),
+    .param_gain      (part_param_gain[1]),
+    .param_phase     (part_param_phase[1]),
+    .code_req        (part_code_request[1]),
+    .code_write      (part_code_write[1]),
+    .code_lane       (part_code_lane[1]),
+    .code_addr       (part_code_address[1]),
+    .code_wdata      (part_code_wdata[1]),
+    .code_rvalid     (part_code_rvalid[1]),
+    .code_rdata      (part_code_rdata[1]),
     .bist_start      (part_bist_start[1]),
     .bist_done       (part_bist_done[1]),
     .bist_fail       (part_bist_fail[1]),
@@ -650,20 +699,20 @@ module cascavel
     .pulse_start     (part_pulse_start[2]),
     .pulse_commit    (part_pulse_commit[2]),
     .cfg_run         (part_run[2]),
-    .cfg_code_length (part_code_length),
-    .param_valid     (param_valid[2]),
-    .param_target    (param_target),
-    .param_delay     (param_delay),
-    .param_step      (param_step),
-    .param_gain      (param_gain),
-    .param_phase     (param_phase),
-    .code_req        (code_request[2]),
-    .code_write      (code_write),
-    .code_lane       (code_lane),
-    .code_addr       (code_address),
-    .code_wdata      (code_wdata),
-    .code_rvalid     (code_rvalid[2]),
-    .code_rdata      (code_rdata[2]),
+    .cfg_code_length (part_code_length[2]),
+    .param_valid     (part_param_valid[2]),
+    .param_target    (part_param_target[2]),
+    .param_delay     (part_param_delay[2]),
+    .param_step      (part_param_step[2]),
+    .param_gain      (part_param_gain[2]),
+    .param_phase     (part_param_phase[2]),
+    .code_req        (part_code_request[2]),
+    .code_write      (part_code_write[2]),
+    .code_lane       (part_code_lane[2]),
+    .code_addr       (part_code_address[2]),
+    .code_wdata      (part_code_wdata[2]),
+    .code_rvalid     (part_code_rvalid[2]),
+    .code_rdata      (part_code_rdata[2]),
     .bist_start      (part_bist_start[2]),
     .bist_done       (part_bist_done[2]),
     .bist_fail       (part_bist_fail[2]),
@@ -682,20 +731,20 @@ module cascavel
     .pulse_start     (part_pulse_start[3]),
     .pulse_commit    (part_pulse_commit[3]),
     .cfg_run         (part_run[3]),
-    .cfg_code_length (part_code_length),
-    .param_valid     (param_valid[3]),
-    .param_target    (param_target),
-    .param_delay     (param_delay),
-    .param_step      (param_step),
-    .param_gain      (param_gain),
-    .param_phase     (param_phase),
-    .code_req        (code_request[3]),
-    .code_write      (code_write),
-    .code_lane       (code_lane),
-    .code_addr       (code_address),
-    .code_wdata      (code_wdata),
-    .code_rvalid     (code_rvalid[3]),
-    .code_rdata      (code_rdata[3]),
+    .cfg_code_length (part_code_length[3]),
+    .param_valid     (part_param_valid[3]),
+    .param_target    (part_param_target[3]),
+    .param_delay     (part_param_delay[3]),
+    .param_step      (part_param_step[3]),
+    .param_gain      (part_param_gain[3]),
+    .param_phase     (part_param_phase[3]),
+    .code_req        (part_code_request[3]),
+    .code_write      (part_code_write[3]),
+    .code_lane       (part_code_lane[3]),
+    .code_addr       (part_code_address[3]),
+    .code_wdata      (part_code_wdata[3]),
+    .code_rvalid     (part_code_rvalid[3]),
+    .code_rdata      (part_code_rdata[3]),
     .bist_start      (part_bist_start[3]),
     .bist_done       (part_bist_done[3]),
     .bist_fail       (part_bist_fail[3]),

@@ -54,9 +54,10 @@ module core_access
   output logic                                code_write,
   output logic [LANE_BITS-1:0]                code_lane,
   output logic [7:0]                          code_address,
+  output logic                                code_high,        // the read returns the upper word
   output logic [63:0]                         code_wdata,
   input  logic [PARTITIONS-1:0]               code_rvalid,
-  input  logic [PARTITIONS-1:0][63:0]         code_rdata
+  input  logic [PARTITIONS-1:0][31:0]         code_rdata
 );
 
   localparam logic [15:0] STATUS_ADDRESS = 16'h0008;
@@ -221,7 +222,7 @@ module core_access
           if (code_rvalid[read_partition]) begin
             state <= DONE;
             acknowledge <= 1'b1;
-            rdata <= access_address[2] ? code_rdata[read_partition][63:32] : code_rdata[read_partition][31:0];
+            rdata <= code_rdata[read_partition];
           end
         end
 
@@ -257,6 +258,7 @@ module core_access
       read_partition <= code_partition;
       code_lane <= code_memory_lane;
       code_address <= access_address[10:3];
+      code_high <= access_address[2];
       code_wdata <= {access_wdata, code_buffer};
     end
   end

@@ -18,7 +18,6 @@ module noise_gen (
   logic               enable_previous;
   logic [4:0]         settle_count;
   logic               active;
-  logic               contribute;
   logic               commit;
   logic signed [10:0] draw_i;
   logic signed [10:0] draw_q;
@@ -51,14 +50,6 @@ module noise_gen (
 
   assign commit = sample_valid && active;
   assign gate_enable = enable || active || !reset_n || bist_active;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      contribute <= 1'b0;
-    end else begin
-      contribute <= active;
-    end
-  end
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -113,7 +104,19 @@ module noise_gen (
     .product (scaled_q)
   );
 
-  assign noise_i = contribute ? 15'(scaled_i >>> 12) : 15'sd0;
-  assign noise_q = contribute ? 15'(scaled_q >>> 12) : 15'sd0;
+  // OUTPUT REGISTER
+  // The noise leaves through a register on the free-running clock, so the
+  // multiplier's sum stage stays beside the multiplier and the wire to the
+  // adder tree has a cycle of its own. A draw holds for a whole sample, so
+  // the adder tree takes the same value as from the product directly.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      noise_i <= '0;
+      noise_q <= '0;
+    end else begin
+      noise_i <= active ? 15'(scaled_i >>> 12) : 15'sd0;
+      noise_q <= active ? 15'(scaled_q >>> 12) : 15'sd0;
+    end
+  end
 
 endmodule

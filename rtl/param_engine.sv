@@ -39,8 +39,10 @@ module param_engine
   localparam int COUNT_BITS = $clog2(LOAD_CYCLES);
   localparam int INDEX_BITS = $clog2(TARGETS);
 
-  // The first parameter leaves six cycles after its table read, which puts it
-  // ten cycles behind the pulse_start that left the top with the load request.
+  // The first parameter reaches the partition pins seven cycles after its
+  // table read, through the output register here and the partition's own
+  // copy in the top. That puts it eleven cycles behind the pulse_start that
+  // left the top with the load request.
   localparam int READ_START = 4;
   localparam int HOLD_CYCLES = READ_START + TARGETS + 2;
 

@@ -35,11 +35,19 @@ set centre_x [expr {$part_width + $channel / 2}]
 set centre_y [expr {$part_height + $channel / 2}]
 
 # MEMORIES
-# The clutter profile stands in the north arm of the channel cross, just
-# above the crossing, where clutter_gen meets the adder tree. The target and
+# The clutter profile stands in the north arm of the channel cross, above
+# the crossing, where clutter_gen meets the adder tree. The target and
 # antenna-pattern tables stand in the south arm below the crossing, near the
 # inner end of the west arm, which holds the AXI slave and the parameter
 # engine. Their pin edges face west, towards the parameter engine.
+#
+# The arm beside a memory is too narrow for rows, so a memory's input
+# multiplexers stand in rows at one of its ends, and both tables have their
+# write data pins in their upper half. Each table therefore stands one step
+# of the 8.64 um grid below the crossing or the table above it, which leaves
+# it rows of its own just above its pins. The clutter profile stands the same
+# step above the crossing, which adds rows next to the crossing, where most
+# of the top's logic meets.
 set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "echo_partition"} {
@@ -50,6 +58,7 @@ set places [list \
     fakeram_256x128 {above} \
     fakeram_256x64 {below} \
     fakeram7_256x32 {below_second}]
+set grid 8.64
 set below_y [expr {$part_height}]
 foreach {master where} $places {
     set inst [dict get $memories $master]
@@ -57,14 +66,14 @@ foreach {master where} $places {
     set x [expr {floor(($centre_x - $macro_width / 2) / $site) * $site}]
     switch $where {
         above {
-            set y [expr {$part_height + $channel + $halo}]
+            set y [expr {$part_height + $channel + $halo + $grid}]
         }
         below {
-            set y [expr {$part_height - $macro_height - $halo}]
+            set y [expr {$part_height - $macro_height - $halo - $grid}]
             set below_y $y
         }
         below_second {
-            set y [expr {$below_y - $macro_height - 2 * $halo}]
+            set y [expr {$below_y - $macro_height - 2 * $halo - $grid}]
         }
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
