@@ -91,8 +91,54 @@ the die grows to 250.56 um and the channel arms to 112 um, so the top's
 logic spreads along them and every path that crosses between the centre
 and a partition's notch pins misses. One register of the engine drives
 all four partitions' parameter pins, through 180 fF of wire and buffers
-(1,159 ps of arrival). The fix is in the RTL: a register copy per
-partition at its notch, and a register on each partition's read data and
-sums where they arrive.
+(1,159 ps of arrival).
+
+T5 fixed these in the RTL and the macro placement, with the latency to the
+DAC unchanged:
+
+- each partition has its own copy of the registers that drive its pins,
+  and a register on its read data, so parameters reach the pins 11 cycles
+  after ``pulse_start`` instead of 10,
+- the adder tree pairs the partitions by the channel arm that their pins
+  face (south-west with north-west, south-east with north-east) and adds
+  with carry selects,
+- the noise output leaves a register,
+- each top memory stands one 8.64 um row step from the crossing or from
+  the memory above it, because a channel arm beside a memory is narrower
+  than 14 um and has no rows, so the target table's write-data logic had
+  been placed at the far end of the south arm (-107 to -205 ps on
+  ``wd_in``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step towards T5
+     - WNS (ps)
+     - TNS (ps)
+   * - T4
+     - -348.3
+     - -3,284
+   * - pin-register copies, read-data registers, noise register
+     - -158.8
+     - -749
+   * - pairing by channel arm
+     - -157.5
+     - -533
+   * - memories one row step apart
+     - +0.5
+     - 0
+   * - 80 ps setup uncertainty between ``core_clk`` and ``axi_clk``
+     - -37 to -73
+     -
+   * - carry selects and final memory spacing (T5)
+     - +18.1
+     - 0
+
+The margin is thin: small netlist changes moved the placed slack by
+100 ps or more, and the worst paths left are the top's own adds (the
+partition total at +18 ps, the noise multiplier at +50 ps, the clutter
+multipliers at +62 ps). Placement regions for the port registers and the
+adder stages were tried and dropped, since the legalizer could not place
+about 1,100 cells in them.
 
 Not run: clock tree, routing, hold, any corner but SS.

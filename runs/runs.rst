@@ -129,6 +129,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 16,771
      -
      - placement_
+   * - T5
+     - cascavel, three-lane views
+     - global placement
+     - +18.1
+     - 0
+     - +14.3 (ideal clocks)
+     - 3 edges, free tracks
+     -
+     - 18,635
+     - 5,319
+     - placement_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
