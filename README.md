@@ -17,10 +17,9 @@ memories along the notch edges, the notch at the north-east corner. Made by
 `save_image` from `build/flow/echo_partition/placed.def`.*
 
 **Status: not signed off.** Both levels are synthesized and placed at
-1.0 GHz. The partition meets setup after placement. The top misses setup by
-348 ps since it was placed with the three-lane partitions, and its channels
-are 25.92 um wide against the 10 um required. Neither level has a clock tree,
-routing or a sign-off run yet.
+1.0 GHz, and both meet setup at the slow corner after placement. The top's
+channels are 25.92 um wide against the 10 um required. Neither level has a
+clock tree, routing or a sign-off run yet.
 
 ## Targets
 
@@ -30,25 +29,24 @@ recorded in [runs/](runs/runs.rst).
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, partition, func at SS | no negative slack | +47.3 ps after placement, ideal clocks | P2 |
-| setup, top, func at SS | no negative slack | -348.3 ps after placement, ideal clocks (open) | T4 |
-| hold, both levels, every mode | no negative slack | not measured yet (no clock tree) | |
+| setup, top, func at SS | no negative slack | +18.1 ps after placement, ideal clocks | T5 |
+| hold, both levels, every mode | no negative slack | not measured with a clock tree yet; top +14.3 ps at placement with ideal clocks | T5 |
 | SLVT share | at most 35% per level | 3.2% partition, 6.2% top, at synthesis | S2 |
 | static IR drop at 1.25 x peak power | 3% over both levels (0.6% partition, 1.8% top at workload power) | not measured yet | |
-| scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops (0.08%), top 8 x 433 to 434 (0.12%), after placement | P2, T4 |
-| lockup latches | at every domain change and partition chain end | 6 per partition, 2 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | P2, T4 |
+| scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops (0.08%), top 8 x 540 to 541 (0.14%), after placement | P2, T5 |
+| lockup latches | at every domain change and partition chain end | 6 per partition, 2 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | P2, T5 |
 | March C- BIST through the TAP | within 20,000 core cycles in final-netlist simulation | 7,351 cycles in RTL simulation, no fail; final netlist not simulated yet | bench `+test=bist` |
 | trigger latency | at most 40 core cycles | 33 from the trigger pin (32 from the sampling edge) | bench `+test=workload` |
 | trigger latency spread | at most 1 cycle | 0 | bench `+test=latency` |
 | cycles per sample within a pulse | exactly 8 | 8 | bench `+test=workload` |
 | partition utilization | 54% of the L at the start | 54.8% after placement | P2 |
-| channels between partitions | at most 10 um | 25.92 um (open) | T4 |
-| cells per partition and in the top | 24,000 and 16,000 planned | 19,945 and 16,771 at synthesis | S2, T3 |
+| channels between partitions | at most 10 um | 25.92 um (open) | T5 |
+| cells per partition and in the top | 24,000 and 16,000 planned | 19,945 and 18,635 at synthesis | S2, T5 |
 
 ## What is open
 
-- Top setup after placement (-348.3 ps): the paths between the centre and
-  the partitions' notch pins. Each partition is to get its own copy of the
-  registers that drive its pins.
+- The top's placed setup margin is thin (+18.1 ps) and has moved by 100 ps
+  with small netlist changes.
 - The top's channels: the placement tools take a hardened partition as its
   bounding box, so the top's logic cannot stand in the notches as the
   specification plans, and sits in 25.92 um channels instead. This changes
