@@ -28,7 +28,17 @@ place-top: synth-top place-partition
 	$(MAKE) -f flow/flow.mk DESIGN=echo_partition abstract
 	$(MAKE) -f flow/flow.mk DESIGN=cascavel NETLIST=build/synth/cascavel/cascavel.v place
 
+# The partition from the clock tree to its GDS and views. Both are rebuilt
+# only where a stage's inputs have changed.
+.PHONY: route-partition
+route-partition: place-partition
+	$(MAKE) -f flow/flow.mk DESIGN=echo_partition NETLIST=build/synth/echo_partition/echo_partition.v route
+
 # SIGN-OFF
+.PHONY: signoff-partition
+signoff-partition: route-partition
+	signoff run signoff/echo_partition.toml -j 4 --out build/signoff/echo_partition
+
 # The partition is judged once its chains are stitched, since its mission-mode
 # false path to scan_out matches no path before.
 early-partition: place-partition

@@ -42,8 +42,17 @@ if {[info exists ::env(LIBERTY)]} {
     foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
         read_liberty $platform/lib/NLDM/$macro.lib
     }
-    read_sdc $::env(SDC)
+    # A routed database comes with its extraction and a built tree, so the
+    # port budgets follow the registers' mean clock arrival.
     source $platform/setRC.tcl
-    estimate_parasitics -placement
+    if {[info exists ::env(SPEF)]} {
+        read_spef $::env(SPEF)
+        set ::clock_tree_built 1
+        read_sdc $::env(SDC)
+        set_propagated_clock [all_clocks]
+    } else {
+        read_sdc $::env(SDC)
+        estimate_parasitics -placement
+    }
     write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) $::env(LIBERTY)
 }

@@ -11,10 +11,12 @@ endif
 
 WORK := $(abspath build/flow/$(DESIGN))
 RESULTS := $(WORK)/results/asap7/$(DESIGN)/base
+LOGS := $(WORK)/logs/asap7/$(DESIGN)/base
 STAMPS := $(WORK)/stamps
 CONFIG := flow/$(DESIGN)/config.mk
 HOOKS := $(wildcard flow/$(DESIGN)/*.tcl) flow/tapcell.tcl flow/pin_groups.tcl
 PLACED := $(RESULTS)/3_5_place_dp.odb
+ROUTED := $(RESULTS)/6_final.def
 CORES := 4
 
 config_value = $(shell sed -n 's/^export $(1) *= *//p' $(CONFIG))
@@ -39,8 +41,9 @@ export MAX_LAYER := $(call config_value,MAX_ROUTING_LAYER)
 export PARTITION_NOTCH := $(call config_value,PARTITION_NOTCH)
 export EXTRA_LIBS := $(BLOCK_LIBS)
 
-.PHONY: place check clean
+.PHONY: place route check clean
 place: $(WORK)/placed.def $(WORK)/timing.rpt $(WORK)/layout.png $(WORK)/scan_chains.tsv
+route: $(WORK)/final.def $(WORK)/final.gds $(WORK)/routed.png views
 check: $(WORK)/check.log
 
 # FLOW SETTINGS
@@ -66,9 +69,11 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # a sum over its inputs' content and the stamp of the stage before it. A stage
 # whose stamp differs from the last run's is deleted with all that follow, and
 # the inputs are handed to make with -o, so that their dates count for
-# nothing.
+# nothing. The final stage's database comes with the report step's log, which
+# the flow takes as that step's output, so both go.
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+	4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
 inputs.1_synth := $(NETLIST) $(wildcard constraints/$(DESIGN)/*.sdc) $(CONFIG) flow/flow.mk $(BLOCK_VIEWS)
 inputs.2_1_floorplan := $(filter %/outline.tcl %/floorplan.tcl %/pins.tcl %/pin_groups.tcl,$(HOOKS)) scripts/scan_chains.tcl
 inputs.2_2_floorplan_macro := $(filter %/macros.tcl,$(HOOKS))
@@ -79,6 +84,12 @@ inputs.3_2_place_iop :=
 inputs.3_3_place_gp :=
 inputs.3_4_place_resized :=
 inputs.3_5_place_dp :=
+inputs.4_1_cts := $(filter %/cts_setup.tcl %/cts.tcl,$(HOOKS))
+inputs.5_1_grt := $(filter %/route.tcl,$(HOOKS))
+inputs.5_2_route :=
+inputs.5_3_fillcell :=
+inputs.6_1_fill :=
+inputs.6_final :=
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -97,19 +108,51 @@ stages: $(BLOCK_VIEWS)
 	    sum=$$( { echo "$$previous"; for file in $${files//,/ }; do echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16); \
 	    if [ $$stale = 1 ] || [ ! -f $(RESULTS)/$$stage.odb ] || [ "$$(cat $(STAMPS)/$$stage 2>/dev/null)" != "$$sum" ]; then \
 	        [ $$stale = 1 ] || echo "Stage $$stage and those after it are out of date"; \
-	        stale=1; rm -f $(RESULTS)/$$stage.odb $(STAMPS)/$$stage; \
+	        stale=1; rm -f $(RESULTS)/$$stage.odb $(STAMPS)/$$stage $(LOGS)/6_report.log; \
 	    fi; \
 	    echo "$$sum" > $(STAMPS)/$$stage.next; previous=$$sum; \
 	done
 
+# The flow makes the file that $(1) names, and each stage that it leaves
+# with a database takes its new stamp.
+define run_flow
+@$(ORFS) $(KEEP_DATES) $(1); status=$$?; \
+for stage in $(STAGES); do \
+    [ -f $(RESULTS)/$$stage.odb ] && mv $(STAMPS)/$$stage.next $(STAMPS)/$$stage || true; \
+done; \
+exit $$status
+endef
+
 # PLACEMENT
 # Global placement, the repair after it and legalization.
 $(PLACED): stages FORCE
-	@$(ORFS) $(KEEP_DATES) $(PLACED); status=$$?; \
-	for stage in $(STAGES); do \
-	    [ -f $(RESULTS)/$$stage.odb ] && mv $(STAMPS)/$$stage.next $(STAMPS)/$$stage || true; \
-	done; \
-	exit $$status
+	$(call run_flow,$@)
+
+# CLOCK TREE TO FINAL DATABASE
+# Clock tree, global and detailed route, fill cells, and the final database
+# with its extraction. Each stage leaves its database in the results.
+$(ROUTED): stages FORCE
+	$(call run_flow,$@)
+
+# Global route alone, to judge overflow and slack before the detailed route.
+.PHONY: global-route
+global-route: stages
+	$(call run_flow,$(RESULTS)/5_1_grt.odb)
+
+# VIEWS OF THE ROUTED DESIGN
+# The final files are copied only when they change, so that the GDS, the
+# views and the picture are not made again after a run that changed nothing.
+# The flow streams the GDS anew on every call, with a new date inside.
+$(WORK)/final.def $(WORK)/final.v &: $(ROUTED)
+	cmp -s $(RESULTS)/6_final.def $(WORK)/final.def || cp $(RESULTS)/6_final.def $(WORK)/final.def
+	cmp -s $(RESULTS)/6_final.v $(WORK)/final.v || cp $(RESULTS)/6_final.v $(WORK)/final.v
+
+$(WORK)/final.gds: $(WORK)/final.def
+	@$(ORFS) $(KEEP_DATES) $(RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.gds $@
+
+$(WORK)/routed.png: $(WORK)/final.def flow/picture.tcl
+	LEFS='$(LEFS)' DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(WORK)/routed_picture.log 2>&1
 
 $(WORK)/scan_chains.tsv: $(PLACED)
 	@test -s $@
@@ -159,6 +202,20 @@ bumps:
 	DATABASE=$(RESULTS)/2_1_floorplan.odb BUMPS=flow/cascavel/bumps.csv \
 	    $(OPENROAD_EXE) -exit -no_init flow/cascavel/bumps.tcl > $(WORK)/bumps.log 2>&1
 	@cat flow/cascavel/bumps.csv
+
+# ROUTED VIEWS
+# The same views from the final database, with the final extraction.
+.PHONY: views
+views: $(foreach view,$(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_typical.lib $(DESIGN)_fast.lib,$(WORK)/views/$(view))
+
+$(WORK)/views/$(DESIGN).lef: $(WORK)/final.def flow/abstract.tcl
+	@mkdir -p $(@D)
+	DATABASE=$(RESULTS)/6_final.odb LEF=$@ $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/views/lef.log 2>&1
+
+$(WORK)/views/$(DESIGN)_%.lib: $(WORK)/final.def flow/abstract.tcl constraints/$(DESIGN)/views.sdc
+	@mkdir -p $(@D)
+	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$* SDC=constraints/$(DESIGN)/views.sdc LIBERTY=$@ \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/views/$*.log 2>&1
 
 $(BLOCK_VIEWS):
 	$(MAKE) -f flow/flow.mk DESIGN=echo_partition abstract

@@ -50,10 +50,33 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# CLOCK TREE
+# Sign-off holds clock pins to 60 ps of slew at the typical corner, so the
+# tree aims at 50 ps at the slow one. The skew bound keeps the port
+# registers well within the 50 ps of their mean that sign-off allows, since
+# the tree builder would otherwise spend skew on timing. Timing is repaired
+# in our own step after the tree, once the port budgets follow it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 25 -apply_ndr root_only
+export PRE_CTS_TCL = $(FLOW_DIR)/echo_partition/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/echo_partition/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_SDC = $(FLOW_DIR)/../constraints/echo_partition/flow.sdc
+
+# The code memories want about 50 ps of hold on their inputs at every
+# corner, and extraction reads hold a little worse than the estimates.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/echo_partition/route.tcl
+
+# FINISHING
+# The code memories have no layout in the kit, so they stay empty in the
+# GDS and are checked as black boxes.
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
