@@ -61,3 +61,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops and stitched into chains after the floorplan"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*_end"]
+reason = "lockup latches at the end of every scan chain, so that the top's end flop on another branch of the tree takes each bit half a cycle later"
+
+[[allow]]
+what = "unread_input"
+names = ["param_phase[0]", "param_phase[1]", "param_phase[2]", "param_phase[3]", "param_phase[4]", "param_phase[5]"]
+reason = "the pattern phase crosses the port in its 16-bit table format, and the lanes use its top 10 bits, the resolution of the sine table"
