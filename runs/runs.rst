@@ -140,6 +140,18 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 18,635
      - 5,319
      - placement_
+   * - R1, SO1
+     - echo_partition
+     - sign-off
+     - +43.3
+     - 0
+     - +15.3 (FF)
+     - 1 edge, free tracks
+     - 0
+     - 23,982
+     - 3,915
+     - routing_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
+.. _routing: routing.rst
