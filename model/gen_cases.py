@@ -334,12 +334,18 @@ def clutter():
         script.code(memory, code_phases(rng, length))
     script.write(CODE_LENGTH, length)
 
-    # One target in each lane and ring slot, the rest at zero gain.
+    # One target in each lane and ring slot, the rest at zero gain. Each lane also has a target beyond
+    # bin 2047, which only the last pulse reaches, so that the delay's top bit is played.
     active = [9 * j for j in range(8)]
+    far = {8 * memory + (memory + 4) % 8: memory for memory in range(CODE_MEMS)}
     for k in range(TARGETS):
         gain = rng.randrange(2000, 4096) if k in active else 0
         beam = active.index(k) if k in active else 0
-        script.target(0, k, rng.randrange(1 << 32), rng.randrange(12), gain, beam)
+        step = rng.randrange(1 << 32)
+        delay = rng.randrange(12)
+        if k in far:
+            delay, gain, beam = 2050 + far[k], 2500, far[k] % 8
+        script.target(0, k, step, delay, gain, beam)
     for beam in range(8):
         script.antenna(beam, rng.randrange(30000, 65536), rng.randrange(1 << 16))
 

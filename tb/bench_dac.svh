@@ -4,6 +4,7 @@
   localparam int SCENE_SOURCES = 3;                 // static scene with clutter and noise switched together
 
   bit vector_mode;
+  int late_checked;                                 // static samples checked after a stop, where they may be left out
   int expect_count;
   int expect_index;
   int expect_cycle [$];
@@ -13,6 +14,7 @@
   int pulse_start [$];                              // T of each pulse that the bench started
   int pulse_stop [$];                               // cycle of the stop that ended it
   int pulse_scene [$];
+  bit pulse_cut [$];                                // stopped by an AXI reset, which also clears CODE_LENGTH
   int free_from [$];                                // windows where dac_* are not judged
   int free_to [$];
   int zero_from [$];                                // windows where dac_* must be 0
@@ -28,6 +30,7 @@
 
   function automatic void dac_init();
     vector_mode = 1'b0;
+    late_checked = 0;
     expect_count = 0;
     expect_index = 0;
     last_i = '0;
@@ -45,10 +48,18 @@
     pulse_start.push_back(start);
     pulse_stop.push_back(NEVER);
     pulse_scene.push_back(scene);
+    pulse_cut.push_back(1'b0);
   endfunction
 
   function automatic void pulse_stop_at(input int stop);
     if (pulse_stop.size() > 0 && pulse_stop[pulse_stop.size() - 1] == NEVER) pulse_stop[pulse_stop.size() - 1] = stop;
+  endfunction
+
+  function automatic void pulse_cut_at(input int stop);
+    if (pulse_stop.size() > 0 && pulse_stop[pulse_stop.size() - 1] == NEVER) begin
+      pulse_stop[pulse_stop.size() - 1] = stop;
+      pulse_cut[pulse_cut.size() - 1] = 1'b1;
+    end
   endfunction
 
   // A core reset ends every pulse at once, and the outputs must read 0 from a few edges after assertion.
@@ -56,6 +67,7 @@
     pulse_start.delete();
     pulse_stop.delete();
     pulse_scene.delete();
+    pulse_cut.delete();
     free_from.push_back(asserted);
     free_to.push_back(asserted + RESET_GRACE);
     zero_from.push_back(asserted + RESET_GRACE);
@@ -63,9 +75,11 @@
   endfunction
 
   // Finds the pulse whose sample, if any, is due in this cycle.
-  function automatic void sample_due(input int now, output bit expected, output bit optional, output int sample, output int scene);
+  function automatic void sample_due(input int now, output bit expected, output bit optional, output bit cut, output int sample,
+                                    output int scene);
     expected = 1'b0;
     optional = 1'b0;
+    cut = 1'b0;
     sample = 0;
     scene = SCENE_ANY;
     foreach (pulse_start[index]) begin
@@ -79,6 +93,7 @@
       if (pulse_stop[index] != NEVER && now >= pulse_stop[index] + STOP_QUIET) continue;
       expected = 1'b1;
       optional = (pulse_stop[index] != NEVER && now > pulse_stop[index] + STOP_SURE);
+      cut = pulse_cut[index];
       sample = number > 8191 ? 8191 : number;
       scene = pulse_scene[index];
     end
@@ -95,6 +110,7 @@
   function automatic void dac_check(input int now);
     bit expected;
     bit optional;
+    bit cut;
     int sample;
     int scene;
     logic [15:0] want_i;
@@ -137,13 +153,14 @@
         error($sformatf("dac_valid at cycle %0d where no sample is expected", now));
       end
     end else begin
-      sample_due(now, expected, optional, sample, scene);
+      sample_due(now, expected, optional, cut, sample, scene);
       if (dac_valid) begin
         if (!expected) begin
           error($sformatf("dac_valid at cycle %0d where no sample is expected", now));
           foreach (pulse_start[index]) $display("  expected pulse from T = %0d, stopped at %0d", pulse_start[index], pulse_stop[index]);
-        end else if (scene == SCENE_STATIC && !optional) begin
+        end else if (scene == SCENE_STATIC && !(optional && cut)) begin
           scene_sample(sample, want_i, want_q);
+          if (optional) late_checked++;
           if (dac_i !== want_i || dac_q !== want_q)
             error($sformatf("sample %0d at cycle %0d is %h %h, expected %h %h", sample, now, dac_i, dac_q, want_i, want_q));
         end else if (scene == SCENE_SOURCES && !optional) begin

@@ -13,7 +13,7 @@
 
   task automatic axi_reset_now(input int axi_cycles);
     axi_rst_n = 1'b0;
-    pulse_stop_at(cycle);
+    pulse_cut_at(cycle);
     #(period * 2 * axi_cycles);
     axi_rst_n = 1'b1;
   endtask
@@ -26,7 +26,7 @@
     #(period * fraction);
     asserted = $realtime;
     axi_rst_n = 1'b0;
-    pulse_stop_at(cycle);
+    pulse_cut_at(cycle);
     if (present) begin
       axi_align();
       s_axi_araddr = target_address(3);

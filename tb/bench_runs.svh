@@ -160,6 +160,9 @@
   endtask
 
   // MEMORY BIST THROUGH THE TAP
+  localparam int MARCH_CYCLES = 10 * 256;           // ten March C- operations per word
+  localparam int MID_BIST_RESET = 1000;             // start bit update to a core reset in mid-BIST
+
   task automatic run_bist();
     logic previous;
     logic [STATUS_BITS-1:0] status;
@@ -238,6 +241,17 @@
     for (int word = 0; word < 4; word++) read_ok(CLUTTER_PROFILE + 16'(16 * 99 + 4 * word), 32'h0990_0099 + word);
     tap_bist_control(1'b0, previous);
     if (previous !== 1'b1) error("BIST_CTRL did not capture its start bit");
+
+    // A core reset in mid-BIST stops it and keeps the memories' contents. The last word is all ones from the
+    // up (r0, w1) element, about 770 cycles after the start, to the up (r1, w0) element, about 1,280 cycles after it.
+    tap_bist_control(1'b1, previous);
+    wait_cycles(MID_BIST_RESET);
+    core_reset_pulse(CORE_RESET_MINIMUM, random_phase());
+    wait_core_ready("core side after a reset in mid-BIST");
+    wait_cycles(MARCH_CYCLES / 2);
+    for (int memory = 0; memory < CODE_MEMS; memory++)
+      check_entry(code_address(memory, 255), '1, "last code memory word after a reset in mid-BIST");
+    tap_bist_control(1'b0, previous);
 
     // Every lane reads its code memory again in playback
     scene_write();
@@ -355,8 +369,36 @@
     // PLAYBACK REGISTERS
     playback_register_checks();
 
+    // STOPS IN EVERY WINDOW PHASE
+    stop_phase_checks();
+
     // SOURCE ENABLES
     source_enable_checks();
+
+    // TRIGGERS AS RUN RISES
+    run_rise_trigger_checks();
+  endtask
+
+  // A trigger around the write that sets RUN either finds RUN still low or
+  // falls in the load that RUN starts, so it never starts a pulse. The
+  // trigger steps through the cycles in which the write can land.
+  task automatic run_rise_trigger_checks();
+    int start;
+
+    for (int offset = 0; offset < 12; offset++) begin
+      start = cycle + 2;
+      fork
+        begin
+          wait_cycle(start);
+          write_ok(CONTROL, RUN);
+        end
+        trigger_at(start + offset, 0.3, SCENE_STATIC, 1'b0);
+      join
+      poll_status(LOAD_BUSY, 32'h0, LOAD_LENGTH + 100, "end of the load after RUN rose");
+      wait_cycles(48);
+      playback_stop();
+      wait_cycles(48);
+    end
   endtask
 
   task automatic memory_window_checks();
@@ -467,6 +509,26 @@
     read_ok(STATUS, LATCHED_BANK);
     read_ok(SCAN_POS, 32'hF);
     read_ok(CONTROL, BANK);
+  endtask
+
+  // Each stop falls in another cycle of the sample window, so that some window ends just as RUN clears.
+  // Samples late after a stop may or may not come, but any that comes must be right.
+  task automatic stop_phase_checks();
+    int rise_after;
+    int start;
+    late_checked = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      playback_start(BANK);
+      rise_after = cycle + 4;
+      if ((rise_after + 1) % 2 != phase % 2) rise_after++;
+      trigger_at(rise_after, random_phase(), SCENE_STATIC, 1'b1);
+      start = rise_after + 1;
+      wait_cycle(start + WINDOW_START + 8 * 12 + 2 * (phase / 2) - 1);
+      playback_stop();
+      wait_cycles(STOP_QUIET + 8);
+    end
+    $display("registers: %0d samples checked after the eight stops, beyond the %0d cycles in which they must come", late_checked,
+             STOP_SURE);
   endtask
 
   task automatic sources_write(input logic [31:0] control);
