@@ -91,7 +91,9 @@ module param_engine
   assign bank_event = bank_select && !bank_select_previous;
   assign start_run = run_pending && !load_busy;
   assign start_bank = bank_event && !run && !load_busy && !run_pending;
-  assign run_load_active = run_pending || (load_busy && run_load);
+  // The cycle in which RUN rises counts already, since the load that it
+  // starts is only marked pending at the next edge.
+  assign run_load_active = run_rise || run_pending || (load_busy && run_load);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
