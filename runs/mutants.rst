@@ -36,3 +36,24 @@ survived. M2 ran after the bench was strengthened.
 
 M2: 28 of 30 caught over all modules, 18 of 20 in control logic, coverage
 passes, all runs together take about 1.6 s of simulation.
+
+Partition draw (runs M3 and M4)
+-------------------------------
+
+The partition's own draw, in its first whole sign-off run, caught 24 of
+30 over all modules (bar 26). M4 ran after more checks went into the
+bench: late samples after a stop are checked for value, stops land in all
+eight window phases, a core reset during a second BIST leaves the March
+data readable, and the clutter case reaches delays past bin 2047. It
+caught 26 of 30 and 20 of 20 in control logic. Of the four left, three
+change only the reset value of a lane's shadow set, which every load
+overwrites before any pulse can commit it, and one (``bist_fail`` out of
+reset) shows only while the top ignores the partitions' fail bits.
+
+Looking for a way to reach the shadow reset values found a fault in the
+RTL: a trigger sampled in the cycle in which the core's copy of ``RUN``
+rose was accepted, because the load that ``RUN`` starts was marked pending
+only at the next edge. A check in the registers run now raises a trigger
+in each cycle around the write that sets ``RUN``. It failed on that RTL
+(``dac_valid at cycle 18850 where no sample is expected``) and passes
+since the parameter engine counts that cycle as part of the load.
