@@ -34,6 +34,12 @@ place-top: synth-top place-partition
 route-partition: place-partition
 	$(MAKE) -f flow/flow.mk DESIGN=echo_partition NETLIST=build/synth/echo_partition/echo_partition.v route
 
+# The top from the clock tree to its GDS, against the routed partition's
+# views and with its GDS merged in.
+.PHONY: route-top
+route-top: synth-top route-partition
+	$(MAKE) -f flow/flow.mk DESIGN=cascavel NETLIST=build/synth/cascavel/cascavel.v PARTITION_VIEWS=views route
+
 # SIGN-OFF
 .PHONY: signoff-partition
 signoff-partition: route-partition

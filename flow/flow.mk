@@ -21,14 +21,26 @@ CORES := 4
 
 config_value = $(shell sed -n 's/^export $(1) *= *//p' $(CONFIG))
 
-# The top reads the partition's abstract and its chain order, so the
-# partition is placed first.
+# The top reads the partition's views and its chain order. It is placed
+# against the abstract of the placed partition, and routed against the views
+# of the routed one (PARTITION_VIEWS = views), whose GDS it merges. The
+# routed LEF is read through a copy with the pins' tracks open.
 PARTITION := build/flow/echo_partition
+ROUTE_VIEWS := views
 ifeq ($(DESIGN),cascavel)
-BLOCK_LEFS := $(abspath $(PARTITION))/abstract/echo_partition.lef
-BLOCK_LIBS := $(abspath $(PARTITION))/abstract/echo_partition_slow.lib
-BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_LIBS) $(foreach corner,typical fast,$(abspath $(PARTITION))/abstract/echo_partition_$(corner).lib)
+PARTITION_VIEWS ?= abstract
+BLOCK_DIR := $(abspath $(PARTITION))/$(PARTITION_VIEWS)
+BLOCK_LIBS := $(BLOCK_DIR)/echo_partition_slow.lib
+BLOCK_VIEWS := $(BLOCK_DIR)/echo_partition.lef $(BLOCK_LIBS) $(foreach corner,typical fast,$(BLOCK_DIR)/echo_partition_$(corner).lib)
+BLOCK_LEFS := $(BLOCK_DIR)/echo_partition.lef
+ifeq ($(PARTITION_VIEWS),views)
+BLOCK_LEFS := $(WORK)/partition/echo_partition.lef
+endif
 BLOCK_CHAINS := $(abspath $(PARTITION))/scan_chains.tsv
+BLOCK_GDS := $(abspath $(PARTITION))/final.gds
+ROUTE_VIEWS :=
+export PARTITION_VIEW_DIR := $(BLOCK_DIR)
+export PARTITION_LEF := $(BLOCK_LEFS)
 endif
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -43,7 +55,7 @@ export EXTRA_LIBS := $(BLOCK_LIBS)
 
 .PHONY: place route check clean
 place: $(WORK)/placed.def $(WORK)/timing.rpt $(WORK)/layout.png $(WORK)/scan_chains.tsv
-route: $(WORK)/final.def $(WORK)/final.gds $(WORK)/routed.png views
+route: $(WORK)/final.def $(WORK)/final.gds $(WORK)/routed.png $(ROUTE_VIEWS)
 check: $(WORK)/check.log
 
 # FLOW SETTINGS
@@ -74,7 +86,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
 	4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
-inputs.1_synth := $(NETLIST) $(wildcard constraints/$(DESIGN)/*.sdc) $(CONFIG) flow/flow.mk $(BLOCK_VIEWS)
+inputs.1_synth := $(NETLIST) $(wildcard constraints/$(DESIGN)/*.sdc) $(CONFIG) flow/flow.mk $(sort $(BLOCK_VIEWS) $(BLOCK_LEFS))
 inputs.2_1_floorplan := $(filter %/outline.tcl %/floorplan.tcl %/pins.tcl %/pin_groups.tcl,$(HOOKS)) scripts/scan_chains.tcl
 inputs.2_2_floorplan_macro := $(filter %/macros.tcl,$(HOOKS))
 inputs.2_3_floorplan_tapcell := $(filter %/tapcell.tcl,$(HOOKS))
@@ -98,7 +110,7 @@ KEEP_DATES := $(foreach file,$(sort $(HOOKS) $(CONFIG) scripts/scan_chains.tcl),
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: stages
-stages: $(BLOCK_VIEWS)
+stages: $(BLOCK_VIEWS) $(BLOCK_LEFS)
 	@mkdir -p $(RESULTS) $(STAMPS)
 	@cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	@cmp -s constraints/$(DESIGN)/flow.sdc $(RESULTS)/1_2_yosys.sdc || cp constraints/$(DESIGN)/flow.sdc $(RESULTS)/1_2_yosys.sdc
@@ -147,7 +159,7 @@ $(WORK)/final.def $(WORK)/final.v &: $(ROUTED)
 	cmp -s $(RESULTS)/6_final.def $(WORK)/final.def || cp $(RESULTS)/6_final.def $(WORK)/final.def
 	cmp -s $(RESULTS)/6_final.v $(WORK)/final.v || cp $(RESULTS)/6_final.v $(WORK)/final.v
 
-$(WORK)/final.gds: $(WORK)/final.def
+$(WORK)/final.gds: $(WORK)/final.def $(BLOCK_GDS)
 	@$(ORFS) $(KEEP_DATES) $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.gds $@
 
@@ -218,7 +230,13 @@ $(WORK)/views/$(DESIGN)_%.lib: $(WORK)/final.def flow/abstract.tcl constraints/$
 	    $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/views/$*.log 2>&1
 
 $(BLOCK_VIEWS):
-	$(MAKE) -f flow/flow.mk DESIGN=echo_partition abstract
+	$(MAKE) -f flow/flow.mk DESIGN=echo_partition $(PARTITION_VIEWS)
+
+ifeq ($(PARTITION_VIEWS),views)
+$(WORK)/partition/echo_partition.lef: $(BLOCK_DIR)/echo_partition.lef flow/cascavel/partition_lef.tcl
+	@mkdir -p $(@D)
+	tclsh flow/cascavel/partition_lef.tcl $< $@
+endif
 
 clean:
 	rm -rf $(WORK)

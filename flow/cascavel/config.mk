@@ -3,17 +3,18 @@ export DESIGN_NICKNAME = cascavel
 export PLATFORM = asap7
 
 # LIBRARIES
-# The partition comes in as the LEF and the timing views of its placed
-# database.
+# The partition comes in as a LEF and one timing view per corner, from its
+# placed database for placement and from its routed one for routing.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export PARTITION_VIEWS = $(FLOW_DIR)/../build/flow/echo_partition/abstract
+export PARTITION_VIEW_DIR ?= $(FLOW_DIR)/../build/flow/echo_partition/abstract
+export PARTITION_LEF ?= $(PARTITION_VIEW_DIR)/echo_partition.lef
 export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef) \
-	$(PARTITION_VIEWS)/echo_partition.lef
+	$(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/echo_partition_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/echo_partition_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEW_DIR)/echo_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEW_DIR)/echo_partition_fast.lib
 
 # SYNTHESIS
 export SYNTH_NETLIST_FILES = $(NETLIST)
@@ -52,11 +53,31 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# CLOCK TREE
+# The core tree reaches the four partitions' clock pins at the latency that
+# their views give, and axi_clk is balanced against it, since the paths
+# between the two are timed as synchronous. Timing is repaired after the
+# tree, once the port budgets follow it.
+export CTS_ARGS = -max_slew 50 -max_skew 25 -apply_ndr root_only
+export PRE_CTS_TCL = $(FLOW_DIR)/cascavel/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cascavel/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(FLOW_DIR)/../constraints/cascavel/flow.sdc
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 10
+
 # ROUTING
 # M8 and M9 carry supplies only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cascavel/route.tcl
+
+# FINISHING
+# The partition's GDS is merged into the top's. The memories have no layout
+# in the kit and stay empty.
+export ADDITIONAL_GDS = $(FLOW_DIR)/../build/flow/echo_partition/final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

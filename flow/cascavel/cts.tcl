@@ -1,0 +1,41 @@
+# AXI CLOCK BALANCE
+# axi_clk meets core_clk at the test clock multiplexer, whose core_clk input
+# the tree has delayed to the latency of the core registers. Buffers ahead
+# of the multiplexer bring axi_clk to the same arrival, since the paths
+# between the two clocks are timed as synchronous.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set axi_input [get_pins u_axi_clock_mux.u_select/A1]
+set core_input [get_pins u_axi_clock_mux.u_select/B1]
+set buffers 0
+while {[get_property $core_input arrival_max_rise] - [get_property $axi_input arrival_max_rise] > 10 && $buffers < 40} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $axi_input -buffer_name axi_clk_balance -net_name axi_clk_balance]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    incr buffers
+}
+utl::report [format "Balance: %d buffers ahead of the AXI clock multiplexer, axi_clk at %.1f ps and core_clk at %.1f ps" \
+    $buffers [get_property $axi_input arrival_max_rise] [get_property $core_input arrival_max_rise]]
+
+# PORT BUDGETS
+# The port delays count from the registers' mean clock arrival, which the
+# constraints can find only once the trees stand, so they are read again.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# TREES AND SLACK
+foreach pin [get_pins u_part_*/core_clk] {
+    utl::report [format "Partition clock: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
