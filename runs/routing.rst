@@ -56,5 +56,52 @@ caught in the partition's own draw, against a bar of 26. The allow entries
 are added and the rows removed. The surviving mutants are taken up in
 the mutants record.
 
-Not run: the top's clock tree and routing, flat timing across the levels,
-the scan shift simulation and BIST on the final netlist.
+SO2 repeated the whole run on the same layout after those changes and
+after the bench gained the checks of the mutants record, with ``--record``
+first (the figures in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 600 s
+   PASS  clocks       20 of 20 items passed, 872 s
+   PASS  ir           2 of 2 items passed, 963 s
+   PASS  gatesim      22 of 22 items passed, 1026 s
+   PASS  drc          3 of 3 items passed, 1056 s
+   PASS  mutants      2 of 2 items passed, 1112 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS echo_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Not run at this level: the scan shift simulation through the six chains,
+the four-state reset check on the final netlist, and the project's own
+clock slew measurement at every pin of the tree (the SDC sets no
+``-clock_path`` slew limit, so only sign-off's typical-corner check of 35 ps
+against 60 ps stands).
+
+Top (run R2)
+------------
+
+R2 took the placed top through its clock tree and global route against
+the routed partition's views. The tree feeds the four partitions' clock
+pins within 4.3 ps of each other (136.6 to 140.9 ps at SS), and ten
+buffers ahead of the test clock multiplexer bring ``axi_clk`` to 247.0 ps
+against 252.3 ps for ``core_clk`` there. At global route the worst hold at
+FF is +17.1 ps. The worst setup at SS is -202 ps, but all of it except one
+path at -3.2 ps (``u_clutter_gen.sum_i[33]``) comes from ``scan_en``, which
+the flow's own SDC leaves free so that shift paths get hold repair, and
+therefore times at 1.0 GHz into every scan-enable pin. A setup false path
+from ``scan_en`` in the flow's SDC alone is the next step.
+
+The routed partition's LEF, as written, grows its obstructions until they
+cover the signal pins, so the router found no access to 428 of them. The
+top now reads a copy with each signal pin's track opened for 8 um into the
+notch.
+
+Detailed routing (7.6 minutes) ended with 2,268 violations: 1,640 are V6
+cut spacing between supply vias near the partitions' edges, where the
+top's channel grid and the partitions' M6 supply pins meet, and about 630
+sit where the west arm meets the crossing (end-of-line spacing on M2 and
+M4, and 141 shorts), after global route had left 2,319 gcell edges over
+their derated capacity. The final extraction then stopped on the shorts.
+A via repair option and one site of cell padding were each tried once and
+taken out: the first changed nothing, the second stopped global route on
+congestion.

@@ -151,6 +151,28 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 23,982
      - 3,915
      - routing_
+   * - SO2
+     - echo_partition
+     - sign-off, SIGNOFF PASS
+     - +43.3
+     - 0
+     - +15.3 (FF)
+     - 1 edge, free tracks
+     - 0
+     - 23,982
+     - 3,915
+     - routing_
+   * - R2
+     - cascavel
+     - detailed route, with violations
+     - -202 (-3.2 without ``scan_en``), global route
+     - -6,936
+     - +17.1 (FF)
+     - 2,319 edges over derated capacity
+     - 2,268
+     -
+     -
+     - routing_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst

@@ -16,12 +16,12 @@ March C- memory BIST on all 15 macros and an IEEE 1149.1 TAP are built in.
 notch edges, the notch at the north-east corner, pins on the notch edges
 only. Made by `save_image` from `build/flow/echo_partition/final.def`.*
 
-**Status: not signed off.** The partition is routed to GDS and its whole
-sign-off run passes every timing, layout, IR and deck check, with the
-bench's mutant score at the partition level still open. The top is placed
-at 1.0 GHz and meets setup at the slow corner there, but has no clock tree,
-routing or sign-off run yet, and its channels are 25.92 um wide against the
-10 um required.
+**Status: not signed off.** The partition `echo_partition` is routed to
+GDS and its whole sign-off run gives SIGNOFF PASS (run SO2). The top is
+placed at 1.0 GHz and meets setup at the slow corner there. Its clock tree
+and global route are built, but detailed routing ends with 2,268
+violations, so the top has no final layout and no sign-off run, and its
+channels are 25.92 um wide against the 10 um required.
 
 ## Targets
 
@@ -30,12 +30,12 @@ recorded in [runs/](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, partition, func at SS | no negative slack | +43.3 ps routed, extracted (shift +1,833.5 ps) | SO1 |
-| setup, top, func at SS | no negative slack | +18.1 ps after placement, ideal clocks | T5 |
-| hold, partition, func and shift at FF | no negative slack | +15.3 ps routed, extracted | SO1 |
-| hold, top | no negative slack | not measured with a clock tree yet; +14.3 ps at placement with ideal clocks | T5 |
-| SLVT share | at most 35% per level | 3.6% partition routed, 6.2% top at synthesis | R1, S2 |
-| static IR drop at 1.25 x peak power | 3% over both levels (0.6% partition, 1.8% top at workload power) | partition 0.29% at workload power; top not measured yet | SO1 |
+| setup, partition, every mode at SS | no negative slack | +43.3 ps routed, extracted (shift +1,833.5 ps) | SO2 |
+| setup, top, func at SS | no negative slack | +18.1 ps after placement, ideal clocks; -202 ps at global route, of which all but -3.2 ps is `scan_en` timed at 1.0 GHz in the flow's own constraints | T5, R2 |
+| hold, partition, every mode at FF | no negative slack | +15.3 ps routed, extracted | SO2 |
+| hold, top | no negative slack | +17.1 ps at FF at global route, not extracted | R2 |
+| SLVT share | at most 35% per level | 3.6% partition routed, 6.2% top at synthesis | SO2, S2 |
+| static IR drop at 1.25 x peak power | 3% over both levels (0.6% partition, 1.8% top at workload power) | partition 0.29% at workload power; top not measured yet | SO2 |
 | scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops (0.08%), top 8 x 540 to 541 (0.14%), after placement | P2, T5 |
 | lockup latches | at every domain change and partition chain end | 6 per partition, 2 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | P2, T5 |
 | March C- BIST through the TAP | within 20,000 core cycles in final-netlist simulation | 7,351 cycles in RTL simulation, no fail; final netlist not simulated yet | bench `+test=bist` |
@@ -54,11 +54,12 @@ recorded in [runs/](runs/runs.rst).
   bounding box, so the top's logic cannot stand in the notches as the
   specification plans, and sits in 25.92 um channels instead. This changes
   the floorplan and is listed in the design review.
-- The partition's own mutant draw: 24 of 30 caught in SO1 against a bar
-  of 26 (listed in `signoff/pending`).
-- The top's clock tree, routing, GDS and sign-off run, flat timing across
-  the levels, the top's IR drop, the scan shift simulation, the four-state
-  reset check on the final netlists and BIST on the final netlist.
+- The top's detailed routing (2,268 violations: supply via spacing where
+  the top's grid meets the partitions' edges, and congestion where the west
+  arm meets the crossing), its GDS and its sign-off run.
+- Flat timing across the levels, the top's IR drop, the scan shift
+  simulation through every chain, the four-state reset check on the final
+  netlists and BIST on the final netlist.
 - `signoff/pending` lists every sign-off item of the top, which waits for
   its routed layout.
 
