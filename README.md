@@ -25,7 +25,7 @@ channels are 25.92 um wide against the 10 um required.
 
 ## Targets
 
-Figures come from commit `28d2f7c` unless a row says otherwise. Runs are
+Figures come from commit `1357ae7`, whose RTL, bench and scripts the runs named here used. Runs are
 recorded in [runs/](runs/runs.rst).
 
 | target | limit | measured | run |
