@@ -25,8 +25,10 @@ channels are 25.92 um wide against the 10 um required.
 
 ## Targets
 
-Figures come from commit `1357ae7`, whose RTL, bench and scripts the runs named here used. Runs are
-recorded in [runs/](runs/runs.rst).
+Figures come from the runs named in each row, at commit `1357ae7`. The
+top's placement runs (T5, R2) predate one small change of the parameter
+engine in that commit, which refuses a trigger in the cycle in which `RUN`
+rises. Runs are recorded in [runs/](runs/runs.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
