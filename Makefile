@@ -59,7 +59,12 @@ early-top: place-top
 # placement with its own checks and a proof against the RTL, and the early
 # sign-off of both levels' constraints.
 .PHONY: ci model-tests function-partition function-top placed-checks-partition equiv-placed-partition
-ci: model-tests function-top function-partition placed-checks-partition equiv-placed-partition early-partition early-top
+CI_STEPS := model-tests function-top function-partition placed-checks-partition equiv-placed-partition early-partition early-top
+ci: $(CI_STEPS)
+
+.PHONY: ci-steps
+ci-steps:
+	@echo $(CI_STEPS)
 
 model-tests:
 	python3 -m pytest -q tests
