@@ -62,8 +62,9 @@ rises. Runs are recorded in [runs/](runs/runs.rst).
 - Flat timing across the levels, the top's IR drop, the scan shift
   simulation through every chain, the four-state reset check on the final
   netlists and BIST on the final netlist.
-- `signoff/pending` lists every sign-off item of the top, which waits for
-  its routed layout.
+- `signoff/pending` lists every open sign-off item of the top and each of
+  the project's own checks that is missing, with its figure where one
+  exists.
 
 ## Layout of the repository
 
