@@ -180,7 +180,9 @@ The top holds:
   at the sample rate, scaled per range bin from the clutter profile,
 - ``noise_gen``, an independent complex Gaussian source with a programmable
   level,
-- ``adder_tree``, which sums the four partitions, clutter and noise, rounds
+- ``adder_tree``, which sums the four partitions (first in pairs by the
+  channel arm that their pins face, south-west with north-west and
+  south-east with north-east), clutter and noise, rounds
   and saturates to 16-bit I and Q and drives the DAC pins,
 - ``pulse_timer``, with the trigger synchroniser, the edge detect and the
   sample counter,
@@ -764,13 +766,14 @@ its halos:
      - 250.56 um, 62,780 um2
 
 These figures come from the outline rule applied to the synthesized
-netlists. None of them is yet recorded from a placed top with the
-three-lane partition.
+netlists, and the placed top of run T5 has them.
 
-The clutter profile stands in the north arm just above the crossing, where
-``clutter_gen`` meets the adder tree. The target and antenna-pattern tables
-stand in the south arm below the crossing, near the inner end of the west
-arm, which holds the AXI slave and the parameter engine, and their pin
+The clutter profile stands in the north arm one 8.64 um row step above the
+crossing, where ``clutter_gen`` meets the adder tree. The target and
+antenna-pattern tables stand in the south arm below the crossing, each one
+row step below the crossing or the table above it, so that rows remain
+beside their write-data pins (an arm beside a memory is narrower than
+14 um and has no rows). They sit near the inner end of the west arm, which holds the AXI slave and the parameter engine, and their pin
 edges face west towards the parameter engine. The 24 end flops of the
 partition chains are placed by their ``scan_out`` pins in the south
 channel's mouth. The rest of the top's logic is left to the placer, which
