@@ -229,8 +229,10 @@ $(WORK)/views/$(DESIGN)_%.lib: $(WORK)/final.def flow/abstract.tcl constraints/$
 	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$* SDC=constraints/$(DESIGN)/views.sdc LIBERTY=$@ \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/views/$*.log 2>&1
 
+# A NETLIST given for the top on the command line would reach this sub-make
+# too, so the partition's own netlist is named.
 $(BLOCK_VIEWS):
-	$(MAKE) -f flow/flow.mk DESIGN=echo_partition $(PARTITION_VIEWS)
+	$(MAKE) -f flow/flow.mk DESIGN=echo_partition NETLIST=build/synth/echo_partition/echo_partition.v $(PARTITION_VIEWS)
 
 ifeq ($(PARTITION_VIEWS),views)
 $(WORK)/partition/echo_partition.lef: $(BLOCK_DIR)/echo_partition.lef flow/cascavel/partition_lef.tcl
