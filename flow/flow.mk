@@ -9,12 +9,18 @@ ifeq ($(OPENROAD_EXE),)
 include tools/tools.mk
 endif
 
+# The top placed against the placed partition's abstract, as continuous
+# integration places it, has a folder of its own, so that it leaves the
+# routed top's stages alone.
 WORK := $(abspath build/flow/$(DESIGN))
+ifeq ($(DESIGN)$(PARTITION_VIEWS),cascavelabstract)
+WORK := $(abspath build/flow/$(DESIGN)/early)
+endif
 RESULTS := $(WORK)/results/asap7/$(DESIGN)/base
 LOGS := $(WORK)/logs/asap7/$(DESIGN)/base
 STAMPS := $(WORK)/stamps
 CONFIG := flow/$(DESIGN)/config.mk
-HOOKS := $(wildcard flow/$(DESIGN)/*.tcl) flow/tapcell.tcl flow/pin_groups.tcl
+HOOKS := $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard tools/$(DESIGN)_*.tcl) flow/tapcell.tcl flow/pin_groups.tcl
 PLACED := $(RESULTS)/3_5_place_dp.odb
 ROUTED := $(RESULTS)/6_final.def
 CORES := 4
@@ -22,13 +28,14 @@ CORES := 4
 config_value = $(shell sed -n 's/^export $(1) *= *//p' $(CONFIG))
 
 # The top reads the partition's views and its chain order. It is placed
-# against the abstract of the placed partition, and routed against the views
-# of the routed one (PARTITION_VIEWS = views), whose GDS it merges. The
-# routed LEF is read through a copy with the pins' tracks open.
+# and routed against the views of the routed partition, whose GDS it merges,
+# or placed alone against the abstract of the placed one (PARTITION_VIEWS =
+# abstract). The routed LEF is read through a copy with the pins' tracks
+# open.
 PARTITION := build/flow/echo_partition
 ROUTE_VIEWS := views
 ifeq ($(DESIGN),cascavel)
-PARTITION_VIEWS ?= abstract
+PARTITION_VIEWS ?= views
 BLOCK_DIR := $(abspath $(PARTITION))/$(PARTITION_VIEWS)
 BLOCK_LIBS := $(BLOCK_DIR)/echo_partition_slow.lib
 BLOCK_VIEWS := $(BLOCK_DIR)/echo_partition.lef $(BLOCK_LIBS) $(foreach corner,typical fast,$(BLOCK_DIR)/echo_partition_$(corner).lib)
@@ -50,7 +57,9 @@ LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 export FLOW_HOME DESIGN
 export MIN_LAYER := $(call config_value,MIN_ROUTING_LAYER)
 export MAX_LAYER := $(call config_value,MAX_ROUTING_LAYER)
-export PARTITION_NOTCH := $(call config_value,PARTITION_NOTCH)
+# The top keeps its grid out of the partitions' notches, so both levels read
+# the notch from the partition's settings.
+export PARTITION_NOTCH := $(shell sed -n 's/^export PARTITION_NOTCH *= *//p' flow/echo_partition/config.mk)
 export EXTRA_LIBS := $(BLOCK_LIBS)
 
 .PHONY: place route check clean
@@ -97,11 +106,11 @@ inputs.3_3_place_gp :=
 inputs.3_4_place_resized :=
 inputs.3_5_place_dp :=
 inputs.4_1_cts := $(filter %/cts_setup.tcl %/cts.tcl,$(HOOKS))
-inputs.5_1_grt := $(filter %/route.tcl,$(HOOKS))
+inputs.5_1_grt := $(filter %/route.tcl %_global_route.tcl,$(HOOKS))
 inputs.5_2_route :=
 inputs.5_3_fillcell :=
 inputs.6_1_fill :=
-inputs.6_final :=
+inputs.6_final := $(filter %/final_report.tcl,$(HOOKS))
 comma := ,
 empty :=
 space := $(empty) $(empty)

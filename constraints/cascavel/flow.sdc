@@ -30,3 +30,8 @@ source constraints/cascavel/crossings.sdc
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -through [get_pins u_part_*/scan_out*]
 set_false_path -setup -to [get_ports scan_out*]
+
+# scan_en is held low in func and bist and changes only at the 10 ns scan
+# clock in shift and capture, whose own modes time it. Left free here for
+# hold repair, it would otherwise be timed at 1.0 GHz into every scan flop.
+set_false_path -setup -from [get_ports scan_en]

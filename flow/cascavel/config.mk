@@ -72,6 +72,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cascavel/route.tcl
+# The router's own settings for the top's global route stand with the other
+# tool settings.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/../tools/cascavel_global_route.tcl
 
 # FINISHING
 # The partition's GDS is merged into the top's. The memories have no layout
@@ -81,3 +84,4 @@ export GDS_ALLOW_EMPTY = fakeram.*
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/cascavel/final_report.tcl

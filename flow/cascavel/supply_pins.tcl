@@ -1,5 +1,12 @@
 set block [ord::get_db_block]
 
+# NOTCH BLOCKAGES
+# They served the grid builder only, and signal wires reach the partitions'
+# pins through the notches.
+foreach blockage $::notch_blockages {
+    odb::dbObstruction_destroy $blockage
+}
+
 # SUPPLY PINS
 # The bump pads are the block's supply pins. The grid builder also makes a
 # pin wherever a rail or strap meets the die edge, and those are removed, as
