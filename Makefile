@@ -26,7 +26,7 @@ place-partition: synth-partition
 # The top reads the partition's views, which follow the partition's layout.
 place-top: synth-top place-partition
 	$(MAKE) -f flow/flow.mk DESIGN=echo_partition abstract
-	$(MAKE) -f flow/flow.mk DESIGN=cascavel NETLIST=build/synth/cascavel/cascavel.v place
+	$(MAKE) -f flow/flow.mk DESIGN=cascavel NETLIST=build/synth/cascavel/cascavel.v PARTITION_VIEWS=abstract place
 
 # The partition from the clock tree to its GDS and views. Both are rebuilt
 # only where a stage's inputs have changed.
@@ -38,7 +38,7 @@ route-partition: place-partition
 # views and with its GDS merged in.
 .PHONY: route-top
 route-top: synth-top route-partition
-	$(MAKE) -f flow/flow.mk DESIGN=cascavel NETLIST=build/synth/cascavel/cascavel.v PARTITION_VIEWS=views route
+	$(MAKE) -f flow/flow.mk DESIGN=cascavel NETLIST=build/synth/cascavel/cascavel.v route
 
 # SIGN-OFF
 .PHONY: signoff-partition
@@ -51,13 +51,15 @@ early-partition: place-partition
 	signoff run signoff/echo_partition.toml -j 4 --early build/flow/echo_partition/placed.def
 
 # The top is judged on its placed DEF too, once its own chains are stitched.
+# It is placed against the placed partition's abstract, so sign-off reads
+# that abstract's views here in place of the routed ones.
 early-top: place-top
-	signoff run signoff/cascavel.toml -j 4 --early build/flow/cascavel/placed.def
+	signoff run signoff/cascavel.toml -j 4 -D partition_views=build/flow/echo_partition/abstract --early build/flow/cascavel/early/placed.def
 
 # CONTINUOUS INTEGRATION
-# The bench with its mutants at both levels, the partition through global
-# placement with its own checks and a proof against the RTL, and the early
-# sign-off of both levels' constraints.
+# The bench with its coverage and mutants at both levels, the partition
+# through global placement with its own checks and a proof against the RTL,
+# and the early sign-off of both levels' constraints.
 .PHONY: ci model-tests function-partition function-top placed-checks-partition equiv-placed-partition
 CI_STEPS := model-tests function-top function-partition placed-checks-partition equiv-placed-partition early-partition early-top
 ci: $(CI_STEPS)
@@ -70,10 +72,10 @@ model-tests:
 	python3 -m pytest -q tests
 
 function-top:
-	signoff run signoff/cascavel.toml --only lock,design,bench,mutants -j 8 --out build/ci/cascavel
+	signoff run signoff/cascavel.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/cascavel
 
 function-partition:
-	signoff run signoff/echo_partition.toml --only lock,design,bench,mutants -j 8 --out build/ci/echo_partition
+	signoff run signoff/echo_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/echo_partition
 
 placed-checks-partition: place-partition
 	$(MAKE) -f flow/flow.mk DESIGN=echo_partition placed-checks check

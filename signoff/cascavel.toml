@@ -3,7 +3,7 @@ design = "designs/cascavel.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
-partition_views = "build/flow/echo_partition/abstract"
+partition_views = "build/flow/echo_partition/views"
 
 [files]
 synth = "build/synth/cascavel/cascavel.v"
