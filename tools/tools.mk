@@ -92,3 +92,5 @@ sim-rtl:
 	    result=$$(tail -1 build/sim/$${run//[=+,]/_}.log); echo "$$run: $$result"; \
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+include tools/scan_shift.mk
