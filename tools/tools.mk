@@ -94,3 +94,4 @@ sim-rtl:
 	done; exit $$status
 
 include tools/scan_shift.mk
+include tools/reset_check.mk
