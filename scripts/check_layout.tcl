@@ -1,0 +1,275 @@
+set design $::env(DESIGN)
+set slvt_limit 35.0
+if {[info exists ::env(SLVT_LIMIT)]} {
+    set slvt_limit $::env(SLVT_LIMIT)
+}
+
+set failures {}
+proc fail {reason} {
+    puts "FAIL $reason"
+    lappend ::failures $reason
+}
+
+# LAYOUT
+foreach library $::env(LIBERTY) {
+    read_liberty $library
+}
+if {[info exists ::env(DATABASE)]} {
+    read_db $::env(DATABASE)
+} else {
+    foreach lef $::env(LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(DEF)
+}
+set block [ord::get_db_block]
+if {[$block getName] ne $design} {
+    fail "the layout holds [$block getName], not $design"
+}
+
+# THRESHOLD MIX
+# Logic cells only: taps (LEF class CORE WELLTAP), fill and decap (CORE
+# SPACER) and macros are left out.
+set flavours [dict create R 0 L 0 SL 0]
+set physical 0
+set blocks {}
+set unknown {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        dict lappend blocks [$master getName] [$inst getName]
+    } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP PRE_ENDCAP POST_ENDCAP}} {
+        incr physical
+    } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+        dict incr flavours $flavour
+    } else {
+        lappend unknown [$master getName]
+    }
+}
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+puts [format "cells: %d logic cells (RVT %d, LVT %d, SLVT %d), leaving out %d taps, fill and decap and %d macros" \
+    $cells [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] $physical \
+    [llength [concat {*}[dict values $blocks]]]]
+if {[llength $unknown] > 0} {
+    fail "[llength $unknown] cells have no known threshold, first [lindex $unknown 0]"
+}
+if {$cells == 0} {
+    fail "no logic cell found"
+} else {
+    set share [expr {100.0 * [dict get $flavours SL] / $cells}]
+    puts [format "slvt: %.1f%% of logic cells, limit %.1f%%" $share $slvt_limit]
+    if {$share > $slvt_limit} {
+        fail [format "SLVT share %.1f%% over %.1f%%" $share $slvt_limit]
+    }
+}
+
+# TIMING
+# Slow corner, functional mode. A layout without extraction has no built tree
+# to time, so its clocks stay ideal and the check fails.
+read_sdc $::env(SDC)
+set propagated 0
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set_propagated_clock [all_clocks]
+    set propagated 1
+    puts "timing: slow corner, functional mode, clocks propagated over the extracted parasitics"
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set unannotated {}
+    foreach line [split [sta::redirect_string_end] "\n"] {
+        dict set unannotated [string map {\\ {}} [string trim $line]] 1
+    }
+} else {
+    fail "clocks are ideal, since no parasitics were given"
+}
+
+# Latency of a clock pin for one edge of its clock, midway between early and
+# late arrival, whichever way the pin itself switches. Unreadable arrivals
+# give an empty result. An ideal clock has none, whatever delay the port's
+# driver shows on an unbuffered clock net.
+proc latency {pin clock edge} {
+    set offset [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "v"}]]]
+    sta::redirect_string_begin
+    report_arrival -digits 3 $pin
+    set text [sta::redirect_string_end]
+    set head "([get_name $clock] $edge) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] "%s f %s" rise fall] != 2} {
+        return {}
+    }
+    set found {}
+    foreach window [list $rise $fall] {
+        if {[scan $window %f:%f early late] == 2} {
+            lappend found [expr {($early + $late) / 2 - $offset}]
+        }
+    }
+    if {[llength $found] == 0} {
+        return {}
+    }
+    if {!$::propagated} {
+        return 0.0
+    }
+    return [tcl::mathfunc::max {*}$found]
+}
+
+proc summary {values} {
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+# Nets that reach a clock pin must carry extracted parasitics, or the
+# figures are not the layout's.
+proc check_annotation {pins} {
+    if {!$::propagated} {
+        return
+    }
+    set nets {}
+    foreach net [get_nets -of_objects $pins] {
+        dict set nets [get_full_name $net] $net
+    }
+    set missing 0
+    foreach net [dict values $nets] {
+        foreach driver [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+                            [get_ports -quiet -of_objects $net]] {
+            if {[dict exists $::unannotated [string map {\\ {}} [get_full_name $driver]]]} {
+                incr missing
+            }
+        }
+    }
+    return $missing
+}
+
+# CLOCK INSERTION AND SKEW
+# A register that case analysis shuts off from one of its clocks counts under
+# the clock that reaches it.
+set memory_masters [lsearch -all -inline -not [dict keys $blocks] echo_partition]
+set register_means {}
+set timed {}
+set untimed {}
+foreach clock [get_clocks *] {
+    if {[$clock is_virtual]} {
+        continue
+    }
+    set name [get_name $clock]
+    set port_latency [latency [lindex [get_property $clock sources] 0] $clock ^]
+    set registers {}
+    set memories {}
+    foreach {edge option} {^ -rise_clock v -fall_clock} {
+        foreach pin [all_registers $option $clock -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[get_property $cell is_clock_gate] || $master eq "echo_partition"} {
+                continue
+            }
+            set value [latency $pin $clock $edge]
+            if {$value eq ""} {
+                dict set untimed [get_full_name $pin] $name
+                continue
+            }
+            dict set timed [get_full_name $pin] $name
+            if {$master in $memory_masters} {
+                lappend memories $value
+            } else {
+                lappend registers $value
+            }
+        }
+    }
+    if {[llength $registers] == 0} {
+        fail "$name reaches no register"
+        continue
+    }
+    lassign [summary $registers] low mean high
+    dict set register_means $name $mean
+    puts [format "clock %s: %d registers at %.1f min, %.1f mean, %.1f max ps, skew %.1f ps" \
+        $name [llength $registers] $low $mean $high [expr {$high - $low}]]
+    if {$port_latency ne ""} {
+        puts [format "clock %s: port at %.1f ps, insertion from the port %.1f ps mean" \
+            $name $port_latency [expr {$mean - $port_latency}]]
+    }
+    if {[llength $memories] > 0} {
+        lassign [summary $memories] low mean high
+        puts [format "clock %s: %d memory clock pins at %.1f min, %.1f mean, %.1f max ps" \
+            $name [llength $memories] $low $mean $high]
+    }
+    set missing [check_annotation [all_registers -clock $clock -edge_triggered -clock_pins]]
+    if {$missing ne "" && $missing > 0} {
+        fail "$missing clock nets of $name have no parasitics"
+    }
+}
+
+set unread 0
+foreach pin [dict keys $untimed] {
+    if {![dict exists $timed $pin]} {
+        incr unread
+    }
+}
+if {$unread > 0} {
+    fail "$unread register clock pins have no clock arrival"
+}
+
+# PARTITION CLOCK PINS
+# The four copies' pins should see equal arrival, and the registers behind
+# them the top's own mean, given the partition's insertion.
+if {[dict exists $blocks echo_partition]} {
+    set arrivals {}
+    set partition_pins {}
+    foreach instance [lsort [dict get $blocks echo_partition]] {
+        set pin [get_pins -quiet $instance/core_clk]
+        set value [expr {[llength $pin] == 1 ? [latency $pin [get_clocks core_clk] ^] : ""}]
+        if {$value eq ""} {
+            fail "no clock arrival at $instance/core_clk"
+            continue
+        }
+        lappend arrivals $value
+        lappend partition_pins $pin
+        puts [format "partition %s: core_clk pin at %.1f ps" $instance $value]
+    }
+    if {[llength [dict get $blocks echo_partition]] != 4} {
+        fail "[llength [dict get $blocks echo_partition]] partition copies, not 4"
+    }
+    if {[llength $arrivals] > 0} {
+        lassign [summary $arrivals] low mean high
+        puts [format "partition pins: %.1f min, %.1f mean, %.1f max ps, spread %.1f ps" \
+            $low $mean $high [expr {$high - $low}]]
+        set missing [check_annotation $partition_pins]
+        if {$missing ne "" && $missing > 0} {
+            fail "the nets to the partition clock pins have no parasitics"
+        }
+    }
+    if {![info exists ::env(PARTITION_INSERTION)]} {
+        puts "partition registers: not placed against the top, since the partition's insertion was not given"
+    } elseif {$propagated && [llength $arrivals] > 0 && [dict exists $register_means core_clk]} {
+        set inside $::env(PARTITION_INSERTION)
+        puts [format "partition registers: %.1f to %.1f ps (pins plus the partition's %.1f ps), top core_clk registers %.1f ps mean, difference %+.1f ps" \
+            [expr {$low + $inside}] [expr {$high + $inside}] $inside [dict get $register_means core_clk] \
+            [expr {$mean + $inside - [dict get $register_means core_clk]}]]
+    }
+}
+
+# AXI CLOCK BALANCE
+# Paths between axi_clk and core_clk are timed as synchronous, so the two
+# trees are compared at their registers and at the test clock multiplexer.
+if {[dict exists $register_means axi_clk] && [dict exists $register_means core_clk]} {
+    set axi [dict get $register_means axi_clk]
+    set core [dict get $register_means core_clk]
+    puts [format "axi balance: axi_clk registers %.1f ps mean, core_clk registers %.1f ps mean, difference %+.1f ps" \
+        $axi $core [expr {$axi - $core}]]
+    foreach pin [get_pins -quiet u_axi_clock_mux*/* -filter "direction == input"] {
+        set value [latency $pin [get_clocks axi_clk] ^]
+        if {$value eq ""} {
+            set value [latency $pin [get_clocks core_clk] ^]
+        }
+        if {$value ne ""} {
+            puts [format "axi balance: %s at %.1f ps" [get_full_name $pin] $value]
+        }
+    }
+} elseif {[llength [get_clocks -quiet axi_clk]] > 0} {
+    fail "axi_clk and core_clk cannot be compared"
+}
+
+if {[llength $failures] > 0} {
+    puts "check_layout: FAIL [join $failures {; }]"
+    exit 1
+}
+puts "check_layout: PASS"
