@@ -6,6 +6,7 @@ PARTITION_RTL := $(call design_files,designs/echo_partition.json)
 TOP_RTL := $(call design_files,designs/cascavel.json)
 
 include tools/tools.mk
+include flow/layout_checks.mk
 
 .PHONY: synth-partition synth-top equiv-partition equiv-top place-partition place-top early-partition early-top
 
@@ -41,9 +42,33 @@ route-top: synth-top route-partition
 	$(MAKE) -f flow/flow.mk DESIGN=cascavel NETLIST=build/synth/cascavel/cascavel.v route
 
 # SIGN-OFF
-.PHONY: signoff-partition
+# Each level from its RTL to GDS and through the sign-off command, the
+# partition first, since the top's run reads its verdict. Then the project's
+# own checks of what the command does not measure. Every step runs even when
+# one before it has failed, and the target fails if any did.
+.PHONY: signoff signoff-partition signoff-top floorplan-checks
 signoff-partition: route-partition
 	signoff run signoff/echo_partition.toml -j 4 --out build/signoff/echo_partition
+
+signoff-top: route-top
+	signoff run signoff/cascavel.toml -j 4 --out build/signoff/cascavel
+
+floorplan-checks: route-top
+	$(MAKE) -f flow/flow.mk DESIGN=echo_partition check
+	$(MAKE) -f flow/flow.mk DESIGN=cascavel check
+
+SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks \
+	layout-checks-partition layout-checks-top ir-check \
+	scan-shift-partition scan-shift-top scan-shift-broken-partition \
+	reset-check-partition reset-check-top reset-check-broken-partition
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # The partition is judged once its chains are stitched, since its mission-mode
 # false path to scan_out matches no path before.
