@@ -7,6 +7,7 @@ TOP_RTL := $(call design_files,designs/cascavel.json)
 
 include tools/tools.mk
 include flow/layout_checks.mk
+include flow/flat_timing.mk
 
 .PHONY: synth-partition synth-top equiv-partition equiv-top place-partition place-top early-partition early-top
 
@@ -57,7 +58,7 @@ floorplan-checks: route-top
 	$(MAKE) -f flow/flow.mk DESIGN=echo_partition check
 	$(MAKE) -f flow/flow.mk DESIGN=cascavel check
 
-SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks \
+SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks flat-timing \
 	layout-checks-partition layout-checks-top ir-check \
 	scan-shift-partition scan-shift-top scan-shift-broken-partition \
 	reset-check-partition reset-check-top reset-check-broken-partition
