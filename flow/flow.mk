@@ -30,8 +30,7 @@ config_value = $(shell sed -n 's/^export $(1) *= *//p' $(CONFIG))
 # The top reads the partition's views and its chain order. It is placed
 # and routed against the views of the routed partition, whose GDS it merges,
 # or placed alone against the abstract of the placed one (PARTITION_VIEWS =
-# abstract). The routed LEF is read through a copy with the pins' tracks
-# open.
+# abstract).
 PARTITION := build/flow/echo_partition
 ROUTE_VIEWS := views
 ifeq ($(DESIGN),cascavel)
@@ -40,9 +39,6 @@ BLOCK_DIR := $(abspath $(PARTITION))/$(PARTITION_VIEWS)
 BLOCK_LIBS := $(BLOCK_DIR)/echo_partition_slow.lib
 BLOCK_VIEWS := $(BLOCK_DIR)/echo_partition.lef $(BLOCK_LIBS) $(foreach corner,typical fast,$(BLOCK_DIR)/echo_partition_$(corner).lib)
 BLOCK_LEFS := $(BLOCK_DIR)/echo_partition.lef
-ifeq ($(PARTITION_VIEWS),views)
-BLOCK_LEFS := $(WORK)/partition/echo_partition.lef
-endif
 BLOCK_CHAINS := $(abspath $(PARTITION))/scan_chains.tsv
 BLOCK_GDS := $(abspath $(PARTITION))/final.gds
 ROUTE_VIEWS :=
@@ -243,11 +239,6 @@ $(WORK)/views/$(DESIGN)_%.lib: $(WORK)/final.def flow/abstract.tcl constraints/$
 $(BLOCK_VIEWS):
 	$(MAKE) -f flow/flow.mk DESIGN=echo_partition NETLIST=build/synth/echo_partition/echo_partition.v $(PARTITION_VIEWS)
 
-ifeq ($(PARTITION_VIEWS),views)
-$(WORK)/partition/echo_partition.lef: $(BLOCK_DIR)/echo_partition.lef flow/cascavel/partition_lef.tcl
-	@mkdir -p $(@D)
-	tclsh flow/cascavel/partition_lef.tcl $< $@
-endif
 
 clean:
 	rm -rf $(WORK)
