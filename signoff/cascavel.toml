@@ -73,16 +73,27 @@ from = ["trigger"]
 reason = "the pulse trigger comes from outside, asynchronous to every clock"
 
 [[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the test reset clears the TAP controller, its instruction register and the BIST control register at once, as IEEE Std 1149.1 asks, and is released with TMS high, so the controller stays in Test-Logic-Reset and none of them loads at the release"
+
+[[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "axi_rst_n", "trst_n"]
+from = ["core_rst_n", "axi_rst_n"]
 modes = ["func", "bist"]
 reason = "each reset asserts at once and is released through a synchroniser of its domain"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "axi_rst_n", "trst_n"]
+from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronisers; the tester holds the resets while the chains shift and drives them in step with core_clk in capture"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func", "bist"]
+reason = "scan_en is held low in mission and BIST modes, so the scan inputs reach no register there"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,6 +111,11 @@ from = ["u_bist_control.fail*"]
 reason = "the fail bits hold from done until the next start, and the TAP captures them only behind the synchronised done"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top chain passes from the core registers to the AXI registers, which have their own clock tree"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

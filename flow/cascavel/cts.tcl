@@ -17,6 +17,25 @@ while {[get_property $core_input arrival_max_rise] - [get_property $axi_input ar
 utl::report [format "Balance: %d buffers ahead of the AXI clock multiplexer, axi_clk at %.1f ps and core_clk at %.1f ps" \
     $buffers [get_property $axi_input arrival_max_rise] [get_property $core_input arrival_max_rise]]
 
+# RESET PORT DELAY
+# In shift and capture the tester drives core_rst_n and axi_rst_n in step
+# with core_clk, and sign-off times their removal at the synchronisers' first
+# stages and their hold through the test-mode bypass, which this flow's
+# functional SDC cannot see. Those missed by 73 ps at SS and 51 ps at FF
+# (run SO3), so ten buffers, about 80 ps at FF, stand behind each reset port.
+set delay_buffers {}
+foreach port {core_rst_n axi_rst_n} {
+    for {set stage 0} {$stage < 10} {incr stage} {
+        set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+        lappend delay_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
+            -buffer_name ${port}_delay -net_name ${port}_delay]
+    }
+}
+foreach buffer $delay_buffers {
+    set_dont_touch $buffer
+}
+estimate_parasitics -placement
+
 # PORT BUDGETS
 # The port delays count from the registers' mean clock arrival, which the
 # constraints can find only once the trees stand, so they are read again.

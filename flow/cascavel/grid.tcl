@@ -43,14 +43,17 @@ if {abs($sum_x / $count - [$die xMax] / 2.0 / $micron) > 0.01 || abs($sum_y / $c
 # Rails on M1 and M2 and straps on M5 and M6 serve the rows in the channels,
 # where the partitions leave those layers free. M7 straps run across the
 # whole die and also feed the partitions, and M8 straps of both nets stand
-# under every bump pad.
+# under every bump pad. With 0.544 um on M7 and 1.6 um on M8 the drop at
+# the workload's power was 2.43% on VDD, against the top's share of 1.8%,
+# so M8, which carries supply alone, takes straps of its widest 2 um at a
+# closer pitch, two thirds of the layer, and M7 takes twice its first width.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.592 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 3.232 -pitch 8.64 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
