@@ -24,9 +24,12 @@ foreach row [$block getRows] {
 # NOTCH KEEP-OUT
 # The notch belongs to the top, which reaches the pins across it, so no cell,
 # signal wire or supply strap of the partition goes there. The routing
-# blockage stands back from the notch edges to leave the pins clear.
+# blockage stands 0.15 um off the notch edges, the end-of-line keep-out of
+# the pins that end there. With 0.5 um, the partition's wires ran along the
+# edges in front of its own pins and shut two of them in for the top's
+# router.
 odb::dbBlockage_create $block $notch_x $notch_y [$die xMax] [$die yMax]
-set clearance [expr {round(0.5 * $micron)}]
+set clearance [expr {round(0.15 * $micron)}]
 set top_layer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 foreach layer [$tech getLayers] {
     set level [$layer getRoutingLevel]

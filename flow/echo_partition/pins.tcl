@@ -38,14 +38,15 @@ foreach pin [$block getBTerms] {
 
 # SLOTS
 # Pins take every second track, counted from the inner corner, with four
-# tracks between groups and two tracks clear of the corner.
+# tracks between groups. They keep 2 um clear of the corner, where the wires
+# of both edges turn and global route overflowed once the notch was closed
+# to the partition's wires right up to its edges.
 proc pin_slots {tracks start end count_per_group} {
     set slots {}
     set index 0
     while {$index < [llength $tracks] && [lindex $tracks $index] < $start} {
         incr index
     }
-    incr index 2
     foreach count $count_per_group {
         set group {}
         for {set i 0} {$i < $count} {incr i} {
@@ -74,7 +75,8 @@ set length 0.3
 
 set layer [$tech findLayer M4]
 set tracks [[$block findTrackGrid $layer] getGridY]
-set slots [pin_slots $tracks $notch_y [$die yMax] [pin_counts $west]]
+set corner_clearance [expr {round(2.0 * $micron)}]
+set slots [pin_slots $tracks [expr {$notch_y + $corner_clearance}] [$die yMax] [pin_counts $west]]
 set edge [expr {double($notch_x) / $micron}]
 foreach {group members} $west group_slots $slots {
     foreach name $members y $group_slots {
@@ -85,7 +87,7 @@ foreach {group members} $west group_slots $slots {
 
 set layer [$tech findLayer M5]
 set tracks [[$block findTrackGrid $layer] getGridX]
-set slots [pin_slots $tracks $notch_x [$die xMax] [pin_counts $south]]
+set slots [pin_slots $tracks [expr {$notch_x + $corner_clearance}] [$die xMax] [pin_counts $south]]
 set edge [expr {double($notch_y) / $micron}]
 foreach {group members} $south group_slots $slots {
     foreach name $members x $group_slots {
