@@ -4,7 +4,11 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set micron [$block getDbUnitsPerMicron]
 
-if {[info exists ::env(LEF)]} {
+# The block's own abstract is its outline with the tool's merged
+# obstructions, since nothing is placed against its edges.
+if {[info exists ::env(LEF)] && $::env(DESIGN) eq "cascavel"} {
+    write_abstract_lef $::env(LEF)
+} elseif {[info exists ::env(LEF)]} {
     # OUTLINE
     # The top may cross the partition on M7 only, so the L is closed on every
     # layer that the partition routes on. The notch stays open, and the L is
@@ -33,37 +37,29 @@ if {[info exists ::env(LEF)]} {
     # and into the notch. Instead every wire and via shape of the partition in
     # the band along the notch edges, or in the notch, is kept exactly as an
     # obstruction, and the rest of the wiring is dropped from the abstract,
-    # which the closed L covers. A wire of a pin's own net that touches the
-    # pin is left out, so that the top's wire can land on the pin.
+    # which the closed L covers. Where the pin's own wire runs on in line
+    # behind the pin, the pin is lengthened over it, since the top's wire may
+    # end there and must take it for the same net, not for an obstruction.
+    # A pin stays one rectangle, which the top's macro placement aligns to
+    # its tracks, and ends at the band's inner edge.
     set band_x [expr {$notch_x - $clearance}]
     set band_y [expr {$notch_y - $clearance}]
     set pins [dict create]
     foreach bterm [$block getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                dict lappend pins [[$bterm getNet] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            dict set pins [[$bterm getNet] getName] [lindex [$bterm getBPins] 0]
         }
     }
     proc in_band {x0 y0 x1 y1} {
         upvar band_x band_x band_y band_y
         return [expr {$x1 > $band_x && $y1 > $band_y}]
     }
-    proc touches {rect others} {
-        lassign $rect x0 y0 x1 y1
-        foreach other $others {
-            lassign $other a0 b0 a1 b1
-            if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
-                return 1
-            }
-        }
-        return 0
-    }
     set kept 0
+    set own_shapes [dict create]
     set shape [odb::dbShape]
     set iterator [odb::dbWireShapeItr]
     foreach net [$block getNets] {
-        set own_pins [expr {[dict exists $pins [$net getName]] ? [dict get $pins [$net getName]] : {}}]
+        set own_pin [expr {[dict exists $pins [$net getName]] ? [dict get $pins [$net getName]] : ""}]
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             $iterator begin $wire
@@ -83,10 +79,14 @@ if {[info exists ::env(LEF)]} {
                 }
                 foreach box $boxes {
                     lassign $box layer x0 y0 x1 y1
-                    if {![in_band $x0 $y0 $x1 $y1] || [touches [list $x0 $y0 $x1 $y1] $own_pins]} {
+                    if {![in_band $x0 $y0 $x1 $y1]} {
                         continue
                     }
-                    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+                    if {$own_pin ne ""} {
+                        dict lappend own_shapes $own_pin [list $layer $x0 $y0 $x1 $y1]
+                    } else {
+                        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+                    }
                     incr kept
                 }
             }
@@ -121,7 +121,43 @@ if {[info exists ::env(LEF)]} {
             odb::dbSWire_destroy $swire
         }
     }
-    utl::report "Abstract: $kept wire and via shapes kept in the band along the notch edges"
+    # PINS IN LINE
+    set lengthened 0
+    dict for {bpin shapes} $own_shapes {
+        set box [lindex [$bpin getBoxes] 0]
+        set pin_layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] px0 py0 px1 py1
+        set across_x [expr {$px1 - $px0 < $py1 - $py0}]
+        set growing 1
+        set left $shapes
+        while {$growing} {
+            set growing 0
+            set rest {}
+            foreach item $left {
+                lassign $item layer x0 y0 x1 y1
+                set in_line [expr {$across_x ? ($x0 == $px0 && $x1 == $px1) : ($y0 == $py0 && $y1 == $py1)}]
+                if {$layer eq $pin_layer && $in_line && $x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} {
+                    set px0 [expr {max($band_x, min($px0, $x0))}]
+                    set py0 [expr {max($band_y, min($py0, $y0))}]
+                    set px1 [expr {max($px1, $x1)}]
+                    set py1 [expr {max($py1, $y1)}]
+                    set growing 1
+                } else {
+                    lappend rest $item
+                }
+            }
+            set left $rest
+        }
+        if {$px0 != [$box xMin] || $py0 != [$box yMin] || $px1 != [$box xMax] || $py1 != [$box yMax]} {
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin $pin_layer $px0 $py0 $px1 $py1
+            incr lengthened
+        }
+        foreach item $left {
+            odb::dbObstruction_create $block {*}$item
+        }
+    }
+    utl::report "Abstract: $kept wire and via shapes kept in the band along the notch edges, $lengthened pins lengthened"
 
     foreach layer $closed {
         odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] $band_y
@@ -140,6 +176,9 @@ if {[info exists ::env(LIBERTY)]} {
     }
     foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
         read_liberty $platform/lib/NLDM/$macro.lib
+    }
+    if {$::env(DESIGN) eq "cascavel"} {
+        read_liberty $::env(PARTITION_VIEW_DIR)/echo_partition_$::env(CORNER).lib
     }
     # A routed database comes with its extraction and a built tree, so the
     # port budgets follow the registers' mean clock arrival.
