@@ -11,8 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # BUMP PADS
 # Supply enters from the bumps of the list that sign-off reads too. Each bump
 # lands on an M9 pad of its own net. VDD and VSS alternate in a checkerboard,
-# so no M9 strap could serve a column of bumps.
+# so no M9 strap could serve a column of bumps. M9 is at most 2 um wide, so
+# a pad is five upright strips of 2 um, 1 um apart, over 14 um.
 set pad 16.0
+set strips 5
+set strip_width 2.0
+set strip_space 1.0
 set die [$block getDieArea]
 set file [open $::env(BUMPS)]
 gets $file
@@ -32,7 +36,12 @@ while {[gets $file line] >= 0} {
         utl::error FLW 921 "Bump $net at ($x, $y) lies off the die; the bump list was made for another outline."
     }
     set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-    odb::dbSBox_create $wire [$tech findLayer M9] $x0 $y0 $x1 $y1 STRIPE
+    set span [expr {$strips * $strip_width + ($strips - 1) * $strip_space}]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set left [expr {$x - $span / 2 + $strip * ($strip_width + $strip_space)}]
+        odb::dbSBox_create $wire [$tech findLayer M9] [expr {round($left * $micron)}] $y0 \
+            [expr {round(($left + $strip_width) * $micron)}] $y1 STRIPE
+    }
 }
 close $file
 if {abs($sum_x / $count - [$die xMax] / 2.0 / $micron) > 0.01 || abs($sum_y / $count - [$die yMax] / 2.0 / $micron) > 0.01} {
@@ -46,13 +55,14 @@ if {abs($sum_x / $count - [$die xMax] / 2.0 / $micron) > 0.01 || abs($sum_y / $c
 # under every bump pad. With 0.544 um on M7 and 1.6 um on M8 the drop at
 # the workload's power was 2.43% on VDD, against the top's share of 1.8%,
 # so M8, which carries supply alone, takes straps of its widest 2 um at a
-# closer pitch, two thirds of the layer, and M7 takes twice its first width.
+# closer pitch, two thirds of the layer, and M7, at most 0.64 um wide, takes
+# twice as many straps.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.592 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 3.232 -pitch 8.64 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
