@@ -42,6 +42,23 @@ route-partition: place-partition
 route-top: synth-top route-partition
 	$(MAKE) -f flow/flow.mk DESIGN=cascavel NETLIST=build/synth/cascavel/cascavel.v route
 
+# HAND-OFF
+# What chip integration takes of each level: GDS, LEF, a Liberty view for
+# each corner, the netlist, the extraction, the constraints and the chain
+# order for test engineering.
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: route-top
+	rm -rf $(HANDOFF)
+	for level in echo_partition cascavel; do \
+	    mkdir -p $(HANDOFF)/$$level/constraints; \
+	    cp build/flow/$$level/final.gds build/flow/$$level/final.v build/flow/$$level/scan_chains.tsv \
+	        build/flow/$$level/views/$$level.lef build/flow/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
+	    cp build/flow/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level/final.spef || exit 1; \
+	    cp constraints/$$level/*.sdc $(HANDOFF)/$$level/constraints/ || exit 1; \
+	done
+	ls -R $(HANDOFF)
+
 # SIGN-OFF
 # Each level from its RTL to GDS and through the sign-off command, the
 # partition first, since the top's run reads its verdict. Then the project's

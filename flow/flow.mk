@@ -41,7 +41,6 @@ BLOCK_VIEWS := $(BLOCK_DIR)/echo_partition.lef $(BLOCK_LIBS) $(foreach corner,ty
 BLOCK_LEFS := $(BLOCK_DIR)/echo_partition.lef
 BLOCK_CHAINS := $(abspath $(PARTITION))/scan_chains.tsv
 BLOCK_GDS := $(abspath $(PARTITION))/final.gds
-ROUTE_VIEWS :=
 export PARTITION_VIEW_DIR := $(BLOCK_DIR)
 export PARTITION_LEF := $(BLOCK_LEFS)
 endif
