@@ -30,6 +30,42 @@ foreach {name place} $corners {
     [$block findInst $name] setPlacementStatus LOCKED
     utl::report [format "Macros: %s at (%.3f, %.3f) %s" $name $x $y $orient]
 }
+
+# PIN BAND
+# The partitions' own wires and vias fill the 0.8 um band along their notch
+# edges, where their abstracts give them exactly. The top's wires land on
+# the pins there on the pins' own layers, and the top's vias stay out of the
+# band, since a via beside a partition via of the pin's own net broke V4
+# spacing (SO7).
+set tech [ord::get_db_tech]
+set notch [expr {round($::env(PARTITION_NOTCH) * $micron)}]
+set band [expr {round(0.8 * $micron)}]
+foreach {name place} $corners {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set part_w [expr {[$box xMax] - [$box xMin]}]
+    set part_h [expr {[$box yMax] - [$box yMin]}]
+    set notch_x [expr {$part_w - $notch}]
+    set notch_y [expr {$part_h - $notch}]
+    set strips [list \
+        [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] $notch_x $part_h] \
+        [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] $part_w $notch_y]]
+    set orient [lindex $place 0]
+    foreach strip $strips {
+        lassign $strip x0 y0 x1 y1
+        if {$orient in {MY R180}} {
+            lassign [list [expr {$part_w - $x1}] [expr {$part_w - $x0}]] x0 x1
+        }
+        if {$orient in {MX R180}} {
+            lassign [list [expr {$part_h - $y1}] [expr {$part_h - $y0}]] y0 y1
+        }
+        foreach layer {V2 V3 V4 V5} {
+            odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
+                [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]
+        }
+    }
+}
+
 set channel [expr {$width - 2 * $part_width}]
 set centre_x [expr {$part_width + $channel / 2}]
 set centre_y [expr {$part_height + $channel / 2}]
