@@ -57,8 +57,8 @@ foreach copy $::env(FLAT_SPEF_COPIES) {
 }
 
 # ANNOTATION
-# A driver whose net has no load, such as an unused adder carry, has no
-# wire and is not counted.
+# A driver without a net, or whose net has no load, such as an unused adder
+# carry, has no wire and is not counted.
 proc loads {net} {
     set found {}
     set pins [$net connected_pin_iterator]
@@ -88,11 +88,18 @@ foreach line $lines {
     }
     set name [string trim $line]
     if {$name eq "" || $kind eq ""} continue
+    # The report escapes brackets inside hierarchical names.
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {\\ ""} $name]]
+    }
+    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
         set pin [sta::get_port_pin [get_ports $name]]
     }
-    if {[loads [get_nets -of_objects $pin]] eq ""} continue
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [loads $net] eq ""} continue
+    }
     set scope [lindex [split $name /] 0]
     if {$scope ni $copies} {
         set scope top
