@@ -173,7 +173,74 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - routing_
+   * - R3, SO3
+     - cascavel
+     - sign-off, failed
+     - removal -72.7 (shift, SS)
+     - -416
+     - -19.9 (shift, FF)
+     - 49 tracks at global route
+     - 0 router; 1,445 router-check shorts, 21 LVS shorts
+     - 24,813
+     -
+     - top_routing_
+   * - R4, SO4
+     - cascavel
+     - sign-off, failed
+     - +83.1
+     - 0
+     - +8.5 (FF, shift)
+     - free tracks
+     - 0 router; 165 router-check, 70 LVS shorts, 84 deck
+     - 24,625
+     - 3,769
+     - top_routing_
+   * - R6, SO5, SO6
+     - echo_partition
+     - sign-off, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +18.1 (FF)
+     - free tracks
+     - 0
+     - 24,269
+     - 3,937
+     - top_routing_
+   * - R6
+     - cascavel
+     - routing, LVS and deck checked
+     -
+     -
+     -
+     - free tracks
+     - 0 router; 1,294 router-check, 5 deck
+     -
+     -
+     - top_routing_
+   * - R7, SO7
+     - cascavel
+     - sign-off, failed
+     - +8.1
+     - 0
+     - +12.8 (FF)
+     - free tracks
+     - 0 router; 4 deck (V4 spacing)
+     -
+     - 3,848
+     - top_routing_
+   * - R8, SO8
+     - cascavel
+     - sign-off, SIGNOFF PASS
+     - +37.2
+     - 0
+     - +11.6 (FF)
+     - free tracks
+     - 0
+     - 25,041
+     - 3,807
+     - top_routing_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
 .. _routing: routing.rst
+.. _top_routing: top_routing.rst
