@@ -57,6 +57,7 @@ handoff: route-top
 	    cp build/flow/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level/final.spef || exit 1; \
 	    cp constraints/$$level/*.sdc $(HANDOFF)/$$level/constraints/ || exit 1; \
 	done
+	cp flow/cascavel/bumps.csv $(HANDOFF)/cascavel/
 	ls -R $(HANDOFF)
 
 # SIGN-OFF

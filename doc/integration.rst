@@ -136,7 +136,8 @@ Views
 -----
 
 The Makefile builds these views of both ``cascavel`` and ``echo_partition``
-from a clean checkout.
+from a clean checkout, and ``make handoff`` gathers them in
+``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,7 @@ from a clean checkout.
    * - view
      - content
    * - GDS
-     - the final layout, with the partitions and the SRAM macros merged into the block
+     - the final layout, with the partitions merged into the block; the kit has no layout for its SRAM macros, which stay empty cells
    * - LEF
      - the abstract, with pins, obstructions and supply pins
    * - Liberty
@@ -152,11 +153,11 @@ from a clean checkout.
    * - netlists
      - the final Verilog netlists, with scan
    * - SPEF
-     - parasitics of the final layout at each corner
+     - parasitics of the final layout, from the flow's extraction
    * - SDC
      - one set for each mode, ``func``, ``bist``, ``shift`` and ``capture``
    * - test
-     - the 32 chain order files and the bump list
+     - each level's chain order file and the bump list
 
 The SRAMs are the kit's fakeram views with typical timing only. Their
 timing carries a 10% derate, and every figure that rests on them is an

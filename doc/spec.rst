@@ -702,16 +702,22 @@ die, so that no rail reaches the die edge and the supply pins stay on M6.
    * - utilization
      - 53.7% at the floorplan, 54.8% after placement
 
-The notch holds no row, cell, signal wire or supply strap of the partition.
-The partition's abstract leaves it open on every layer, so the top's wires
-reach the pins across it.
+The notch holds no row, cell, signal wire or supply strap of the partition;
+its routing blockage stands 0.15 um off the notch edges, the pins'
+end-of-line keep-out. The partition's abstract leaves the notch open on
+every layer, so the top's wires reach the pins across it. Along the notch
+edges, in a band 0.8 um deep, the abstract gives the partition's wires and
+vias exactly, and each pin runs on over its own wire where that continues
+in line behind it. The rest of the L is closed on M1 to M6. The top keeps
+its vias out of the band and lands on the pins on their own layers.
 
 The partition has 300 signal pins. They are 0.3 um long and end on the
 notch edges, 238 on the west edge on M4 (pulse and configuration, the
 parameter bus and the code memory access) and 62 on the south edge on M5
-(clock and reset, the sums, BIST and scan). Each group runs from the inner
-corner outward on every second track, which gives 450 places on each
-43.2 um edge, so the west edge is just over half full.
+(clock and reset, the sums, BIST and scan). Each group runs outward on
+every second track from 2 um off the inner corner, where the wires of both
+edges turn, which gives about 430 places on each 43.2 um edge, so the west
+edge is just over half full.
 
 Lane 0 fills the north arm of the L, lane 1 the east arm and lane 2 the
 corner between them. Lane 0's code memory stands beside the notch's west

@@ -10,62 +10,60 @@ its target and antenna-pattern tables, the clutter generator with its
 profile memory, the noise source, the adder tree and the DAC outputs. Scan,
 March C- memory BIST on all 15 macros and an IEEE 1149.1 TAP are built in.
 
-![echo_partition routed](doc/images/echo_partition_routed.png)
+![cascavel routed](doc/images/cascavel_routed.png)
 
-*The routed L-shaped partition (run R1): three code memories along the
-notch edges, the notch at the north-east corner, pins on the notch edges
-only. Made by `save_image` from `build/flow/echo_partition/final.def`.*
+*The routed block (run R8): the four mirrored partitions at the corners with
+their notches towards the centre, the top's logic and three memories in the
+channel cross, the M7 to M9 grid with its bump pads over all. Made by
+`flow/picture.tcl` (`save_image`) from `build/flow/cascavel/final.def`,
+reduced to 800 pixels. `doc/images/echo_partition_routed.png` shows the
+routed partition (run R6) the same way.*
 
-**Status: not signed off.** The partition `echo_partition` is routed to
-GDS and its whole sign-off run gives SIGNOFF PASS (run SO2). The top is
-placed at 1.0 GHz and meets setup at the slow corner there. Its clock tree
-and global route are built, but detailed routing ends with 2,268
-violations, so the top has no final layout and no sign-off run, and its
-channels are 25.92 um wide against the 10 um required.
+**Status: both levels give SIGNOFF PASS** (partition run SO6, top run SO8),
+and every project check of what the command does not measure passes but
+one: the top's channels are 25.92 um wide against the 10 um required, as
+the tools take a hardened partition as its bounding box (design review
+FR-1). So the block is not signed off on its floorplan.
 
 ## Targets
 
-Figures come from the runs named in each row, at commit `1357ae7`. The
-top's placement runs (T5, R2) predate one small change of the parameter
-engine in that commit, which refuses a trigger in the cycle in which `RUN`
-rises. Runs are recorded in [runs/](runs/runs.rst).
+Figures come from the runs named in each row, at commit `88e2a81` (the layouts; later commits change documents and checks only).
+Runs are recorded in [runs/](runs/runs.rst), and the sign-off figures in
+[runs/signoff.csv](runs/signoff.csv).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, partition, every mode at SS | no negative slack | +43.3 ps routed, extracted (shift +1,833.5 ps) | SO2 |
-| setup, top, func at SS | no negative slack | +18.1 ps after placement, ideal clocks; -202 ps at global route, of which all but -3.2 ps is `scan_en` timed at 1.0 GHz in the flow's own constraints | T5, R2 |
-| hold, partition, every mode at FF | no negative slack | +15.3 ps routed, extracted | SO2 |
-| hold, top | no negative slack | +17.1 ps at FF at global route, not extracted | R2 |
-| SLVT share | at most 35% per level | 3.6% partition routed, 6.2% top at synthesis | SO2, S2 |
-| static IR drop at 1.25 x peak power | 3% over both levels (0.6% partition, 1.8% top at workload power) | partition 0.29% at workload power; top not measured yet | SO2 |
-| scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops (0.08%), top 8 x 540 to 541 (0.14%), after placement | P2, T5 |
-| lockup latches | at every domain change and partition chain end | 6 per partition, 2 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | P2, T5 |
-| March C- BIST through the TAP | within 20,000 core cycles in final-netlist simulation | 7,351 cycles in RTL simulation, no fail; final netlist not simulated yet | bench `+test=bist` |
-| trigger latency | at most 40 core cycles | 33 from the trigger pin (32 from the sampling edge) | bench `+test=workload` |
-| trigger latency spread | at most 1 cycle | 0 | bench `+test=latency` |
-| cycles per sample within a pulse | exactly 8 | 8 | bench `+test=workload` |
+| setup, every mode, SS, extracted | no negative slack | partition +34.5 ps, top +37.2 ps, flat +25.1 ps | SO6, SO8, flat timing |
+| hold, every mode, FF, extracted | no negative slack | partition +18.1 ps, top +11.6 ps, flat +11.5 ps | SO6, SO8, flat timing |
+| SLVT share | at most 35% per level | partition 4.7%, top 4.0% | layout checks on R6, R8 |
+| static IR drop at 1.25 x peak power | 3% per rail over both levels | VDD 2.13%, VSS 1.66% (0.21% + 1.49% on VDD at workload power, against 0.6% and 1.8%) | SO6, SO8, `make ir-check` |
+| scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops, top 8 x 540 to 541; every chain shifts in final-netlist simulation | R6, R8, `make scan-shift-partition scan-shift-top` |
+| lockup latches | at every domain change and partition chain end | 6 per partition, 2 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | R6, R8 |
+| March C- BIST through the TAP | within 20,000 core cycles in final-netlist simulation | 7,351 cycles, no fail, on both levels' final netlists | SO8 gatesim, `+test=bist` |
+| no unknown control output after reset | four-state, playback off and on | none unknown at either level | `make reset-check-partition reset-check-top` |
+| trigger latency | at most 40 core cycles | 33 from the trigger pin (32 from the sampling edge) | SO8 bench `+test=workload` |
+| trigger latency spread | at most 1 cycle | 0 | SO8 bench `+test=latency` |
+| cycles per sample within a pulse | exactly 8 | 8 | SO8 bench `+test=workload` |
 | partition utilization | 54% of the L at the start | 54.8% after placement | P2 |
-| channels between partitions | at most 10 um | 25.92 um (open) | T5 |
-| cells per partition and in the top | 24,000 and 16,000 planned | 19,945 and 18,635 at synthesis | S2, T5 |
+| channels between partitions | at most 10 um | 25.92 um (open) | R8 |
+| cells per partition and in the top | 24,000 and 16,000 planned | 19,942 and 18,501 at synthesis; 24,269 and 25,041 placed and routed | SO6, SO8 |
+
+Figures that involve the SRAMs are estimates, because the kit's memories
+have typical timing only (10% derate) and their power is the specification's
+allowance.
 
 ## What is open
 
-- The top's placed setup margin is thin (+18.1 ps) and has moved by 100 ps
-  with small netlist changes.
-- The top's channels: the placement tools take a hardened partition as its
-  bounding box, so the top's logic cannot stand in the notches as the
-  specification plans, and sits in 25.92 um channels instead. This changes
-  the floorplan and is listed in the design review.
-- The top's detailed routing (2,268 violations: supply via spacing where
-  the top's grid meets the partitions' edges, and congestion where the west
-  arm meets the crossing), its GDS and its sign-off run.
-- Flat timing across the levels, the top's IR drop, the scan shift
-  simulation through every chain, the four-state reset check on the final
-  netlists and BIST on the final netlist.
-- `signoff/pending` lists every open sign-off item of the top and each of
-  the project's own checks that is missing, with its figure where one
-  exists.
+- The top's channels (design review FR-1). The placer, the legalizer and the
+  placement check take a hardened partition as its bounding box, so the
+  top's logic cannot stand in the notches as planned, and sits in 25.92 um
+  channels. `scripts/check_floorplan.tcl` fails the top on it, and
+  `signoff/pending` lists it. Meeting 10 um changes the floorplan and needs
+  a review first.
+- The block holds 96 targets and 15 macros (`LANES = 3`, chosen for the
+  planned partition size), where the headline figures speak of 64 and 11.
 
+## Layout of the repository
 ## Layout of the repository
 
 | folder | contents |
@@ -90,9 +88,11 @@ the tools named in [tools/README.rst](tools/README.rst), and the machine's
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command |
-| `make ci` | the same without the installs: model tests, bench with mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels |
+| `make ci` | the same without the installs: model tests, bench with coverage and mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing and the floorplan, layout, drop, scan shift and reset checks, with broken netlist copies on which the scan and reset checks must fail |
+| `make handoff` | GDS, LEF, Liberty, netlist, extraction, constraints and chain order of both levels in `build/handoff` |
 | `make synth-partition synth-top` | synthesis of both levels |
-| `make place-partition place-top` | both levels through global placement |
+| `make route-partition route-top` | both levels to GDS and timing views |
 | `python3 model/gen_cases.py` | writes the bench's vectors again |
 
 `build/` holds every output and is never committed.
