@@ -142,6 +142,13 @@ own run's 28.1 mW. The project's own checks on the same layouts:
    * - floorplan and scan targets (``scripts/check_floorplan.tcl``)
      - partition pass; top fails on its 25.9 um channels (design review FR-1)
 
+``make signoff`` was then run from a clean clone with an empty build
+folder, in about 62 minutes beside continuous integration. It rebuilt both
+levels, and both sign-off runs gave SIGNOFF PASS with the recorded figures
+(the record item compares them). Every own check passed but the floorplan
+check, on the channel width, so the target ended with ``signoff: failed:
+floorplan-checks``.
+
 The flat run first stopped on two kinds of line in the annotation report
 (escaped brackets in hierarchical names, and output pins with no net); the
 script reads both now.

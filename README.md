@@ -23,7 +23,9 @@ routed partition (run R6) the same way.*
 and every project check of what the command does not measure passes but
 one: the top's channels are 25.92 um wide against the 10 um required, as
 the tools take a hardened partition as its bounding box (design review
-FR-1). So the block is not signed off on its floorplan.
+FR-1). So the block is not signed off on its floorplan. A `make signoff`
+from a clean clone (about an hour) rebuilt both levels and reproduced these
+figures, failing only on that floorplan check.
 
 ## Targets
 
