@@ -1,29 +1,15 @@
 # FOUR-STATE RESET CHECK
-# The final netlists run in the simulator from X with the kit's cell models.
-# The kit models its RVT cells only, so each model file is copied once per
-# threshold flavour that the netlists use, with the cell names changed.
+# The final netlists run in the simulator from X with the kit's cell models
+# and the project's memory models.
 RESET_CHECK := build/reset_check
-RESET_CHECK_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
-RESET_CHECK_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RESET_PARTITION_NETLIST ?= build/flow/echo_partition/final.v
 RESET_TOP_NETLIST ?= build/flow/cascavel/final.v
-
-$(RESET_CHECK)/cells.f:
-	rm -rf $(@D)/cells
-	mkdir -p $(@D)/cells
-	for flavour in R L SL; do \
-	    for group in $(RESET_CHECK_GROUPS); do \
-	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(RESET_CHECK_CELL_DIR)/asap7sc7p5t_$$group.v > $(@D)/cells/$${group}_$$flavour.v; \
-	    done; \
-	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(RESET_CHECK_CELL_DIR)/empty.v > $(@D)/cells/empty_$$flavour.v; \
-	done
-	{ printf -- '-v %s\n' $(@D)/cells/*.v models/*.v; } > $@
 
 # $(1) is the run folder, $(2) the level's bench and $(3) the netlists. The
 # simulator's exit status goes to $(1)/status, and each target then reads the
 # bench's verdict too, so a run that cannot compile never counts as a result.
 define reset_check_run
-	{ printf '%s\n' rtl/cascavel_pkg.sv $(3) tb/reset_check_$(2)_tb.sv; cat $(RESET_CHECK)/cells.f; } > $(1)/sim.f
+	{ printf '%s\n' rtl/cascavel_pkg.sv $(3) tb/reset_check_$(2)_tb.sv; cat $(NETLIST_CELLS); printf -- '-v %s\n' models/*.v; } > $(1)/sim.f
 	start=$$(date +%s%N); \
 	poppy sim -f $(1)/sim.f -nospecify --timescale 1ns/1ps --top reset_check_$(2)_tb --seed 1 --threads 4 > $(1)/sim.log 2>&1; \
 	echo $$? > $(1)/status; \
@@ -38,14 +24,14 @@ reset_check_failed = [ "$$(cat $(1)/status)" != 0 ] && grep -q "^RESET CHECK FAI
 .PHONY: reset-check-partition reset-check-top reset-check-broken-partition
 
 # The netlist is copied first, since the flow may rewrite it during a run.
-reset-check-partition: $(RESET_CHECK)/cells.f
+reset-check-partition: $(NETLIST_CELLS)
 	mkdir -p $(RESET_CHECK)/partition
 	cp $(RESET_PARTITION_NETLIST) $(RESET_CHECK)/partition/echo_partition.v
 	$(call reset_check_run,$(RESET_CHECK)/partition,partition,$(RESET_CHECK)/partition/echo_partition.v)
 	$(call reset_check_passed,$(RESET_CHECK)/partition)
 
 # The top reads the partition's netlist for its four instances.
-reset-check-top: $(RESET_CHECK)/cells.f
+reset-check-top: $(NETLIST_CELLS)
 	mkdir -p $(RESET_CHECK)/top
 	cp $(RESET_TOP_NETLIST) $(RESET_CHECK)/top/cascavel.v
 	cp $(RESET_PARTITION_NETLIST) $(RESET_CHECK)/top/echo_partition.v
@@ -55,7 +41,7 @@ reset-check-top: $(RESET_CHECK)/cells.f
 # A copy of the partition in which lane 0's Doppler phases lose their reset,
 # the loop of DR-6 in the Design review. The target passes only if the bench
 # ran to its verdict and failed.
-reset-check-broken-partition: $(RESET_CHECK)/cells.f
+reset-check-broken-partition: $(NETLIST_CELLS)
 	mkdir -p $(RESET_CHECK)/broken_partition
 	python3 scripts/reset_check_cut.py $(RESET_PARTITION_NETLIST) $(RESET_CHECK)/broken_partition/echo_partition.v \
 	    --reset-flop 'rst_q$$_DFF_P_' --flops 'g_lane[0].u_lane.doppler['

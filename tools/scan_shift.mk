@@ -9,21 +9,6 @@ SCAN_TOP_NETLIST ?= build/flow/cascavel/final.v
 SCAN_SEED ?= 1
 BREAK ?= bypass extend swap invert open
 
-# The kit models its RVT cells only. The netlists also use LVT and SLVT
-# cells of the same function, so renamed copies of the models stand in.
-SCAN_KIT_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v) \
-	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
-
-$(SCAN_SHIFT)/cells/models.f: $(SCAN_KIT_MODELS)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	for flavour in L SL; do \
-	    for model in $(SCAN_KIT_MODELS); do \
-	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(@D)/$${flavour}_$$(basename $$model); \
-	    done; \
-	done
-	{ printf -- '-v %s\n' $(SCAN_KIT_MODELS); for model in $(@D)/*.v; do printf -- '-v %s\n' $$model; done; } > $@
-
 $(SCAN_SHIFT)/partition/taps.svh: $(SCAN_PARTITION_CHAINS) scripts/scan_expect.py
 	mkdir -p $(@D)
 	python3 scripts/scan_expect.py expect $< $(@D)
@@ -34,7 +19,7 @@ $(SCAN_SHIFT)/top/taps.svh: $(SCAN_TOP_CHAINS) scripts/scan_expect.py
 
 # scan_shift_run LEVEL, FILES, LOG leaves the simulator's exit code in status.
 scan_shift_run = \
-	{ printf '%s\n' +incdir+$(SCAN_SHIFT)/$(1) $(2); cat $(SCAN_SHIFT)/cells/models.f; echo tb/scan_shift_tb.sv; } > $(3:.log=.f); \
+	{ printf '%s\n' +incdir+$(SCAN_SHIFT)/$(1) $(2); cat $(NETLIST_CELLS); echo tb/scan_shift_tb.sv; } > $(3:.log=.f); \
 	TIMEFORMAT="run time %R s"; \
 	{ time poppy sim -f $(3:.log=.f) -nospecify --timescale 1ns/1ps --top scan_shift_tb --seed $(SCAN_SEED) --threads 4 \
 	    +chain_table=$(SCAN_SHIFT)/$(1)/chains.memh +tap_table=$(SCAN_SHIFT)/$(1)/taps.memh > $(3) 2>&1; } 2>> $(3); \
@@ -43,12 +28,12 @@ scan_shift_run = \
 
 .PHONY: scan-shift-partition scan-shift-top scan-shift-broken-partition
 
-scan-shift-partition: $(SCAN_SHIFT)/partition/taps.svh $(SCAN_SHIFT)/cells/models.f $(SCAN_PARTITION_NETLIST)
+scan-shift-partition: $(SCAN_SHIFT)/partition/taps.svh $(NETLIST_CELLS) $(SCAN_PARTITION_NETLIST)
 	@echo "netlist $(SCAN_PARTITION_NETLIST)"
 	$(call scan_shift_run,partition,+define+SCAN_PARTITION models/fakeram_256x64.v $(SCAN_PARTITION_NETLIST),$(SCAN_SHIFT)/partition/shift.log); \
 	    [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(SCAN_SHIFT)/partition/shift.log
 
-scan-shift-top: $(SCAN_SHIFT)/top/taps.svh $(SCAN_SHIFT)/cells/models.f $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST)
+scan-shift-top: $(SCAN_SHIFT)/top/taps.svh $(NETLIST_CELLS) $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST)
 	@echo "netlists $(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)"
 	$(call scan_shift_run,top,models/*.v $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST),$(SCAN_SHIFT)/top/shift.log); \
 	    [ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(SCAN_SHIFT)/top/shift.log
@@ -57,7 +42,7 @@ scan-shift-top: $(SCAN_SHIFT)/top/taps.svh $(SCAN_SHIFT)/cells/models.f $(SCAN_P
 # The same bench on copies of the partition netlist with chain 2 broken in
 # each way of BREAK. This target passes only when the bench runs to its end
 # and fails on every copy, naming chain 2.
-scan-shift-broken-partition: $(SCAN_SHIFT)/partition/taps.svh $(SCAN_SHIFT)/cells/models.f $(SCAN_PARTITION_NETLIST)
+scan-shift-broken-partition: $(SCAN_SHIFT)/partition/taps.svh $(NETLIST_CELLS) $(SCAN_PARTITION_NETLIST)
 	mkdir -p $(SCAN_SHIFT)/broken
 	for mode in $(BREAK); do \
 	    python3 scripts/scan_expect.py break $(SCAN_PARTITION_CHAINS) $(SCAN_PARTITION_NETLIST) $(SCAN_SHIFT)/broken/$$mode.v --chain 2 --mode $$mode || exit 1; \

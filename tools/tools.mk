@@ -93,5 +93,23 @@ sim-rtl:
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
+# KIT CELL MODELS FOR NETLISTS
+# The kit models its RVT cells only. The final netlists also use LVT and
+# SLVT cells of the same function, so the scan shift and reset checks read a
+# copy of each model file for each flavour, with the cell names changed.
+NETLIST_CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
+NETLIST_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+NETLIST_CELLS := build/cell_models/cells.f
+$(NETLIST_CELLS):
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for flavour in R L SL; do \
+	    for group in $(NETLIST_CELL_GROUPS) empty; do \
+	        model=$(NETLIST_CELL_DIR)/$$([ $$group = empty ] && echo empty || echo asap7sc7p5t_$$group).v; \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(@D)/$${group}_$$flavour.v; \
+	    done; \
+	done
+	printf -- '-v %s\n' $(@D)/*.v > $@
+
 include tools/scan_shift.mk
 include tools/reset_check.mk
