@@ -50,9 +50,16 @@ if {[info exists ::env(LEF)] && $::env(DESIGN) eq "cascavel"} {
             dict set pins [[$bterm getNet] getName] [lindex [$bterm getBPins] 0]
         }
     }
-    proc in_band {x0 y0 x1 y1} {
-        upvar band_x band_x band_y band_y
-        return [expr {$x1 > $band_x && $y1 > $band_y}]
+    # The shapes of a via placed at the given bounding box, by layer.
+    proc via_boxes {via x y} {
+        set origin [$via getBBox]
+        set boxes {}
+        foreach box [$via getBoxes] {
+            lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x - [$origin xMin]}] \
+                [expr {[$box yMin] + $y - [$origin yMin]}] [expr {[$box xMax] + $x - [$origin xMin]}] \
+                [expr {[$box yMax] + $y - [$origin yMin]}]]
+        }
+        return $boxes
     }
     set kept 0
     set own_shapes [dict create]
@@ -64,22 +71,14 @@ if {[info exists ::env(LEF)] && $::env(DESIGN) eq "cascavel"} {
         if {$wire ne "NULL"} {
             $iterator begin $wire
             while {[$iterator next $shape]} {
-                set boxes {}
                 if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    set origin [$via getBBox]
-                    set dx [expr {[$shape xMin] - [$origin xMin]}]
-                    set dy [expr {[$shape yMin] - [$origin yMin]}]
-                    foreach box [$via getBoxes] {
-                        lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-                            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
-                    }
+                    set boxes [via_boxes [$shape getTechVia] [$shape xMin] [$shape yMin]]
                 } else {
-                    lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    set boxes [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
                 }
                 foreach box $boxes {
                     lassign $box layer x0 y0 x1 y1
-                    if {![in_band $x0 $y0 $x1 $y1]} {
+                    if {$x1 <= $band_x || $y1 <= $band_y} {
                         continue
                     }
                     if {$own_pin ne ""} {
@@ -94,25 +93,18 @@ if {[info exists ::env(LEF)] && $::env(DESIGN) eq "cascavel"} {
         }
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                set boxes {}
                 if {[$box isVia]} {
                     set via [$box getTechVia]
                     if {$via eq "NULL"} {
                         set via [$box getBlockVia]
                     }
-                    set origin [$via getBBox]
-                    set dx [expr {[$box xMin] - [$origin xMin]}]
-                    set dy [expr {[$box yMin] - [$origin yMin]}]
-                    foreach part [$via getBoxes] {
-                        lappend boxes [list [$part getTechLayer] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
-                            [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
-                    }
+                    set boxes [via_boxes $via [$box xMin] [$box yMin]]
                 } else {
-                    lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    set boxes [list [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
                 }
                 foreach part $boxes {
                     lassign $part layer x0 y0 x1 y1
-                    if {[in_band $x0 $y0 $x1 $y1]} {
+                    if {$x1 > $band_x && $y1 > $band_y} {
                         odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
                         incr kept
                     }
