@@ -92,9 +92,9 @@ STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_fl
 	4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
 inputs.1_synth := $(NETLIST) $(wildcard constraints/$(DESIGN)/*.sdc) $(CONFIG) flow/flow.mk $(sort $(BLOCK_VIEWS) $(BLOCK_LEFS))
 inputs.2_1_floorplan := $(filter %/outline.tcl %/floorplan.tcl %/pins.tcl %/pin_groups.tcl,$(HOOKS)) scripts/scan_chains.tcl
-inputs.2_2_floorplan_macro := $(filter %/macros.tcl,$(HOOKS))
+inputs.2_2_floorplan_macro := $(filter %/macros.tcl %/partition_area.tcl,$(HOOKS))
 inputs.2_3_floorplan_tapcell := $(filter %/tapcell.tcl,$(HOOKS))
-inputs.2_4_floorplan_pdn := $(filter %/grid.tcl %/supply_pins.tcl,$(HOOKS)) $(wildcard flow/$(DESIGN)/*.csv)
+inputs.2_4_floorplan_pdn := $(filter %/grid.tcl %/supply_pins.tcl %/partition_area.tcl,$(HOOKS)) $(wildcard flow/$(DESIGN)/*.csv)
 inputs.3_1_place_gp_skip_io := $(filter %/scan_stitch.tcl,$(HOOKS)) scripts/scan_chains.tcl $(BLOCK_CHAINS)
 inputs.3_2_place_iop :=
 inputs.3_3_place_gp :=

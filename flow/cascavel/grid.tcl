@@ -81,6 +81,7 @@ add_pdn_connect -grid existing_grid -layers {M8 M9} -cut_pitch 0.114
 # partitions' grid below added its own M6 to M7 vias beside the core grid's
 # and broke the V6 spacing. The blockages reach 1 um into the L, past the
 # partition's own clearance, and are taken out again once the grid is built.
+source [file join [file dirname [info script]] partition_area.tcl]
 set ::notch_blockages {}
 set notch [expr {round($::env(PARTITION_NOTCH) * $micron)}]
 set margin [expr {round(1.0 * $micron)}]
@@ -88,17 +89,9 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "echo_partition"} {
         continue
     }
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    switch [$inst getOrient] {
-        R0 {set area [list [expr {$x1 - $notch - $margin}] [expr {$y1 - $notch - $margin}] $x1 $y1]}
-        MY {set area [list $x0 [expr {$y1 - $notch - $margin}] [expr {$x0 + $notch + $margin}] $y1]}
-        MX {set area [list [expr {$x1 - $notch - $margin}] $y0 $x1 [expr {$y0 + $notch + $margin}]]}
-        R180 {set area [list $x0 $y0 [expr {$x0 + $notch + $margin}] [expr {$y0 + $notch + $margin}]]}
-    }
+    set master [$inst getMaster]
+    set area [partition_area $inst [expr {[$master getWidth] - $notch - $margin}] \
+        [expr {[$master getHeight] - $notch - $margin}] [$master getWidth] [$master getHeight]]
     foreach layer {M1 M2 M5 M6} {
         lappend ::notch_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$area]
     }

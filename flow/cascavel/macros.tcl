@@ -37,31 +37,22 @@ foreach {name place} $corners {
 # the pins there on the pins' own layers, and the top's vias stay out of the
 # band, since a via beside a partition via of the pin's own net broke V4
 # spacing (SO7).
+source [file join [file dirname [info script]] partition_area.tcl]
 set tech [ord::get_db_tech]
 set notch [expr {round($::env(PARTITION_NOTCH) * $micron)}]
 set band [expr {round(0.8 * $micron)}]
-foreach {name place} $corners {
+foreach name [dict keys $corners] {
     set inst [$block findInst $name]
-    set box [$inst getBBox]
-    set part_w [expr {[$box xMax] - [$box xMin]}]
-    set part_h [expr {[$box yMax] - [$box yMin]}]
-    set notch_x [expr {$part_w - $notch}]
-    set notch_y [expr {$part_h - $notch}]
+    set master [$inst getMaster]
+    set notch_x [expr {[$master getWidth] - $notch}]
+    set notch_y [expr {[$master getHeight] - $notch}]
     set strips [list \
-        [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] $notch_x $part_h] \
-        [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] $part_w $notch_y]]
-    set orient [lindex $place 0]
+        [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] $notch_x [$master getHeight]] \
+        [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] [$master getWidth] $notch_y]]
     foreach strip $strips {
-        lassign $strip x0 y0 x1 y1
-        if {$orient in {MY R180}} {
-            lassign [list [expr {$part_w - $x1}] [expr {$part_w - $x0}]] x0 x1
-        }
-        if {$orient in {MX R180}} {
-            lassign [list [expr {$part_h - $y1}] [expr {$part_h - $y0}]] y0 y1
-        }
+        set area [partition_area $inst {*}$strip]
         foreach layer {V2 V3 V4 V5} {
-            odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] \
-                [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]
+            odb::dbObstruction_create $block [$tech findLayer $layer] {*}$area
         }
     }
 }
