@@ -149,6 +149,11 @@ levels, and both sign-off runs gave SIGNOFF PASS with the recorded figures
 check, on the channel width, so the target ended with ``signoff: failed:
 floorplan-checks``.
 
+After the flow scripts were restructured (one procedure for the via
+shapes in the abstract, one for the partition areas at the top), both
+levels were rebuilt from synthesis (R9). Their final DEFs and netlists are
+byte for byte those of R6 and R8.
+
 The flat run first stopped on two kinds of line in the annotation report
 (escaped brackets in hierarchical names, and output pins with no net); the
 script reads both now.

@@ -29,7 +29,7 @@ figures, failing only on that floorplan check.
 
 ## Targets
 
-Figures come from the runs named in each row, at commit `88e2a81` (the layouts; later commits change documents and checks only).
+Figures come from the runs named in each row, at commit `88e2a81`. Later commits change documents and checks, and restructure flow scripts; both levels rebuilt at `ae03687` gave byte-identical final DEFs and netlists.
 Runs are recorded in [runs/](runs/runs.rst), and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
