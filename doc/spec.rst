@@ -737,11 +737,13 @@ The placer, the legalizer and the placement check treat a hardened
 partition as its bounding box, and the partition's abstract is a rectangle.
 No top cell or memory can therefore stand in a notch. Cells placed there
 fail the legality check, and a polygonal die, tried instead, left router
-violations that could not be fixed. The top's logic and its three memories
-sit in the channels between the partitions, and the channels are widened
-until they hold them. This misses the requirement of at most 10 um and is
-open (Design review, FR-1). The floorplan check fails the top on its
-channel width.
+violations that could not be fixed. A third attempt gave the partition its
+L outline on the OVERLAP layer and placed the top legally in 8.64 um
+channels, but its clock tree and hold repair did not converge (runs N1 to
+N5). The top's logic and its three memories sit in the channels between
+the partitions, and the channels are widened until they hold them. This
+misses the requirement of at most 10 um and is open (Design review, FR-1).
+The floorplan check fails the top on its channel width.
 
 The channel width ``w`` is the least multiple of 8.64 um for which the cross
 of channels holds the top at 54% and each arm takes the widest memory with

@@ -239,8 +239,64 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 25,041
      - 3,807
      - top_routing_
+   * - N1
+     - cascavel, 8.64 um channels
+     - placement
+     - -182.2 (ideal clocks)
+     - -56,957.3
+     -
+     - 66 gcells by 1 to 4 tracks
+     -
+     - 20,780
+     - 3,411
+     - top_notch_
+   * - N2
+     - cascavel, 8.64 um channels
+     - clock tree, repair stopped (ODB-1200)
+     - -488.7 before repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_notch_
+   * - N3
+     - cascavel, 8.64 um channels
+     - clock tree, repair stopped (ODB-0372)
+     - -365.2 before repair
+     - -16,360.6
+     -
+     -
+     -
+     -
+     -
+     - top_notch_
+   * - N4
+     - cascavel, 8.64 um channels
+     - clock tree, legalization failed (175 cells)
+     - -9.3 after repair
+     -
+     - -181.6 before repair, 3,060 ends
+     -
+     -
+     -
+     -
+     - top_notch_
+   * - N5
+     - cascavel, 8.64 um channels
+     - clock tree, hold repair at its buffer limit
+     - -51.5 after repair
+     -
+     - -119.3 after 4,548 hold buffers
+     -
+     -
+     -
+     -
+     - top_notch_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
 .. _routing: routing.rst
 .. _top_routing: top_routing.rst
+.. _top_notch: top_notch.rst
