@@ -156,27 +156,21 @@ before repair show why:
      - 677.0
      - 681.7
      - 683.8
-   * - buffers of the macro tree
-     - 7
-     - 324.3
-     -
-     - 724.0
 
-The tree builder balanced the macro tree to the partitions' internal
-latency and each gated tree on its own, so the noise source's registers
-came about 100 ps before the core registers on average and up to 200 ps
-at the extremes. Seven registers hung on buffers of the macro tree, and
-four of them came at 324 to 382 ps, over 300 ps before the core registers. Every scan hop and data path between these groups then needed hold
+The tree builder balanced each gated tree on its own, so the noise
+source's registers came about 100 ps before the core registers on average
+and up to 200 ps at the extremes, and the register tree itself spread over
+91 ps. Every scan hop and data path between these groups then needed hold
 buffers.
 
 What was not reached
 --------------------
 
 No global or detailed route, extraction, sign-off timing, drop analysis,
-DRC or LVS was run on this floorplan. The next steps would be to balance
+DRC or LVS was run on this floorplan. The next step would be to balance
 the gated trees against the register tree with delay ahead of their clock
-gates, as the AXI tree is balanced, and to move the registers off the macro
-tree, as was done for the test clock multiplexer. A sign-off of this
-floorplan would also leave the command's placement and macro checks open
-as faults of the command, since it reads the delivered abstract, which has
-no outline, with the kit's technology LEF.
+gates, as the AXI tree is balanced, and to narrow the register tree's own
+spread. A sign-off of this floorplan would also leave the command's
+placement and macro checks open as faults of the command, since it reads
+the delivered abstract, which has no outline, with the kit's technology
+LEF.
