@@ -109,5 +109,5 @@ named as the sign-off command reports them, with the mode where it matters.
    * - FR-1
      - Found in layout. The notches were to hold the top's logic and memories, with channels of at most 10 um. The placer, the legalizer and the placement check treat a hardened partition as its bounding box, and its abstract is a rectangle, so a top cell placed in a notch fails the legality check. A polygonal top die left router violations that could not be fixed. With 8.64 um channels the top's 5,328 um2 of cells and memories had nowhere to go.
      - high
-     - Open. The channels are widened to 25.92 um and hold the top's logic and memories, and the die grows to 250.56 um (Specification of cascavel-rtg, Top outline). No fix is in. Three ways tried to put the top's cells in the notches failed: in the legality check, in the router, and with the partition's L given as its outline on the OVERLAP layer (runs N1 to N5), which placed the top legally in 8.64 um channels but stopped at hold repair, with 175 cells unplaced in the narrow channel arms. A floorplan that meets 10 um otherwise changes the plan and needs the same review first.
+     - Open. The channels are widened to 25.92 um and hold the top's logic and memories, and the die grows to 250.56 um (Specification of cascavel-rtg, Top outline). No fix is in. Three ways tried to put the top's cells in the notches failed: in the legality check, in the router, and with the partition's L given as its outline on the OVERLAP layer (runs N1 to N6), which placed the top legally in 8.64 um channels but did not converge in hold repair, with over 3,000 hold misses between the clock trees' branches. A floorplan that meets 10 um otherwise changes the plan and needs the same review first.
      - the floorplan check (``scripts/check_floorplan.tcl``), which fails the top on its channel width

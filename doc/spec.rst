@@ -740,7 +740,7 @@ fail the legality check, and a polygonal die, tried instead, left router
 violations that could not be fixed. A third attempt gave the partition its
 L outline on the OVERLAP layer and placed the top legally in 8.64 um
 channels, but its clock tree and hold repair did not converge (runs N1 to
-N5). The top's logic and its three memories sit in the channels between
+N6). The top's logic and its three memories sit in the channels between
 the partitions, and the channels are widened until they hold them. This
 misses the requirement of at most 10 um and is open (Design review, FR-1).
 The floorplan check fails the top on its channel width.

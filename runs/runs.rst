@@ -294,6 +294,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - top_notch_
+   * - N6
+     - cascavel, 8.64 um channels
+     - clock tree, hold repair stopped by hand
+     - -16.9 after repair
+     -
+     - -109.2 after 4,300 iterations, 3,414 ends
+     -
+     -
+     -
+     -
+     - top_notch_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst

@@ -1,4 +1,4 @@
-Top with its logic in the notches (runs N1 to N5)
+Top with its logic in the notches (runs N1 to N6)
 =================================================
 
 The signed-off top (R8) keeps its logic and memories in channels 25.92 um
@@ -9,10 +9,10 @@ its bounding box, and a polygonal top die left router violations. These
 runs were the third attempt. They took the plan's floorplan as it stands:
 8.64 um channels, a 233.28 um die, and the top's cells and three memories
 in the 95.04 um central square that the notches and the channels' crossing
-form. They reached a legal placement and a clock tree with setup repaired,
-and stopped at hold repair. The committed flow keeps the channel floorplan
-of R8, so FR-1 stays open with 25.92 um. The scripts of these runs are not
-kept; the list below says what they did.
+form. They reached a legal placement and a clock tree with setup nearly
+repaired, and did not converge in hold repair. The committed flow keeps
+the channel floorplan of R8, so FR-1 stays open with 25.92 um. The
+scripts of these runs are not kept; the list below says what they did.
 
 Approach
 --------
@@ -163,14 +163,37 @@ and up to 200 ps at the extremes, and the register tree itself spread over
 91 ps. Every scan hop and data path between these groups then needed hold
 buffers.
 
+Balanced gated trees (N6)
+-------------------------
+
+N6 built the register tree with tighter clusters (at most 20 sinks within
+25 um) and, after the tree, put buffers ahead of each clock gate until its
+registers' mean arrival came within 10 ps of the register tree's. The
+noise source's gate took 2 buffers, and its registers came at 655.4 ps
+against 654.3 ps for the register tree; the clutter generator's needed
+none (660.4 ps). Setup repair stopped at -16.9 ps. Hold repair still found
+3,414 endpoints, and after 4,300 iterations the worst, on a scan input in
+the clutter generator, stood at -109.2 ps, when the run was stopped. The
+database before repair, timed at each corner with its placement
+parasitics, shows the causes:
+
+- At SS the worst hold, -171.3 ps, went from the adder tree into the
+  clutter generator, whose register sat on a leaf buffer that took 204 ps
+  to drive its cluster.
+- At FF the worst, -162.0 ps, went from the AXI register file into a core
+  register. The AXI tree, brought level at SS by a chain of small buffers,
+  came about 165 ps before that register, whose leaf buffer took 98 ps.
+
+Leaves that drive long wires, and a balance made at one corner, were the
+causes left.
+
 What was not reached
 --------------------
 
 No global or detailed route, extraction, sign-off timing, drop analysis,
-DRC or LVS was run on this floorplan. The next step would be to balance
-the gated trees against the register tree with delay ahead of their clock
-gates, as the AXI tree is balanced, and to narrow the register tree's own
-spread. A sign-off of this floorplan would also leave the command's
-placement and macro checks open as faults of the command, since it reads
-the delivered abstract, which has no outline, with the kit's technology
-LEF.
+DRC or LVS was run on this floorplan. Balancing the trees' means, as N6
+did, was not enough. The next steps would be to bound the leaves' wire
+length and to balance the AXI tree at both corners. A sign-off of this
+floorplan would also leave the command's placement and macro checks open
+as faults of the command, since it reads the delivered abstract, which has
+no outline, with the kit's technology LEF.

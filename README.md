@@ -62,8 +62,8 @@ allowance.
   channels. `scripts/check_floorplan.tcl` fails the top on it, and
   `signoff/pending` lists it. Three attempts to meet 10 um have failed. The
   third gave the partition its L outline on the OVERLAP layer and placed
-  the top legally in 8.64 um channels, but stopped at hold repair
-  ([runs/top_notch.rst](runs/top_notch.rst), runs N1 to N5). Meeting
+  the top legally in 8.64 um channels, but did not converge in hold repair
+  ([runs/top_notch.rst](runs/top_notch.rst), runs N1 to N6). Meeting
   10 um otherwise changes the floorplan and needs a review first.
 - The block holds 96 targets and 15 macros (`LANES = 3`, chosen for the
   planned partition size), where the headline figures speak of 64 and 11.
