@@ -199,7 +199,11 @@ top flop near the south pins, which its order file includes.
 
 ``test_mode`` is static. In test mode the reset synchronisers are bypassed,
 every clock gate is forced on and ``core_clk`` clocks the AXI registers.
-The TAP's registers are not on the chains.
+It must change only while ``core_clk`` and ``axi_clk`` are stopped,
+because it switches the AXI registers' clock and the synchronisers'
+bypass of their resets at once, and a change while they run can give
+those registers a short clock or reset pulse. The TAP's registers are not
+on the chains.
 
 TAP and memory BIST
 ~~~~~~~~~~~~~~~~~~~
