@@ -5,6 +5,20 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 PARTITION_RTL := $(call design_files,designs/echo_partition.json)
 TOP_RTL := $(call design_files,designs/cascavel.json)
 
+# SYNTHESIS INPUTS
+# Each level's netlist follows a stamp of its inputs' names and content, which
+# is written again only when that changes, so that a fresh checkout with new
+# file dates does not synthesize again.
+content_stamp = sum=$$(for file in $(1); do echo "$$file"; cat "$$file"; done | sha256sum | cut -c1-16); \
+	mkdir -p $(@D); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $@
+
+FORCE:
+build/synth/echo_partition.inputs: FORCE
+	@$(call content_stamp,$(PARTITION_RTL) $(wildcard constraints/echo_partition/*.sdc) tools/synth.tcl)
+
+build/synth/cascavel.inputs: FORCE
+	@$(call content_stamp,$(TOP_RTL) $(wildcard constraints/cascavel/*.sdc) tools/synth.tcl)
+
 include tools/tools.mk
 include flow/layout_checks.mk
 include flow/flat_timing.mk
