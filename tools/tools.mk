@@ -3,19 +3,7 @@
 export OPENROAD_EXE := $(shell command -v laypnr)
 
 # SYNTHESIS
-# Each level's netlist follows a stamp of its inputs' names and content, which
-# is written again only when that changes, so that a fresh checkout with new
-# file dates does not synthesize again.
-content_stamp = sum=$$(for file in $(1); do echo "$$file"; cat "$$file"; done | sha256sum | cut -c1-16); \
-	mkdir -p $(@D); [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $@
-
-FORCE:
-build/synth/echo_partition.inputs: FORCE
-	@$(call content_stamp,$(PARTITION_RTL) $(wildcard constraints/echo_partition/*.sdc) tools/synth.tcl)
-
-build/synth/cascavel.inputs: FORCE
-	@$(call content_stamp,$(TOP_RTL) $(wildcard constraints/cascavel/*.sdc) tools/synth.tcl)
-
+# Each netlist follows its level's input stamp, which the Makefile keeps.
 build/synth/echo_partition/echo_partition.v: build/synth/echo_partition.inputs
 	rm -rf $(@D)
 	mkdir -p $(@D)
