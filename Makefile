@@ -93,6 +93,7 @@ signoff-top: route-top
 floorplan-checks: route-top
 	$(MAKE) -f flow/flow.mk DESIGN=echo_partition check
 	$(MAKE) -f flow/flow.mk DESIGN=cascavel check
+	$(MAKE) -f flow/flow.mk DESIGN=cascavel final-check
 
 SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks flat-timing \
 	layout-checks-partition layout-checks-top ir-check \

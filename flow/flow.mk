@@ -42,7 +42,6 @@ BLOCK_LEFS := $(BLOCK_DIR)/echo_partition.lef
 BLOCK_CHAINS := $(abspath $(PARTITION))/scan_chains.tsv
 BLOCK_GDS := $(abspath $(PARTITION))/final.gds
 export PARTITION_VIEW_DIR := $(BLOCK_DIR)
-export PARTITION_LEF := $(BLOCK_LEFS)
 endif
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -55,12 +54,50 @@ export MAX_LAYER := $(call config_value,MAX_ROUTING_LAYER)
 # The top keeps its grid out of the partitions' notches, so both levels read
 # the notch from the partition's settings.
 export PARTITION_NOTCH := $(shell sed -n 's/^export PARTITION_NOTCH *= *//p' flow/echo_partition/config.mk)
-export EXTRA_LIBS := $(BLOCK_LIBS)
+export EXTRA_LIBS := $(BLOCK_LIBS) $(if $(filter cascavel,$(DESIGN)),$(WORK)/kit/echo_partition_placement_slow.lib)
 
-.PHONY: place route check clean
+# PARTITION OUTLINE
+# The top's cells and memories stand in the partitions' notches. The
+# partition's L outline goes on the OVERLAP layer of a copy of its abstract,
+# and the kit's technology LEF, which has that layer commented out, is read
+# as a run-time copy with it. The placers, the legalizer, the tap placement
+# and the grid builder take a block as its bounding box, whatever its
+# outline, so from the grid to the final database each partition is a
+# stand-in: the square at the outer corner of its L, with the partition's
+# pins and obstructions, and timing views of its own name
+# (cascavel/placement_outline.tcl). The delivered abstract stays without
+# the outline.
+ifeq ($(DESIGN),cascavel)
+TECH_LEF := $(WORK)/kit/asap7_tech_overlap.lef
+OUTLINE_LEF := $(WORK)/kit/echo_partition.lef
+export STAND_IN_LEF := $(WORK)/kit/echo_partition_placement.lef
+STAND_IN_LIBS := $(foreach corner,slow fast,$(WORK)/kit/echo_partition_placement_$(corner).lib)
+export STAND_IN_VIEW_DIR := $(WORK)/kit
+export EXPORT_TCL := flow/cascavel/own_partitions.tcl
+export PARTITION_LEF := $(OUTLINE_LEF)
+LAYOUT_ARGS := TECH_LEF=$(TECH_LEF)
+
+$(TECH_LEF): $(LEF_DIR)/asap7_tech_1x_201209.lef
+	@mkdir -p $(@D)
+	sed '/^#LAYER OVERLAP/,/^#END OVERLAP/s/^#//' $< > $@
+	grep -q "^  TYPE OVERLAP ;" $@
+
+$(OUTLINE_LEF): $(BLOCK_LEFS) flow/partition_outline.tcl flow/echo_partition/config.mk
+	@mkdir -p $(@D)
+	tclsh flow/partition_outline.tcl $< $(PARTITION_NOTCH) $@ $(STAND_IN_LEF)
+
+$(WORK)/kit/echo_partition_placement_%.lib: $(BLOCK_DIR)/echo_partition_%.lib
+	@mkdir -p $(@D)
+	sed -e 's/^library (.*) {/library (echo_partition_placement_$*) {/' \
+	    -e 's/^  cell ("echo_partition") {/  cell ("echo_partition_placement") {/' $< > $@
+	grep -q '^  cell ("echo_partition_placement")' $@
+endif
+
+.PHONY: place route check final-check clean
 place: $(WORK)/placed.def $(WORK)/timing.rpt $(WORK)/layout.png $(WORK)/scan_chains.tsv
 route: $(WORK)/final.def $(WORK)/final.gds $(WORK)/routed.png $(ROUTE_VIEWS)
 check: $(WORK)/check.log
+final-check: $(WORK)/final_check.log
 
 # FLOW SETTINGS
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
@@ -77,6 +114,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	SCAN_CHAIN_FILE=$(WORK)/scan_chains.tsv \
+	$(LAYOUT_ARGS) \
 	$(FLOW_ARGS)
 
 # STAGES
@@ -90,12 +128,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
 	4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
-inputs.1_synth := $(NETLIST) $(wildcard constraints/$(DESIGN)/*.sdc) $(CONFIG) flow/flow.mk $(sort $(BLOCK_VIEWS) $(BLOCK_LEFS))
+inputs.1_synth := $(NETLIST) $(wildcard constraints/$(DESIGN)/*.sdc) $(CONFIG) flow/flow.mk $(sort $(BLOCK_VIEWS) $(BLOCK_LEFS) $(OUTLINE_LEF))
 inputs.2_1_floorplan := $(filter %/outline.tcl %/floorplan.tcl %/pins.tcl %/pin_groups.tcl,$(HOOKS)) scripts/scan_chains.tcl
-inputs.2_2_floorplan_macro := $(filter %/macros.tcl %/partition_area.tcl,$(HOOKS))
-inputs.2_3_floorplan_tapcell := $(filter %/tapcell.tcl,$(HOOKS))
-inputs.2_4_floorplan_pdn := $(filter %/grid.tcl %/supply_pins.tcl %/partition_area.tcl,$(HOOKS)) $(wildcard flow/$(DESIGN)/*.csv)
-inputs.3_1_place_gp_skip_io := $(filter %/scan_stitch.tcl,$(HOOKS)) scripts/scan_chains.tcl $(BLOCK_CHAINS)
+inputs.2_2_floorplan_macro := $(filter %/macros.tcl %/partition_area.tcl %/placement_outline.tcl,$(HOOKS)) $(STAND_IN_LEF)
+inputs.2_3_floorplan_tapcell := $(filter %/tapcell.tcl %/partition_area.tcl %/placement_outline.tcl,$(HOOKS)) $(STAND_IN_LEF)
+inputs.2_4_floorplan_pdn := $(filter %/grid.tcl %/supply_pins.tcl %/partition_area.tcl %/placement_outline.tcl,$(HOOKS)) $(wildcard flow/$(DESIGN)/*.csv)
+inputs.3_1_place_gp_skip_io := $(filter %/scan_stitch.tcl %/placement_outline.tcl,$(HOOKS)) scripts/scan_chains.tcl $(BLOCK_CHAINS)
 inputs.3_2_place_iop :=
 inputs.3_3_place_gp :=
 inputs.3_4_place_resized :=
@@ -105,16 +143,17 @@ inputs.5_1_grt := $(filter %/route.tcl %_global_route.tcl,$(HOOKS))
 inputs.5_2_route :=
 inputs.5_3_fillcell :=
 inputs.6_1_fill :=
-inputs.6_final := $(filter %/final_report.tcl,$(HOOKS))
+inputs.6_final := $(filter %/final_report.tcl %/own_partitions.tcl %/placement_outline.tcl,$(HOOKS))
 comma := ,
 empty :=
 space := $(empty) $(empty)
 STAGE_INPUTS := $(foreach stage,$(STAGES),$(stage)=$(subst $(space),$(comma),$(strip $(inputs.$(stage)))))
 KEEP_DATES := $(foreach file,$(sort $(HOOKS) $(CONFIG) scripts/scan_chains.tcl),-o $(abspath $(file))) \
+	$(foreach file,$(TECH_LEF) $(OUTLINE_LEF),-o $(file)) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: stages
-stages: $(BLOCK_VIEWS) $(BLOCK_LEFS)
+stages: $(BLOCK_VIEWS) $(BLOCK_LEFS) $(TECH_LEF) $(OUTLINE_LEF) $(STAND_IN_LIBS)
 	@mkdir -p $(RESULTS) $(STAMPS)
 	@cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	@cmp -s constraints/$(DESIGN)/flow.sdc $(RESULTS)/1_2_yosys.sdc || cp constraints/$(DESIGN)/flow.sdc $(RESULTS)/1_2_yosys.sdc
@@ -176,7 +215,7 @@ $(WORK)/scan_chains.tsv: $(PLACED)
 # VIEWS OF THE PLACED DESIGN
 # The placed database is read only by the router's own tool, so the other
 # tools get a DEF.
-$(WORK)/placed.def: $(PLACED) flow/export.tcl
+$(WORK)/placed.def: $(PLACED) flow/export.tcl $(EXPORT_TCL)
 	DATABASE=$(PLACED) DEF=$@ $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/export.tcl > $(WORK)/export.log 2>&1
 
 $(WORK)/timing.rpt: $(PLACED) flow/report.tcl $(wildcard constraints/$(DESIGN)/*.sdc)
@@ -205,8 +244,16 @@ $(WORK)/abstract/$(DESIGN)_%.lib: $(PLACED) flow/abstract.tcl constraints/$(DESI
 	    $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/abstract/$*.log 2>&1
 
 # FLOORPLAN AND SCAN CHECK
-$(WORK)/check.log: $(PLACED) scripts/check_floorplan.tcl $(CONFIG)
+$(WORK)/check.log: $(PLACED) scripts/check_floorplan.tcl flow/cascavel/placement_outline.tcl $(CONFIG)
 	DATABASE=$(PLACED) DESIGN=$(DESIGN) CONFIG=$(CONFIG) CHAINS=$(WORK)/scan_chains.tsv \
+	    $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $@.tmp
+	@mv $@.tmp $@
+
+# The same check on the routed top, where it stands in for sign-off's
+# placement and macro checks. It reads the last database that holds the
+# stand-ins, whose placement the final one keeps.
+$(WORK)/final_check.log: $(WORK)/final.def scripts/check_floorplan.tcl flow/cascavel/placement_outline.tcl $(CONFIG)
+	DATABASE=$(RESULTS)/6_1_fill.odb DESIGN=$(DESIGN) CONFIG=$(CONFIG) CHAINS=$(WORK)/scan_chains.tsv \
 	    $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $@.tmp
 	@mv $@.tmp $@
 

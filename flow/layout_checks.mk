@@ -20,6 +20,8 @@ ifeq ($(LAYOUT_STAGE),placed)
 CHECK_DATABASE := 3_5_place_dp.odb
 CHECK_SPEF :=
 CHECK_VIEWS := build/flow/echo_partition/abstract
+# The placed top holds the partitions' stand-ins (flow/cascavel/placement_outline.tcl).
+CHECK_STAND_IN := build/flow/cascavel/kit/echo_partition_placement_slow.lib
 else
 CHECK_DATABASE := 6_final.odb
 CHECK_SPEF := 6_final.spef
@@ -52,7 +54,7 @@ layout-checks-top:
 	[ -n "$$insertion" ] && export PARTITION_INSERTION=$$insertion; \
 	DESIGN=cascavel DATABASE=$(TOP_RESULTS)/$(CHECK_DATABASE) \
 	    SPEF=$(if $(CHECK_SPEF),$(TOP_RESULTS)/$(CHECK_SPEF)) \
-	    SDC=constraints/cascavel/func.sdc LIBERTY='$(CHECK_LIBS) $(CHECK_VIEWS)/echo_partition_slow.lib' \
+	    SDC=constraints/cascavel/func.sdc LIBERTY='$(CHECK_LIBS) $(CHECK_VIEWS)/echo_partition_slow.lib $(CHECK_STAND_IN)' \
 	    $(call check_layout,cascavel)
 
 # STATIC DROP

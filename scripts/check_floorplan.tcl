@@ -53,6 +53,22 @@ proc overlaps {box x0 y0 x1 y1} {
     return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
+# STAND-INS
+# A top placed against the partitions' stand-ins is checked for legality as
+# it was placed, since the check takes a block as its bounding box, and then
+# with the partitions' own masters and L outlines.
+set stand_ins 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "echo_partition_placement"} {
+        incr stand_ins
+    }
+}
+if {$stand_ins > 0} {
+    set legal [expr {![catch {check_placement -verbose} legal_result]}]
+    source [file join [file dirname [info script]] .. flow cascavel placement_outline.tcl]
+    partitions_from_stand_ins
+}
+
 # OUTLINE
 set die [$block getDieArea]
 set width [um [$die xMax]]
@@ -321,10 +337,28 @@ if {$design eq "cascavel"} {
 }
 
 # MACROS
+# A block that is not a rectangle brings its outline on the OVERLAP layer,
+# and its shapes count in place of its bounding box.
+source [file join [file dirname [info script]] .. flow cascavel partition_area.tcl]
+proc block_shapes {inst} {
+    set shapes {}
+    foreach obstruction [[$inst getMaster] getObstructions] {
+        if {[[$obstruction getTechLayer] getType] eq "OVERLAP"} {
+            lappend shapes [partition_area $inst [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+        }
+    }
+    if {$shapes eq ""} {
+        set box [$inst getBBox]
+        set shapes [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    return $shapes
+}
 set macros {}
+set outlines {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
+        dict set outlines $inst [block_shapes $inst]
     }
 }
 foreach inst $macros {
@@ -351,12 +385,61 @@ foreach inst $macros {
         }
     }
     foreach other $macros {
-        if {$other ne $inst && [overlaps $box {*}[list [[$other getBBox] xMin] [[$other getBBox] yMin] [[$other getBBox] xMax] [[$other getBBox] yMax]]]} {
-            fail "$name overlaps [$other getName]"
+        if {$other eq $inst} {
+            continue
+        }
+        foreach shape [dict get $outlines $inst] {
+            foreach other_shape [dict get $outlines $other] {
+                lassign $other_shape x0 y0 x1 y1
+                lassign $shape a0 b0 a1 b1
+                if {$a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0} {
+                    fail "$name overlaps [$other getName]"
+                }
+            }
         }
     }
 }
-pass "checked [llength $macros] macros for orientation, outline and pin edge"
+pass "checked [llength $macros] macros for orientation, outline, overlap and pin edge"
+
+# CELLS IN THE NOTCHES
+# The top's cells stand in the partitions' notches. None may reach into a
+# partition's L, and the legality check, run against the stand-ins, must
+# pass.
+set outlined {}
+foreach inst $macros {
+    if {[llength [dict get $outlines $inst]] > 1} {
+        lappend outlined $inst
+    }
+}
+if {[llength $outlined] > 0} {
+    set inside 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach partition $outlined {
+            foreach shape [dict get $outlines $partition] {
+                if {[overlaps $box {*}$shape]} {
+                    incr inside
+                }
+            }
+        }
+    }
+    if {$inside > 0} {
+        fail "$inside cells reach into a partition's L outline"
+    } else {
+        pass "no cell reaches into a partition's L outline"
+    }
+
+    if {$stand_ins == 0} {
+        fail "the legality check needs the partitions as their stand-ins, and none was found"
+    } elseif {$legal} {
+        pass "the legality check passes, with the $stand_ins partitions as their stand-ins"
+    } else {
+        fail "the legality check fails, with the partitions as their stand-ins: $legal_result"
+    }
+}
 
 # SUPPLY LAYERS
 set grid_layers {}

@@ -13,23 +13,28 @@ export PARTITION_LEF ?= $(PARTITION_VIEW_DIR)/echo_partition.lef
 export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef) \
 	$(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEW_DIR)/echo_partition_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEW_DIR)/echo_partition_fast.lib
+# From global placement on, each partition is placed as a stand-in of its
+# own name (placement_outline.tcl), with the same views renamed.
+export STAND_IN_VIEW_DIR ?= $(FLOW_DIR)/../build/flow/cascavel/kit
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEW_DIR)/echo_partition_slow.lib \
+	$(STAND_IN_VIEW_DIR)/echo_partition_placement_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEW_DIR)/echo_partition_fast.lib \
+	$(STAND_IN_VIEW_DIR)/echo_partition_placement_fast.lib
 
 # SYNTHESIS
 export SYNTH_NETLIST_FILES = $(NETLIST)
 export SDC_FILE = $(FLOW_DIR)/../constraints/cascavel/flow.sdc
 
 # FLOORPLAN
-# The channel width is worked out from the netlist in outline.tcl, unless it
-# is given here.
-export TOP_CHANNEL =
+# The channels are five steps of the 1.728 um grid and one of the 8.64 um
+# grid wide, the most that stays within 10 um.
+export TOP_CHANNEL = 8.64
 export TOP_UTILIZATION = 0.54
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cascavel/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/cascavel/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/cascavel/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cascavel/macros.tcl
-export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/cascavel/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/cascavel/grid.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/cascavel/supply_pins.tcl
 export BUMPS = $(FLOW_DIR)/cascavel/bumps.csv

@@ -44,6 +44,31 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TEST MODE NET
+# The constraints hold test_mode at 0, so repair takes its net for a
+# constant and leaves its slew alone, while sign-off holds every net to the
+# slew limit. The net runs from the south port to the four partitions'
+# notches and to the clock multiplexer and reset synchronisers in the
+# central square, over two BUFx2 that drove about 200 um each, and reached
+# 362 ps at SS against 320 ps (run N7). The buffers of its tree are sized
+# up and kept.
+set nets [list [get_nets -of_objects [get_ports test_mode]]]
+set sized 0
+while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            replace_cell $cell BUFx6f_ASAP7_75t_R
+            set_dont_touch $cell
+            incr sized
+            lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+}
+utl::report "Test mode: $sized buffers sized to BUFx6f"
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing_helper
 detailed_placement

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] own_partitions.tcl]
+
 # UPPER SUPPLY LAYERS
 # The platform gives M8 and M9 no resistance, which stops the final drop
 # analysis. They take the sheet values of the kit's extraction rules.

@@ -49,14 +49,14 @@ if {abs($sum_x / $count - [$die xMax] / 2.0 / $micron) > 0.01 || abs($sum_y / $c
 }
 
 # CORE GRID
-# Rails on M1 and M2 and straps on M5 and M6 serve the rows in the channels,
-# where the partitions leave those layers free. M7 straps run across the
-# whole die and also feed the partitions, and M8 straps of both nets stand
-# under every bump pad. With 0.544 um on M7 and 1.6 um on M8 the drop at
-# the workload's power was 2.43% on VDD, against the top's share of 1.8%,
-# so M8, which carries supply alone, takes straps of its widest 2 um at a
-# closer pitch, two thirds of the layer, and M7, at most 0.64 um wide, takes
-# twice as many straps.
+# Rails on M1 and M2 and straps on M5 and M6 serve the rows in the central
+# square and the channels, where the partitions leave those layers free. M7
+# straps run across the whole die and also feed the partitions, and M8
+# straps of both nets stand under every bump pad. With 0.544 um on M7 and
+# 1.6 um on M8 the drop at the workload's power was 2.43% on VDD, against
+# the top's share of 1.8%, so M8, which carries supply alone, takes straps
+# of its widest 2 um at a closer pitch, two thirds of the layer, and M7, at
+# most 0.64 um wide, takes twice as many straps.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -75,33 +75,46 @@ add_pdn_connect -grid core -layers {M7 M8}
 define_pdn_grid -existing
 add_pdn_connect -grid existing_grid -layers {M8 M9} -cut_pitch 0.114
 
-# NOTCHES
-# The top's cells cannot stand in the partitions' notches, so its M5 and M6
-# straps are kept out of them. Where those straps crossed a notch, the
-# partitions' grid below added its own M6 to M7 vias beside the core grid's
-# and broke the V6 spacing. The blockages reach 1 um into the L, past the
-# partition's own clearance, and are taken out again once the grid is built.
+# NOTCH EDGES
+# The top's rails and M5 and M6 straps serve its rows in the notches, but
+# stop short of the partitions' notch edges. Where a strap ran on to an
+# edge, the partitions' grid below added its own M6 to M7 vias beside the
+# core grid's and broke the V6 spacing. The blockages reach from 1 um inside
+# the L to the row halo outside it, and are taken out again once the grid
+# is built.
 source [file join [file dirname [info script]] partition_area.tcl]
 set ::notch_blockages {}
 set notch [expr {round($::env(PARTITION_NOTCH) * $micron)}]
-set margin [expr {round(1.0 * $micron)}]
+set inside [expr {round(1.0 * $micron)}]
+set outside [expr {round(1.0 * $micron)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "echo_partition"} {
         continue
     }
     set master [$inst getMaster]
-    set area [partition_area $inst [expr {[$master getWidth] - $notch - $margin}] \
-        [expr {[$master getHeight] - $notch - $margin}] [$master getWidth] [$master getHeight]]
-    foreach layer {M1 M2 M5 M6} {
-        lappend ::notch_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$area]
+    set notch_x [expr {[$master getWidth] - $notch}]
+    set notch_y [expr {[$master getHeight] - $notch}]
+    set strips [list \
+        [list [expr {$notch_x - $inside}] [expr {$notch_y - $inside}] [expr {$notch_x + $outside}] [$master getHeight]] \
+        [list [expr {$notch_x - $inside}] [expr {$notch_y - $inside}] [$master getWidth] [expr {$notch_y + $outside}]]]
+    foreach strip $strips {
+        set area [partition_area $inst {*}$strip]
+        foreach layer {M1 M2 M5 M6} {
+            lappend ::notch_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$area]
+        }
     }
 }
 
 # PARTITIONS
 # The partitions' supply pins are their M6 straps, which the M7 straps
 # cross. pdngen puts V6 cuts closer than the deck's V6 spacing unless the
-# pitch is given, here and in the core grid.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells echo_partition
+# pitch is given, here and in the core grid. The grid builder cuts the
+# rails and straps of the core grid at a block's bounding box, so the
+# partitions stand as their stand-ins from here on (placement_outline.tcl),
+# and the rows in the notches get their rails.
+source [file join [file dirname [info script]] placement_outline.tcl]
+partitions_to_stand_ins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells echo_partition_placement
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # MEMORIES

@@ -6,6 +6,17 @@ set height [expr {double([$die yMax]) / $micron}]
 set halo [lindex $::env(MACRO_PLACE_HALO) 1]
 set site 0.054
 
+# place_macro moves a block by up to a track so that its pins land on the
+# routing tracks.
+proc place_block {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus LOCKED
+    lassign [$inst getLocation] x_placed y_placed
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    utl::report [format "Macros: %s at (%.3f, %.3f) %s" [$inst getName] \
+        [expr {double($x_placed) / $micron}] [expr {double($y_placed) / $micron}] $orient]
+}
+
 proc macro_size {inst} {
     set master [$inst getMaster]
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
@@ -26,9 +37,7 @@ foreach {name place} $corners {
     lassign $place orient east north
     set x [expr {$east ? $width - $part_width : 0}]
     set y [expr {$north ? $height - $part_height : 0}]
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient
-    [$block findInst $name] setPlacementStatus LOCKED
-    utl::report [format "Macros: %s at (%.3f, %.3f) %s" $name $x $y $orient]
+    place_block [$block findInst $name] $x $y $orient
 }
 
 # PIN BAND
@@ -62,48 +71,51 @@ set centre_x [expr {$part_width + $channel / 2}]
 set centre_y [expr {$part_height + $channel / 2}]
 
 # MEMORIES
-# The clutter profile stands in the north arm of the channel cross, above
-# the crossing, where clutter_gen meets the adder tree. The target and
-# antenna-pattern tables stand in the south arm below the crossing, near the
-# inner end of the west arm, which holds the AXI slave and the parameter
-# engine. Their pin edges face west, towards the parameter engine.
-#
-# The arm beside a memory is too narrow for rows, so a memory's input
-# multiplexers stand in rows at one of its ends, and both tables have their
-# write data pins in their upper half. Each table therefore stands one step
-# of the 8.64 um grid below the crossing or the table above it, which leaves
-# it rows of its own just above its pins. The clutter profile stands the same
-# step above the crossing, which adds rows next to the crossing, where most
-# of the top's logic meets.
+# The memories stand in two columns across the middle of the central square,
+# clear of the partitions' pins, which lie near its corners. The target and
+# antenna-pattern tables stand one above the other west of the vertical
+# channel, with their pin edges facing the parameter engine and the AXI slave
+# in the square's west half. The clutter profile stands east of the channel,
+# its pin edge facing the channel, where its address and data wires rise to
+# M5 and cross the tables, and the adder tree and the DAC registers take the
+# east half. place_macro refuses a memory inside a partition's bounding box,
+# so the partitions stand as their stand-ins meanwhile
+# (placement_outline.tcl).
+source [file join [file dirname [info script]] placement_outline.tcl]
+partitions_to_stand_ins
 set memories {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "echo_partition"} {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
         dict set memories [[$inst getMaster] getName] $inst
     }
 }
+set table_east [expr {$centre_x - $channel / 2}]
 set places [list \
-    fakeram_256x128 {above} \
-    fakeram_256x64 {below} \
-    fakeram7_256x32 {below_second}]
-set grid 8.64
-set below_y [expr {$part_height}]
-foreach {master where} $places {
+    fakeram_256x128 [list [expr {$centre_x + $channel / 2}] centre] \
+    fakeram_256x64 [list $table_east above] \
+    fakeram7_256x32 [list $table_east below]]
+lassign [macro_size [dict get $memories fakeram_256x64]] table_width
+foreach {master place} $places {
+    lassign $place x where
     set inst [dict get $memories $master]
     lassign [macro_size $inst] macro_width macro_height
-    set x [expr {floor(($centre_x - $macro_width / 2) / $site) * $site}]
+    if {$master ne "fakeram_256x128"} {
+        set x [expr {$x - $table_width}]
+    }
+    set x [expr {floor($x / $site) * $site}]
     switch $where {
+        centre {
+            set y [expr {$centre_y - $macro_height / 2}]
+        }
         above {
-            set y [expr {$part_height + $channel + $halo + $grid}]
+            set y [expr {$centre_y + $halo}]
         }
         below {
-            set y [expr {$part_height - $macro_height - $halo - $grid}]
-            set below_y $y
-        }
-        below_second {
-            set y [expr {$below_y - $macro_height - 2 * $halo - $grid}]
+            set y [expr {$centre_y - $halo - $macro_height}]
         }
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-    $inst setPlacementStatus LOCKED
-    utl::report [format "Macros: %s at (%.3f, %.3f) R0" [$inst getName] $x $y]
+    set y [expr {round($y / 0.27) * 0.27}]
+    place_block $inst $x $y R0
 }
+
+partitions_from_stand_ins

@@ -7,7 +7,6 @@ set micron [$block getDbUnitsPerMicron]
 # end flop, and each top chain a lockup latch at most.
 set cell_area 0.0
 set macro_area 0.0
-set widest 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] eq "echo_partition"} {
@@ -20,7 +19,6 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-        set widest [expr {max($widest, double([$master getWidth]) / $micron)}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -31,39 +29,25 @@ foreach {cell count} [list DFFHQNx1_ASAP7_75t_R [expr {4 * $::env(PARTITION_CHAI
 }
 
 # OUTLINE
-# The four partitions take the corners and the top's logic and memories
-# take the channels between them. The placer and the placement check count a
-# block as its whole bounding box, so the partitions' notches cannot hold the
-# top's cells, and the channels are made wide enough instead. The channel
-# width w is the least multiple of 8.64 um whose cross of channels holds the
-# top at the target utilization and whose arms take the widest memory with
-# its halos.
+# The four partitions take the corners, and the top's logic and memories
+# take the central square that their notches and the channels' crossing
+# form, together with the channels. The channels are as narrow as the
+# partitions' grid steps allow within 10 um.
 set part_width [expr {double([$partition getWidth]) / $micron}]
 set part_height [expr {double([$partition getHeight]) / $micron}]
-set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-set needed [expr {($cell_area + $macro_area) / $::env(TOP_UTILIZATION)}]
+set notch $::env(PARTITION_NOTCH)
 set channel $::env(TOP_CHANNEL)
-if {$channel eq ""} {
-    set channel 8.64
-    while {1} {
-        set width [expr {2 * $part_width + $channel}]
-        set height [expr {2 * $part_height + $channel}]
-        set cross [expr {($width + $height) * $channel - $channel * $channel}]
-        if {$cross >= $needed && $channel >= $widest + 2 * $halo} {
-            break
-        }
-        set channel [expr {$channel + 8.64}]
-    }
-}
 set width [expr {2 * $part_width + $channel}]
 set height [expr {2 * $part_height + $channel}]
-set cross [expr {($width + $height) * $channel - $channel * $channel}]
+set square [expr {2 * $notch + $channel}]
+set arms [expr {2 * ($width - $square + $height - $square) * $channel / 2}]
+set needed [expr {($cell_area + $macro_area) / $::env(TOP_UTILIZATION)}]
 
 utl::report [format "Outline: cells %.1f um2 with scan, memories %.1f um2, %.1f um2 needed" $cell_area $macro_area $needed]
-utl::report [format "Outline: partition %.3f x %.3f um, channel %.3f um, die %.3f x %.3f um" \
-    $part_width $part_height $channel $width $height]
-utl::report [format "Outline: channels %.1f um2, top at %.1f%%" $cross [expr {100 * ($cell_area + $macro_area) / $cross}]]
+utl::report [format "Outline: partition %.3f x %.3f um, notch %.3f um, channel %.3f um, die %.3f x %.3f um" \
+    $part_width $part_height $notch $channel $width $height]
+utl::report [format "Outline: central square %.1f um2, channel arms %.1f um2, top at %.1f%%" \
+    [expr {$square * $square}] $arms [expr {100 * ($cell_area + $macro_area) / ($square * $square + $arms)}]]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) $::env(DIE_AREA)
-set ::env(TOP_CHANNEL) $channel

@@ -13,9 +13,13 @@ set mouth_x_end [expr {[$die xMax] - [$partition getWidth]}]
 set mouth_y_end [expr {[$die yMax] - [$partition getHeight]}]
 
 # GROUPS
+# The west mouth is too narrow for all of its pins on one layer, so the
+# read channel takes M6.
 set west_groups {
     clocks {axi_clk core_rst_n axi_rst_n trigger}
     write {s_axi_awaddr* s_axi_awvalid s_axi_awready s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_bready}
+}
+set west_upper_groups {
     read {s_axi_araddr* s_axi_arvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid s_axi_rready}
 }
 set east_groups {
@@ -31,6 +35,7 @@ source [file join [file dirname [info script]] .. pin_groups.tcl]
 
 set ::pins_assigned {}
 set west [pin_groups $block $west_groups]
+set west_upper [pin_groups $block $west_upper_groups]
 set east [pin_groups $block $east_groups]
 set south [pin_groups $block $south_groups]
 foreach pin [$block getBTerms] {
@@ -82,10 +87,17 @@ foreach {name y} [pin_slots $tracks $mouth_y $mouth_y_end $east] {
     place_pin -pin_name $name -layer M4 -location [list [expr {double([$die xMax]) / $micron - $length / 2}] [expr {double($y) / $micron}]] \
         -pin_size [list $length $m4_width]
 }
+set m6 [$tech findLayer M6]
+set m6_width [expr {[$m6 getWidth] / double($micron)}]
+set tracks [[$block findTrackGrid $m6] getGridY]
+foreach {name y} [pin_slots $tracks $mouth_y $mouth_y_end $west_upper] {
+    place_pin -pin_name $name -layer M6 -location [list [expr {$length / 2}] [expr {double($y) / $micron}]] \
+        -pin_size [list $length $m6_width]
+}
 set tracks [[$block findTrackGrid $m5] getGridX]
 foreach {name x} [pin_slots $tracks $mouth_x $mouth_x_end $south] {
     place_pin -pin_name $name -layer M5 -location [list [expr {double($x) / $micron}] [expr {$length / 2}]] \
         -pin_size [list $m5_width $length]
 }
 
-utl::report "Pins: [llength [concat {*}[dict values $west]]] west, [llength [concat {*}[dict values $east]]] east, [llength [concat {*}[dict values $south]]] south"
+utl::report "Pins: [llength [concat {*}[dict values $west] {*}[dict values $west_upper]]] west, [llength [concat {*}[dict values $east]]] east, [llength [concat {*}[dict values $south]]] south"

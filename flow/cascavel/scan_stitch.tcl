@@ -10,6 +10,8 @@ foreach inst [$block getInsts] {
     }
 }
 if {$unplaced > 0} {
+    source [file join [file dirname [info script]] placement_outline.tcl]
+    partitions_to_stand_ins
     global_placement -density $::env(PLACE_DENSITY)
 }
 

@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 
-# NOTCH BLOCKAGES
+# NOTCH EDGE BLOCKAGES
 # They served the grid builder only, and signal wires reach the partitions'
 # pins through the notches.
 foreach blockage $::notch_blockages {

@@ -1,0 +1,57 @@
+lassign $argv source notch target stand_in
+
+set file [open $source]
+set lines [split [read $file] \n]
+close $file
+
+set size {}
+set output {}
+set added 0
+foreach line $lines {
+    if {[regexp {^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;} $line -> width height]} {
+        set size [list $width $height]
+    }
+    lappend output $line
+
+    # L OUTLINE
+    # LEF gives a block that is not a rectangle its outline on the OVERLAP
+    # layer. The notch is at the master's upper right.
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        if {$size eq ""} {
+            puts stderr "partition_outline: OBS before SIZE in $source"
+            exit 1
+        }
+        set lower [format %.3f [expr {$height - $notch}]]
+        set left [format %.3f [expr {$width - $notch}]]
+        if {$lower <= 0 || $left <= 0} {
+            puts stderr "partition_outline: notch $notch does not fit $width x $height"
+            exit 1
+        }
+        lappend output "    LAYER OVERLAP ;"
+        lappend output [format "      RECT 0 0 %s %s ;" $width $lower]
+        lappend output [format "      RECT 0 %s %s %s ;" $lower $left $height]
+        incr added
+    }
+}
+if {$added != 1} {
+    puts stderr "partition_outline: $source has $added OBS sections, one expected"
+    exit 1
+}
+set file [open $target w]
+puts -nonewline $file [join $output \n]
+close $file
+
+# STAND-IN
+# The placers and the legalizer take a block as its bounding box. The top
+# places its cells against a stand-in, the square at the outer corner of the
+# L, with the partition's pins and obstructions, which reach beyond it.
+set output {}
+foreach line $lines {
+    regsub {^MACRO echo_partition$} $line {MACRO echo_partition_placement} line
+    regsub {^END echo_partition$} $line {END echo_partition_placement} line
+    regsub {^(\s*SIZE\s+).*$} $line "\\1$left BY $lower ;" line
+    lappend output $line
+}
+set file [open $stand_in w]
+puts -nonewline $file [join $output \n]
+close $file
