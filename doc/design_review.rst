@@ -7,7 +7,7 @@ and the plan was fixed before the specification was written (DR-1 to
 DR-11). The specification then had the same review, and its
 six faults (SR-1 to SR-6) were fixed in the specification, the Interface of
 cascavel-rtg and the integration notes. Layout later showed a fault in the
-plan's floorplan (FR-1), which is open.
+plan's floorplan (FR-1), which the flow now works around.
 
 Bench runs are named by their plusargs (``+test=bank``). Sign-off items are
 named as the sign-off command reports them, with the mode where it matters.
@@ -109,5 +109,5 @@ named as the sign-off command reports them, with the mode where it matters.
    * - FR-1
      - Found in layout. The notches were to hold the top's logic and memories, with channels of at most 10 um. The placer, the legalizer and the placement check treat a hardened partition as its bounding box, and its abstract is a rectangle, so a top cell placed in a notch fails the legality check. A polygonal top die left router violations that could not be fixed. With 8.64 um channels the top's 5,328 um2 of cells and memories had nowhere to go.
      - high
-     - Open. The channels are widened to 25.92 um and hold the top's logic and memories, and the die grows to 250.56 um (Specification of cascavel-rtg, Top outline). No fix is in. Three ways tried to put the top's cells in the notches failed: in the legality check, in the router, and with the partition's L given as its outline on the OVERLAP layer (runs N1 to N6), which placed the top legally in 8.64 um channels but did not converge in hold repair, with over 3,000 hold misses between the clock trees' branches. A floorplan that meets 10 um otherwise changes the plan and needs the same review first.
-     - the floorplan check (``scripts/check_floorplan.tcl``), which fails the top on its channel width
+     - From the grid on, each partition is placed as a stand-in, the square at the outer corner of its L with the partition's pins, obstructions and timing views, and its own master comes back before the final database (Specification of cascavel-rtg, Top outline). The top's logic and memories stand in the central square, with 8.616 um channels (runs N7 to N10). Sign-off's placement and macro checks still read the partition as its bounding box and are listed as faults of the command. Earlier attempts, widened channels of 25.92 um (R8) and the L as an OVERLAP outline on OpenROAD (N1 to N6, no convergence in hold repair), are kept in the runs.
+     - the floorplan check (``scripts/check_floorplan.tcl``) on the placed and the final top; SO10

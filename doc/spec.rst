@@ -637,11 +637,11 @@ less a square notch at its inner corner, and its pins lie only on the two
 notch edges. Top ports sit on their edge at the mouth of that edge's
 channel, because nothing but M7 can cross a partition.
 
-The plan put the top's logic and its three memories in the central square
-that the four notches and the crossing of the channels form, equally far
-from all four partitions, with channels of at most 10 um that carry only
-the top's wires from the edge ports. As built, the notches hold none of the
-top's cells, and the top sits in channels 25.92 um wide (Top outline).
+The top's logic and its three memories stand in the central square that
+the four notches and the crossing of the channels form, equally far from
+all four partitions. The channels are 8.616 um wide and carry the top's
+wires from the edge ports, with the part of the top's logic that the
+placer draws towards the ports (Top outline).
 
 Every side and offset is a multiple of 8.64 um vertically and 1.728 um
 horizontally. 8.64 um is the least common multiple of two cell rows
@@ -664,8 +664,11 @@ estimate ``A_t = 2,270 um2`` (16,000 cells at about 0.14 um2), ``N`` is
 43.2 um and the central square is 95.04 um on a side, 52% used.
 
 The flow keeps ``N = 43.2 um``. The synthesized top, at 2,870 um2 with its
-scan flops (Top outline), would give 51.84 um, but as built the notch holds none of the
-top's cells, so its size waits until FR-1 is settled (Design review).
+scan flops (Top outline), would give 51.84 um by this rule. At 43.2 um the
+central square alone would hold the top's cells and memories at 59% of its
+area, and with the channel arms the top stands at 49.8%. A larger notch
+would grow the partition and the die by one grid step each and was not
+taken.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -733,25 +736,10 @@ to M4 only, so the wires from the notch pins cross them on M5 and M6.
 Top outline
 ~~~~~~~~~~~
 
-The placer, the legalizer and the placement check treat a hardened
-partition as its bounding box, and the partition's abstract is a rectangle.
-No top cell or memory can therefore stand in a notch. Cells placed there
-fail the legality check, and a polygonal die, tried instead, left router
-violations that could not be fixed. A third attempt gave the partition its
-L outline on the OVERLAP layer and placed the top legally in 8.64 um
-channels, but its clock tree and hold repair did not converge (runs N1 to
-N6). The top's logic and its three memories sit in the channels between
-the partitions, and the channels are widened until they hold them. This
-misses the requirement of at most 10 um and is open (Design review, FR-1).
-The floorplan check fails the top on its channel width.
-
-The channel width ``w`` is the least multiple of 8.64 um for which the cross
-of channels holds the top at 54% and each arm takes the widest memory with
-its halos:
-
-- ``2Dw - w^2 >= (A_t + M_t) / 0.54``, where ``D = 2S + w`` is the die side
-  and ``S`` the partition side,
-- ``w >= 16.72 + 2 x 2 um``, the widest memory with a 2 um halo on each side.
+The die side is ``D = 2S + w``, with ``S = 112.32 um`` the partition side
+and ``w = 8.64 um`` the widest grid step within 10 um. The router moves the
+two east partitions and the two north ones by 0.024 um towards the centre,
+so that their pins land on its tracks, and the channels are 8.616 um.
 
 .. list-table::
    :header-rows: 1
@@ -762,36 +750,41 @@ its halos:
      - 2,870 um2
    * - top memory area ``M_t``
      - 2,458 um2
-   * - cross needed, ``(A_t + M_t) / 0.54``
-     - 9,867 um2
-   * - partition side ``S``
-     - 112.32 um
-   * - channel ``w``
-     - 25.92 um (17.28 um gives 8,062 um2 and is narrower than a memory with its halos)
-   * - cross of channels
-     - 12,317 um2, 43.3% used
    * - die side ``D``
-     - 250.56 um, 62,780 um2
+     - 233.28 um, 54,420 um2
+   * - central square
+     - 95.04 um on a side, 9,033 um2
+   * - channel arms outside it
+     - 2,389 um2
+   * - top in the square and the arms
+     - 49.8%
 
-These figures come from the outline rule applied to the synthesized
-netlists, and the placed top of run T5 has them.
+The placer, the legalizer, the tap placement and the grid builder take a
+hardened block as its bounding box. From the grid on, each partition is
+therefore placed as a stand-in: the square at the outer corner of its L,
+with the partition's pins, obstructions and timing views. The arms of the L
+carry no rows and have placement blockages, and the notches have rows like
+the channels. The partitions' own masters come back before the final
+database and every view that leaves the flow. The placed top of run N10
+has 83% of its cell area in the central square and the rest in the channel
+arms, mostly by the ports.
 
-The clutter profile stands in the north arm one 8.64 um row step above the
-crossing, where ``clutter_gen`` meets the adder tree. The target and
-antenna-pattern tables stand in the south arm below the crossing, each one
-row step below the crossing or the table above it, so that rows remain
-beside their write-data pins (an arm beside a memory is narrower than
-14 um and has no rows). They sit near the inner end of the west arm, which holds the AXI slave and the parameter engine, and their pin
-edges face west towards the parameter engine. The 24 end flops of the
-partition chains are placed by their ``scan_out`` pins in the south
-channel's mouth. The rest of the top's logic is left to the placer, which
-draws it towards its ports, its memories and the partition pins.
+The memories stand in two columns across the middle of the central square,
+clear of the partitions' pins, which lie near its corners. The target and
+antenna-pattern tables stand one above the other west of the vertical
+channel, with their pin edges facing the parameter engine and the AXI
+slave in the square's west half. The clutter profile stands east of the
+channel with its pin edge facing it, and the adder tree and the DAC
+registers take the east half. The 24 end flops of the partition chains are
+placed by their ``scan_out`` pins in the south channel's mouth. The rest of
+the top's logic is left to the placer.
 
 The west channel carries 118 port signals (the AXI bus, ``trigger``,
 ``axi_clk`` and both resets), the south channel 72 and the east channel 33.
 Ports take every second M4 track on the west and east edges and every
-second M5 track on the south edge, centred in the channel's mouth, which
-gives 270 places in 25.92 um.
+second M5 track on the south edge, centred in the channel's mouth. The
+8.64 um mouth gives 90 places on one layer, so the west edge puts the AXI
+read channel on M6.
 
 Power
 -----
@@ -803,7 +796,7 @@ and M9 for supplies only.
 Supply enters from bumps on one 50 um array across the die, with VDD and VSS
 alternating in a checkerboard, so each rail's nearest bumps are 70.7 um
 apart. The array is centred on the die with VDD at the centre, which gives 25
-bumps (13 VDD, 12 VSS) on the 250.56 um die of the outline rule. The flow
+bumps (13 VDD, 12 VSS) on the 233.28 um die. The flow
 and sign-off read the same list of bump coordinates.
 
 Peak load is all 96 targets at full gain with clutter and noise on, and the

@@ -305,6 +305,50 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - top_notch_
+   * - N7, SO9
+     - cascavel, 8.616 um channels, partition stand-ins
+     - sign-off, failed (electrical, ``test_mode`` slew 0.362 ns)
+     - +70.4
+     - 0
+     - +17.2 (FF)
+     -
+     - 0
+     -
+     - 3,755
+     - top_notch_
+   * - N8
+     - cascavel, 8.616 um channels, 20% slew margin
+     - routing, electrical failed (0.368 ns)
+     - +109.7
+     - 0
+     - +14.2 (FF)
+     -
+     - 0
+     -
+     -
+     - top_notch_
+   * - N9
+     - cascavel, 8.616 um channels, repair with ``test_mode`` free
+     - routing, electrical failed (0.352 ns)
+     - +114.0
+     - 0
+     - +12.3 (FF)
+     -
+     - 0
+     -
+     -
+     - top_notch_
+   * - N10, SO10
+     - cascavel, 8.616 um channels, ``test_mode`` tree sized
+     - sign-off, SIGNOFF OPEN (placement and macros, faults of the command)
+     - +66.4
+     - 0
+     - +16.8 (FF)
+     - 2 tracks on M4 after global route
+     - 0
+     - 24,621
+     - 3,755
+     - top_notch_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst

@@ -3,19 +3,19 @@ cascavel,bench_bist_cycles,7351
 cascavel,bench_cycles_per_sample,8
 cascavel,bench_trigger_latency_cycles,33
 cascavel,bench_trigger_latency_spread_cycles,0
-cascavel,cell_area_um2,3806.55
-cascavel,core_area_um2,62780.3
-cascavel,die_area_um2,62780.3
+cascavel,cell_area_um2,3755.08
+cascavel,core_area_um2,21667
+cascavel,die_area_um2,54419.6
 cascavel,excepted_endpoints,456
 cascavel,exceptions,25
-cascavel,hold_slack_ns,0.01162
+cascavel,hold_slack_ns,0.016849
 cascavel,max_delays_ns,9
 cascavel,period_ns,1
-cascavel,power_mw,136.241
-cascavel,setup_slack_ns,0.037167
+cascavel,power_mw,136.061
+cascavel,setup_slack_ns,0.066365
 cascavel,synth_cells,18501
-cascavel,timed_endpoints,38979
-cascavel,wire_length_um,300517
+cascavel,timed_endpoints,38987
+cascavel,wire_length_um,220323
 echo_partition,bench_bist_cycles,7351
 echo_partition,bench_cycles_per_sample,8
 echo_partition,bench_trigger_latency_cycles,33

@@ -1,18 +1,18 @@
-Top with its logic in the notches (runs N1 to N6)
-=================================================
+Top with its logic in the notches (runs N1 to N10)
+==================================================
 
-The signed-off top (R8) keeps its logic and memories in channels 25.92 um
-wide, against the 10 um of the requirements (design review FR-1). Two ways
-to put the top's cells in the partitions' notches had failed before: cells
-placed there failed the legality check, which takes a hardened partition as
-its bounding box, and a polygonal top die left router violations. These
-runs were the third attempt. They took the plan's floorplan as it stands:
-8.64 um channels, a 233.28 um die, and the top's cells and three memories
-in the 95.04 um central square that the notches and the channels' crossing
-form. They reached a legal placement and a clock tree with setup nearly
-repaired, and did not converge in hold repair. The committed flow keeps
-the channel floorplan of R8, so FR-1 stays open with 25.92 um. The
-scripts of these runs are not kept; the list below says what they did.
+Run R8 signed off a top that kept its logic and memories in channels
+25.92 um wide, against the 10 um of the requirements (design review FR-1).
+Two ways to put the top's cells in the partitions' notches had failed
+before: cells placed there failed the legality check, which takes a
+hardened partition as its bounding box, and a polygonal top die left router
+violations. These runs took the plan's floorplan as it stands: 8.64 um
+channels, a 233.28 um die, and the top's cells and three memories in the
+95.04 um central square that the notches and the channels' crossing form.
+N1 to N6 ran the top on OpenROAD and did not converge in hold repair. N7
+to N10 ran it on the router, as every other run, with each partition
+placed as a stand-in from the grid on, and reached a routed top with
+timing met at both corners (run SO10). The flow now builds this floorplan.
 
 Approach
 --------
@@ -187,13 +187,199 @@ parasitics, shows the causes:
 Leaves that drive long wires, and a balance made at one corner, were the
 causes left.
 
-What was not reached
---------------------
+What N6 left
+------------
 
 No global or detailed route, extraction, sign-off timing, drop analysis,
-DRC or LVS was run on this floorplan. Balancing the trees' means, as N6
-did, was not enough. The next steps would be to bound the leaves' wire
-length and to balance the AXI tree at both corners. A sign-off of this
-floorplan would also leave the command's placement and macro checks open
-as faults of the command, since it reads the delivered abstract, which has
-no outline, with the kit's technology LEF.
+DRC or LVS was run on N1 to N6. Balancing the trees' means, as N6 did, was
+not enough, and leaves that drive long wires and an AXI tree balanced at
+one corner were the causes left. The router's own tree builder and repair
+had built the R8 top without either fault, so the next attempt went back
+to the router and kept it away from the outline that its legalizer cannot
+read.
+
+Stand-ins through the whole flow (N7)
+-------------------------------------
+
+The router's placers, legalizer, tap placement and grid builder all take a
+block as its bounding box. N7 gave them a bounding box that is true: from
+the grid on, each partition is a stand-in master, the square at the outer
+corner of its L (69.12 um on a side), with the partition's pins and
+obstructions in their places beyond it and the partition's timing views
+under the stand-in's name (``flow/cascavel/placement_outline.tcl``). The
+arms of the L have no rows and carry placement blockages, so nothing can be
+placed in them, while the notches are free space with rows. The final
+report swaps the partitions' own masters back before the final database,
+DEF, netlist and GDS are written, and so does the export of the placed DEF.
+
+- The tap cells are placed with the stand-ins in (the tap command skipped
+  the notches' rows otherwise). The grid is built with them too: with the
+  partitions' own masters, the grid builder left the M1 and M2 rails out of
+  the notches' rows, and 602 parts of VDD and 598 of VSS, each two end
+  caps, were cut off from the grid. With the stand-ins every one of the 685
+  rows has its rails, and no M1 to M6 strap of the top reaches into an arm,
+  since the grid builder keeps to the stand-ins' obstructions.
+- The first N7 stopped at global route: 510 block pins on no track (all the
+  memories' pins and 29 of ``u_part_ne``'s), because the memories and
+  partitions had been placed by setting their locations, as N1 had to. The
+  router's own macro placement command puts pins on tracks. With the
+  partitions as stand-ins while the memories are placed, it accepts the
+  memories in the central square, and it moved the two east partitions
+  0.024 um west, so the channels are 8.616 um.
+
+The floorplan check, now run against the stand-ins for legality and with
+the partitions' own L outlines for the rest, passed:
+
+.. code-block:: text
+
+   ok   channels are 8.616 and 8.616 um wide
+   ok   checked 7 macros for orientation, outline, overlap and pin edge
+   ok   no cell reaches into a partition's L outline
+   ok   the legality check passes, with the 4 partitions as their stand-ins
+   ok   8 chains of 540 541 541 541 540 541 541 541 flops, within 0.14% of their mean
+   FLOORPLAN CHECK PASSED
+
+On a copy of the placed database with one cell moved into an arm of
+``u_part_sw``, the same check failed on the outline, the legality check
+(DPL-0033) and the tap distance.
+
+N7 placed with +31.2 ps of setup at SS with ideal clocks (N1 had
+-182.2 ps), built the tree and repaired timing at +31.1 ps setup and
++20.0 ps hold (the repair's margin), and routed with no violation, the
+whole flow in 2 minutes 16 seconds. The partitions' clock pins came at 200
+to 208 ps, and the AXI balance took 14 buffers. SO9, a whole sign-off run
+of N7, passed slack (+70.4 ps setup at SS, +17.2 ps hold), grid, drop, DRC,
+LVS and routing, and failed electrical on the slew of ``test_mode``:
+
+.. code-block:: text
+
+   FAIL  electrical   21 of 25 items passed, 428 s
+           fail slew/func/SS: 15 pins over; worst u_axi_clock_mux.u_select/B2 0.3624 ns (at most 0.32)
+
+It also failed the placement and macro checks on every top cell and memory
+in a notch (858 and 35,058 overlaps), as N1 had foreseen, since the command
+reads the delivered abstract, which has no outline, with the kit's
+technology LEF. Those two are faults of the command and stand in
+``signoff/pending``, with the floorplan check in their place.
+
+The test mode net (N8 to N10)
+-----------------------------
+
+``test_mode`` runs from the south port to the four partitions' notch pins
+and to the clock multiplexer, the reset synchronisers and the two clock
+gates in the central square. Two BUFx2 drove about 200 um of wire each.
+The constraints of every stage hold ``test_mode`` at 0, so the repair takes
+its net for a constant and never judges its slew, while sign-off holds
+every net to the limit.
+
+- N8 set a 20% slew margin for the repair. The net was not touched, and
+  the slew stayed at 0.368 ns.
+- N9 ran one repair after the tree with the case analysis lifted. It
+  inserted one buffer on another net and left this net's tree as it was,
+  and its slew was 0.352 ns after routing.
+- N10 sizes every buffer of the net's tree to BUFx6f after the tree and
+  keeps them (``flow/cascavel/cts.tcl``). Slack and electrical then passed
+  at every mode and corner. The margin of N8 served nothing and is not
+  kept; the last run of N10 is without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst slew on the test mode net, SS
+     - setup, SS
+     - hold
+   * - N7 (SO9)
+     - 0.362 ns
+     - +70.4 ps
+     - +17.2 ps
+   * - N8
+     - 0.368 ns
+     - +109.7 ps
+     - +14.2 ps
+   * - N9
+     - 0.352 ns
+     - +114.0 ps
+     - +12.3 ps
+   * - N10
+     - under 0.32 ns
+     - +66.4 ps
+     - +16.8 ps
+
+Sign-off (N10, SO10)
+--------------------
+
+SO10, a whole run with ``--record`` on the N10 flow at commit
+``3b9cf77``, gave SIGNOFF OPEN, with the two faults of the command as its
+only open items:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 10 s
+           fail legal: check_placement: overlap (858): u_part_ne (echo_partition) overlaps PHY_EDGE_ROW_603_0_Right_527 (TAPCELL_ASAP7_75t_R), ...
+   PASS  grid         7 of 7 items passed, 82 s
+   PASS  electrical   25 of 25 items passed, 223 s
+   PASS  slack        90 of 90 items passed, 226 s
+   PASS  ir           2 of 2 items passed, 413 s
+   PASS  lvs          7 of 7 items passed, 422 s
+   OPEN  macros       18 of 19 items passed, 452 s
+           fail overlap: 35179 overlaps: u_antenna_table.u_macro and u_part_sw at (0, 0), ...
+   PASS  drc          3 of 3 items passed, 1123 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN cascavel (not signed off): 27 passed; open: placement, macros; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks on the same layouts all passed. Rebuilding the
+partition after the flow's change gave byte-identical final DEF, netlist
+and views, and a comment change in the top's macro script gave a
+byte-identical final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R8, SO8 (25.92 um channels)
+     - N10, SO10 (8.616 um channels)
+   * - die
+     - 250.56 um, 62,780 um2
+     - 233.28 um, 54,420 um2
+   * - setup, SS, every mode
+     - +37.2 ps
+     - +66.4 ps
+   * - hold, every mode and corner
+     - +11.6 ps
+     - +16.8 ps
+   * - flat timing, setup at SS and hold at FF
+     - +25.1 ps, +11.5 ps
+     - +25.1 ps, +16.2 ps
+   * - top drop on VDD and VSS, against 1.8%
+     - 1.49%, 1.13%
+     - 1.28%, 1.36%
+   * - summed drop at 1.25 times peak, against 3%
+     - 2.13%, 1.66%
+     - 1.86%, 1.95%
+   * - wire length
+     - 300,517 um
+     - 220,323 um
+   * - top logic cells, SLVT share
+     - 25,041, 4.0%
+     - 24,621, 4.0%
+   * - core_clk skew at the top, partition pins' spread
+     - 22.9 ps, 3.5 ps
+     - 18.7 ps, 3.2 ps
+   * - axi_clk registers after core_clk registers
+     - 6.6 ps
+     - 23.3 ps
+   * - power at the workload
+     - 136.2 mW
+     - 136.1 mW
+   * - floorplan check
+     - fails on the channels
+     - passes, on the placed and the routed top
+
+Not reached or not judged here: sign-off's placement and macro checks,
+which stay open as faults of the command. The top's own floorplan check
+stands in for them, and it reads the L outline that the partition's
+abstract does not deliver. The notch stays 43.2 um, below the 51.84 um
+that the specification's sizing rule gives for the synthesized top, so
+17% of the top's cell area stands in the channel arms, mostly by the
+ports (Specification of cascavel-rtg, Notch).
