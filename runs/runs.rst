@@ -96,6 +96,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 19,945
      - 5,189
      - placement_
+   * - P3
+     - echo_partition, polygonal die
+     - routing, 600 faults at the notch edges
+     - +31.7 (ideal clocks)
+     - 0
+     -
+     -
+     - 600 router (every notch-edge pin)
+     -
+     -
+     - partition_die_
    * - T2
      - cascavel, two-lane views
      - global placement
@@ -355,3 +366,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _routing: routing.rst
 .. _top_routing: top_routing.rst
 .. _top_notch: top_notch.rst
+.. _partition_die: partition_die.rst

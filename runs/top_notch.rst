@@ -212,11 +212,12 @@ placed in them, while the notches are free space with rows. The final
 report swaps the partitions' own masters back before the final database,
 DEF, netlist and GDS are written, and so does the export of the placed DEF.
 
-- The tap cells are placed with the stand-ins in (the tap command skipped
-  the notches' rows otherwise). The grid is built with them too: with the
-  partitions' own masters, the grid builder left the M1 and M2 rails out of
-  the notches' rows, and 602 parts of VDD and 598 of VSS, each two end
-  caps, were cut off from the grid. With the stand-ins every one of the 685
+- The tap cells are placed with the stand-ins in. Tried afterwards on
+  N10's floorplan with the partitions' own masters, the tap command left
+  out 17 of its 1,469 taps, all in the notches' rows next to a notch
+  edge. The grid is built with the stand-ins too. With the partitions' own masters, the grid builder left the M1 and
+  M2 rails out of the notches' rows, and 602 parts of VDD and 598 of VSS,
+  each two end caps, were cut off from the grid. With the stand-ins every one of the 685
   rows has its rails, and no M1 to M6 strap of the top reaches into an arm,
   since the grid builder keeps to the stand-ins' obstructions.
 - The first N7 stopped at global route: 510 block pins on no track (all the
@@ -224,8 +225,8 @@ DEF, netlist and GDS are written, and so does the export of the placed DEF.
   partitions had been placed by setting their locations, as N1 had to. The
   router's own macro placement command puts pins on tracks. With the
   partitions as stand-ins while the memories are placed, it accepts the
-  memories in the central square, and it moved the two east partitions
-  0.024 um west, so the channels are 8.616 um.
+  memories in the central square, and it moved the mirrored partitions
+  0.024 um towards the centre, so the channels are 8.616 um.
 
 The floorplan check, now run against the stand-ins for legality and with
 the partitions' own L outlines for the rest, passed:
@@ -246,8 +247,9 @@ On a copy of the placed database with one cell moved into an arm of
 N7 placed with +31.2 ps of setup at SS with ideal clocks (N1 had
 -182.2 ps), built the tree and repaired timing at +31.1 ps setup and
 +20.0 ps hold (the repair's margin), and routed with no violation, the
-whole flow in 2 minutes 16 seconds. The partitions' clock pins came at 200
-to 208 ps, and the AXI balance took 14 buffers. SO9, a whole sign-off run
+whole flow in 2 minutes 16 seconds. In N10 the partitions' clock pins came
+at 200 to 208 ps at the placement estimate, and the AXI balance took 14
+buffers. SO9, a whole sign-off run
 of N7, passed slack (+70.4 ps setup at SS, +17.2 ps hold), grid, drop, DRC,
 LVS and routing, and failed electrical on the slew of ``test_mode``:
 
@@ -280,7 +282,7 @@ every net to the limit.
 - N10 sizes every buffer of the net's tree to BUFx6f after the tree and
   keeps them (``flow/cascavel/cts.tcl``). Slack and electrical then passed
   at every mode and corner. The margin of N8 served nothing and is not
-  kept; the last run of N10 is without it.
+  kept, and the last run of N10 is without it.
 
 .. list-table::
    :header-rows: 1
