@@ -705,9 +705,11 @@ die, so that no rail reaches the die edge and the supply pins stay on M6.
    * - utilization
      - 53.7% at the floorplan, 54.8% after placement
 
-The notch holds no row, cell, signal wire or supply strap of the partition;
-its routing blockage stands 0.15 um off the notch edges, the pins'
-end-of-line keep-out. The partition's abstract leaves the notch open on
+The partition's die is its bounding box, and the notch holds no row, cell,
+signal wire or supply strap of the partition. Its routing blockage stands
+0.15 um off the notch edges, the pins' end-of-line keep-out. With the L as
+a polygonal die, the router took the die's notch for an obstruction at
+every pin on a notch edge (run P3). The partition's abstract leaves the notch open on
 every layer, so the top's wires reach the pins across it. Along the notch
 edges, in a band 0.8 um deep, the abstract gives the partition's wires and
 vias exactly, and each pin runs on over its own wire where that continues
