@@ -13,7 +13,7 @@ export PARTITION_LEF ?= $(PARTITION_VIEW_DIR)/echo_partition.lef
 export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef) \
 	$(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-# From global placement on, each partition is placed as a stand-in of its
+# From the grid on, each partition is placed as a stand-in of its
 # own name (placement_outline.tcl), with the same views renamed.
 export STAND_IN_VIEW_DIR ?= $(FLOW_DIR)/../build/flow/cascavel/kit
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEW_DIR)/echo_partition_slow.lib \

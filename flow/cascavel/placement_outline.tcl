@@ -1,13 +1,13 @@
 source [file join [file dirname [info script]] partition_area.tcl]
 
-# The placers, the tree builder's legalizer and the placement check take a
-# fixed block as its bounding box, whatever its OVERLAP outline, and would
-# keep the top's cells out of the notches. From global placement to the
-# final database each partition therefore takes a stand-in master: the
-# square at the outer corner of its L, with the same pins and obstructions
-# in the same places. Placement blockages cover the two arms of the L, where
-# no rows run. The stand-in's timing views are the partition's under the
-# stand-in's name.
+# The placers, the legalizer, the tap placement, the grid builder and the
+# placement check take a fixed block as its bounding box, whatever its
+# OVERLAP outline, and would keep the top's cells out of the notches. From
+# the grid to the final database each partition therefore takes a stand-in
+# master: the square at the outer corner of its L, with the same pins and
+# obstructions in the same places. Placement blockages cover the two arms
+# of the L, where no rows run. The stand-in's timing views are the
+# partition's under the stand-in's name.
 proc partition_arms {inst master} {
     set notch [expr {round($::env(PARTITION_NOTCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set width [$master getWidth]
