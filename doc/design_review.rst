@@ -64,7 +64,7 @@ named as the sign-off command reports them, with the mode where it matters.
    * - DR-9
      - The lockup latch at a partition chain's end passes data at the falling edge, about 5.4 ns after the rising edge, against the 4 ns scan output budget.
      - high
-     - Each partition chain enters one rising-edge flop in the top near the south pins before its ``scan_out`` pin, counted in the chain's length.
+     - Each partition chain enters one rising-edge flop in the top before its ``scan_out`` pin, counted in the chain's length.
      - ``cascavel:slack`` in ``shift`` at both corners, scan shift simulation
    * - DR-10
      - Each rail had its own 50 um bump grid, with VSS offset diagonally by 25 um. Bumps stood 35.4 um apart and each rail had about twice the bumps that a 50 um pitch allows, so the drop would have been optimistic.

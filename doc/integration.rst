@@ -175,7 +175,7 @@ of the Specification of cascavel-rtg, Scan chains. Each chain order file
 lists a chain's flops in shift order with their polarity, since the scan
 flops invert. Lockup latches sit wherever a chain changes clock domain and
 at every partition chain's end, and each partition chain then passes one
-top flop near the south pins, which its order file includes.
+top flop, which its order file includes.
 
 .. list-table::
    :header-rows: 1

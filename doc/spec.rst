@@ -575,7 +575,7 @@ at its pins on its own. The scan inputs' outside share is the top's 6 ns at its 
 1 ns for the wire to the notch. A partition chain ends on a lockup latch
 that passes data at the falling edge, so ``scan_out`` changes about 5 ns
 after the rising edge and the 7 ns inside share holds it. The top's wire to
-the end flop near the south pins then has 3 ns.
+the end flop then has 3 ns.
 
 Top ports
 ---------
@@ -768,8 +768,10 @@ with the partition's pins, obstructions and timing views. The arms of the L
 carry no rows and have placement blockages, and the notches have rows like
 the channels. The partitions' own masters come back before the final
 database and every view that leaves the flow. The placed top of run N10
-has 83% of its cell area in the central square and the rest in the channel
-arms, mostly by the ports.
+has 83% of its cell area in the central square. The rest stands in the
+east channel arm (1,538 cells of the clutter generator) and the west one
+(the parameter engine, the AXI slave, the BIST control and the TAP in
+part, with buffers), none in the north or south arm.
 
 The memories stand in two columns across the middle of the central square,
 clear of the partitions' pins, which lie near its corners. The target and
@@ -777,9 +779,10 @@ antenna-pattern tables stand one above the other west of the vertical
 channel, with their pin edges facing the parameter engine and the AXI
 slave in the square's west half. The clutter profile stands east of the
 channel with its pin edge facing it, and the adder tree and the DAC
-registers take the east half. The 24 end flops of the partition chains are
-placed by their ``scan_out`` pins in the south channel's mouth. The rest of
-the top's logic is left to the placer.
+registers take the east half. The 24 end flops of the partition chains
+start at their ``scan_out`` pins and are left to the placer, which puts
+them in the central square by the partitions' scan pins, most along its
+south edge. The rest of the top's logic is left to the placer too.
 
 The west channel carries 118 port signals (the AXI bus, ``trigger``,
 ``axi_clk`` and both resets), the south channel 72 and the east channel 33.
@@ -863,9 +866,8 @@ chain's flops in shift order with their polarity.
   the top, and at the end of every partition chain.
 - The lockup latch passes data at the falling edge, about 5 ns after the
   rising edge at 100 MHz, which is too late for the 4 ns scan output budget.
-  Each partition chain therefore enters one rising-edge flop in the top near
-  the south pins before its ``scan_out`` pin. That flop counts in the
-  chain's length.
+  Each partition chain therefore enters one rising-edge flop in the top
+  before its ``scan_out`` pin. That flop counts in the chain's length.
 - The TAP's registers and the reset synchronisers stay out of the chains.
 - Clock gates with a test enable (``ICGx*``) gate each lane, ``clutter_gen``
   and ``noise_gen``. The test enable forces them on in test mode.

@@ -383,5 +383,5 @@ which stay open as faults of the command. The top's own floorplan check
 stands in for them, and it reads the L outline that the partition's
 abstract does not deliver. The notch stays 43.2 um, below the 51.84 um
 that the specification's sizing rule gives for the synthesized top, so
-17% of the top's cell area stands in the channel arms, mostly by the
-ports (Specification of cascavel-rtg, Notch).
+17% of the top's cell area stands in the east and west channel arms
+(Specification of cascavel-rtg, Notch and Top outline).

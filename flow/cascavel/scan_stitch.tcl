@@ -23,8 +23,9 @@ scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_FIRST_PORT) 0 3.0 $::env(SCAN_CHAIN_
 # PARTITION CHAIN ENDS
 # Each partition chain ends on a lockup latch that passes its bit at the
 # falling edge, too late for the scan output budget, so it enters one
-# rising-edge flop by the south pins before its scan_out pin. Chain j of
-# partition p leaves on scan_out[6p + j].
+# rising-edge flop before its scan_out pin. The flop starts by the pin, and
+# the placer takes it towards the partition. Chain j of partition p leaves
+# on scan_out[6p + j].
 set chains $::env(PARTITION_CHAINS)
 set order {}
 set file [open $::env(PARTITION_SCAN_CHAINS)]

@@ -77,7 +77,9 @@ allowance.
   ([runs/top_notch.rst](runs/top_notch.rst)).
 - The notch is 43.2 um, below the 51.84 um that the specification's sizing
   rule gives for the synthesized top, so 17% of the top's cell area stands
-  in the channel arms, mostly by the ports. A larger notch grows the
+  in the east and west channel arms (part of the clutter generator east,
+  parts of the parameter engine, the AXI slave, the BIST control and the
+  TAP west). A larger notch grows the
   partition and the die by one grid step each.
 - The partition's die is its bounding box, and its L is made by keeping
   the notch free of rows, cells and wires. With the L as a polygonal die
