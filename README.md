@@ -37,7 +37,7 @@ of SO6 and SO10, gave the same two verdicts and passed every project step.
 Figures come from the runs named in each row. The partition's are at
 commit `88e2a81`, and its layout rebuilt at `aec1ed1` is byte-identical.
 The top's are at commit `3b9cf77`. Later commits change documents and
-comments, and the top rebuilt at `4a0d6ae` has a byte-identical final DEF and
+comments, and the top rebuilt at `d5ad9a0` has a byte-identical final DEF and
 netlist.
 Runs are recorded in [runs/](runs/runs.rst), and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
