@@ -761,8 +761,9 @@ so that their pins land on its tracks, and the channels are 8.616 um.
    * - top in the square and the arms
      - 49.8%
 
-The placer, the legalizer, the tap placement and the grid builder take a
-hardened block as its bounding box. From the grid on, each partition is
+The placer, the legalizer and the grid builder take a hardened block as its
+bounding box, and the tap placement leaves out taps beside it (run N10).
+From the grid on, each partition is
 therefore placed as a stand-in: the square at the outer corner of its L,
 with the partition's pins, obstructions and timing views. The arms of the L
 carry no rows and have placement blockages, and the notches have rows like
