@@ -42,6 +42,7 @@ BLOCK_LEFS := $(BLOCK_DIR)/echo_partition.lef
 BLOCK_CHAINS := $(abspath $(PARTITION))/scan_chains.tsv
 BLOCK_GDS := $(abspath $(PARTITION))/final.gds
 export PARTITION_VIEW_DIR := $(BLOCK_DIR)
+export PARTITION_LEF := $(BLOCK_LEFS)
 endif
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -56,35 +57,22 @@ export MAX_LAYER := $(call config_value,MAX_ROUTING_LAYER)
 export PARTITION_NOTCH := $(shell sed -n 's/^export PARTITION_NOTCH *= *//p' flow/echo_partition/config.mk)
 export EXTRA_LIBS := $(BLOCK_LIBS) $(if $(filter cascavel,$(DESIGN)),$(WORK)/kit/echo_partition_placement_slow.lib)
 
-# PARTITION OUTLINE
-# The top's cells and memories stand in the partitions' notches. The
-# partition's L outline goes on the OVERLAP layer of a copy of its abstract,
-# and the kit's technology LEF, which has that layer commented out, is read
-# as a run-time copy with it. The placers, the legalizer, the tap placement
-# and the grid builder take a block as its bounding box, whatever its
-# outline, so from the grid to the final database each partition is a
+# PARTITION STAND-INS
+# The top's cells and memories stand in the partitions' notches. The placers,
+# the legalizer, the tap placement and the grid builder take a block as its
+# bounding box, so from the grid to the final database each partition is a
 # stand-in: the square at the outer corner of its L, with the partition's
 # pins and obstructions, and timing views of its own name
-# (cascavel/placement_outline.tcl). The delivered abstract stays without
-# the outline.
+# (cascavel/placement_outline.tcl, which also gives the L's shapes).
 ifeq ($(DESIGN),cascavel)
-TECH_LEF := $(WORK)/kit/asap7_tech_overlap.lef
-OUTLINE_LEF := $(WORK)/kit/echo_partition.lef
 export STAND_IN_LEF := $(WORK)/kit/echo_partition_placement.lef
 STAND_IN_LIBS := $(foreach corner,slow fast,$(WORK)/kit/echo_partition_placement_$(corner).lib)
 export STAND_IN_VIEW_DIR := $(WORK)/kit
 export EXPORT_TCL := flow/cascavel/own_partitions.tcl
-export PARTITION_LEF := $(OUTLINE_LEF)
-LAYOUT_ARGS := TECH_LEF=$(TECH_LEF)
 
-$(TECH_LEF): $(LEF_DIR)/asap7_tech_1x_201209.lef
+$(STAND_IN_LEF): $(BLOCK_LEFS) flow/stand_in_lef.tcl flow/echo_partition/config.mk
 	@mkdir -p $(@D)
-	sed '/^#LAYER OVERLAP/,/^#END OVERLAP/s/^#//' $< > $@
-	grep -q "^  TYPE OVERLAP ;" $@
-
-$(OUTLINE_LEF): $(BLOCK_LEFS) flow/partition_outline.tcl flow/echo_partition/config.mk
-	@mkdir -p $(@D)
-	tclsh flow/partition_outline.tcl $< $(PARTITION_NOTCH) $@ $(STAND_IN_LEF)
+	tclsh flow/stand_in_lef.tcl $< $(PARTITION_NOTCH) $@
 
 $(WORK)/kit/echo_partition_placement_%.lib: $(BLOCK_DIR)/echo_partition_%.lib
 	@mkdir -p $(@D)
@@ -114,7 +102,6 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	SCAN_CHAIN_FILE=$(WORK)/scan_chains.tsv \
-	$(LAYOUT_ARGS) \
 	$(FLOW_ARGS)
 
 # STAGES
@@ -128,7 +115,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
 	4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
-inputs.1_synth := $(NETLIST) $(wildcard constraints/$(DESIGN)/*.sdc) $(CONFIG) flow/flow.mk $(sort $(BLOCK_VIEWS) $(BLOCK_LEFS) $(OUTLINE_LEF))
+inputs.1_synth := $(NETLIST) $(wildcard constraints/$(DESIGN)/*.sdc) $(CONFIG) flow/flow.mk $(sort $(BLOCK_VIEWS) $(BLOCK_LEFS))
 inputs.2_1_floorplan := $(filter %/outline.tcl %/floorplan.tcl %/pins.tcl %/pin_groups.tcl,$(HOOKS)) scripts/scan_chains.tcl
 inputs.2_2_floorplan_macro := $(filter %/macros.tcl %/partition_area.tcl %/placement_outline.tcl,$(HOOKS)) $(STAND_IN_LEF)
 inputs.2_3_floorplan_tapcell := $(filter %/tapcell.tcl %/partition_area.tcl %/placement_outline.tcl,$(HOOKS)) $(STAND_IN_LEF)
@@ -149,11 +136,10 @@ empty :=
 space := $(empty) $(empty)
 STAGE_INPUTS := $(foreach stage,$(STAGES),$(stage)=$(subst $(space),$(comma),$(strip $(inputs.$(stage)))))
 KEEP_DATES := $(foreach file,$(sort $(HOOKS) $(CONFIG) scripts/scan_chains.tcl),-o $(abspath $(file))) \
-	$(foreach file,$(TECH_LEF) $(OUTLINE_LEF),-o $(file)) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: stages
-stages: $(BLOCK_VIEWS) $(BLOCK_LEFS) $(TECH_LEF) $(OUTLINE_LEF) $(STAND_IN_LIBS)
+stages: $(BLOCK_VIEWS) $(BLOCK_LEFS) $(STAND_IN_LEF) $(STAND_IN_LIBS)
 	@mkdir -p $(RESULTS) $(STAMPS)
 	@cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	@cmp -s constraints/$(DESIGN)/flow.sdc $(RESULTS)/1_2_yosys.sdc || cp constraints/$(DESIGN)/flow.sdc $(RESULTS)/1_2_yosys.sdc

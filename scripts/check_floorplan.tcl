@@ -63,9 +63,9 @@ foreach inst [$block getInsts] {
         incr stand_ins
     }
 }
+source [file join [file dirname [info script]] .. flow cascavel placement_outline.tcl]
 if {$stand_ins > 0} {
     set legal [expr {![catch {check_placement -verbose} legal_result]}]
-    source [file join [file dirname [info script]] .. flow cascavel placement_outline.tcl]
     partitions_from_stand_ins
 }
 
@@ -282,6 +282,15 @@ if {$design eq "cascavel"} {
         south {core_clk tck trst_n tms tdi tdo test_mode scan_*}
     }
     set corners {u_part_sw R0 u_part_se MY u_part_nw MX u_part_ne R180}
+    foreach {name orient} $corners {
+        if {[$block findInst $name] eq "NULL"} {
+            fail "$name is missing from the top"
+        }
+    }
+    if {$failures > 0} {
+        puts "FLOORPLAN CHECK FAILED: $failures"
+        exit 1
+    }
     set partition [[ord::get_db] findMaster echo_partition]
     set part_width [$partition getWidth]
     set part_height [$partition getHeight]
@@ -337,21 +346,13 @@ if {$design eq "cascavel"} {
 }
 
 # MACROS
-# A block that is not a rectangle brings its outline on the OVERLAP layer,
-# and its shapes count in place of its bounding box.
-source [file join [file dirname [info script]] .. flow cascavel partition_area.tcl]
+# A partition counts as its L, a memory as its bounding box.
 proc block_shapes {inst} {
-    set shapes {}
-    foreach obstruction [[$inst getMaster] getObstructions] {
-        if {[[$obstruction getTechLayer] getType] eq "OVERLAP"} {
-            lappend shapes [partition_area $inst [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
-        }
+    if {[[$inst getMaster] getName] eq "echo_partition"} {
+        return [partition_shapes $inst]
     }
-    if {$shapes eq ""} {
-        set box [$inst getBBox]
-        set shapes [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-    }
-    return $shapes
+    set box [$inst getBBox]
+    return [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
 }
 set macros {}
 set outlines {}
@@ -407,7 +408,7 @@ pass "checked [llength $macros] macros for orientation, outline, overlap and pin
 # pass.
 set outlined {}
 foreach inst $macros {
-    if {[llength [dict get $outlines $inst]] > 1} {
+    if {[[$inst getMaster] getName] eq "echo_partition"} {
         lappend outlined $inst
     }
 }

@@ -1,13 +1,25 @@
 source [file join [file dirname [info script]] partition_area.tcl]
 
 # The placers, the legalizer, the tap placement, the grid builder and the
-# placement check take a fixed block as its bounding box, whatever its
-# OVERLAP outline, and would keep the top's cells out of the notches. From
+# placement check take a fixed block as its bounding box, and would keep
+# the top's cells out of the partitions' notches. From
 # the grid to the final database each partition therefore takes a stand-in
 # master: the square at the outer corner of its L, with the same pins and
 # obstructions in the same places. Placement blockages cover the two arms
 # of the L, where no rows run. The stand-in's timing views are the
 # partition's under the stand-in's name.
+# The L of a partition with its own master, as two rectangles in the top's
+# coordinates. The notch is at the master's upper right.
+proc partition_shapes {inst} {
+    set notch [expr {round($::env(PARTITION_NOTCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    return [list \
+        [partition_area $inst 0 0 $width [expr {$height - $notch}]] \
+        [partition_area $inst 0 [expr {$height - $notch}] [expr {$width - $notch}] $height]]
+}
+
 proc partition_arms {inst master} {
     set notch [expr {round($::env(PARTITION_NOTCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set width [$master getWidth]

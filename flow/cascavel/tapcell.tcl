@@ -5,31 +5,23 @@ set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $micron)}]
 set partition_halo [expr {round(1.0 * $micron)}]
 set min_width [expr {round(14 * $micron)}]
 
-source [file join [file dirname [info script]] partition_area.tcl]
+source [file join [file dirname [info script]] placement_outline.tcl]
 
 # BLOCKED AREAS
-# A partition blocks its L outline, as its OVERLAP shapes give it, so that
-# rows run on into the notches. A memory blocks its bounding box. Each
-# keeps the row halo around it.
+# A partition blocks its L, so that rows run on into the notches. A memory
+# blocks its bounding box. Each keeps the row halo around it.
 set blocked {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
         continue
     }
-    set shapes {}
-    foreach obstruction [$master getObstructions] {
-        if {[[$obstruction getTechLayer] getType] eq "OVERLAP"} {
-            lappend shapes [partition_area $inst [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
-        }
-    }
-    if {$shapes eq ""} {
-        set box [$inst getBBox]
-        set shapes [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-    }
+    set box [$inst getBBox]
+    set shapes [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     set margin_x $halo_x
     set margin_y $halo_y
     if {[$master getName] eq "echo_partition"} {
+        set shapes [partition_shapes $inst]
         set margin_x $partition_halo
         set margin_y $partition_halo
     }
@@ -89,7 +81,6 @@ utl::report "Rows: $kept after the blocks and memories"
 # Sign-off wants every cell within 30 um of a tap, so taps stand 25 um apart
 # in each row, with one at each end of a row. The tap commands take a block
 # as its bounding box, so the partitions stand as their stand-ins meanwhile.
-source [file join [file dirname [info script]] placement_outline.tcl]
 partitions_to_stand_ins
 place_endcaps -left_edge TAPCELL_ASAP7_75t_R -right_edge TAPCELL_ASAP7_75t_R
 place_tapcells -master TAPCELL_ASAP7_75t_R -distance 25
