@@ -282,12 +282,14 @@ if {$design eq "cascavel"} {
         south {core_clk tck trst_n tms tdi tdo test_mode scan_*}
     }
     set corners {u_part_sw R0 u_part_se MY u_part_nw MX u_part_ne R180}
+    set missing 0
     foreach {name orient} $corners {
         if {[$block findInst $name] eq "NULL"} {
             fail "$name is missing from the top"
+            incr missing
         }
     }
-    if {$failures > 0} {
+    if {$missing > 0} {
         puts "FLOORPLAN CHECK FAILED: $failures"
         exit 1
     }
