@@ -63,7 +63,8 @@ export EXTRA_LIBS := $(BLOCK_LIBS) $(if $(filter cascavel,$(DESIGN)),$(WORK)/kit
 # bounding box, so from the grid to the final database each partition is a
 # stand-in: the square at the outer corner of its L, with the partition's
 # pins and obstructions, and timing views of its own name
-# (cascavel/placement_outline.tcl, which also gives the L's shapes).
+# (cascavel/placement_outline.tcl, with the L's shapes in
+# cascavel/partition_area.tcl).
 ifeq ($(DESIGN),cascavel)
 export STAND_IN_LEF := $(WORK)/kit/echo_partition_placement.lef
 STAND_IN_LIBS := $(foreach corner,slow fast,$(WORK)/kit/echo_partition_placement_$(corner).lib)
@@ -120,7 +121,7 @@ inputs.2_1_floorplan := $(filter %/outline.tcl %/floorplan.tcl %/pins.tcl %/pin_
 inputs.2_2_floorplan_macro := $(filter %/macros.tcl %/partition_area.tcl %/placement_outline.tcl,$(HOOKS)) $(STAND_IN_LEF)
 inputs.2_3_floorplan_tapcell := $(filter %/tapcell.tcl %/partition_area.tcl %/placement_outline.tcl,$(HOOKS)) $(STAND_IN_LEF)
 inputs.2_4_floorplan_pdn := $(filter %/grid.tcl %/supply_pins.tcl %/partition_area.tcl %/placement_outline.tcl,$(HOOKS)) $(wildcard flow/$(DESIGN)/*.csv)
-inputs.3_1_place_gp_skip_io := $(filter %/scan_stitch.tcl %/placement_outline.tcl,$(HOOKS)) scripts/scan_chains.tcl $(BLOCK_CHAINS)
+inputs.3_1_place_gp_skip_io := $(filter %/scan_stitch.tcl %/placement_outline.tcl %/partition_area.tcl,$(HOOKS)) scripts/scan_chains.tcl $(BLOCK_CHAINS)
 inputs.3_2_place_iop :=
 inputs.3_3_place_gp :=
 inputs.3_4_place_resized :=
@@ -130,7 +131,7 @@ inputs.5_1_grt := $(filter %/route.tcl %_global_route.tcl,$(HOOKS))
 inputs.5_2_route :=
 inputs.5_3_fillcell :=
 inputs.6_1_fill :=
-inputs.6_final := $(filter %/final_report.tcl %/own_partitions.tcl %/placement_outline.tcl,$(HOOKS))
+inputs.6_final := $(filter %/final_report.tcl %/own_partitions.tcl %/placement_outline.tcl %/partition_area.tcl,$(HOOKS))
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -230,7 +231,7 @@ $(WORK)/abstract/$(DESIGN)_%.lib: $(PLACED) flow/abstract.tcl constraints/$(DESI
 	    $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/abstract/$*.log 2>&1
 
 # FLOORPLAN AND SCAN CHECK
-$(WORK)/check.log: $(PLACED) scripts/check_floorplan.tcl flow/cascavel/placement_outline.tcl $(CONFIG)
+$(WORK)/check.log: $(PLACED) scripts/check_floorplan.tcl flow/cascavel/placement_outline.tcl flow/cascavel/partition_area.tcl $(CONFIG)
 	DATABASE=$(PLACED) DESIGN=$(DESIGN) CONFIG=$(CONFIG) CHAINS=$(WORK)/scan_chains.tsv \
 	    $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $@.tmp
 	@mv $@.tmp $@
@@ -238,7 +239,7 @@ $(WORK)/check.log: $(PLACED) scripts/check_floorplan.tcl flow/cascavel/placement
 # The same check on the routed top, where it stands in for sign-off's
 # placement and macro checks. It reads the last database that holds the
 # stand-ins, whose placement the final one keeps.
-$(WORK)/final_check.log: $(WORK)/final.def scripts/check_floorplan.tcl flow/cascavel/placement_outline.tcl $(CONFIG)
+$(WORK)/final_check.log: $(WORK)/final.def scripts/check_floorplan.tcl flow/cascavel/placement_outline.tcl flow/cascavel/partition_area.tcl $(CONFIG)
 	DATABASE=$(RESULTS)/6_1_fill.odb DESIGN=$(DESIGN) CONFIG=$(CONFIG) CHAINS=$(WORK)/scan_chains.tsv \
 	    $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $@.tmp
 	@mv $@.tmp $@

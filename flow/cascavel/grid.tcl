@@ -84,21 +84,12 @@ add_pdn_connect -grid existing_grid -layers {M8 M9} -cut_pitch 0.114
 # is built.
 source [file join [file dirname [info script]] partition_area.tcl]
 set ::notch_blockages {}
-set notch [expr {round($::env(PARTITION_NOTCH) * $micron)}]
-set inside [expr {round(1.0 * $micron)}]
-set outside [expr {round(1.0 * $micron)}]
+set reach [expr {round(1.0 * $micron)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "echo_partition"} {
         continue
     }
-    set master [$inst getMaster]
-    set notch_x [expr {[$master getWidth] - $notch}]
-    set notch_y [expr {[$master getHeight] - $notch}]
-    set strips [list \
-        [list [expr {$notch_x - $inside}] [expr {$notch_y - $inside}] [expr {$notch_x + $outside}] [$master getHeight]] \
-        [list [expr {$notch_x - $inside}] [expr {$notch_y - $inside}] [$master getWidth] [expr {$notch_y + $outside}]]]
-    foreach strip $strips {
-        set area [partition_area $inst {*}$strip]
+    foreach area [notch_edge_strips $inst $reach $reach] {
         foreach layer {M1 M2 M5 M6} {
             lappend ::notch_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$area]
         }

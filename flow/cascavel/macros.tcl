@@ -48,18 +48,9 @@ foreach {name place} $corners {
 # spacing (SO7).
 source [file join [file dirname [info script]] partition_area.tcl]
 set tech [ord::get_db_tech]
-set notch [expr {round($::env(PARTITION_NOTCH) * $micron)}]
 set band [expr {round(0.8 * $micron)}]
 foreach name [dict keys $corners] {
-    set inst [$block findInst $name]
-    set master [$inst getMaster]
-    set notch_x [expr {[$master getWidth] - $notch}]
-    set notch_y [expr {[$master getHeight] - $notch}]
-    set strips [list \
-        [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] $notch_x [$master getHeight]] \
-        [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] [$master getWidth] $notch_y]]
-    foreach strip $strips {
-        set area [partition_area $inst {*}$strip]
+    foreach area [notch_edge_strips [$block findInst $name] $band 0] {
         foreach layer {V2 V3 V4 V5} {
             odb::dbObstruction_create $block [$tech findLayer $layer] {*}$area
         }

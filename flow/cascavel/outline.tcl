@@ -40,7 +40,7 @@ set channel $::env(TOP_CHANNEL)
 set width [expr {2 * $part_width + $channel}]
 set height [expr {2 * $part_height + $channel}]
 set square [expr {2 * $notch + $channel}]
-set arms [expr {2 * ($width - $square + $height - $square) * $channel / 2}]
+set arms [expr {($width - $square + $height - $square) * $channel}]
 set needed [expr {($cell_area + $macro_area) / $::env(TOP_UTILIZATION)}]
 
 utl::report [format "Outline: cells %.1f um2 with scan, memories %.1f um2, %.1f um2 needed" $cell_area $macro_area $needed]

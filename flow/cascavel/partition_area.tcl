@@ -12,3 +12,40 @@ proc partition_area {inst x0 y0 x1 y1} {
     }
     return [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMin] + $x1}] [expr {[$box yMin] + $y1}]]
 }
+
+# The L of a partition with its own master, as two rectangles in the top's
+# coordinates.
+proc partition_shapes {inst} {
+    set notch [expr {round($::env(PARTITION_NOTCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    return [list \
+        [partition_area $inst 0 0 $width [expr {$height - $notch}]] \
+        [partition_area $inst 0 [expr {$height - $notch}] [expr {$width - $notch}] $height]]
+}
+
+# The two arms of the L beyond the square at its outer corner.
+proc partition_arms {inst master} {
+    set notch [expr {round($::env(PARTITION_NOTCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set square_x [expr {$width - $notch}]
+    set square_y [expr {$height - $notch}]
+    return [list \
+        [partition_area $inst 0 $square_y $square_x $height] \
+        [partition_area $inst $square_x 0 $width $square_y]]
+}
+
+# Strips along the two notch edges of a partition with its own master,
+# reaching the given distances (database units) into the L and out into
+# the notch.
+proc notch_edge_strips {inst inside outside} {
+    set notch [expr {round($::env(PARTITION_NOTCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set master [$inst getMaster]
+    set notch_x [expr {[$master getWidth] - $notch}]
+    set notch_y [expr {[$master getHeight] - $notch}]
+    return [list \
+        [partition_area $inst [expr {$notch_x - $inside}] [expr {$notch_y - $inside}] [expr {$notch_x + $outside}] [$master getHeight]] \
+        [partition_area $inst [expr {$notch_x - $inside}] [expr {$notch_y - $inside}] [$master getWidth] [expr {$notch_y + $outside}]]]
+}

@@ -2,34 +2,12 @@ source [file join [file dirname [info script]] partition_area.tcl]
 
 # The placers, the legalizer, the tap placement, the grid builder and the
 # placement check take a fixed block as its bounding box, and would keep
-# the top's cells out of the partitions' notches. From
-# the grid to the final database each partition therefore takes a stand-in
-# master: the square at the outer corner of its L, with the same pins and
-# obstructions in the same places. Placement blockages cover the two arms
-# of the L, where no rows run. The stand-in's timing views are the
-# partition's under the stand-in's name.
-# The L of a partition with its own master, as two rectangles in the top's
-# coordinates. The notch is at the master's upper right.
-proc partition_shapes {inst} {
-    set notch [expr {round($::env(PARTITION_NOTCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    set master [$inst getMaster]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    return [list \
-        [partition_area $inst 0 0 $width [expr {$height - $notch}]] \
-        [partition_area $inst 0 [expr {$height - $notch}] [expr {$width - $notch}] $height]]
-}
-
-proc partition_arms {inst master} {
-    set notch [expr {round($::env(PARTITION_NOTCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set square_x [expr {$width - $notch}]
-    set square_y [expr {$height - $notch}]
-    return [list \
-        [partition_area $inst 0 $square_y $square_x $height] \
-        [partition_area $inst $square_x 0 $width $square_y]]
-}
+# the top's cells out of the partitions' notches. From the grid to the
+# final database each partition therefore takes a stand-in master: the
+# square at the outer corner of its L, with the same pins and obstructions
+# in the same places. Placement blockages cover the two arms of the L
+# (partition_area.tcl), where no rows run. The stand-in's timing views are
+# the partition's under the stand-in's name.
 
 # A mirrored copy keeps its pins in place when its origin moves by the
 # width or height that the stand-in lacks.
