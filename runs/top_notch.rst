@@ -335,6 +335,16 @@ partition after the flow's change gave byte-identical final DEF, netlist
 and views, and a comment change in the top's macro script gave a
 byte-identical final DEF.
 
+After SO10 the flow stopped writing the L as an OVERLAP outline. Once the
+partitions stand as stand-ins, only the row cutting and the floorplan
+check read that outline, and both now take the L from the notch size, as
+the grid and the stand-ins do, from one file
+(``flow/cascavel/partition_area.tcl``). The run-time copies of the kit's
+technology LEF and of the partition's abstract are gone. The top rebuilt
+at commit ``7cc97de`` gave the same final DEF, netlist, LEF and Liberty
+views byte for byte and a GDS that compares equal, so SO10's figures
+stand.
+
 .. list-table::
    :header-rows: 1
 

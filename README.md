@@ -37,8 +37,9 @@ of SO6 and SO10, gave the same two verdicts and passed every project step.
 Figures come from the runs named in each row. The partition's are at
 commit `88e2a81`, and its layout rebuilt at `aec1ed1` is byte-identical.
 The top's are at commit `3b9cf77`. Later commits change documents and
-comments, and the top rebuilt at `d5ad9a0` has a byte-identical final DEF and
-netlist.
+comments, and drop the run-time OVERLAP outline, which the stand-ins made
+needless. The top rebuilt at `7cc97de` has a byte-identical final DEF,
+netlist and views.
 Runs are recorded in [runs/](runs/runs.rst), and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
