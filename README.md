@@ -28,7 +28,7 @@ cell and memory in a partition's notch counts as an overlap. The
 project's floorplan check stands in for them on the placed and the routed
 top. Every other check of the command, and every project check of what
 the command does not measure, passes.
-A `make signoff` from a clean clone of `aec1ed1` (56 minutes) rebuilt both
+A `make signoff` from a clean clone of `e471f69` (55 minutes) rebuilt both
 levels from their RTL, with final DEFs and netlists byte-identical to those
 of SO6 and SO10, gave the same two verdicts and passed every project step.
 
