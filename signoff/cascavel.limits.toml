@@ -98,3 +98,12 @@ max = 1
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# Outline at RTL freeze: the partition's L at 54% of the synthesized
+# partition, and the notch sized so that the central square holds the top's
+# cells and memories at 54%, with channels of one 8.64 um grid step. That
+# gives a die of 247.104 x 233.28 um (57,644 um2), or 233.28 x 250.56 um
+# (58,451 um2) with the partition's height taken one grid step up.
+[[goal]]
+figure = "die_area_um2"
+max = 58500
