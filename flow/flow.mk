@@ -231,16 +231,16 @@ $(WORK)/abstract/$(DESIGN)_%.lib: $(PLACED) flow/abstract.tcl constraints/$(DESI
 	    $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/abstract/$*.log 2>&1
 
 # FLOORPLAN AND SCAN CHECK
-$(WORK)/check.log: $(PLACED) scripts/check_floorplan.tcl flow/cascavel/placement_outline.tcl flow/cascavel/partition_area.tcl $(CONFIG)
-	DATABASE=$(PLACED) DESIGN=$(DESIGN) CONFIG=$(CONFIG) CHAINS=$(WORK)/scan_chains.tsv \
+$(WORK)/check.log: $(PLACED) scripts/check_floorplan.tcl flow/cascavel/placement_outline.tcl flow/cascavel/partition_area.tcl $(CONFIG) $(NETLIST)
+	DATABASE=$(PLACED) DESIGN=$(DESIGN) CONFIG=$(CONFIG) CHAINS=$(WORK)/scan_chains.tsv NETLIST=$(NETLIST) \
 	    $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $@.tmp
 	@mv $@.tmp $@
 
 # The same check on the routed top, where it stands in for sign-off's
 # placement and macro checks. It reads the last database that holds the
 # stand-ins, whose placement the final one keeps.
-$(WORK)/final_check.log: $(WORK)/final.def scripts/check_floorplan.tcl flow/cascavel/placement_outline.tcl flow/cascavel/partition_area.tcl $(CONFIG)
-	DATABASE=$(RESULTS)/6_1_fill.odb DESIGN=$(DESIGN) CONFIG=$(CONFIG) CHAINS=$(WORK)/scan_chains.tsv \
+$(WORK)/final_check.log: $(WORK)/final.def scripts/check_floorplan.tcl flow/cascavel/placement_outline.tcl flow/cascavel/partition_area.tcl $(CONFIG) $(NETLIST)
+	DATABASE=$(RESULTS)/6_1_fill.odb DESIGN=$(DESIGN) CONFIG=$(CONFIG) CHAINS=$(WORK)/scan_chains.tsv NETLIST=$(NETLIST) \
 	    $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $@.tmp
 	@mv $@.tmp $@
 

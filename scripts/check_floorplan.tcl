@@ -444,6 +444,77 @@ if {[llength $outlined] > 0} {
     }
 }
 
+# CENTRAL SQUARE
+# Every top cell and memory stands in the central square that the notches
+# and the channels' crossing form. The channel arms carry wires alone.
+if {$design eq "cascavel"} {
+    lassign [central_square $block] square_x0 square_y0 square_x1 square_y1
+    set outside {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "echo_partition" || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < $square_x0 || [$box yMin] < $square_y0 || [$box xMax] > $square_x1 || [$box yMax] > $square_y1} {
+            lappend outside [$inst getName]
+        }
+    }
+    set square [format "%.3f um on a side" [um [expr {$square_x1 - $square_x0}]]]
+    if {[llength $outside] > 0} {
+        fail "[llength $outside] top cells or memories stand outside the central square ($square), first [lrange $outside 0 4]"
+    } else {
+        pass "every top cell and memory stands in the central square, $square"
+    }
+}
+
+# NOTCH SIZE
+# The notch is the smallest multiple of 8.64 um at which the central square
+# holds the synthesized top at the partitions' utilization. Flops count at
+# their scan twins' area, with an end flop for each partition chain and a
+# lockup latch for each top chain, as the specification's rule counts them.
+if {$design eq "cascavel"} {
+    set synthesized 0
+    set cell_area 0.0
+    set memory_area 0.0
+    set file [open $::env(NETLIST)]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^\s*([A-Za-z]\w*)\s+\S+\s*\($} $line -> cell]} {
+            continue
+        }
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL" || $cell eq "echo_partition"} {
+            continue
+        }
+        if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} $cell -> drive flavour]} {
+            set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        }
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set memory_area [expr {$memory_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+            incr synthesized
+        }
+    }
+    close $file
+    foreach {cell count} [list DFFHQNx1_ASAP7_75t_R [expr {4 * [dict get $settings PARTITION_CHAINS]}] \
+        DLLx1_ASAP7_75t_R [dict get $settings SCAN_CHAINS]] {
+        set master [[ord::get_db] findMaster $cell]
+        set cell_area [expr {$cell_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set channel_step [dict get $settings TOP_CHANNEL]
+    set side [expr {sqrt(($cell_area + $memory_area) / [dict get $settings TOP_UTILIZATION])}]
+    set rule [expr {ceil(($side - $channel_step) / 2 / 8.64 - 1e-9) * 8.64}]
+    set notch $::env(PARTITION_NOTCH)
+    set message [format "notch %.2f um, rule %.2f um from %d synthesized cells (%.1f um2 with scan, memories %.1f um2)" \
+        $notch $rule $synthesized $cell_area $memory_area]
+    if {$synthesized == 0 || abs($notch - $rule) > 1e-6} {
+        fail $message
+    } else {
+        pass $message
+    }
+}
+
 # SUPPLY LAYERS
 set grid_layers {}
 foreach net [$block getNets] {

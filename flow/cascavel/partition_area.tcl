@@ -49,3 +49,31 @@ proc notch_edge_strips {inst inside outside} {
         [partition_area $inst [expr {$notch_x - $inside}] [expr {$notch_y - $inside}] [expr {$notch_x + $outside}] [$master getHeight]] \
         [partition_area $inst [expr {$notch_x - $inside}] [expr {$notch_y - $inside}] [$master getWidth] [expr {$notch_y + $outside}]]]
 }
+
+# The central square that the four notches and the channels' crossing form,
+# from the placed partitions with their own masters.
+proc central_square {block} {
+    set notch [expr {round($::env(PARTITION_NOTCH) * [$block getDbUnitsPerMicron])}]
+    set south_west [[$block findInst u_part_sw] getBBox]
+    set north_east [[$block findInst u_part_ne] getBBox]
+    return [list [expr {[$south_west xMax] - $notch}] [expr {[$south_west yMax] - $notch}] \
+        [expr {[$north_east xMin] + $notch}] [expr {[$north_east yMin] + $notch}]]
+}
+
+# The four arms of the channels outside the central square, west, east,
+# south and north.
+proc channel_arms {block} {
+    set die [$block getDieArea]
+    lassign [central_square $block] x0 y0 x1 y1
+    set south_west [[$block findInst u_part_sw] getBBox]
+    set north_east [[$block findInst u_part_ne] getBBox]
+    set channel_x0 [$south_west xMax]
+    set channel_y0 [$south_west yMax]
+    set channel_x1 [$north_east xMin]
+    set channel_y1 [$north_east yMin]
+    return [list \
+        [list [$die xMin] $channel_y0 $x0 $channel_y1] \
+        [list $x1 $channel_y0 [$die xMax] $channel_y1] \
+        [list $channel_x0 [$die yMin] $channel_x1 $y0] \
+        [list $channel_x0 $y1 $channel_x1 [$die yMax]]]
+}

@@ -31,6 +31,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The top's cells stand in the central square. The channel arms outside it
+# carry only the wires from the ports, so they get no rows.
+foreach arm [channel_arms $block] {
+    lappend blocked $arm
+}
+
 # ROWS
 # Each row is split around the blocked areas, and pieces shorter than 14 um
 # are dropped, since they would get no tap.

@@ -19,9 +19,9 @@ export SYNTH_NETLIST_FILES = $(NETLIST)
 export SDC_FILE = $(FLOW_DIR)/../constraints/echo_partition/flow.sdc
 
 # FLOORPLAN
-# The outline is worked out from the netlist in outline.tcl. The notch is the
-# first estimate until the top's area is frozen.
-export PARTITION_NOTCH = 43.2
+# The outline is worked out from the netlist in outline.tcl. The notch holds
+# the top's synthesized cells and memories at the partitions' utilization.
+export PARTITION_NOTCH = 51.84
 export PARTITION_UTILIZATION = 0.54
 export CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/echo_partition/outline.tcl
