@@ -640,8 +640,7 @@ channel, because nothing but M7 can cross a partition.
 The top's logic and its three memories stand in the central square that
 the four notches and the crossing of the channels form, equally far from
 all four partitions. The channels are 8.616 um wide and carry the top's
-wires from the edge ports, with the part of the top's logic that the
-placer draws towards the ports (Top outline).
+wires from the edge ports alone (Top outline).
 
 Every side and offset is a multiple of 8.64 um vertically and 1.728 um
 horizontally. 8.64 um is the least common multiple of two cell rows
@@ -654,21 +653,34 @@ copies then keep rows, row supplies, tracks and pins on the top's grid.
 Notch
 ~~~~~
 
-The notch was sized so that the central square holds the top's cells
+The notch is sized so that the central square holds the top's cells
 ``A_t`` and memories ``M_t`` at the partitions' 54% utilization. Its side
 ``N`` is the smallest multiple of 8.64 um with
 ``2N + w >= sqrt((A_t + M_t) / 0.54)``, where ``w`` is the channel width,
-the largest grid step not over 10 um (8.64 um). With
-``M_t = 16.72 x 42.0 + 8.36 x 42.0 + 16.72 x 84.0 = 2,458 um2`` and the first
-estimate ``A_t = 2,270 um2`` (16,000 cells at about 0.14 um2), ``N`` is
-43.2 um and the central square is 95.04 um on a side, 52% used.
+the largest grid step not over 10 um (8.64 um). ``A_t`` counts every flop
+of the synthesized top at the area of the scan flop that replaces it, and
+adds the 24 end flops of the partition chains and a lockup latch for each
+of the 8 top chains. ``M_t = 16.72 x 42.0 + 8.36 x 42.0 + 16.72 x 84.0 =
+2,458 um2``.
 
-The flow keeps ``N = 43.2 um``. The synthesized top, at 2,870 um2 with its
-scan flops (Top outline), would give 51.84 um by this rule. At 43.2 um the
-central square alone would hold the top's cells and memories at 59% of its
-area, and with the channel arms the top stands at 49.8%. A larger notch
-would grow the partition and the die by one grid step each and was not
-taken.
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+   * - top cell area ``A_t``, 18,501 cells at synthesis
+     - 3,225 um2
+   * - top memory area ``M_t``
+     - 2,458 um2
+   * - square side needed, ``sqrt((A_t + M_t) / 0.54)``
+     - 102.58 um
+   * - notch ``N``
+     - 51.84 um (43.2 um would leave a 95.04 um square, 63% full)
+   * - central square ``2N + w``
+     - 112.32 um on a side, 12,616 um2, 45% full at synthesis
+
+The floorplan check works the rule out again from the synthesized netlist
+and fails when the notch differs from it.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -691,19 +703,19 @@ die, so that no rail reaches the die edge and the supply pins stay on M6.
    * - size
      - value
    * - cell area ``A_p``
-     - 3,564 um2 (19,945 cells)
+     - 3,564 um2 (19,942 cells)
    * - code memory area ``M_p``
      - 3 x 16.72 x 42.0 = 2,107 um2
    * - L needed, ``A_L``
      - 10,500 um2
    * - die ``W x H``
-     - 112.32 x 112.32 um
+     - 119.232 x 112.32 um, 13,392 um2
    * - notch ``N``
-     - 43.2 um
+     - 51.84 um
    * - core L
-     - 10,554.5 um2
+     - 10,511.5 um2
    * - utilization
-     - 53.7% at the floorplan, 54.8% after placement
+     - 53.9% at the floorplan, 55.0% after placement (run R7)
 
 The partition's die is its bounding box, and the notch holds no row, cell,
 signal wire or supply strap of the partition. Its routing blockage stands
@@ -721,12 +733,16 @@ notch edges, 238 on the west edge on M4 (pulse and configuration, the
 parameter bus and the code memory access) and 62 on the south edge on M5
 (clock and reset, the sums, BIST and scan). Each group runs outward on
 every second track from 2 um off the inner corner, where the wires of both
-edges turn, which gives about 430 places on each 43.2 um edge, so the west
-edge is just over half full.
+edges turn. A 51.84 um edge gives about 519 such places on M4 and on M5,
+so the west edge is under half full and the south edge an eighth. The pins
+stay packed at the inner corner rather than spread over the longer edge,
+because the top's logic that they serve stands in the central square
+beside that corner.
 
 Lane 0 fills the north arm of the L, lane 1 the east arm and lane 2 the
 corner between them. Lane 0's code memory stands beside the notch's west
-edge at the inner end of the north arm, against the core's north edge. The
+edge at the inner end of the north arm, against the core's north edge, and
+ends 9.3 um above the notch's inner corner. The
 memories of lanes 1 and 2 stand side by side below the notch's south edge,
 lane 1's against the core's east edge and lane 2's west of it, with an 8 um
 channel between them for lane 1's pin wires. All three are placed R0, so
@@ -738,41 +754,33 @@ to M4 only, so the wires from the notch pins cross them on M5 and M6.
 Top outline
 ~~~~~~~~~~~
 
-The die side is ``D = 2S + w``, with ``S = 112.32 um`` the partition side
-and ``w = 8.64 um`` the widest grid step within 10 um. The router moves the
-two east partitions and the two north ones by 0.024 um towards the centre,
-so that their pins land on its tracks, and the channels are 8.616 um.
+The die is ``2W + w`` by ``2H + w``, with the partition's ``W`` and ``H``
+and ``w = 8.64 um``. The router moves the two east partitions and the two
+north ones by 0.024 um towards the centre, so that their pins land on its
+tracks, and the channels are 8.616 um.
 
 .. list-table::
    :header-rows: 1
 
    * - size
      - value
-   * - top cell area ``A_t``, with scan flops, the 24 end flops and the 8 lockup latches
-     - 2,870 um2
-   * - top memory area ``M_t``
-     - 2,458 um2
-   * - die side ``D``
-     - 233.28 um, 54,420 um2
+   * - die
+     - 247.104 x 233.28 um, 57,644 um2
    * - central square
-     - 95.04 um on a side, 9,033 um2
-   * - channel arms outside it
-     - 2,389 um2
-   * - top in the square and the arms
-     - 49.8%
+     - 112.32 um on a side (112.296 um as placed), 12,616 um2
+   * - top cells after routing (run N11)
+     - 23,516 cells, 3,663 um2, with the memories 48% of the square
 
 The placer, the legalizer and the grid builder take a hardened block as its
 bounding box, and the tap placement leaves out taps beside it (run N10).
 From the grid on, each partition is
 therefore placed as a stand-in: the square at the outer corner of its L,
 with the partition's pins, obstructions and timing views. The arms of the L
-carry no rows and have placement blockages, and the notches have rows like
-the channels. The partitions' own masters come back before the final
-database and every view that leaves the flow. The placed top of run N10
-has 83% of its cell area in the central square. The rest stands in the
-east channel arm (1,538 cells of the clutter generator) and the west one
-(the parameter engine, the AXI slave, the BIST control and the TAP in
-part, with buffers), none in the north or south arm.
+carry no rows and have placement blockages, and the notches have rows. The
+channel arms outside the central square carry the wires from the ports
+alone and have no rows, so every top cell and memory stands in the square.
+The partitions' own masters come back before the final
+database and every view that leaves the flow.
 
 The memories stand in two columns across the middle of the central square,
 clear of the partitions' pins, which lie near its corners. The target and
