@@ -78,6 +78,16 @@ handoff: route-top
 	cp flow/cascavel/bumps.csv $(HANDOFF)/cascavel/
 	ls -R $(HANDOFF)
 
+# TEST FIGURES
+# The test notes take their chain table, the cells off the chains and the
+# test results from the layouts. They are written again after every layout,
+# once the scan shift, BIST and gate-level sign-off runs have been made on it.
+GATESIM_PARTITION ?= build/signoff/gatesim-partition
+GATESIM_TOP ?= build/signoff/gatesim-top
+.PHONY: test-figures
+test-figures:
+	python3 scripts/test_figures.py --gatesim $(GATESIM_PARTITION) $(GATESIM_TOP) --out doc/generated
+
 # SIGN-OFF
 # Each level from its RTL to GDS and through the sign-off command, the
 # partition first, since the top's run reads its verdict. Then the project's
