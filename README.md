@@ -101,7 +101,7 @@ allowance.
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`, `bist`) |
 | `flow/` | floorplan, pin, macro, power-grid, scan and check scripts, by level |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration and [test](doc/test.rst) notes |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | which tool runs each step, their versions and their own scripts |
 
