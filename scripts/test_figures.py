@@ -161,6 +161,33 @@ def read_bist_log(path, netlists):
             "status": f"0x{int(trst.group(3), 2):05X}", "tms_status": f"0x{int(tms.group(3), 2):05X}"}
 
 
+# BROKEN COPIES
+# The checks above must fail on the copies that the Makefile breaks on purpose.
+BREAK_MODES = ["bypass", "extend", "swap", "invert", "open"]
+
+
+def read_broken_scan(folder, netlist):
+    for mode in BREAK_MODES:
+        log = os.path.join(folder, f"{mode}.log")
+        newer_than(log, [netlist])
+        lines = open(log).read().splitlines()
+        if "SCAN SHIFT FAIL" not in lines or "chain 2 FAIL" not in lines:
+            raise SystemExit(f"{log}: the broken copy did not fail on chain 2")
+    return len(BREAK_MODES)
+
+
+def read_broken_bist(path, netlists):
+    newer_than(path, netlists)
+    text = open(path).read()
+    if "BIST TAP FAIL" not in text.splitlines():
+        raise SystemExit(f"{path}: the stuck read bits did not fail BIST")
+    memories = [int(memory) for memory in re.findall(r"^trst_n sequence: fail bit of memory (\d+)", text, re.M)]
+    status = re.search(r"^trst_n sequence: \d+ tck cycles of wait, \d+ core cycles in all, status (\d+)$", text, re.M)
+    if memories != [10, 12] or status is None:
+        raise SystemExit(f"{path}: fail bits of memories {memories}, expected 10 and 12")
+    return f"0x{int(status.group(1), 2):05X}"
+
+
 # The sign-off command keeps each gate-level run's log under its output
 # folder, and the bench prints the figure in the bist run.
 def read_gatesim(folder, netlist):
@@ -275,6 +302,9 @@ def main():
             if result is None or result["flops"] != row["flops"] or result["errors"]:
                 raise SystemExit(f"scan shift {level}: chain {row['chain']} has no clean result for {row['flops']} flops")
     bist = read_bist_log(arguments.bist_tap, [partition_netlist, top_netlist])
+    broken_scan = read_broken_scan(os.path.join(arguments.scan_shift, "broken"), partition_netlist)
+    broken_status = read_broken_bist(os.path.join(os.path.dirname(os.path.dirname(arguments.bist_tap)), "broken", "sim.log"),
+                                     [partition_netlist, top_netlist])
     gatesim_partition = read_gatesim(arguments.gatesim[0], partition_netlist)
     gatesim_top = read_gatesim(arguments.gatesim[1], top_netlist)
 
@@ -289,19 +319,23 @@ def main():
          f"6 chains, {compared(scan_partition)} bits compared on each, none wrong or unknown"],
         ["scan shift, block with both netlists", "``make scan-shift-top``",
          f"32 chains, {compared(scan_top)} bits compared on each, none wrong or unknown"],
+        ["scan shift, partition netlist with chain 2 broken", "``make scan-shift-broken-partition``",
+         f"failed on chain 2 in each of the {broken_scan} broken copies, as it must"],
         ["BIST, tester's sequence after ``trst_n``", "``make bist-tap``",
          f"{number(bist['trst'])} core cycles, status ``{bist['status']}``"],
         ["BIST, tester's sequence after five ``tms`` high cycles", "``make bist-tap``",
          f"{number(bist['tms'])} core cycles, status ``{bist['tms_status']}``"],
         ["BIST start bit update to done captured", "``make bist-tap``",
          f"{number(bist['done'])} core cycles (polled every 6 ``tck`` cycles)"],
+        ["BIST with a stuck read bit in memories 10 and 12", "``make bist-tap-broken``",
+         f"failed as it must, status ``{broken_status}``, fail bits of memories 10 and 12 alone"],
         ["sign-off bench ``bist`` run, partition netlist in the RTL top", "sign-off ``gatesim``, ``echo_partition``",
          f"``bist_cycles`` {span(gatesim_partition)}, passing from {starts(gatesim_partition)}"],
         ["sign-off bench ``bist`` run, top netlist with the partitions' RTL", "sign-off ``gatesim``, ``cascavel``",
          f"``bist_cycles`` {span(gatesim_top)}, passing from {starts(gatesim_top)}"],
     ]
     write(os.path.join(arguments.out, "test_results.inc"),
-          source_note + f", the logs in {arguments.scan_shift} and {os.path.dirname(arguments.bist_tap)}, "
+          source_note + f", the logs in {arguments.scan_shift} and {os.path.dirname(os.path.dirname(arguments.bist_tap))}, "
           f"and sign-off's gate-level logs in {' and '.join(arguments.gatesim)}",
           table(["check", "command", "result"], result_rows, [40, 25, 35]))
 
