@@ -14,7 +14,6 @@ PARTITIONS = ["u_part_sw", "u_part_se", "u_part_nw", "u_part_ne"]
 PARTITION_CHAINS = 6
 TOP_CHAINS = 8
 SHIFT_PERIOD_NS = 10.0
-CORE_PERIOD_NS = 1.0
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG|fakeram)")
 
@@ -142,8 +141,7 @@ def read_shift_log(path, netlists):
         chain, elements, flops, inversion, compared, unknown, wrong, mismatches = map(int, match.groups())
         results[chain] = {"elements": elements, "flops": flops, "compared": compared,
                           "errors": unknown + wrong + mismatches}
-    seconds = re.search(r"^run time ([\d.]+) s$", text, re.M)
-    return results, float(seconds.group(1)) if seconds else None
+    return results
 
 
 def read_bist_log(path, netlists):
@@ -294,8 +292,8 @@ def main():
           table(["cells", "count in the block"], off_rows, [70, 30]))
 
     # Results
-    scan_partition, partition_seconds = read_shift_log(os.path.join(arguments.scan_shift, "partition", "shift.log"), [partition_netlist])
-    scan_top, top_seconds = read_shift_log(os.path.join(arguments.scan_shift, "top", "shift.log"), [partition_netlist, top_netlist])
+    scan_partition = read_shift_log(os.path.join(arguments.scan_shift, "partition", "shift.log"), [partition_netlist])
+    scan_top = read_shift_log(os.path.join(arguments.scan_shift, "top", "shift.log"), [partition_netlist, top_netlist])
     for results, expected, level in ((scan_partition, partition_rows, "partition"), (scan_top, rows, "top")):
         for row in expected:
             result = results.get(row["chain"])
