@@ -95,8 +95,12 @@ if {$notch > 0} {
     set l_area [expr {$l_area - ($notch - $margin) * ($notch - $margin)}]
 }
 
-# The partition's routing blockage stands this far inside the notch edges.
-set clearance [expr {round(0.5 * $micron)}]
+# The partition's routing blockage stands this far inside the notch edges,
+# and its wires and straps may end within it.
+set clearance 0
+if {[dict exists $settings NOTCH_CLEARANCE]} {
+    set clearance [expr {round([dict get $settings NOTCH_CLEARANCE] * $micron)}]
+}
 
 # UTILIZATION
 # Standard cells without taps, and macros, over the core's L.
@@ -153,7 +157,7 @@ if {$notch > 0} {
     if {$inside > 0 || $wires > 0} {
         fail "the notch holds $inside cells or rows and $wires supply shapes"
     } else {
-        pass "the notch is free of cells, rows and supply shapes"
+        pass [format "the notch is free of cells, rows and supply shapes beyond %.2f um of its edges" [um $clearance]]
     }
 }
 

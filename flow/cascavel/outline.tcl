@@ -31,8 +31,8 @@ foreach {cell count} [list DFFHQNx1_ASAP7_75t_R [expr {4 * $::env(PARTITION_CHAI
 # OUTLINE
 # The four partitions take the corners, and the top's logic and memories
 # take the central square that their notches and the channels' crossing
-# form, together with the channels. The channels are as narrow as the
-# partitions' grid steps allow within 10 um.
+# form. The channels are as narrow as the partitions' grid steps allow
+# within 10 um.
 set part_width [expr {double([$partition getWidth]) / $micron}]
 set part_height [expr {double([$partition getHeight]) / $micron}]
 set notch $::env(PARTITION_NOTCH)
@@ -40,14 +40,13 @@ set channel $::env(TOP_CHANNEL)
 set width [expr {2 * $part_width + $channel}]
 set height [expr {2 * $part_height + $channel}]
 set square [expr {2 * $notch + $channel}]
-set arms [expr {($width - $square + $height - $square) * $channel}]
 set needed [expr {($cell_area + $macro_area) / $::env(TOP_UTILIZATION)}]
 
 utl::report [format "Outline: cells %.1f um2 with scan, memories %.1f um2, %.1f um2 needed" $cell_area $macro_area $needed]
 utl::report [format "Outline: partition %.3f x %.3f um, notch %.3f um, channel %.3f um, die %.3f x %.3f um" \
     $part_width $part_height $notch $channel $width $height]
-utl::report [format "Outline: central square %.1f um2, channel arms %.1f um2, top at %.1f%%" \
-    [expr {$square * $square}] $arms [expr {100 * ($cell_area + $macro_area) / ($square * $square + $arms)}]]
+utl::report [format "Outline: central square %.3f um on a side, %.1f um2, top at %.1f%%" \
+    $square [expr {$square * $square}] [expr {100 * ($cell_area + $macro_area) / ($square * $square)}]]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) $::env(DIE_AREA)

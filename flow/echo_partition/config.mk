@@ -23,6 +23,7 @@ export SDC_FILE = $(FLOW_DIR)/../constraints/echo_partition/flow.sdc
 # the top's synthesized cells and memories at the partitions' utilization.
 export PARTITION_NOTCH = 51.84
 export PARTITION_UTILIZATION = 0.54
+export NOTCH_CLEARANCE = 0.15
 export CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/echo_partition/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/echo_partition/floorplan.tcl

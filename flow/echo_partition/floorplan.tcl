@@ -29,7 +29,7 @@ foreach row [$block getRows] {
 # edges in front of its own pins and shut two of them in for the top's
 # router.
 odb::dbBlockage_create $block $notch_x $notch_y [$die xMax] [$die yMax]
-set clearance [expr {round(0.15 * $micron)}]
+set clearance [expr {round($::env(NOTCH_CLEARANCE) * $micron)}]
 set top_layer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 foreach layer [$tech getLayers] {
     set level [$layer getRoutingLevel]
