@@ -7,7 +7,10 @@ and the plan was fixed before the specification was written (DR-1 to
 DR-11). The specification then had the same review, and its
 six faults (SR-1 to SR-6) were fixed in the specification, the Interface of
 cascavel-rtg and the integration notes. Layout later showed a fault in the
-plan's floorplan (FR-1), which the flow now works around.
+plan's floorplan (FR-1), which the flow now works around. At RTL freeze the
+notch grew from 43.2 um to 51.84 um by the specification's sizing rule, and
+the new outline had the same review, worked through the routed layouts of
+runs P4 and N11 (NR-1 to NR-6).
 
 Bench runs are named by their plusargs (``+test=bank``). Sign-off items are
 named as the sign-off command reports them, with the mode where it matters.
@@ -111,3 +114,33 @@ named as the sign-off command reports them, with the mode where it matters.
      - high
      - From the grid on, each partition is placed as a stand-in, the square at the outer corner of its L with the partition's pins, obstructions and timing views, and its own master comes back before the final database (Specification of cascavel-rtg, Top outline). The top's logic and memories stand in the central square, with 8.616 um channels (runs N7 to N10). Sign-off's placement and macro checks still read the partition as its bounding box and are listed as faults of the command. Earlier attempts, widened channels of 25.92 um (R8) and the L as an OVERLAP outline on OpenROAD (N1 to N6, no convergence in hold repair), are kept in the runs.
      - the floorplan check (``scripts/check_floorplan.tcl``) on the placed and the final top; SO10
+   * - NR-1
+     - The integration notes gave a square outline of 233.28 um. The die is 247.104 x 233.28 um, so a chip floorplan drawn from the notes would be 13.824 um too narrow, and the bump array, centred on the die, 6.912 um off in x.
+     - medium
+     - The integration notes give 247.104 x 233.28 um and take the size from the delivered LEF.
+     - hand-off views of N11
+   * - NR-2
+     - The floorplan check looked for partition supply shapes in the notch beyond 0.5 um of its edges, while the flow's keep-out stands 0.15 um off them. A strap reaching 0.3 um into the notch would have passed.
+     - low
+     - The check and the flow read one setting, ``NOTCH_CLEARANCE = 0.15``. A copy of the placed partition with an M6 strap 0.3 um into the notch fails the check.
+     - ``scripts/check_floorplan.tcl`` on P4, and on the broken copy
+   * - NR-3
+     - The top's outline report divided the top's area by the central square and the channel arms, 38.3%, while every top cell must now stand in the square, where the figure is 45.0%.
+     - low
+     - The report gives the square alone.
+     - the floorplan log of N11
+   * - NR-4
+     - The adder tree's pairing was explained by the channel arm that each partition's pins face. With the notch holding the top, the sum pins lie at the corners of the central square, 112.3 um apart within a pair, and face no arm.
+     - low
+     - The specification and the RTL comment give the pairing by the side of the square. No logic change, and timing closes with the wires as placed.
+     - ``cascavel:slack`` in ``func``, flat timing
+   * - NR-5
+     - Text left from the old outline: the partition called square, the stand-in called the square at the outer corner (it is 67.392 x 60.48 um), the power section on a 233.28 um die, and the mirrored copies said to keep rows and tracks on the top's grid, which holds only for the M4 and M5 pins after the 0.024 um move.
+     - low
+     - The specification, the flow comments and the README say what the layout shows.
+     - N11
+   * - NR-6
+     - The specification cited runs P4 and N11 for the new outline before either had a record.
+     - low
+     - Both runs have rows in the runs table and a record of the outline change.
+     - ``runs/outline.rst``

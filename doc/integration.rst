@@ -6,9 +6,9 @@ placed copies of the hardened ``echo_partition``. It is built in ASAP7 on a
 0.7 V supply, with signal routing up to M7 and its power grid on M7 to M9,
 so no chip wire can cross it. Its ports, registers and pin timing are given
 in the Interface of cascavel-rtg, and its floorplan and test structures in
-the Specification of cascavel-rtg. The outline is square, 233.28 um on a
-side (Specification of cascavel-rtg, Top outline). The delivered LEF gives
-the exact size.
+the Specification of cascavel-rtg. The outline is 247.104 um wide and
+233.28 um high (Specification of cascavel-rtg, Top outline), as the
+delivered LEF gives it.
 
 Clocks
 ------

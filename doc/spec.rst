@@ -181,8 +181,8 @@ The top holds:
 - ``noise_gen``, an independent complex Gaussian source with a programmable
   level,
 - ``adder_tree``, which sums the four partitions (first in pairs by the
-  channel arm that their pins face, south-west with north-west and
-  south-east with north-east), clutter and noise, rounds
+  side of the central square that their sum pins lie on, south-west with
+  north-west and south-east with north-east), clutter and noise, rounds
   and saturates to 16-bit I and Q and drives the DAC pins,
 - ``pulse_timer``, with the trigger synchroniser, the edge detect and the
   sample counter,
@@ -632,8 +632,8 @@ Shape
 ~~~~~
 
 The die is a rectangle with one partition at each corner, mirrored so that
-every notch faces the centre. A partition is an L, a square bounding box
-less a square notch at its inner corner, and its pins lie only on the two
+every notch faces the centre. A partition is an L, a rectangular bounding
+box less a square notch at its inner corner, and its pins lie only on the two
 notch edges. Top ports sit on their edge at the mouth of that edge's
 channel, because nothing but M7 can cross a partition.
 
@@ -647,8 +647,13 @@ horizontally. 8.64 um is the least common multiple of two cell rows
 (0.54 um) and the track pitches of the horizontal layers M2, M4 and M6
 (0.27 um per seven M2 tracks, 0.048 and 0.064 um). 1.728 um is the least
 common multiple of the site width (0.054 um) and the pitches of the vertical
-layers M1, M3, M5 and M7 (0.036, 0.036, 0.048 and 0.064 um). The mirrored
-copies then keep rows, row supplies, tracks and pins on the top's grid.
+layers M1, M3, M5 and M7 (0.036, 0.036, 0.048 and 0.064 um). Mirrored
+about their centre lines, the pins of the east and north copies would
+still fall half an M4 or M5 pitch off the top's tracks, so the router moves
+those copies by 0.024 um (Top outline). Their pins then stand on the top's
+tracks, while their rows and M6 and M7 tracks stand 0.024 um off the
+top's. Rows and straps inside a partition belong to the partition alone,
+so nothing of the top has to line up with them.
 
 Notch
 ~~~~~
@@ -715,7 +720,7 @@ die, so that no rail reaches the die edge and the supply pins stay on M6.
    * - core L
      - 10,511.5 um2
    * - utilization
-     - 53.9% at the floorplan, 55.0% after placement (run R7)
+     - 53.9% at the floorplan, 55.0% after placement (run P4)
 
 The partition's die is its bounding box, and the notch holds no row, cell,
 signal wire or supply strap of the partition. Its routing blockage stands
@@ -774,7 +779,7 @@ tracks, and the channels are 8.616 um.
 The placer, the legalizer and the grid builder take a hardened block as its
 bounding box, and the tap placement leaves out taps beside it (run N10).
 From the grid on, each partition is
-therefore placed as a stand-in: the square at the outer corner of its L,
+therefore placed as a stand-in: the rectangle at the outer corner of its L,
 with the partition's pins, obstructions and timing views. The arms of the L
 carry no rows and have placement blockages, and the notches have rows. The
 channel arms outside the central square carry the wires from the ports
@@ -810,7 +815,7 @@ and M9 for supplies only.
 Supply enters from bumps on one 50 um array across the die, with VDD and VSS
 alternating in a checkerboard, so each rail's nearest bumps are 70.7 um
 apart. The array is centred on the die with VDD at the centre, which gives 25
-bumps (13 VDD, 12 VSS) on the 233.28 um die. The flow
+bumps (13 VDD, 12 VSS) on the 247.104 x 233.28 um die. The flow
 and sign-off read the same list of bump coordinates.
 
 Peak load is all 96 targets at full gain with clutter and noise on, and the

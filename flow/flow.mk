@@ -61,7 +61,7 @@ export EXTRA_LIBS := $(BLOCK_LIBS) $(if $(filter cascavel,$(DESIGN)),$(WORK)/kit
 # The top's cells and memories stand in the partitions' notches. The placers,
 # the legalizer, the tap placement and the grid builder take a block as its
 # bounding box, so from the grid to the final database each partition is a
-# stand-in: the square at the outer corner of its L, with the partition's
+# stand-in: the rectangle at the outer corner of its L, with the partition's
 # pins and obstructions, and timing views of its own name
 # (cascavel/placement_outline.tcl, with the L's shapes in
 # cascavel/partition_area.tcl).

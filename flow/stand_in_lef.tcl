@@ -24,7 +24,7 @@ if {$lower <= 0 || $left <= 0} {
 
 # STAND-IN
 # The placers and the legalizer take a block as its bounding box. The top
-# places its cells against a stand-in, the square at the outer corner of the
+# places its cells against a stand-in, the rectangle at the outer corner of the
 # L, with the partition's pins and obstructions, which reach beyond it. The
 # notch is at the master's upper right.
 set output {}

@@ -78,9 +78,9 @@ module adder_tree
   end
 
   // PAIRS
-  // Partitions are paired by the channel arm that their pins face, the
-  // south-west and north-west ones in the west arm and the other two in the
-  // east arm, so that each pair adds two inputs that arrive side by side.
+  // Partitions are paired by the side of the central square that their sum
+  // pins lie on, the south-west and north-west ones on the west side and the
+  // other two on the east side, and the two pairs meet at the square's centre.
   always_ff @(posedge clk) begin
     pair_i[0] <= PAIR_WIDTH'(select_sum(PART_WIDTH'(input_i[0]), PART_WIDTH'(input_i[2])));
     pair_i[1] <= PAIR_WIDTH'(select_sum(PART_WIDTH'(input_i[1]), PART_WIDTH'(input_i[3])));

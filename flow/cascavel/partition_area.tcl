@@ -25,7 +25,7 @@ proc partition_shapes {inst} {
         [partition_area $inst 0 [expr {$height - $notch}] [expr {$width - $notch}] $height]]
 }
 
-# The two arms of the L beyond the square at its outer corner.
+# The two arms of the L beyond the rectangle at its outer corner.
 proc partition_arms {inst master} {
     set notch [expr {round($::env(PARTITION_NOTCH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set width [$master getWidth]

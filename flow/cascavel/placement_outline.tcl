@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] partition_area.tcl]
 # placement check take a fixed block as its bounding box, and would keep
 # the top's cells out of the partitions' notches. From the grid to the
 # final database each partition therefore takes a stand-in master: the
-# square at the outer corner of its L, with the same pins and obstructions
+# rectangle at the outer corner of its L, with the same pins and obstructions
 # in the same places. Placement blockages cover the two arms of the L
 # (partition_area.tcl), where no rows run. The stand-in's timing views are
 # the partition's under the stand-in's name.
