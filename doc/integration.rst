@@ -172,8 +172,8 @@ Scan
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Bits 0
 to 23 are the partitions' chains and bits 24 to 31 the top's, in the order
 of the Specification of cascavel-rtg, Scan chains. Each chain order file
-lists a chain's flops in shift order with their polarity, since the scan
-flops invert. Lockup latches sit wherever a chain changes clock domain and
+lists a chain's flops and lockup latches in shift order with their
+polarity, since the scan flops invert (Test notes for cascavel-rtg, Scan). Lockup latches sit wherever a chain changes clock domain and
 at every partition chain's end, and each partition chain then passes one
 top flop, which its order file includes.
 

@@ -337,7 +337,8 @@ core-side copy.
   ``trst_n`` domain, which must clear while ``tck`` is stopped. Both stay out
   of the scan chains.
 - Every clock gate's enable includes its domain's reset and a BIST-active
-  bit, so gated registers see their reset and the macros see BIST. The
+  bit, so gated registers see their reset and run while BIST runs. Every
+  macro takes the ungated core clock. The
   Doppler phases, the clutter filter state and the noise source are reset,
   so no loop starts from an unknown value.
 - The AXI slave takes a register of the partitions' reset, which is released
@@ -882,7 +883,9 @@ chain's flops in shift order with their polarity.
   rising edge at 100 MHz, which is too late for the 4 ns scan output budget.
   Each partition chain therefore enters one rising-edge flop in the top
   before its ``scan_out`` pin. That flop counts in the chain's length.
-- The TAP's registers and the reset synchronisers stay out of the chains.
+- The TAP's registers, the BIST registers on ``tck``, the reset
+  synchronisers and the first stage of every other synchroniser stay out of
+  the chains (Test notes for cascavel-rtg, Left off the chains).
 - Clock gates with a test enable (``ICGx*``) gate each lane, ``clutter_gen``
   and ``noise_gen``. The test enable forces them on in test mode.
 
@@ -892,9 +895,8 @@ Memory BIST
 March C- runs on all 15 macros at once at 1.0 GHz. It is ten operations per
 word, up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and
 up (r0), so 2,560 cycles for a 256-word memory at one operation per cycle,
-plus a few cycles at each change of element. Every macro has 256 words, so
-all finish together. Each partition's controller runs its three code
-memories, and the top's runs the other three.
+with no gap between elements. Every macro has 256 words and its own
+controller, 15 in all, so all finish together.
 
 The TAP's ``BIST_CTRL`` start bit crosses into the core domain through one
 synchroniser and reaches the partitions as ``bist_start``. Done comes back
@@ -910,9 +912,9 @@ cycles. One TCK period is 20 core cycles, so we keep the TAP sequence short.
    * - step
      - TCK cycles
      - core cycles
-   * - ``trst_n`` pulse and move to Run-Test/Idle
-     - 2
-     - 40
+   * - ``trst_n`` pulse, released with TMS high, and move to Run-Test/Idle
+     - 3
+     - 60
    * - 4-bit instruction scan of ``BIST_CTRL``
      - 10
      - 200
@@ -929,10 +931,10 @@ cycles. One TCK period is 20 core cycles, so we keep the TAP sequence short.
      - 22
      - 440
    * - total
-     - 180
-     - about 3,600
+     - 181
+     - about 3,620
 
-The shortest sequence therefore takes about 3,600 core cycles against the
+The shortest sequence therefore takes about 3,620 core cycles against the
 limit of 20,000. The bench's ``bist`` run on the RTL also reads ``IDCODE``,
 checks ``BYPASS`` and polls the status until done, and measures
 ``bist_cycles`` at 7,351.
