@@ -139,9 +139,17 @@ STAGE_INPUTS := $(foreach stage,$(STAGES),$(stage)=$(subst $(space),$(comma),$(s
 KEEP_DATES := $(foreach file,$(sort $(HOOKS) $(CONFIG) scripts/scan_chains.tcl),-o $(abspath $(file))) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
+# The flow writes the layout viewer's technology file, which lists the LEF
+# files that the GDS merge reads, only when the kit's technology files
+# change. A run that reads another partition LEF therefore removes it, or
+# the merge would place the mirrored copies by an older LEF's size.
+LAYOUT_TECH := $(WORK)/objects/asap7/$(DESIGN)/base/klayout.lyt
+
 .PHONY: stages
 stages: $(BLOCK_VIEWS) $(BLOCK_LEFS) $(STAND_IN_LEF) $(STAND_IN_LIBS)
 	@mkdir -p $(RESULTS) $(STAMPS)
+	@lefs=$$(echo $(abspath $(BLOCK_LEFS)) | sha256sum | cut -c1-16); \
+	[ "$$(cat $(STAMPS)/lef_files 2>/dev/null)" = "$$lefs" ] || { rm -f $(LAYOUT_TECH); echo "$$lefs" > $(STAMPS)/lef_files; }
 	@cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	@cmp -s constraints/$(DESIGN)/flow.sdc $(RESULTS)/1_2_yosys.sdc || cp constraints/$(DESIGN)/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	@previous=$$($(OPENROAD_EXE) -version 2>&1 | head -1); stale=0; \
