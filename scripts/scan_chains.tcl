@@ -131,8 +131,10 @@ proc scan_swap {exclude_patterns exclude_clocks} {
 # Flops are taken in angle around the scan pins and cut into chains of equal
 # length. Each chain runs outward through the first half of its wedge and back
 # through the second, band by band in a serpentine, so both of its ends lie
-# near the pins. Within a chain the flops of each clock domain stay together.
-proc scan_order {flops anchor chain_count band domain_rank} {
+# near the pins. Within a chain the flops of each clock domain stay together,
+# and within a domain those behind each clock gate, so that a link crosses
+# between two branches of the clock tree only where a group ends.
+proc scan_order {flops anchor chain_count band domain_rank branch_rank} {
     lassign $anchor anchor_x anchor_y
     set pi 3.141592653589793
 
@@ -176,16 +178,18 @@ proc scan_order {flops anchor chain_count band domain_rank} {
             foreach item [lindex $legs $leg] {
                 lassign $item flop angle radius
                 set domain [dict get $domain_rank $flop]
+                set branch [dict get $branch_rank $flop]
                 set ring [expr {int($radius / $band)}]
                 if {$leg == 1} {
                     set ring [expr {100000 - $ring}]
                 }
                 set turn [expr {($ring % 2) ? -$angle : $angle}]
-                lappend keyed [list $flop $domain $leg $ring $turn]
+                lappend keyed [list $flop $domain $branch $leg $ring $turn]
             }
         }
         # lsort is stable, so the last sort gives the first key.
-        set keyed [lsort -real -index 4 $keyed]
+        set keyed [lsort -real -index 5 $keyed]
+        set keyed [lsort -integer -index 4 $keyed]
         set keyed [lsort -integer -index 3 $keyed]
         set keyed [lsort -integer -index 2 $keyed]
         set keyed [lsort -integer -index 1 $keyed]
@@ -207,10 +211,17 @@ proc scan_stitch {chain_count first_port end_latch band chain_file} {
 
     set flops {}
     set domains {}
+    set branch_rank {}
+    set branches {}
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             lappend flops $inst
-            dict lappend domains [scan_clock_root [[$inst findITerm CLK] getNet]] $inst
+            set clock [[$inst findITerm CLK] getNet]
+            dict lappend domains [scan_clock_root $clock] $inst
+            if {![dict exists $branches $clock]} {
+                dict set branches $clock [dict size $branches]
+            }
+            dict set branch_rank $inst [dict get $branches $clock]
         }
     }
 
@@ -240,7 +251,7 @@ proc scan_stitch {chain_count first_port end_latch band chain_file} {
         set x [expr {$x + $pin_x / [llength $pins]}]
         set y [expr {$y + $pin_y / [llength $pins]}]
     }
-    set chains [scan_order $flops [list $x $y] $chain_count $band $domain_rank]
+    set chains [scan_order $flops [list $x $y] $chain_count $band $domain_rank $branch_rank]
 
     set file [open $chain_file w]
     puts $file "chain\tposition\tinstance\tcell\tinverted"
@@ -343,4 +354,106 @@ proc scan_join {chain_net port} {
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
         odb::dbNet_destroy $old
     }
+}
+
+# CHAIN LEAVES
+# Every run of consecutive chain flops on one clock net is cut into pieces of
+# at most sinks flops within span um, and each piece gets a leaf buffer of
+# its own at its centre, sized by its load. A link inside a piece then sees
+# no skew.
+proc scan_leaf_master {count} {
+    foreach {most master} {8 BUFx4f 16 BUFx6f 28 BUFx8} {
+        if {$count <= $most} {
+            return ${master}_ASAP7_75t_R
+        }
+    }
+    return BUFx12_ASAP7_75t_R
+}
+
+proc scan_chain_leaves {chain_file sinks span} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+
+    set order {}
+    set file [open $chain_file]
+    gets $file
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] chain position instance cell inverted
+        dict lappend order $chain $instance
+    }
+    close $file
+
+    # Runs of flops on one clock net, in chain order. Elements of a partition
+    # and lockup latches end a run.
+    set runs {}
+    dict for {chain names} $order {
+        set run {}
+        set run_net ""
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+                lappend runs $run
+                set run {}
+                set run_net ""
+                continue
+            }
+            set net [[$inst findITerm CLK] getNet]
+            if {$net ne $run_net} {
+                lappend runs $run
+                set run {}
+                set run_net $net
+            }
+            lappend run $inst
+        }
+        lappend runs $run
+    }
+
+    set pieces {}
+    foreach run $runs {
+        set piece {}
+        foreach inst $run {
+            lassign [$inst getLocation] x y
+            if {[llength $piece] > 0 && ([llength $piece] >= $sinks
+                    || (max($x_high, $x) - min($x_low, $x)) + (max($y_high, $y) - min($y_low, $y)) > $span * $micron)} {
+                lappend pieces $piece
+                set piece {}
+            }
+            if {[llength $piece] == 0} {
+                lassign [list $x $x $y $y] x_low x_high y_low y_high
+            }
+            lassign [list [expr {min($x_low, $x)}] [expr {max($x_high, $x)}] [expr {min($y_low, $y)}] [expr {max($y_high, $y)}]] x_low x_high y_low y_high
+            lappend piece $inst
+        }
+        if {[llength $piece] > 0} {
+            lappend pieces $piece
+        }
+    }
+
+    set leaves {}
+    foreach piece $pieces {
+        set x 0.0
+        set y 0.0
+        foreach inst $piece {
+            lassign [$inst getLocation] inst_x inst_y
+            set x [expr {$x + double($inst_x) / [llength $piece]}]
+            set y [expr {$y + double($inst_y) / [llength $piece]}]
+        }
+        set name "chain_leaf_[llength $leaves]"
+        set leaf [odb::dbInst_create $block [$db findMaster [scan_leaf_master [llength $piece]]] $name]
+        set out [odb::dbNet_create $block "${name}_clk"]
+        $out setSigType CLOCK
+        [$leaf findITerm A] connect [[[lindex $piece 0] findITerm CLK] getNet]
+        [$leaf findITerm Y] connect $out
+        foreach inst $piece {
+            set pin [$inst findITerm CLK]
+            $pin disconnect
+            $pin connect $out
+        }
+        $leaf setLocation [expr {round($x)}] [expr {round($y)}]
+        $leaf setPlacementStatus PLACED
+        lappend leaves $name
+    }
+    utl::report "Scan: [llength $leaves] chain leaves for the clock tree"
+    return $leaves
 }
