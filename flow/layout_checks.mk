@@ -6,8 +6,9 @@ endif
 
 # LAYOUT CHECKS
 # The SLVT share and the clock trees of each level's final layout, timed at
-# the slow corner in the functional mode. LAYOUT_STAGE = placed reads the
-# placed databases instead, whose clocks have no tree and fail.
+# the slow corner in the functional mode and held to the specification's
+# clock tree targets. LAYOUT_STAGE = placed reads the placed databases
+# instead, whose clocks have no tree and fail.
 LAYOUT_STAGE ?= final
 CHECK_DIR := build/layout_checks
 CHECK_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -46,7 +47,7 @@ layout-checks-partition:
 	    $(call check_layout,echo_partition)
 
 # The partition's own insertion, from its last check, places its registers
-# against the top's.
+# against the top's. Without it the top's check fails.
 layout-checks-top:
 	@mkdir -p $(CHECK_DIR)
 	@insertion=$$(sed -n 's/^clock core_clk: port .*insertion from the port \([-0-9.]*\) ps mean$$/\1/p' \

@@ -1,8 +1,16 @@
 set design $::env(DESIGN)
-set slvt_limit 35.0
-if {[info exists ::env(SLVT_LIMIT)]} {
-    set slvt_limit $::env(SLVT_LIMIT)
+
+# LIMITS
+# The specification's targets, the clock trees' in ps at the slow corner.
+# The environment may override each.
+set limits [dict create SLVT_LIMIT 35.0 CLOCK_SKEW_LIMIT 25.0 PARTITION_PIN_LIMIT 10.0 PARTITION_OFFSET_LIMIT 20.0]
+dict for {name value} $limits {
+    if {[info exists ::env($name)]} {
+        dict set limits $name $::env($name)
+    }
 }
+set slvt_limit [dict get $limits SLVT_LIMIT]
+set skew_limit [dict get $limits CLOCK_SKEW_LIMIT]
 
 set failures {}
 proc fail {reason} {
@@ -145,6 +153,7 @@ proc check_annotation {pins} {
 # the clock that reaches it.
 set memory_masters [lsearch -all -inline -not [dict keys $blocks] echo_partition]
 set register_means {}
+set register_ranges {}
 set timed {}
 set untimed {}
 foreach clock [get_clocks *] {
@@ -181,8 +190,12 @@ foreach clock [get_clocks *] {
     }
     lassign [summary $registers] low mean high
     dict set register_means $name $mean
-    puts [format "clock %s: %d registers at %.1f min, %.1f mean, %.1f max ps, skew %.1f ps" \
-        $name [llength $registers] $low $mean $high [expr {$high - $low}]]
+    dict set register_ranges $name [list $low $high]
+    puts [format "clock %s: %d registers at %.1f min, %.1f mean, %.1f max ps, skew %.1f ps, limit %.1f ps" \
+        $name [llength $registers] $low $mean $high [expr {$high - $low}] $skew_limit]
+    if {$propagated && $high - $low > $skew_limit} {
+        fail [format "%s registers spread over %.1f ps, over %.1f ps" $name [expr {$high - $low}] $skew_limit]
+    }
     if {$port_latency ne ""} {
         puts [format "clock %s: port at %.1f ps, insertion from the port %.1f ps mean" \
             $name $port_latency [expr {$mean - $port_latency}]]
@@ -229,32 +242,50 @@ if {[dict exists $blocks echo_partition]} {
         fail "[llength [dict get $blocks echo_partition]] partition copies, not 4"
     }
     if {[llength $arrivals] > 0} {
+        set pin_limit [dict get $limits PARTITION_PIN_LIMIT]
         lassign [summary $arrivals] low mean high
-        puts [format "partition pins: %.1f min, %.1f mean, %.1f max ps, spread %.1f ps" \
-            $low $mean $high [expr {$high - $low}]]
+        puts [format "partition pins: %.1f min, %.1f mean, %.1f max ps, spread %.1f ps, limit %.1f ps" \
+            $low $mean $high [expr {$high - $low}] $pin_limit]
+        if {$propagated && $high - $low > $pin_limit} {
+            fail [format "the partition clock pins spread over %.1f ps, over %.1f ps" [expr {$high - $low}] $pin_limit]
+        }
         set missing [check_annotation $partition_pins]
         if {$missing ne "" && $missing > 0} {
             fail "the nets to the partition clock pins have no parasitics"
         }
     }
+
+    # The partition's registers follow its pin by the insertion that its
+    # own layout check measured, which the make target passes on.
+    set offset_limit [dict get $limits PARTITION_OFFSET_LIMIT]
     if {![info exists ::env(PARTITION_INSERTION)]} {
-        puts "partition registers: not placed against the top, since the partition's insertion was not given"
+        fail "the partition's insertion was not given, so its registers cannot be placed against the top's"
     } elseif {$propagated && [llength $arrivals] > 0 && [dict exists $register_means core_clk]} {
         set inside $::env(PARTITION_INSERTION)
-        puts [format "partition registers: %.1f to %.1f ps (pins plus the partition's %.1f ps), top core_clk registers %.1f ps mean, difference %+.1f ps" \
-            [expr {$low + $inside}] [expr {$high + $inside}] $inside [dict get $register_means core_clk] \
-            [expr {$mean + $inside - [dict get $register_means core_clk]}]]
+        set offset [expr {$mean + $inside - [dict get $register_means core_clk]}]
+        puts [format "partition registers: %.1f to %.1f ps (pins plus the partition's %.1f ps), top core_clk registers %.1f ps mean, difference %+.1f ps, limit %.1f ps" \
+            [expr {$low + $inside}] [expr {$high + $inside}] $inside [dict get $register_means core_clk] $offset $offset_limit]
+        if {abs($offset) > $offset_limit} {
+            fail [format "the partition registers sit %+.1f ps from the top's, over %.1f ps" $offset $offset_limit]
+        }
     }
 }
 
 # AXI CLOCK BALANCE
 # Paths between axi_clk and core_clk are timed as synchronous, so the two
 # trees are compared at their registers and at the test clock multiplexer.
+# Both clocks' registers together are held to the skew limit of one clock.
 if {[dict exists $register_means axi_clk] && [dict exists $register_means core_clk]} {
     set axi [dict get $register_means axi_clk]
     set core [dict get $register_means core_clk]
-    puts [format "axi balance: axi_clk registers %.1f ps mean, core_clk registers %.1f ps mean, difference %+.1f ps" \
-        $axi $core [expr {$axi - $core}]]
+    lassign [dict get $register_ranges axi_clk] axi_low axi_high
+    lassign [dict get $register_ranges core_clk] core_low core_high
+    set spread [expr {max($axi_high, $core_high) - min($axi_low, $core_low)}]
+    puts [format "axi balance: axi_clk registers %.1f ps mean, core_clk registers %.1f ps mean, difference %+.1f ps, both together over %.1f ps, limit %.1f ps" \
+        $axi $core [expr {$axi - $core}] $spread $skew_limit]
+    if {$propagated && $spread > $skew_limit} {
+        fail [format "axi_clk and core_clk registers spread over %.1f ps together, over %.1f ps" $spread $skew_limit]
+    }
     foreach pin [get_pins -quiet u_axi_clock_mux*/* -filter "direction == input"] {
         set value [latency $pin [get_clocks axi_clk] ^]
         if {$value eq ""} {
