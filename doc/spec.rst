@@ -295,6 +295,65 @@ puts ``core_clk`` on the AXI registers.
 Timing is signed off at SS (0.63 V, 100 C) with maximum RC and 5% OCV, and
 hold also at FF (0.77 V, 0 C) with minimum RC.
 
+Clock trees
+~~~~~~~~~~~
+
+Every figure below is a clock arrival at SS in the functional mode, over
+the extracted parasitics, taken midway between early and late arrival. The
+layout check measures each one on both levels' final layouts and fails
+when one is over its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - spread of the register clock arrivals of one clock, at either level
+     - 25 ps
+   * - spread of the four partition copies' ``core_clk`` pins
+     - 10 ps
+   * - mean of the partition registers (pin arrival plus the partition's own insertion) against the mean of the top's ``core_clk`` registers
+     - 20 ps either way
+   * - spread of the ``axi_clk`` and ``core_clk`` registers of the top taken together
+     - 25 ps
+
+Skew within a level is bounded by hold rather than by setup. The shortest
+path between two registers is a scan link, one flop's output straight into
+the scan input of its neighbour. At FF it delivers its bit about 34 ps
+after its clock edge, against a scan input hold time of about 7 ps and the
+10 ps hold uncertainty, so it keeps about 17 ps with no skew. The tree's
+delays at FF are a little over half of those at SS, so a spread of 25 ps at
+SS is about 14 ps at FF, and no link needs a hold buffer for skew alone,
+even between the two ends of the spread. For setup the same 25 ps adds
+2.5% of the 1.0 ns period to the 30 ps of uncertainty.
+
+The 600 ps that the partition's port budgets leave outside the partition
+(Partition port timing) hold the top register's clock to output, the wire,
+the uncertainty and 30 ps of skew between the registers at the two ends of
+a path between the levels. We give 10 ps of that skew to the spread among the four copies, so that the one clock
+latency in the partition's timing views serves all four, and 20 ps to the
+offset between the partition's registers and the top's. The minimum
+outside delay of 0 at the partition's inputs counts neither clock to
+output nor wire on the top's side, which is about 30 ps at FF, so that
+offset cannot break hold at the partition's pins either. The pipelines
+that carry ``pulse_start`` and the reset to the four copies have equal
+depth, so every copy takes a pulse in the same cycle as long as each of
+these paths meets setup and hold. They need nothing more of the tree.
+
+The paths between ``axi_clk`` and ``core_clk`` are timed as synchronous,
+and their 80 ps and 60 ps of uncertainty are the chip's 50 ps between the
+two ports plus the block's own 30 ps and 10 ps. Nothing in them is left for
+an offset between the two trees, so the registers of both clocks are held
+to the spread of one.
+
+In the partition the leaves of the tree are formed from the scan chains.
+Every run of chain flops behind one clock gate is cut into pieces of at
+most 40 flops within 25 um, each with a leaf buffer of its own, and the tree
+builder builds the levels above them. A link between two neighbouring chain
+flops then shares one leaf and sees no skew. The top keeps the tree
+builder's own leaves, since with chain leaves its trees missed the targets
+above (run record Hold buffers and clock trees).
+
 Resets
 ~~~~~~
 
