@@ -360,6 +360,171 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 24,621
      - 3,755
      - top_notch_
+   * - C1
+     - echo_partition, 43.2 um notch, scripts of ``c6855aa``
+     - global route, 2,328 hold buffers at the tree
+     - +29.0 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     -
+     -
+     - clock_trees_
+   * - C1
+     - cascavel, 43.2 um notch, scripts of ``c6855aa``
+     - global route, 2,580 hold buffers at the tree
+     - +31.1 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     -
+     -
+     - clock_trees_
+   * - C2
+     - echo_partition, 43.2 um notch, chains by clock gate
+     - global route, 2,123 hold buffers at the tree
+     - +29.7 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     -
+     -
+     - clock_trees_
+   * - C2
+     - cascavel, 43.2 um notch, chains by clock gate
+     - global route, 2,181 hold buffers at the tree
+     -
+     -
+     - +20.0 (FF)
+     -
+     -
+     -
+     -
+     - clock_trees_
+   * - C3
+     - echo_partition, 43.2 um notch, chains by clock gate, chain leaves
+     - global route, 980 hold buffers at the tree
+     - +26.0 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     -
+     -
+     - clock_trees_
+   * - C3
+     - cascavel, 43.2 um notch, chains by clock gate, chain leaves
+     - global route, 1,638 hold buffers at the tree
+     - +22.4 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     -
+     -
+     - clock_trees_
+   * - C4
+     - echo_partition, 51.84 um notch, scripts of ``6f8ef19``
+     - routing, 2,460 hold buffers at the tree
+     - +29.2 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     - 24,113
+     -
+     - clock_trees_
+   * - C4
+     - cascavel, 51.84 um notch, scripts of ``6f8ef19``
+     - routing, 1,955 hold buffers at the tree
+     - +37.6 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     - 23,569
+     -
+     - clock_trees_
+   * - C5
+     - cascavel, 51.84 um notch, chain leaves
+     - routing, layout check failed (register spread 34.9 ps), 1,580 hold buffers at the tree
+     - +24.1 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     -
+     -
+     - clock_trees_
+   * - C6
+     - echo_partition, 51.84 um notch, chains by clock gate, chain leaves
+     - routing, 1,046 hold buffers at the tree
+     - +32.5 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     - 22,803
+     -
+     - clock_trees_
+   * - C6
+     - cascavel, 51.84 um notch, chains by clock gate
+     - routing, 2,410 hold buffers at the tree
+     - +39.7 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     - 24,424
+     -
+     - clock_trees_
+   * - C7
+     - cascavel, C4's scripts against C6's partition views
+     - global route, 2,387 hold buffers at the tree
+     - +44.8 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     -
+     -
+     - clock_trees_
+   * - C8
+     - cascavel, chain leaves of 12 flops or more
+     - routing, layout check failed (register spread 26.5 ps), 1,684 hold buffers at the tree
+     - +12.0 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     -
+     -
+     - clock_trees_
+   * - C9
+     - echo_partition, C6 after merging main at ``37db88e``
+     - routing, layout, floorplan and scan shift checks passed, 1,046 hold buffers at the tree
+     - +32.5 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     - 22,803
+     -
+     - clock_trees_
+   * - C9
+     - cascavel, C6 after merging main at ``37db88e``
+     - routing, layout, floorplan and scan shift checks passed, 2,410 hold buffers at the tree
+     - +39.7 (tree)
+     - 0
+     - +20.0 (FF)
+     -
+     -
+     - 24,424
+     -
+     - clock_trees_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -367,3 +532,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _top_routing: top_routing.rst
 .. _top_notch: top_notch.rst
 .. _partition_die: partition_die.rst
+.. _clock_trees: clock_trees.rst
