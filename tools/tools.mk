@@ -115,3 +115,4 @@ $(NETLIST_CELLS):
 include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/bist_tap.mk
+include tools/test_mode_check.mk
