@@ -525,6 +525,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 24,424
      -
      - clock_trees_
+   * - W1
+     - echo_partition and cascavel, at ``c6855aa``
+     - synthesis, reset and test-mode checks on its netlists
+     - +5 and +4 (estimate)
+     -
+     -
+     -
+     -
+     - 19,945 and 18,508
+     - 5,189 and 5,304
+     - synthesis_warnings_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -533,3 +544,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _top_notch: top_notch.rst
 .. _partition_die: partition_die.rst
 .. _clock_trees: clock_trees.rst
+.. _synthesis_warnings: synthesis_warnings.rst
