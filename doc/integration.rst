@@ -198,12 +198,23 @@ top flop, which its order file includes.
      - 100 MHz
 
 ``test_mode`` is static. In test mode the reset synchronisers are bypassed,
-every clock gate is forced on and ``core_clk`` clocks the AXI registers.
-It must change only while ``core_clk`` and ``axi_clk`` are stopped,
-because it switches the AXI registers' clock and the synchronisers'
-bypass of their resets at once, and a change while they run can give
-those registers a short clock or reset pulse. The TAP's registers are not
+every clock gate is forced on and ``core_clk`` clocks the AXI registers, so
+``core_clk`` must then run at 100 MHz at most. The TAP's registers are not
 on the chains.
+
+A change of ``test_mode`` can give the AXI registers a clock edge of its
+own, with the clocks running or stopped, because it switches their clock
+multiplexer. The chip must therefore keep to this sequence at power-up and
+at each entry to and exit from test mode:
+
+#. Assert ``core_rst_n`` and ``axi_rst_n``.
+#. Change ``test_mode``, and set ``core_clk`` to the rate of the new mode.
+#. Keep both resets asserted for their minimum lengths with the clocks
+   running, then release them.
+
+After test mode the block is then as after power-up, except that the
+memories may have been written during scan capture and must be loaded
+again.
 
 TAP and memory BIST
 ~~~~~~~~~~~~~~~~~~~

@@ -441,6 +441,37 @@ Sign-off has four modes, one SDC each, sharing common files.
      - 0
      - scan capture
 
+Changing ``test_mode``
+~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` changes only while ``core_rst_n`` and ``axi_rst_n`` are both
+asserted, and both stay asserted after the change for their minimum lengths
+in the Interface of cascavel-rtg, Resets, with the clocks running. This
+holds at power-up too, where ``test_mode`` must be settled before those
+lengths start. While ``test_mode`` is 1, ``core_clk`` runs at the scan rate,
+because it then clocks the AXI registers, whose paths are timed at 10 ns
+only.
+
+The rule comes from the test clock multiplexer. Its AND-OR cell has no
+consensus term, so that neither clock can pass under the other's select, and
+``test_mode`` reaches it twice, once directly and once through the inverter.
+A change therefore gives the AXI registers an edge of their own whenever the
+two clocks stand at unlike levels, running or stopped, and a short low pulse
+when both are high. Under the reset that edge takes only reset values: the
+plain stages hold every synchronous reset, the synchronisers' bypass keeps
+their input steady because the reset pin and the synchronised value agree,
+and the AXI slave's address and data registers, which have no reset, are
+loaded before they are read. The same reset clears the scan data that test
+mode leaves in the flops. The memories may have been written during capture
+and must be loaded again.
+
+Stopping the clocks alone is not enough, since clocks stopped at unlike
+levels still give the edge, and a glitch-free multiplexer would not remove
+the need for the reset after scan. The test-mode check enters and leaves
+test mode on the top netlist under this rule and then reads and writes the
+registers. With the rule broken by a pulse on ``test_mode`` during a read,
+the extra edge drops the read's response (run record Synthesis warnings).
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
