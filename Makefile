@@ -91,7 +91,8 @@ test-figures:
 # SIGN-OFF
 # Each level from its RTL to GDS and through the sign-off command, the
 # partition first, since the top's run reads its verdict. Then the project's
-# own checks of what the command does not measure. Every step runs even when
+# own checks of what the command does not measure, each of the simulations
+# with a broken input that must fail. Every step runs even when
 # one before it has failed, and the target fails if any did.
 .PHONY: signoff signoff-partition signoff-top floorplan-checks
 signoff-partition: route-partition
@@ -108,7 +109,8 @@ floorplan-checks: route-top
 SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks flat-timing \
 	layout-checks-partition layout-checks-top ir-check \
 	scan-shift-partition scan-shift-top scan-shift-broken-partition \
-	reset-check-partition reset-check-top reset-check-broken-partition
+	reset-check-partition reset-check-top reset-check-broken-partition \
+	bist-tap bist-tap-broken test-mode-check test-mode-check-outside
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

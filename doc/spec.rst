@@ -1062,12 +1062,18 @@ runs: ``workload``, ``ring_phase``, ``bank``, ``clutter``, ``latency``,
 Our own scripts measure what the sign-off command does not:
 
 - partition utilization on the L-shaped area, and the floorplan's sizes, pin
-  sides, macro orientations and routing layers,
+  sides, macro orientations and routing layers, every top cell and memory
+  in the central square, and the notch against its sizing rule,
+- the clock-tree targets (Clock trees),
 - the SLVT share of each level, at most 35% of its cells,
 - chain count, balance, order and lockup latches, and a scan shift
   simulation through every chain,
 - a four-state reset simulation in which no control output is unknown after
   reset,
+- memory BIST run through the TAP on both levels' final netlists together,
+  and again with a stuck read bit in two memories, which must fail,
+- entry to and exit from test mode under reset on the final netlists, and
+  again outside that rule, which must fail,
 - flat timing across the hierarchy, with each partition's parasitics.
 
 A figure that rests on the fakeram views' typical timing is an estimate, and
