@@ -536,6 +536,28 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 19,945 and 18,508
      - 5,189 and 5,304
      - synthesis_warnings_
+   * - P4, SO11
+     - echo_partition, 51.84 um notch
+     - sign-off, failed (record only, figures of the old outline)
+     - +40.9
+     - 0
+     - +16.5 (FF)
+     -
+     - 0
+     - 24,113
+     - 3,928
+     - outline_
+   * - N11, SO12
+     - cascavel, 51.84 um notch, no rows in the channel arms
+     - sign-off stopped, lvs failed (stale GDS merge list)
+     - +40.4 (route estimate)
+     - 0
+     - +20.0 (margin)
+     -
+     - 0
+     - 23,516
+     - 3,663
+     - outline_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -545,3 +567,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _partition_die: partition_die.rst
 .. _clock_trees: clock_trees.rst
 .. _synthesis_warnings: synthesis_warnings.rst
+.. _outline: outline.rst
