@@ -22,6 +22,7 @@ build/synth/cascavel.inputs: FORCE
 include tools/tools.mk
 include flow/layout_checks.mk
 include flow/flat_timing.mk
+include flow/handoff.mk
 
 .PHONY: synth-partition synth-top equiv-partition equiv-top place-partition place-top early-partition early-top
 
@@ -55,28 +56,6 @@ route-partition: place-partition
 .PHONY: route-top
 route-top: synth-top route-partition
 	$(MAKE) -f flow/flow.mk DESIGN=cascavel NETLIST=build/synth/cascavel/cascavel.v route
-
-# HAND-OFF
-# What chip integration takes of each level: GDS, LEF, a Liberty view for
-# each corner, the netlist, the extraction, the constraints and the chain
-# order for test engineering. The chain order is written at stitching, and
-# takes each element's cell from the final netlist, since repair resizes
-# scan flops after that.
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: route-top
-	rm -rf $(HANDOFF)
-	for level in echo_partition cascavel; do \
-	    mkdir -p $(HANDOFF)/$$level/constraints; \
-	    cp build/flow/$$level/final.gds build/flow/$$level/final.v \
-	        build/flow/$$level/views/$$level.lef build/flow/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
-	    python3 scripts/chain_cells.py build/flow/$$level/scan_chains.tsv build/flow/$$level/final.v \
-	        $$([ $$level = cascavel ] && echo build/flow/echo_partition/final.v || echo -) $(HANDOFF)/$$level/scan_chains.tsv || exit 1; \
-	    cp build/flow/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level/final.spef || exit 1; \
-	    cp constraints/$$level/*.sdc $(HANDOFF)/$$level/constraints/ || exit 1; \
-	done
-	cp flow/cascavel/bumps.csv $(HANDOFF)/cascavel/
-	ls -R $(HANDOFF)
 
 # TEST FIGURES
 # The test notes take their chain table, the cells off the chains and the
