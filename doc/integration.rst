@@ -135,9 +135,10 @@ with clutter and noise on.
 Views
 -----
 
-The Makefile builds these views of both ``cascavel`` and ``echo_partition``
-from a clean checkout, and ``make handoff`` gathers them in
-``build/handoff``.
+``make handoff`` builds these views of both ``cascavel`` and
+``echo_partition`` from a clean checkout in ``build/handoff``, with a
+``MANIFEST`` that names the run and the commit and gives each file's
+SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -149,15 +150,26 @@ from a clean checkout, and ``make handoff`` gathers them in
    * - LEF
      - the abstract, with pins, obstructions and supply pins
    * - Liberty
-     - timing views at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written alone
+     - timing views at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written alone from the SPEF below
    * - netlists
-     - the final Verilog netlists, with scan
+     - the final Verilog netlists with scan, one without and one with supply pins
    * - SPEF
-     - parasitics of the final layout, from the flow's extraction
+     - parasitics of the final layout for each of the three corners, extracted as for sign-off; ASAP7 has one set of extraction rules, so the three files are equal
    * - SDC
-     - one set for each mode, ``func``, ``bist``, ``shift`` and ``capture``
+     - one file for each mode, ``func``, ``bist``, ``shift`` and ``capture``, which reads alone
    * - test
      - each level's chain order file and the bump list
+
+The flow's constraints place each port budget against the mean clock
+arrival at the block's registers. In the delivered SDC this is resolved:
+every port delay names the register nearest that mean
+(``-reference_pin``), so the budget follows the clock tree at every corner
+with no script of ours. The SDC names instances of the delivered netlist
+and is written again with every layout. Clocks are propagated, and the
+timer must use on-chip variation analysis with recovery, removal and clock gating
+checks, as sign-off does. Read alone in OpenSTA with the delivered netlist,
+Liberty and SPEF, each SDC gives sign-off's worst setup and hold slack
+within 1 ps, in every mode at every corner (``make handoff-check``).
 
 The SRAMs are the kit's fakeram views with typical timing only. Their
 timing carries a 10% derate, and every figure that rests on them is an

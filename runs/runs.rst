@@ -558,6 +558,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 23,516
      - 3,663
      - outline_
+   * - H1
+     - both levels, hand-off views
+     - hand-off, SDC and Liberty checks passed
+     - +34.5 and +66.4
+     - 0
+     - +18.1 and +16.8 (FF)
+     -
+     -
+     -
+     -
+     - handoff_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -568,3 +579,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _clock_trees: clock_trees.rst
 .. _synthesis_warnings: synthesis_warnings.rst
 .. _outline: outline.rst
+.. _handoff: handoff.rst

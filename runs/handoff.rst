@@ -1,0 +1,231 @@
+Hand-off views (run H1)
+=======================
+
+Run H1 built the hand-off of both levels with ``make handoff`` from the
+layouts of ``make route-top`` at commit ``c6855aa``, whose final DEFs give
+the sign-off figures of SO6 and SO10 again (partition setup +34.5 ps and
+hold +18.1 ps, top +66.4 ps and +16.8 ps). ``make handoff-check`` then
+read every hand-off SDC alone and compared the partition's Liberty with
+flat timing. Sign-off's figures come from
+``signoff run signoff/NAME.toml --only slack --out build/signoff/ho_NAME``
+on the same DEFs.
+
+What is built
+-------------
+
+``build/handoff/LEVEL/`` holds, for ``echo_partition`` and ``cascavel``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``LEVEL.gds``, ``LEVEL.lef``
+     - the flow's final GDS and abstract
+   * - ``LEVEL.v``, ``LEVEL_supply.v``
+     - the final netlist, without and with supply pins, both without taps, fill and decaps
+   * - ``LEVEL_slow.spef``, ``_typical``, ``_fast``
+     - OpenROAD's extraction of the final DEF with the kit's rules and via resistances
+   * - ``LEVEL_slow.lib``, ``_typical``, ``_fast``
+     - timing views written from that extraction, one corner a session
+   * - ``LEVEL_func.sdc``, ``_shift``, ``_capture``, ``_bist``
+     - each mode's constraints, written from the final database
+   * - ``scan_chains.tsv``, ``bumps.csv``
+     - chain order with each element's final cell, and the bump list (top only)
+
+``build/handoff/MANIFEST`` gives the run name, the commit, whether the tree
+was clean, the time of writing and the SHA-256 of every file.
+
+Extraction
+----------
+
+ASAP7 has one set of extraction rules, so sign-off times its slow, typical
+and fast corners with the same parasitics. The hand-off does the same: the
+final DEF is read in OpenROAD, each cut layer takes the via resistance of
+the kit's ``setRC.tcl`` (the rules and the technology LEF hold none), and
+one extraction is written for each corner. Both levels' SPEF files equal
+sign-off's ``parasitics/SS.spef`` byte for byte, apart from the date line.
+The flow's ``6_final.spef`` comes from the router's own extraction, which
+found 11% more wire capacitance and gave the partition 4.1 ps less setup
+slack (``tools/README.rst``), so it is not handed off.
+
+Constraints
+-----------
+
+The flow's SDC set the port delays with the helper ``at_mean_arrival``,
+which picks the register nearest the mean clock arrival once the tree is
+built. Each hand-off SDC is written by ``write_sdc`` from the final
+database, with the slow and fast extraction and views loaded, after the
+mode's SDC has been read. The port delays then name their reference
+register directly (``-reference_pin``), which holds at every corner. The
+rule fails on any ``source`` line, helper call or ``/opt/signoff`` path
+left in the file, and it takes the slow library's name off
+``set_driving_cell`` so that the file serves every corner.
+
+Each SDC was then read alone by OpenSTA 3.1.0 with the hand-off netlist,
+Liberty and SPEF, at every corner. The figures are the worst slack in ps,
+setup at SS and hold at FF. The other corners agree as closely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup, sign-off
+     - setup, hand-off SDC
+     - hold, sign-off
+     - hold, hand-off SDC
+   * - echo_partition
+     - func
+     - 34.54
+     - 34.54
+     - 18.11
+     - 18.11
+   * - echo_partition
+     - shift
+     - 1,834.39
+     - 1,834.21
+     - 18.11
+     - 18.11
+   * - echo_partition
+     - capture
+     - 1,834.39
+     - 1,834.21
+     - 18.11
+     - 18.11
+   * - echo_partition
+     - bist
+     - 34.54
+     - 34.54
+     - 18.11
+     - 18.11
+   * - cascavel
+     - func
+     - 66.36
+     - 66.37
+     - 16.85
+     - 16.85
+   * - cascavel
+     - shift
+     - 646.58
+     - 646.58
+     - 16.85
+     - 16.85
+   * - cascavel
+     - capture
+     - 646.58
+     - 646.58
+     - 16.85
+     - 16.85
+   * - cascavel
+     - bist
+     - 66.36
+     - 66.37
+     - 16.85
+     - 16.85
+
+The largest difference over all 48 figures (two levels, four modes, three
+corners, setup and hold) is 0.32 ps, on the top's func and bist setup at
+TT. Sign-off chooses the reference registers in each corner's session alone
+(at the top in func, another register for each clock at each corner),
+where the hand-off SDC holds one register chosen for slow and fast
+together, so a port path can move by the spread of those registers'
+latencies. The check
+allows 1 ps (``HANDOFF_TOLERANCE_PS``). ``build/handoff_check/sdc_summary.txt``
+has every figure.
+
+``make handoff-check-broken`` copies the hand-off with the partition's
+func SDC changed to a 1.1 ns core clock. The comparison then fails, as it
+must:
+
+.. code-block:: text
+
+   echo_partition  func            slow            setup                    34.54        134.54  +100.00 FAIL
+   echo_partition  func            slow            hold                     41.87         41.87         +0.00
+   HANDOFF SDC FAIL
+
+The same target runs the helper pattern over the flow's own partition SDC,
+where it finds the ``source`` lines and the ``at_mean_arrival`` calls.
+
+Liberty against flat timing
+---------------------------
+
+The top was timed with the partition's Liberty in the same OpenSTA sessions
+and compared with ``scripts/flat_timing.tcl`` on both hand-off netlists and
+SPEF files, on the paths that start or end at a partition's pins (in the
+flat design, every path through the copies' pins). The first comparison
+used the flow's timing views, which are written from the router's
+extraction, and missed at SS by 6.9 ps in setup and 5.6 ps in hold, the
+Liberty being optimistic for hold. The worst hold path runs from
+``u_part_se/code_rdata[27]$_DFFE_PP_`` to the top's ``code_rdata[59]``
+register, with 88.4 ps of slack flat and 94.0 ps through the view, whose
+arc from ``core_clk`` to ``code_rdata[27]`` was 389.8 ps. The hand-off now
+writes both levels' views from its own extraction, with the flow's
+``abstract.tcl``. The arc became 385.2 ps and the slack 88.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - flat (ps)
+     - flow's views
+     - hand-off views
+   * - func and bist, SS, setup
+     - 346.2
+     - 339.3 (-6.9)
+     - 344.4 (-1.8)
+   * - func and bist, SS, hold
+     - 88.4
+     - 94.0 (+5.6)
+     - 88.6 (+0.2)
+   * - func and bist, FF, setup
+     - 667.9
+     - 666.8 (-1.1)
+     - 668.5 (+0.6)
+   * - func and bist, FF, hold
+     - 38.3
+     - 40.1 (+1.8)
+     - 38.5 (+0.2)
+   * - shift and capture, SS, setup
+     - 3,382.9
+     - 3,383.0 (+0.1)
+     - 3,381.4 (-1.5)
+   * - shift and capture, SS, hold
+     - 88.4
+     - 94.0 (+5.6)
+     - 88.6 (+0.2)
+   * - shift and capture, FF, setup
+     - 3,688.8
+     - 3,687.7 (-1.1)
+     - 3,687.6 (-1.2)
+   * - shift and capture, FF, hold
+     - 38.3
+     - 40.1 (+1.8)
+     - 38.5 (+0.2)
+
+The remaining difference, at most 1.8 ps and pessimistic in setup, comes
+from the timing model itself: its arcs are table lookups at the boundary
+slew and load, and the clock reconvergence credit inside a copy is not
+kept. The check allows 3 ps (``HANDOFF_FLAT_TOLERANCE_PS``). Flat timing
+itself passed in all eight sessions with every loaded net annotated.
+
+Note that sign-off's top run (SO10, and the ``ho_cascavel`` run here) reads
+the flow's views, so its boundary hold figures are up to 5.6 ps optimistic.
+The top's worst paths do not cross the boundary, and flat timing of the
+same layout passes, so no figure changes. Writing the flow's views from
+OpenROAD's extraction would remove the difference at its source.
+
+What was not checked
+--------------------
+
+- The GDS, LEF and netlists are the flow's files as sign-off judged them.
+  The netlist with supplies was not run through LVS or simulation.
+- The top's own Liberty views (``cascavel_*.lib``) have no level above to
+  be timed against.
+- The typical corner is not in the flat comparison, which runs at SS and
+  FF as flat timing does.
+- The SDC was read in OpenSTA only. Its reference registers name this
+  netlist's instances, so a new layout needs the SDC written again, which
+  ``make handoff`` does.
+- The chain order files were not simulated again here. ``make
+  scan-shift-partition scan-shift-top`` shifts the same netlists.

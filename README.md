@@ -116,7 +116,8 @@ the tools named in [tools/README.rst](tools/README.rst), and the machine's
 | `bash .ci/run` | the landing checks, the project's test command |
 | `make ci` | the same without the installs: model tests, bench with coverage and mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing and the floorplan, layout, drop, scan shift and reset checks, with broken netlist copies on which the scan and reset checks must fail |
-| `make handoff` | GDS, LEF, Liberty, netlist, extraction, constraints and chain order of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain order and bump list of both levels in `build/handoff`, with a manifest of the run and commit |
+| `make handoff-check` | each hand-off SDC read alone in OpenSTA against sign-off's slack, and the partition's Liberty against flat timing ([runs/handoff.rst](runs/handoff.rst)) |
 | `make synth-partition synth-top` | synthesis of both levels |
 | `make route-partition route-top` | both levels to GDS and timing views |
 | `python3 model/gen_cases.py` | writes the bench's vectors again |
