@@ -121,10 +121,11 @@ HANDOFF_TOLERANCE_PS := 1.0
 HANDOFF_SESSIONS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(level)/$(mode)_$(corner)/result.tsv)))
 SIGNOFF_SLACK_REPORTS := $(foreach level,$(HANDOFF_LEVELS),build/signoff/ho_$(level)/report.json)
 
-# The flat sessions take 4 threads each, so they start once the timer's
-# sessions are done.
+# Sign-off's runs and the flat sessions take 4 threads each, so each runs
+# alone, and the timer's sessions run between them.
 .PHONY: handoff-check handoff-sdc-check handoff-liberty-check handoff-check-broken
 handoff-check:
+	$(MAKE) -j 1 $(SIGNOFF_SLACK_REPORTS)
 	$(MAKE) handoff-sdc-check
 	$(MAKE) handoff-liberty-check
 
@@ -146,18 +147,21 @@ $(HANDOFF_CHECK)/$(1)/%/result.tsv: $(call handoff_views,$(1)) $(call handoff_vi
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	session=$$*; \
-	HANDOFF=$$(HANDOFF_INPUT) LEVEL=$(1) MODE=$$$${session%_*} CORNER=$$$${session#*_} WORK=$$(@D) FLOW_HOME=$(FLOW_HOME) \
+	HANDOFF=$$(HANDOFF_INPUT) PARTITION_VIEWS=$$(HANDOFF_PARTITION_VIEWS) LEVEL=$(1) MODE=$$$${session%_*} CORNER=$$$${session#*_} WORK=$$(@D) FLOW_HOME=$(FLOW_HOME) \
 	    sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $$(@D)/session.log 2>&1 || { rm -f $$@; tail -5 $$(@D)/session.log; exit 1; }
 	@if grep -E "^(Warning|Error).* not found|^Error" $$(@D)/session.log; then rm -f $$@; echo "$$@: the session failed"; exit 1; fi
 	@test -s $$@
 endef
 HANDOFF_INPUT := $(HANDOFF)
+HANDOFF_PARTITION_VIEWS :=
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_session,$(level))))
 
 # LIBERTY AGAINST FLAT TIMING
 # The top timed with the partition's Liberty, against flat timing of both
 # hand-off netlists and SPEF files, on the paths that cross a partition's
-# pins. The flat sessions run one at a time on 4 threads each.
+# pins. The flat sessions run one at a time on 4 threads each. Another set
+# of partition views is compared with HANDOFF_PARTITION_VIEWS=FOLDER and a
+# HANDOFF_CHECK of its own.
 HANDOFF_FLAT := $(HANDOFF_CHECK)/flat
 HANDOFF_FLAT_TOLERANCE_PS := 3
 handoff_corner = $(if $(filter FF,$(corner)),fast,slow)

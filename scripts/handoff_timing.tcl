@@ -12,8 +12,14 @@ foreach library [kit_libraries $platform [dict get {slow SS typical TT fast FF} 
     read_liberty $library
 }
 file delete -force $work/liberty
+# The partition's views may be taken from elsewhere, to compare another
+# set with flat timing.
 if {$level eq "cascavel"} {
-    read_liberty $handoff/echo_partition/echo_partition_$corner.lib
+    set views $handoff/echo_partition
+    if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
+        set views $::env(PARTITION_VIEWS)
+    }
+    read_liberty $views/echo_partition_$corner.lib
 }
 read_verilog $handoff/$level/$level.v
 link_design $level
