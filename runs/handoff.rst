@@ -1,14 +1,22 @@
 Hand-off views (run H1)
 =======================
 
-Run H1 built the hand-off of both levels with ``make handoff`` from the
-layouts of ``make route-top`` at commit ``c6855aa``, whose final DEFs give
-the sign-off figures of SO6 and SO10 again (partition setup +34.5 ps and
-hold +18.1 ps, top +66.4 ps and +16.8 ps). ``make handoff-check`` then
-read every hand-off SDC alone and compared the partition's Liberty with
-flat timing. Sign-off's figures come from
+We built the hand-off of both levels with ``make handoff`` from the
+layouts of ``make route-top``. The layout scripts are those of ``c6855aa``,
+and the final DEFs give the sign-off figures of SO6 and SO10 again
+(partition setup +34.5 ps and hold +18.1 ps, top +66.4 ps and +16.8 ps).
+``make handoff-check`` then read every hand-off SDC alone and compared the
+partition's Liberty with flat timing. Sign-off's figures come from
 ``signoff run signoff/NAME.toml --only slack --out build/signoff/ho_NAME``
 on the same DEFs.
+
+The first build ran in a working tree while the hand-off rules were being
+written. The same three targets (``make handoff RUN=H1``,
+``make handoff-check`` and ``make handoff-check-broken``) were then run in
+a clean clone of ``3f026ea``, which rebuilt both levels from their RTL.
+Its MANIFEST reads ``tree clean``, every view but the GDS and the SPEF is
+byte-identical to the first build (those two carry their date of
+writing), and every figure below came out the same.
 
 What is built
 -------------
@@ -202,6 +210,11 @@ writes both levels' views from its own extraction, with the flow's
      - 38.3
      - 40.1 (+1.8)
      - 38.5 (+0.2)
+
+The column of the flow's views is measured again with
+``make handoff-liberty-check HANDOFF_CHECK=build/handoff_check_flow_views
+HANDOFF_PARTITION_VIEWS=build/flow/echo_partition/views``, which fails on
+the six rows at SS over 3 ps, as it must.
 
 The remaining difference, at most 1.8 ps and pessimistic in setup, comes
 from the timing model itself: its arcs are table lookups at the boundary
