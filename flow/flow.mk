@@ -270,10 +270,20 @@ $(WORK)/views/$(DESIGN).lef: $(WORK)/final.def flow/abstract.tcl
 	@mkdir -p $(@D)
 	DATABASE=$(RESULTS)/6_final.odb LEF=$@ $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/views/lef.log 2>&1
 
-$(WORK)/views/$(DESIGN)_%.lib: $(WORK)/final.def flow/abstract.tcl constraints/$(DESIGN)/views.sdc
+$(WORK)/views/$(DESIGN)_%.lib: $(WORK)/views/$(DESIGN).spef flow/abstract.tcl constraints/$(DESIGN)/views.sdc
 	@mkdir -p $(@D)
-	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$* SDC=constraints/$(DESIGN)/views.sdc LIBERTY=$@ \
+	DATABASE=$(RESULTS)/6_final.odb SPEF=$< CORNER=$* SDC=constraints/$(DESIGN)/views.sdc LIBERTY=$@ \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/views/$*.log 2>&1
+
+# The views are timed with OpenROAD's extraction, as sign-off times each
+# level. Views timed with the router's own, which finds 11% more wire
+# capacitance, put the top's paths across the partition pins up to 6.9 ps
+# from flat timing (run H1).
+$(WORK)/views/$(DESIGN).spef: $(WORK)/final.def flow/extract.tcl
+	@mkdir -p $(@D)
+	DEF=$< BLOCK_LEFS="$(BLOCK_LEFS)" SPEF_FILES=$@ FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -no_splash -threads $(CORES) flow/extract.tcl > $(WORK)/views/extract.log 2>&1
+	@grep -h "RCX-0045" $(WORK)/views/extract.log
 
 # A NETLIST given for the top on the command line would reach this sub-make
 # too, so the partition's own netlist is named.

@@ -57,12 +57,12 @@ $(HANDOFF)/$(1)/$(1)_supply.v: build/flow/$(1)/final.def flow/handoff_netlist.tc
 # OpenROAD's extraction, from the final DEF, as in sign-off. The router's
 # own extraction gave the partition 4.1 ps less setup slack in func at SS
 # than sign-off (tools/README.rst), so it is not used here.
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/flow/$(1)/final.def flow/handoff_extract.tcl \
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/flow/$(1)/final.def flow/extract.tcl \
 		$(if $(filter cascavel,$(1)),$(HANDOFF)/echo_partition/echo_partition.lef)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	DEF=build/flow/$(1)/final.def BLOCK_LEFS="$(if $(filter cascavel,$(1)),$(HANDOFF)/echo_partition/echo_partition.lef)" \
 	    SPEF_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)" FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_init -no_splash -threads 4 flow/handoff_extract.tcl > $(HANDOFF_WORK)/$(1)/extract.log 2>&1
+	    openroad -exit -no_init -no_splash -threads 4 flow/extract.tcl > $(HANDOFF_WORK)/$(1)/extract.log 2>&1
 	grep -h "RCX-0045" $(HANDOFF_WORK)/$(1)/extract.log
 
 # CONSTRAINTS
