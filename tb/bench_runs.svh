@@ -375,6 +375,9 @@
     // SOURCE ENABLES
     source_enable_checks();
 
+    // CLUTTER SCALE FETCH AT A PULSE CUT
+    clutter_fetch_checks();
+
     // TRIGGERS AS RUN RISES
     run_rise_trigger_checks();
   endtask
@@ -570,4 +573,48 @@
     wait_cycles(STOP_QUIET + 8);
     if (source_switches != 32) error($sformatf("clutter and noise switched %0d times for 32 enable changes", source_switches));
     $display("registers: clutter and noise switched together %0d times", source_switches);
+  endtask
+
+  // The second pulse starts 79 cycles after the first (7 mod 8), so that its
+  // fetch restarts in the cycle in which the first pulse fetches bin 9.
+  // Clutter and noise are switched on for exactly their settling time, and
+  // the source's clock gate then stays closed for the second pulse's first
+  // scale load, so its sample 0 is scaled by the value that the cut fetch
+  // left. That is bin 9's, which repeats bin 0's. The writes step through
+  // FETCH_LAGS AXI cycles around the one that lines this up.
+  localparam int FETCH_GAP = 79;                    // first to second trigger
+  localparam int FETCH_CUT = FETCH_GAP + 15;        // first trigger to the cut fetch
+  localparam int FETCH_ENABLE = FETCH_CUT - 16;     // first trigger to the enable's rise
+  localparam int SOURCE_HOLD = 24;                  // enable held, the source's settling time
+  localparam int FETCH_WRITE_LAG = 6;               // write start to the enable's core copy
+  localparam int FETCH_LAGS = 5;
+
+  task automatic clutter_fetch_checks();
+    int first;
+    int on_write;
+    playback_start(BANK);
+    for (int step = 0; step < FETCH_LAGS; step++) begin
+      first = cycle + 8;
+      if (first % 2 == 0) first++;
+      on_write = first + FETCH_ENABLE - FETCH_WRITE_LAG + 2 * (step - FETCH_LAGS / 2);
+      fork
+        trigger_at(first - 1, random_phase(), SCENE_SOURCES, 1'b1);
+        trigger_at(first + FETCH_GAP - 1, random_phase(), SCENE_SOURCES, 1'b1);
+        begin
+          wait_cycle(on_write);
+          source_either_from = cycle;
+          source_either_to = NEVER;
+          sources_write(RUN | BANK | CLUTTER_EN | NOISE_EN);
+          wait_cycle(on_write + SOURCE_HOLD);
+          sources_write(RUN | BANK);
+          source_either_to = source_response + SOURCE_SETTLE;
+        end
+      join
+      wait_cycle(first + FETCH_GAP + LOAD_LENGTH);
+    end
+    playback_stop();
+    wait_cycles(STOP_QUIET + 8);
+    write_ok(STATUS, OVERRUN);
+    source_either_from = NEVER;
+    source_either_to = NEVER;
   endtask

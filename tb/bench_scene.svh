@@ -117,9 +117,12 @@
   int source_issue;                                          // cycle before the last CONTROL write started
   int source_response;                                       // first BVALID cycle of that write
   int source_switches;
+  int source_either_from;                                    // windows in which two quick CONTROL writes
+  int source_either_to;                                      // leave either setting free
 
+  // Bin 9 repeats the scale of bin 0 for the fetch checks of the registers run.
   function automatic int source_scale(input int bin);
-    return 2048 + (bin * 471) % 14336;
+    return 2048 + ((bin == 9 ? 0 : bin) * 471) % 14336;
   endfunction
 
   function automatic void sources_reset();
@@ -131,6 +134,8 @@
     source_issue = NEVER;
     source_response = NEVER;
     source_switches = 0;
+    source_either_from = NEVER;
+    source_either_to = NEVER;
   endfunction
 
   function automatic int gaussian_draw(inout int unsigned state);
@@ -219,6 +224,10 @@
         allow_on = source_request;
         allow_off = !source_request;
       end
+    end
+    if (window >= source_either_from && window < source_either_to) begin
+      allow_on = 1'b1;
+      allow_off = 1'b1;
     end
 
     matches_on = allow_on && dac_i === on_i && dac_q === on_q;
