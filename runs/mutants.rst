@@ -1,5 +1,5 @@
-Mutants (runs M1 and M2)
-========================
+Mutants (runs M1 to M6)
+=======================
 
 M1 ran sign-off's mutant check on the top with the eleven bench runs. It
 passed its bars, 26 of 30 over all modules and 17 of 20 in control logic
@@ -32,7 +32,7 @@ survived. M2 ran after the bench was strengthened.
      - changes no output: element 0 only writes. Proved on ``march_c`` alone.
    * - 104
      - clutter scale fetch taken at phase 6 of every cycle
-     - changes no output: it loads a wrong scale only into a sample that a new pulse cuts, which is never output. No module-level proof, since it holds only at the top; a case with 121 triggers spaced 7 mod 8 showed 34 wrong loads and no wrong sample.
+     - survived M2 on the argument that it loads a wrong scale only into a sample that a new pulse cuts (a case with 121 triggers spaced 7 mod 8 showed 34 wrong loads and no wrong sample). The argument missed a closed clock gate, and M6 catches it (below).
 
 M2: 28 of 30 caught over all modules, 18 of 20 in control logic, coverage
 passes, all runs together take about 1.6 s of simulation.
@@ -57,3 +57,149 @@ only at the next edge. A check in the registers run now raises a trigger
 in each cycle around the write that sets ``RUN``. It failed on that RTL
 (``dac_valid at cycle 18850 where no sample is expected``) and passes
 since the parameter engine counts that cycle as part of the load.
+
+Survivors at both levels (runs M5 and M6)
+-----------------------------------------
+
+M5 repeated both draws at ``c6855aa`` and found the same survivors as M2
+and M4. At the top, 104 was the one without a test or a proof. At the
+partition, four were left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - change
+     - covered by
+   * - top
+     - 104
+     - the clutter generator's ``scale_slot`` is loaded from ``fetch_bin`` in every cycle instead of at fetch phase 6
+     - caught in M6 by the fetch checks of ``+test=registers``
+   * - partition
+     - 6
+     - the reset write of lane 2's shadow slot 2 goes to slot 3, so slot 2 keeps its value through a reset
+     - proof ``shadow_reset``
+   * - partition
+     - 15
+     - lane 1's shadow slot 5 resets with bit 2 of the gain set
+     - proof ``shadow_reset``
+   * - partition
+     - 25
+     - the reset write of lane 0's shadow slot 2 goes to slot 0
+     - proof ``shadow_reset``
+   * - partition
+     - 32
+     - bit 1 of ``bist_fail`` is 1 in the cycle after each cycle of partition reset
+     - proof ``bist_fail``
+
+Mutant 104
+~~~~~~~~~~
+
+The argument of M2 was incomplete. The mutant loads another scale than the
+design only where a new pulse restarts the fetch in the cycle of a fetch of
+the old pulse, which needs ``T' - T = 7 mod 8``. It then takes slot 0 of the
+old row, and the new pulse's first load normally replaces it before sample
+0 uses it. That load is skipped when the clutter
+generator's clock gate is closed in its cycle, and sample 0 can still carry
+clutter: this happens when ``CLUTTER_EN`` has been set for exactly 24 core
+cycles, the source's settling time, and is cleared in the cycle of the
+load. The gate's enable has then just fallen, and ``active`` rises one
+cycle later. A prover run on the top found this case while we tried to
+prove the mutant equivalent.
+
+The registers run now plays it. The second trigger follows the first by 79
+cycles, and clutter and noise are on for 24 cycles around the second
+pulse's first fetch. The writes step through five AXI cycles around the
+lag that lines this up, so a change of two AXI cycles in the write path
+still leaves one step that hits. The clutter profile repeats bin 0's scale
+at bin 9, the bin whose fetch the new pulse cuts, so the design's sample 0
+is right, while the mutant scales it by bin 8. The bench allows either
+source setting in the windows that the two quick writes leave free. In M6
+the check's run of mutant 104 fails at the step that lines up::
+
+  BENCH FAIL cycle 18248: sample 0 at cycle 18248 is fe8d 05b7, expected ffe2 029c with clutter and noise or 009e 01b7 with neither
+
+The same case shows a fault in the RTL. With a profile in which bins 0 and
+9 differ, the unmutated design scales sample 0 by bin 9's scale::
+
+  BENCH FAIL cycle 18248: sample 0 at cycle 18248 is fe62 061a, expected ffe2 029c with clutter and noise or 009e 01b7 with neither
+
+By the RTL, every scale load that falls in the cycle that clears
+``CLUTTER_EN`` 24 cycles after setting it is skipped, and the sample that
+follows keeps the previous scale. Only the case above was simulated. The
+Interface of cascavel-rtg does not forbid two ``CONTROL`` writes that
+close, so this is an open item of the RTL, and the bench keeps the
+repeated scale at bin 9 until it is settled.
+
+Partition mutants
+~~~~~~~~~~~~~~~~~
+
+No bench run can reach these four, because the partition is tested only
+where it stands in the top. At its own ports they are visible: a
+``pulse_commit`` with no load before it copies the reset shadows, and
+``bist_fail`` can be read during reset. We proved instead that none of them
+changes an output of the top. ``make mutant-proofs`` runs both proofs
+outside CI, on the whole top, with the memories, AXI slave, register file,
+core access logic and TAP cut out so that their outputs are free. Every
+input is free, except that the core reset, once asserted, holds for the
+16 cycles that the Interface of cascavel-rtg, Resets, requires. The prover
+steps every register with ``core_clk``, which for the few TCK registers
+left only adds behaviours, since their inputs are cut.
+
+- ``shadow_reset``: the shadow set is read only where a lane's ring takes a
+  slot at a commit. The proof shows that no lane commits a slot that was
+  not written since its partition's reset, so a changed reset value never
+  reaches the ring. One target, chosen freely, stands for all 96. It is
+  k-induction to depth 40 on smtbmc with z3, with six lemmas on the load
+  engine and the chosen slot, and takes 30 s.
+- ``bist_fail``: the bit differs only in the cycle after one in which the
+  partition's ``rst_q`` was low. ``bist_control`` reads the partitions'
+  fail bits only when it takes the result, which needs every partition's
+  ``bist_done``, and the proof shows that ``bist_done`` is 0 in those
+  cycles. It runs on abc pdr, with z3 for traces, in 4 s.
+
+Both proofs fail on a planted fault in a copy of the RTL outside the
+repository. Accepting a trigger while the load that ``RUN`` starts is
+pending (the fault of M4) fails the ``shadow_reset`` property at step 23,
+and loading ``bist_done`` from the March controllers during reset fails
+``bist_fail`` at step 1.
+
+Figures
+~~~~~~~
+
+The check counts only what its own runs catch or its own proofs replace,
+so the partition's figures do not move. M6 ran at ``9d868b5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - M5
+     - M6
+   * - ``cascavel``
+     - all modules
+     - 28 of 30
+     - 28 of 30
+   * - ``cascavel``
+     - control logic
+     - 18 of 20
+     - 19 of 20
+   * - ``echo_partition``
+     - all modules
+     - 26 of 30
+     - 26 of 30, the four left proved at the top
+   * - ``echo_partition``
+     - control logic
+     - 20 of 20
+     - 20 of 20
+   * - ``cascavel``
+     - bench simulation, all eleven runs
+     - 1.60 s
+     - 1.51 s
+
+Coverage at the top stays at 99.4% of lines and 95.8% of branches, and the
+partition's coverage check passes too. The new check was run on the RTL
+only, not yet on the netlists. The top's survivors 7, 26 and 93 still rest
+on the module proofs of M2, which were not repeated here.
