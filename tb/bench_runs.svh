@@ -577,11 +577,11 @@
 
   // The second pulse starts 79 cycles after the first (7 mod 8), so that its
   // fetch restarts in the cycle in which the first pulse fetches bin 9.
-  // Clutter and noise are switched on for exactly their settling time, and
-  // the source's clock gate then stays closed for the second pulse's first
-  // scale load, so its sample 0 is scaled by the value that the cut fetch
-  // left. That is bin 9's, which repeats bin 0's. The writes step through
-  // FETCH_LAGS AXI cycles around the one that lines this up.
+  // Clutter and noise are switched on for exactly their settling time, so
+  // the enable falls in the cycle of the second pulse's first scale load,
+  // and that sample must still take bin 0's scale, not the one that the cut
+  // fetch of bin 9 left. The writes step through FETCH_LAGS AXI cycles
+  // around the one that lines this up.
   localparam int FETCH_GAP = 79;                    // first to second trigger
   localparam int FETCH_CUT = FETCH_GAP + 15;        // first trigger to the cut fetch
   localparam int FETCH_ENABLE = FETCH_CUT - 16;     // first trigger to the enable's rise

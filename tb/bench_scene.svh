@@ -120,9 +120,8 @@
   int source_either_from;                                    // windows in which two quick CONTROL writes
   int source_either_to;                                      // leave either setting free
 
-  // Bin 9 repeats the scale of bin 0 for the fetch checks of the registers run.
   function automatic int source_scale(input int bin);
-    return 2048 + ((bin == 9 ? 0 : bin) * 471) % 14336;
+    return 2048 + (bin * 471) % 14336;
   endfunction
 
   function automatic void sources_reset();
