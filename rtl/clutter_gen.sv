@@ -97,7 +97,10 @@ module clutter_gen
   end
 
   assign commit = sample_valid && active;
-  assign gate_enable = enable || active || !reset_n || bist_active;
+
+  // The gate stays open for the cycle after the enable falls, in which active
+  // can still rise and the scale load for its first sample can fall.
+  assign gate_enable = enable || enable_previous || active || !reset_n || bist_active;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
