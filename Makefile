@@ -23,6 +23,7 @@ include tools/tools.mk
 include flow/layout_checks.mk
 include flow/flat_timing.mk
 include flow/handoff.mk
+include formal/formal.mk
 
 .PHONY: synth-partition synth-top equiv-partition equiv-top place-partition place-top early-partition early-top
 
@@ -89,7 +90,7 @@ SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks flat-timing \
 	layout-checks-partition layout-checks-top ir-check \
 	scan-shift-partition scan-shift-top scan-shift-broken-partition \
 	reset-check-partition reset-check-top reset-check-broken-partition \
-	bist-tap bist-tap-broken test-mode-check test-mode-check-outside
+	bist-tap bist-tap-broken test-mode-check test-mode-check-outside mutant-proofs
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
