@@ -58,8 +58,8 @@ in each cycle around the write that sets ``RUN``. It failed on that RTL
 (``dac_valid at cycle 18850 where no sample is expected``) and passes
 since the parameter engine counts that cycle as part of the load.
 
-Survivors at both levels (runs M5 and M6)
------------------------------------------
+Survivors at both levels (runs M5 to M7)
+----------------------------------------
 
 M5 repeated both draws at ``c6855aa`` and found the same survivors as M2
 and M4. At the top, 104 was the one without a test or a proof. At the
@@ -75,7 +75,7 @@ partition, four were left.
    * - top
      - 104
      - the clutter generator's ``scale_slot`` is loaded from ``fetch_bin`` in every cycle instead of at fetch phase 6
-     - caught in M6 by the fetch checks of ``+test=registers``
+     - caught in M6 and M7 by the fetch checks of ``+test=registers``
    * - partition
      - 6
      - the reset write of lane 2's shadow slot 2 goes to slot 3, so slot 2 keeps its value through a reset
@@ -112,25 +112,52 @@ The registers run now plays it. The second trigger follows the first by 79
 cycles, and clutter and noise are on for 24 cycles around the second
 pulse's first fetch. The writes step through five AXI cycles around the
 lag that lines this up, so a change of two AXI cycles in the write path
-still leaves one step that hits. The clutter profile repeats bin 0's scale
-at bin 9, the bin whose fetch the new pulse cuts, so the design's sample 0
-is right, while the mutant scales it by bin 8. The bench allows either
-source setting in the windows that the two quick writes leave free. In M6
-the check's run of mutant 104 fails at the step that lines up::
+still leaves one step that hits. The bench allows either source setting in
+the windows that the two quick writes leave free.
 
-  BENCH FAIL cycle 18248: sample 0 at cycle 18248 is fe8d 05b7, expected ffe2 029c with clutter and noise or 009e 01b7 with neither
-
-The same case shows a fault in the RTL. With a profile in which bins 0 and
-9 differ, the unmutated design scales sample 0 by bin 9's scale::
+The same case showed a fault in the RTL (run M7). M6 had given the check a
+profile whose bin 9 repeated bin 0's scale, and with the profile as the
+bench sets it elsewhere, the unmutated design scaled sample 0 by the scale
+of the cut fetch of bin 9::
 
   BENCH FAIL cycle 18248: sample 0 at cycle 18248 is fe62 061a, expected ffe2 029c with clutter and noise or 009e 01b7 with neither
 
-By the RTL, every scale load that falls in the cycle that clears
-``CLUTTER_EN`` 24 cycles after setting it is skipped, and the sample that
-follows keeps the previous scale. Only the case above was simulated. The
-Interface of cascavel-rtg does not forbid two ``CONTROL`` writes that
-close, so this is an open item of the RTL, and the bench keeps the
-repeated scale at bin 9 until it is settled.
+With ``CLUTTER_EN`` held for exactly its settling time, ``active`` rises at
+the edge that ends the cycle in which the enable falls, and the clock gate,
+which followed only the enable and ``active``, was closed for a scale load
+in that cycle. The gate now also follows the enable's value of the cycle
+before, and the check passes with the profile unchanged. The noise source
+has the same gate, but its pipeline only holds a draw that does not change
+until ``active`` is set, so a missed edge there changes no output; this was
+argued from the RTL and not simulated.
+
+In M7, on the fixed RTL, the mutant's run fails the same check at the step
+that lines up, since the mutant then takes slot 0 of the old row (bin 8),
+where the design takes bin 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - profile at bin 9
+     - design
+     - mutant 104
+   * - M6
+     - before the fix
+     - bin 0's scale
+     - passes (hides the fault)
+     - caught
+   * - M7
+     - before the fix
+     - its own scale
+     - fails, sample 0 is fe62 061a
+     - not run
+   * - M7
+     - after the fix
+     - its own scale
+     - passes
+     - caught, 28 of 30 and 19 of 20 in control logic
 
 Partition mutants
 ~~~~~~~~~~~~~~~~~
