@@ -49,7 +49,7 @@ arrival at the block's port registers, as in the Integration notes, Clocks.
    * - ``test_mode``
      - in
      - 1 in shift and capture, 0 in mission mode and BIST
-     - static, changed only with ``core_clk`` and ``axi_clk`` stopped
+     - static, changed only while ``core_rst_n`` and ``axi_rst_n`` are asserted (Specification of cascavel-rtg, Changing ``test_mode``)
    * - ``scan_en``
      - in
      - 1 shifts the chains, 0 captures
@@ -426,17 +426,23 @@ Shift and capture both run ``core_clk`` at 100 MHz, and sign-off times both
 modes at that rate at the slow and fast corners. ATPG should use these
 conditions:
 
-#. With ``core_clk`` and ``axi_clk`` stopped, set ``test_mode`` to 1. Hold
-   ``axi_clk`` low for the whole test, since the test clock multiplexer puts
-   ``core_clk`` on the AXI registers.
+#. With ``core_rst_n`` and ``axi_rst_n`` asserted and ``core_clk`` running
+   at 100 MHz, set ``test_mode`` to 1, and keep both resets asserted for
+   their minimum lengths (Specification of cascavel-rtg, Changing
+   ``test_mode``). ``axi_clk`` may then be held low for the whole test,
+   since the test clock multiplexer puts ``core_clk`` on the AXI registers.
 #. Hold ``trst_n`` low and ``tck`` stopped, so that the TAP and the BIST
    start bit stay cleared.
-#. Hold ``core_rst_n`` and ``axi_rst_n`` high. ``trigger`` and the AXI
-   inputs may be held or driven by ATPG as inputs on ``core_clk``.
+#. Release ``core_rst_n`` and ``axi_rst_n`` and hold them high. ``trigger``
+   and the AXI inputs may be held or driven by ATPG as inputs on
+   ``core_clk``.
 #. Set ``scan_en`` to 1 and shift |longest_chain| cycles, which fill every chain.
 #. Set ``scan_en`` to 0 and apply one or more capture pulses of ``core_clk``.
 #. Set ``scan_en`` to 1 and shift out the response while the next pattern
    shifts in.
+#. To leave test mode, assert both resets, set ``test_mode`` to 0 with the
+   clocks running, hold the resets for their minimum lengths, and load the
+   memories again.
 
 ``scan_in`` and ``scan_en`` follow the input timing in `Test pins`_ and
 ``scan_out`` is strobed from 4 ns after a rising edge until the next one.
