@@ -116,7 +116,7 @@ Ports
      - in
      - 1
      - static
-     - 1 in the scan modes, 0 otherwise
+     - 1 in the scan modes, 0 otherwise, changed only while both resets are asserted (Specification of cascavel-rtg, Changing ``test_mode``)
    * - ``scan_en``
      - in
      - 1
