@@ -67,8 +67,16 @@ export CTS_ARGS = -max_slew 50 -max_skew 25 -apply_ndr root_only
 export PRE_CTS_TCL = $(FLOW_DIR)/cascavel/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cascavel/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_SDC = $(FLOW_DIR)/../constraints/cascavel/flow.sdc
-export HOLD_SLACK_MARGIN = 20
+# The repairs after the tree and after global route time shift and capture
+# beside the flow's own constraints.
+export FLOW_SDC = $(FLOW_DIR)/../constraints/cascavel/flow.sdc
+export SCAN_MODES_TCL = $(FLOW_DIR)/scan_modes.tcl
+# In shift and capture the test clock multiplexer clocks the AXI registers
+# about 45 ps after the core registers' mean, which the AXI inputs count
+# from, and global-route estimates read their input buffers up to 23 ps
+# slower than extraction at FF. Two of them missed hold by 1.1 ps with a
+# 20 ps margin (run TM3).
+export HOLD_SLACK_MARGIN = 30
 export SETUP_SLACK_MARGIN = 10
 
 # ROUTING

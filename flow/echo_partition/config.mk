@@ -61,7 +61,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_s
 export PRE_CTS_TCL = $(FLOW_DIR)/echo_partition/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/echo_partition/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export PARTITION_SDC = $(FLOW_DIR)/../constraints/echo_partition/flow.sdc
+# The repairs after the tree and after global route time shift and capture
+# beside the flow's own constraints.
+export FLOW_SDC = $(FLOW_DIR)/../constraints/echo_partition/flow.sdc
+export SCAN_MODES_TCL = $(FLOW_DIR)/scan_modes.tcl
 
 # The code memories want about 50 ps of hold on their inputs at every
 # corner, and extraction reads hold a little worse than the estimates.
