@@ -569,6 +569,127 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - handoff_
+   * - TM0
+     - echo_partition, 43.2 um notch, repair in the flow mode only
+     - routing, sign-off slack and electrical pass
+     - +34.5
+     - 0
+     - +18.1 (FF)
+     -
+     - 0 router
+     - 24,269
+     -
+     - test_mode_repair_
+   * - TM0
+     - cascavel, 43.2 um notch, reset delay buffers, ``test_mode`` tree sized
+     - routing, sign-off slack and electrical pass
+     - +66.4
+     - 0
+     - +16.8 (FF)
+     -
+     - 0 router
+     - 24,621
+     -
+     - test_mode_repair_
+   * - TM1
+     - echo_partition, 43.2 um notch, repair in the scan modes too
+     - routing, sign-off slack and electrical pass
+     - +55.0
+     - 0
+     - +18.2 (FF)
+     -
+     - 0 router
+     - 24,367
+     -
+     - test_mode_repair_
+   * - TM1
+     - cascavel, 43.2 um notch, repair in the scan modes, no hand fixes
+     - routing, sign-off slack and electrical pass
+     - +123.8
+     - 0
+     - +8.8 (FF, shift)
+     -
+     - 0 router
+     - 24,400
+     -
+     - test_mode_repair_
+   * - TM2
+     - echo_partition, 51.84 um notch, repair in the flow mode only
+     - routing, sign-off slack and electrical pass
+     - +40.9
+     - 0
+     - +16.5 (FF)
+     -
+     - 0 router
+     - 24,113
+     -
+     - test_mode_repair_
+   * - TM2
+     - cascavel, 51.84 um notch, reset delay buffers, ``test_mode`` tree sized
+     - routing, sign-off slack and electrical pass
+     - +53.4
+     - 0
+     - +8.5 (FF, shift)
+     -
+     - 0 router
+     - 23,569
+     -
+     - test_mode_repair_
+   * - TM3
+     - echo_partition, 51.84 um notch, repair in the scan modes too
+     - routing, sign-off slack and electrical pass
+     - +43.4
+     - 0
+     - +17.6 (FF)
+     -
+     - 0 router
+     - 24,216
+     -
+     - test_mode_repair_
+   * - TM3
+     - cascavel, 51.84 um notch, repair in the scan modes, no hand fixes
+     - routing, sign-off slack failed (hold in shift and capture)
+     - +101.2
+     - 0
+     - -1.1 (FF, shift)
+     -
+     - 0 router
+     - 24,340
+     -
+     - test_mode_repair_
+   * - TM4
+     - cascavel, as TM3 with a 30 ps hold margin
+     - routing, sign-off slack and electrical pass
+     - +38.6
+     - 0
+     - +7.5 (FF, removal in shift)
+     -
+     - 0 router
+     - 26,719
+     -
+     - test_mode_repair_
+   * - TM5
+     - echo_partition, as TM3 with leaves formed from the scan chains
+     - routing, sign-off slack and electrical pass
+     - +49.8
+     - 0
+     - +17.1 (FF)
+     -
+     - 0 router
+     - 22,844
+     -
+     - test_mode_repair_
+   * - TM5
+     - cascavel, as TM4 with leaves formed from the scan chains
+     - routing, sign-off slack and electrical pass
+     - +74.0
+     - 0
+     - +13.8 (FF, shift)
+     -
+     - 0 router
+     - 25,962
+     -
+     - test_mode_repair_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -580,3 +701,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _synthesis_warnings: synthesis_warnings.rst
 .. _outline: outline.rst
 .. _handoff: handoff.rst
+.. _test_mode_repair: test_mode_repair.rst
