@@ -1,0 +1,11 @@
+# INTEGRATION FIGURES
+# The integration notes take their pin maps, layers, bumps, clock figures,
+# power and drop from the final layouts, the layout checks' logs and a
+# sign-off run of each level with its power and drop. They are written again
+# after every layout, once those have been made on it.
+INTEGRATION_PARTITION_RUN ?= build/signoff/echo_partition
+INTEGRATION_TOP_RUN ?= build/signoff/integ_top
+.PHONY: integration-figures
+integration-figures:
+	python3 scripts/integration_figures.py --flow build/flow --layout-checks build/layout_checks \
+	    --power $(INTEGRATION_PARTITION_RUN) $(INTEGRATION_TOP_RUN) --out doc/generated
