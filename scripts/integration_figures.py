@@ -559,6 +559,7 @@ def main():
             row = [f"``core_clk`` at the memory clock pins, ``{level}``", "", "", ""]
             row[1 if level == PARTITION else 2] = f"{low:.1f} to {high:.1f} ps"
             clock_rows.append(row)
+    clock_rows.append(["layout check", partition_check["verdict"], top_check["verdict"], ""])
     write(os.path.join(arguments.out, "integration_clocks.inc"),
           f"{arguments.layout_checks}/{PARTITION}.log ({partition_check['verdict']}) and "
           f"{arguments.layout_checks}/{TOP}.log ({top_check['verdict']}), the layout checks of the final databases",
@@ -566,27 +567,32 @@ def main():
 
     # POWER AND DROP
     partition_power = read_signoff(arguments.power[0], [partition_def])
-    # The top's run counts each copy at the partition's own power, so it
-    # must follow the partition's run.
+    # The top's run counts each copy at the power of the partition's run in
+    # build/signoff, but only of a run that covered the partition's GDS. It
+    # counts the copies as nothing otherwise, which the check below catches.
     top_power = read_signoff(arguments.power[1], [top_def, partition_def, Path(arguments.power[0]) / "report.json"])
     copies_power = len(copies) * partition_power["figures"]["power_mw"]
     if top_power["figures"]["power_mw"] < copies_power:
         raise SystemExit(f"{arguments.power[1]} gives {top_power['figures']['power_mw']:.1f} mW for the block, less than its "
                          f"four copies' {copies_power:.1f} mW, so it counted no partition power: run the partition's "
-                         f"power check into build/signoff/{PARTITION} and the top's after it")
+                         f"power, ir and drc checks into build/signoff/{PARTITION} and the top's after it")
     limits = {PARTITION: partition_power, TOP: top_power}
     scale_peak = LOAD_SCALE * PEAK_OVER_WORKLOAD
     power_rows = []
     for level, run in limits.items():
         figures = run["figures"]
+        copies_share = copies_power if level == TOP else 0.0
         power_rows.append([f"``{level}``", f"``{run['folder']}``", number(figures["power_mw"], 1),
                            number(LOAD_SCALE * figures["power_mw"], 1),
-                           number(figures.get("macro_power_mw", 0.0), 1), number(figures.get("clock_power_mw", 0.0), 1),
+                           number(copies_share, 1) if copies_share else "",
+                           number(figures.get("macro_power_mw", 0.0) - copies_share, 1),
+                           number(figures.get("clock_power_mw", 0.0), 1),
                            number(figures.get("leakage_power_mw", 0.0), 2), run["checks"]["power"]])
     write(os.path.join(arguments.out, "integration_power.inc"),
           f"the power check of the sign-off runs {arguments.power[0]} and {arguments.power[1]}",
-          table(["level", "run", "workload (mW)", "1.25 x peak (mW)", "of it macros (mW)", "clock (mW)", "leakage (mW)", "check"],
-                power_rows, [14, 24, 10, 10, 10, 10, 10, 8], "Power at TT, estimates"))
+          table(["level", "run", "workload (mW)", "1.25 x peak (mW)", "of it, partition copies (mW)", "memories (mW)",
+                 "clock network (mW)", "leakage (mW)", "check"],
+                power_rows, [14, 22, 9, 9, 10, 9, 9, 9, 9], "Power at TT, estimates"))
 
     drop_rows = []
     sums = {}
@@ -630,12 +636,10 @@ def main():
         "partition_supply_pins": f"{supply['VDD'][0]} VDD and {supply['VSS'][0]} VSS straps on {', '.join(sorted(set(supply['VDD'][1] + supply['VSS'][1])))}",
         "bumps": f"{len(bumps)} ({sum(1 for net, _, _ in bumps if net == 'VDD')} VDD, {sum(1 for net, _, _ in bumps if net == 'VSS')} VSS)",
         "bump_pad": f"{um(pad_width)} x {um(pad_height)} um on {', '.join(pad_layers)}, {strips} strips",
-        "supply_volts": f"{volts:.2f} V",
         "block_power": f"{number(top_power['figures']['power_mw'], 1)} mW",
         "block_peak_power": f"{number(scale_peak * top_power['figures']['power_mw'], 1)} mW",
         "block_current": f"{number(top_power['figures']['power_mw'] / volts, 0)} mA",
         "block_peak_current": f"{number(scale_peak * top_power['figures']['power_mw'] / volts, 0)} mA",
-        "partition_power": f"{number(partition_power['figures']['power_mw'], 1)} mW",
         "vdd_drop_peak": f"{scale_peak * sums['VDD']:.2f}%",
         "vss_drop_peak": f"{scale_peak * sums['VSS']:.2f}%",
         "partition_insertion": ps(inside),
