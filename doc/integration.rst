@@ -1,14 +1,52 @@
 Integration notes
 =================
 
+.. include:: generated/integration_values.inc
+
 cascavel-rtg is delivered as one hard block, ``cascavel``, which holds four
 placed copies of the hardened ``echo_partition``. It is built in ASAP7 on a
-0.7 V supply, with signal routing up to M7 and its power grid on M7 to M9,
-so no chip wire can cross it. Its ports, registers and pin timing are given
-in the Interface of cascavel-rtg, and its floorplan and test structures in
-the Specification of cascavel-rtg. The outline is 247.104 um wide and
-233.28 um high (Specification of cascavel-rtg, Top outline), as the
-delivered LEF gives it.
+0.7 V supply. Its signals route up to M7 and its power grid uses M7 to M9,
+so no chip wire can cross it. The outline is |die|, as the delivered LEF
+gives it. Its ports, registers and pin timing are given in the Interface of
+cascavel-rtg, and its floorplan and test structures in the Specification
+of cascavel-rtg.
+
+Figures that depend on the layout are written by
+``scripts/integration_figures.py`` (``make integration-figures``) from the
+final layouts, the layout checks' logs and a sign-off run of each level
+into ``doc/generated/``, and included here. Each generated file names the
+files that it was made from, and the text below names the run. They must
+be made again after every layout (see `Figures that follow the layout`_).
+
+The figures here are those of run I1: both levels laid out at
+``df9113f``, whose layout check figures equal those of run C9, the layout
+checks of those layouts, and the sign-off runs
+``build/signoff/echo_partition`` (power, drop and DRC) and
+``build/signoff/integ_top`` (power and drop).
+
+Outline and pins
+----------------
+
+The four partition copies stand at the corners of the die, mirrored so that
+every notch faces the centre. The east and north copies stand 0.024 um in
+from the corners, so that their pins land on the top's tracks
+(Specification of cascavel-rtg, Top outline).
+
+.. include:: generated/integration_copies.inc
+
+The block has |top_pins| signal pins. Those of each edge sit at the mouth
+of that edge's channel, where only the top's own wires run, on every
+second track and with four tracks between groups. Each pin is a rectangle
+that ends on the die edge. Centres are given in um from the block's origin
+along the edge, y on the west and east edges and x on the south edge, and a
+bus runs from bit 0 at the first figure to its highest bit at the second.
+The north edge has no pins.
+
+.. include:: generated/integration_top_edges.inc
+
+.. include:: generated/integration_top_pins.inc
+
+Inputs are timed with a ``BUFx2`` driver and outputs with a 4 fF load.
 
 Clocks
 ------
@@ -17,58 +55,51 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - frequency
+     - period in ``func`` and ``bist``
+     - period in ``shift`` and ``capture``
      - requirement at the block's pins
    * - ``core_clk``
-     - 1.0 GHz, 100 MHz in the scan modes
+     - 1.0 ns
+     - 10.0 ns
      - none beyond the period
    * - ``axi_clk``
-     - 500 MHz
-     - from the same source as ``core_clk``, rising with every second ``core_clk`` rising edge, within 50 ps of it either way at every corner. It is not used in the scan modes.
+     - 2.0 ns
+     - not used
+     - from the same source as ``core_clk``, rising with every second ``core_clk`` rising edge, within 50 ps of it either way at every corner
    * - ``tck``
-     - 50 MHz at most
+     - 20.0 ns at least
+     - 20.0 ns at least
      - asynchronous to the others, and may be stopped
 
 The paths between ``core_clk`` and ``axi_clk`` are timed as synchronous,
-with the 50 ps skew taken into their uncertainty. A chip whose clocks differ
-by more at the two ports voids that timing, so the two clock nets must be
-balanced to these pins.
+with the 50 ps skew between the two ports taken into their uncertainty. A
+chip whose clocks differ by more at the two ports voids that timing, so
+the two clock nets must be balanced to these pins. ``axi_clk`` is not
+used in the scan modes, where ``core_clk`` clocks the AXI registers.
 
-The block keeps the inside share of each port's period and leaves the rest
-to the chip.
+Clock trees
+~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+The layout check measures each level's trees on its extracted final layout
+at SS in the functional mode, against the targets of the Specification of
+cascavel-rtg, Clock trees. The table is written from its logs
+(``build/layout_checks``, run I1). Arrivals are taken midway between early
+and late and count from the level's own clock port.
 
-   * - ports
-     - clock
-     - inside the block
-     - left to the chip
-   * - ``s_axi_*``, each way
-     - ``axi_clk``, 2 ns
-     - 1,000 ps
-     - 1,000 ps
-   * - ``dac_*``
-     - ``core_clk``, 1 ns
-     - 400 ps
-     - 600 ps
-   * - ``tms``, ``tdi``
-     - ``tck``, 20 ns
-     - 8 ns
-     - 12 ns
-   * - ``tdo``, launched on the falling edge
-     - ``tck``, 20 ns
-     - 8 ns
-     - 2 ns before the next rising edge
-   * - ``scan_*``, each way
-     - ``core_clk``, 10 ns
-     - 4 ns
-     - 6 ns
+.. include:: generated/integration_clocks.inc
 
-These shares count from the mean clock arrival at the block's port
-registers, so the block's clock insertion delay comes on top of them. The
-Liberty views include it, and the chip's timing is closed against their
-arcs.
+The insertion delay of each clock counts from its port to the mean of its
+registers. The Liberty views of the block include it in their arcs, and
+the chip's timing is closed against those arcs. The chip's tree need only
+balance ``core_clk`` and ``axi_clk`` at the ports.
+
+Inside the block, the top's tree drives the four partitions' ``core_clk``
+pins so that the partition registers stand on the mean of the top's own.
+A partition's registers sit |partition_insertion| after its ``core_clk``
+pin, so the top aims its pins at |expected_pin_arrival| after the block's
+``core_clk`` port. The specification allows 20 ps between the two means
+and 10 ps among the four pins, so that the one clock latency in the
+partition's timing views serves all four copies.
 
 Resets and trigger
 ------------------
@@ -85,52 +116,240 @@ counts cycles of a running clock.
      - note
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - memory contents are kept
+     - memory contents are kept, and a ``RUN`` that is still 1 starts a load at release
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
      - stops playback, since ``RUN`` falls
    * - ``trst_n``
      - 20 ns, with ``tck`` running or stopped
-     - may be held low in mission mode, with ``tck`` stopped
+     - may be held low in mission mode, with ``tck`` stopped, which keeps the TAP in Test-Logic-Reset and the BIST start bit at 0
+
+In mission mode the three resets need no order among them. At power-up
+``test_mode`` must be settled first, and then ``core_rst_n`` and
+``axi_rst_n`` are held asserted for their minimum lengths with both clocks
+running. They may then be released in either order. The core side stays
+closed to AXI accesses until its reset has ended, and such accesses end
+with SLVERR meanwhile (Interface of cascavel-rtg, Resets).
+
+Changing test_mode
+~~~~~~~~~~~~~~~~~~
+
+``test_mode`` switches the clock multiplexer of the AXI registers, and a
+change can give those registers a clock edge of its own, with the clocks
+running or stopped. The chip must therefore keep to this sequence at
+power-up and at each entry to and exit from test mode:
+
+#. Assert ``core_rst_n`` and ``axi_rst_n``.
+#. Change ``test_mode``, and set ``core_clk`` to the rate of the new mode.
+#. Keep both resets asserted for their minimum lengths with the clocks
+   running, then release them.
+
+While ``test_mode`` is 1, ``core_clk`` must run at 100 MHz at most, since
+it then clocks the AXI registers. After test mode the block is as after
+power-up, except that the memories may have been written during scan
+capture and must be loaded again. The reasons are given in the
+Specification of cascavel-rtg, Changing test_mode.
+
+Trigger
+~~~~~~~
 
 ``trigger`` is asynchronous. Each high and low level must last at least two
 core cycles (2 ns) so that the synchroniser sees it. The latency from the
 trigger pin to the first sample is 32 or 33 core cycles, and the test set
 subtracts it as range calibration.
 
-Pins
-----
+Port budgets
+------------
+
+The block keeps the inside share of each port's period and leaves the rest
+to the chip. The shares count from the mean clock arrival at the block's
+port registers, so the insertion delay comes on top of them, as the
+Liberty views give it. The minimum outside delay is 0 on every timed port,
+so the block meets hold at its pins on its own.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-   * - west
-     - ``s_axi_*``, ``trigger``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``
-   * - east
-     - ``dac_i``, ``dac_q``, ``dac_valid``
-   * - south
-     - ``core_clk``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ports
+     - clock
+     - ``func`` and ``bist``, inside and left to the chip
+     - ``shift`` and ``capture``, inside and left to the chip
+   * - ``s_axi_*`` inputs and outputs
+     - ``axi_clk``, and ``core_clk`` in the scan modes
+     - 1,000 ps and 1,000 ps
+     - 4 ns and 6 ns
+   * - ``dac_*``
+     - ``core_clk``
+     - 400 ps and 600 ps
+     - 4 ns and 6 ns
+   * - ``tms``, ``tdi``
+     - ``tck``, rising edge
+     - 8 ns and 12 ns
+     - 8 ns and 12 ns
+   * - ``tdo``, launched on the falling edge
+     - ``tck``
+     - 8 ns, valid 2 ns before the next rising edge
+     - 8 ns, valid 2 ns before the next rising edge
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - not timed, since ``scan_en`` is 0
+     - 4 ns and 6 ns
+   * - ``scan_en``
+     - ``core_clk``
+     - held at 0
+     - 1 in shift and 0 in capture, changed between them within the budget of ``scan_in``
+   * - ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+   * - ``core_rst_n``, ``axi_rst_n``
+     - asynchronous, and ``core_clk`` in the scan modes
+     - 1 ns from the pin to the synchronisers, with no removal check
+     - 4 ns and 6 ns, since the synchronisers are bypassed and the tester drives both resets in step with ``core_clk``
+   * - ``trigger``
+     - asynchronous
+     - 1 ns from the pin to the synchroniser, with no hold check
+     - the same
+   * - ``trst_n``
+     - asynchronous
+     - 8 ns from the pin, with no removal check
+     - the same
 
-The pins of each edge sit at the mouth of that edge's channel, near the
-middle of the edge. The LEF gives their places. Inputs are timed with a
-``BUFx2`` driver and outputs with a 4 fF load.
+The ``func`` and ``bist`` figures are those of the Specification of
+cascavel-rtg, Top ports. The scan modes' shares stand in the top's
+``shift`` and ``capture`` constraints and in its sign-off configuration.
 
-Supply and bumps
+Supply and power
 ----------------
 
-The block has one supply pair, VDD and VSS. Supply enters from flip-chip
-bumps on one 50 um array over the block, with VDD and VSS alternating in a
-checkerboard. The bump list, delivered with the views, gives each bump's
-rail and its place relative to the block's origin. The chip's bump array
-must fall on those places, which fixes the block's placement on the chip to
-steps of 50 um with the rails matched.
+The block has one supply pair, VDD and VSS. Supply enters only through the
+bump pads on M9, which are the block's supply pins. There are |bumps|
+bumps on one 50 um array, with VDD and VSS alternating in a checkerboard,
+and each pad is |bump_pad|. The table gives each bump's rail at its
+centre, in um from the block's origin, from the bump list
+(``flow/cascavel/bumps.csv``), which is delivered with the views and which
+the flow and sign-off read too. The chip's bump array must fall on these
+places, which fixes the block's placement on the chip to steps of 50 um
+with the rails matched.
 
-The block keeps its static drop within 3% of the supply per rail at 1.25
-times peak-load power, counted from the bumps. Drop in the package and the
-bumps themselves is the chip's. Peak load is all 96 targets at full gain
-with clutter and noise on.
+.. include:: generated/integration_bumps.inc
+
+Under the pads, M8 straps of both rails and M7 straps across the whole
+die carry the supply to the partitions' M6 supply pins and to the top's
+own M6 and M5 straps and M1 and M2 rails in the central square.
+
+Peak load is all 96 targets at full gain with clutter and noise on, and
+the bench's workload run plays exactly that, so the peak-load power is the
+workload's. Power is the sign-off command's power check, at TT on that
+run, over each level's final netlist and extraction. The top's figure
+counts each of the four copies at the partition's own figure, so it is the
+whole block's, while its clock network and leakage are those of its own
+logic. VDD and VSS carry the same current, |block_current| at the
+workload's |block_power| and |block_peak_current| at 1.25 times peak
+(|block_peak_power|).
+
+.. include:: generated/integration_power.inc
+
+The specification's 3% static drop per rail at 1.25 times peak is 2.4% at
+the workload's power, since static drop scales with current. It is shared
+out between the levels, whose drops add: 0.6% inside a partition, from its
+M6 supply pins, and 1.8% in the top grid, from the bumps. The drop below is
+the sign-off command's ir check at the workload's power with ideal supplies
+at the supply pins of each level, summed per rail as ``make ir-check`` sums
+it. The rail drops at 1.25 times peak are |vdd_drop_peak| on VDD and
+|vss_drop_peak| on VSS. Drop in the package and the bumps is the chip's.
+
+.. include:: generated/integration_drop.inc
+
+Layers
+------
+
+The table gives each level's wire length by layer, on signal nets and on
+the two supply nets, from its final DEF. The grid builder's fill between
+stacked supply vias is left out, so the via stacks from M2 to M5 show no
+length on M3 and M4. In the top, M7 carries signals across the partitions
+and straps of both rails, and M8 and M9 carry supply alone.
+
+.. include:: generated/integration_layers.inc
+
+Partition on its own
+--------------------
+
+Whoever integrates ``echo_partition`` alone takes its LEF, Liberty views,
+GDS and netlist from ``build/handoff/echo_partition``. Its die is the
+bounding box of an L, |partition_size|, less a square notch of |notch| at
+its north-east corner in R0. The notch's inner corner is at
+|inner_corner|. The partition routes signals and supplies on M1 to M6 and
+has no wire above M6.
+
+Its |partition_pins| signal pins lie on the two notch edges alone: the
+notch's west edge (x = the inner corner's x) on M4 and its south edge
+(y = the inner corner's y) on M5. Each group runs outward from 2 um off the
+inner corner on every second track. Centres are given in um in the
+partition's own R0 frame. A pin ends on the notch edge, or a little past
+it where its own wire continues in line behind it, which is why some pins
+are longer than 0.3 um.
+
+.. include:: generated/integration_partition_edges.inc
+
+.. include:: generated/integration_partition_pins.inc
+
+The partition's port budgets are in the Specification of cascavel-rtg,
+Partition port timing. Its clock pin must see ``core_clk`` at
+|partition_insertion| before the mean of the registers that it talks to
+(Clock trees).
+
+The notch
+~~~~~~~~~
+
+The partition's abstract closes the L on |closed_layers| up to |band| short
+of the notch edges (``generated/integration_values.inc``, from the
+partition's routed LEF). In that band the partition's own wires and vias are
+given exactly, and the notch itself is open on every layer. Wire ends and
+via enclosures of the partition reach at most |notch_depth| past the
+notch edges, on |notch_depth_layers|, and the router takes them as
+obstructions. The kit's technology LEF has no OVERLAP layer, so the
+abstract carries no L outline, and a placer or a macro check takes the
+partition as its bounding box. The top therefore places each copy as the
+rectangle at the outer corner of its L from the grid to its final
+database (Specification of cascavel-rtg, Top outline).
+
+The top may use the notch as follows:
+
+- Standard cells and memories are placed on rows in the notch, with its
+  own taps.
+- Its rails and M5 and M6 straps serve those rows, but stop short of the
+  notch edges. The grid builder keeps them out of a strip from 1 um inside
+  the L to the row halo outside it, because where a strap ran on to an
+  edge, the partition's own M6 to M7 vias beside it broke the V6 spacing
+  rule.
+- Its signal wires reach the pins across the notch on the pins' own
+  layers. It keeps its vias out of the band.
+- Over the L it routes M7 alone, and its grid on M7 to M9.
+
+The partition's supply pins are its own M6 straps, |partition_supply_pins|.
+The top's M7 straps cross them and join them with V6 cuts at a pitch of
+0.34 um, since the grid builder's own pitch breaks the V6 spacing rule.
+The partition's own drop, from those pins, must stay within 0.6% at the
+workload's power.
+
+Estimates
+---------
+
+The kit's SRAM views (``fakeram``) have typical timing only, and no power
+of their own beyond their Liberty. Every figure that rests on them is an
+estimate:
+
+- the timing of every path into or out of the 15 macros, which carries a
+  10% derate each way at every corner, and so the block's setup and hold
+  figures wherever such a path is the worst,
+- power, in which the macros are counted at the specification's 2.5 mW
+  for each 256x64, 1.5 mW for the 256x32 and 4 mW for the 256x128 on top
+  of their Liberty,
+- the static drop, which follows from that power.
+
+Power leaves out glitches, since the workload's activity comes from a
+simulation without cell delays.
 
 Views
 -----
@@ -178,16 +397,11 @@ estimate.
 Test
 ----
 
-Scan
-~~~~
-
 The block has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Bits 0
 to 23 are the partitions' chains and bits 24 to 31 the top's, in the order
 of the Specification of cascavel-rtg, Scan chains. Each chain order file
 lists a chain's flops and lockup latches in shift order with their
-polarity, since the scan flops invert (Test notes for cascavel-rtg, Scan). Lockup latches sit wherever a chain changes clock domain and
-at every partition chain's end, and each partition chain then passes one
-top flop, which its order file includes.
+polarity, since the scan flops invert (Test notes for cascavel-rtg, Scan).
 
 .. list-table::
    :header-rows: 1
@@ -209,54 +423,52 @@ top flop, which its order file includes.
      - 0
      - 100 MHz
 
-``test_mode`` is static. In test mode the reset synchronisers are bypassed,
-every clock gate is forced on and ``core_clk`` clocks the AXI registers, so
-``core_clk`` must then run at 100 MHz at most. The TAP's registers are not
-on the chains.
-
-A change of ``test_mode`` can give the AXI registers a clock edge of its
-own, with the clocks running or stopped, because it switches their clock
-multiplexer. The chip must therefore keep to this sequence at power-up and
-at each entry to and exit from test mode:
-
-#. Assert ``core_rst_n`` and ``axi_rst_n``.
-#. Change ``test_mode``, and set ``core_clk`` to the rate of the new mode.
-#. Keep both resets asserted for their minimum lengths with the clocks
-   running, then release them.
-
-After test mode the block is then as after power-up, except that the
-memories may have been written during scan capture and must be loaded
-again.
-
-TAP and memory BIST
-~~~~~~~~~~~~~~~~~~~
+In test mode the reset synchronisers are bypassed, every clock gate is
+forced on and ``core_clk`` clocks the AXI registers. The TAP's registers
+are not on the chains.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
-boundary-scan register. Its instructions are ``IDCODE`` (``0001``, after
-reset), ``BIST_CTRL`` (``1000``), ``BIST_STATUS`` (``1001``) and ``BYPASS``
-(``1111`` and every other code). ``IDCODE`` reads ``0x1CA5C001``, with the
-manufacturer field left 0 for the chip's owner to set.
-
-BIST runs March C- on all 15 memories at once, at 1.0 GHz. It is run and
-read as follows, with ``core_clk`` at 1.0 GHz, the core out of reset,
-``test_mode`` low and playback stopped, since the test takes the memories:
-
-#. Reset the TAP with ``trst_n`` and move to Run-Test/Idle.
-#. Load ``BIST_CTRL`` and shift a 1 into its start bit. Update-DR writes it,
-   and the rising start bit starts the test.
-#. Wait at least 2,600 core cycles (130 ``tck`` cycles) in Run-Test/Idle.
-#. Load ``BIST_STATUS`` and shift out its 17 bits, bit 0 first. Bit 0 is
-   done, bit 1 is pass (done and no fail), and bit ``2 + m`` is the fail bit
-   of memory ``m``. Memories 0 to 11 are the code memories, 12 the target
-   table, 13 the antenna-pattern table and 14 the clutter profile.
-#. To run again, write the start bit 0 and then 1.
-
-The sequence takes about 3,600 core cycles. BIST destroys the memories'
-contents, so software loads the code memories and tables again afterwards,
-and AXI accesses to the memories end with SLVERR while it runs.
+boundary-scan register. ``IDCODE`` reads ``0x1CA5C001``, with the
+manufacturer field left 0 for the chip's owner to set. BIST runs March C-
+on all 15 memories at once, at 1.0 GHz, with ``core_clk`` at 1.0 GHz, the
+core out of reset, ``test_mode`` low and playback stopped, since the test
+takes the memories. It is started through ``BIST_CTRL`` and read through
+``BIST_STATUS``, as the Test notes for cascavel-rtg, Memory BIST, give
+the sequence. BIST destroys the memories' contents, so software loads the
+code memories and tables again afterwards, and AXI accesses to the
+memories end with SLVERR while it runs.
 
 Status
 ------
 
-No view has been delivered yet. Each release lists here what it delivers,
-what it lacks, and the sign-off verdict of each level.
+No view has been delivered yet. The layouts on the 51.84 um notch have not
+had a whole sign-off run since the GDS merge was mended (runs SO11 and
+SO12). Each release lists here what it delivers, what it lacks, and the
+sign-off verdict of each level.
+
+Figures that follow the layout
+------------------------------
+
+The outline, the copies' places, the pin maps of both levels, the bump
+pads, the layers, the clock tree figures, power and drop, and the figures
+of the notch come from the layouts and change when either level is laid
+out again. The generator refuses a log or a sign-off report older than
+the layout that it covers, and a top run older than the partition run
+whose power it counts. After a new layout:
+
+.. code-block:: sh
+
+   make route-top
+   make layout-checks-partition layout-checks-top
+   signoff run signoff/echo_partition.toml --only power,ir,drc -j 4 --out build/signoff/echo_partition
+   signoff run signoff/cascavel.toml --only power,ir -j 4 --out build/signoff/integ_top
+   make ir-check IR_LEVELS="build/signoff/echo_partition/ir build/signoff/integ_top/ir"
+   make integration-figures
+
+The top's power check counts each copy at the power of the partition's run
+in ``build/signoff/echo_partition``, and only when that run covered the
+partition's GDS, as its ``drc`` check does. Otherwise it counts the copies
+as nothing, the top's power and drop come out at its own logic's alone, and
+the generator refuses the top's run (run I1). After a full ``make
+signoff``, ``make integration-figures INTEGRATION_TOP_RUN=build/signoff/cascavel``
+reads its runs instead.

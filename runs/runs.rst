@@ -690,6 +690,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 25,962
      -
      - test_mode_repair_
+   * - I1
+     - echo_partition and cascavel at ``df9113f``
+     - power and drop by sign-off (SIGNOFF PARTIAL), partition DRC, layout checks passed
+     -
+     -
+     -
+     -
+     -
+     - 22,803 and 24,424
+     -
+     - integration_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -702,3 +713,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _outline: outline.rst
 .. _handoff: handoff.rst
 .. _test_mode_repair: test_mode_repair.rst
+.. _integration: integration.rst
