@@ -359,7 +359,9 @@ def read_signoff(folder, inputs):
         drops = level_drops(Path(folder) / "ir")
     except Unreadable as error:
         raise SystemExit(str(error))
-    return {"folder": str(folder), "verdict": data.get("verdict"), "checks": checks, "figures": figures, "drops": drops}
+    notes = data["checks"]["power"].get("notes", [])
+    return {"folder": str(folder), "verdict": data.get("verdict"), "checks": checks, "figures": figures, "drops": drops,
+            "notes": notes}
 
 
 def drop_limit(folder, name):
@@ -576,6 +578,11 @@ def main():
         raise SystemExit(f"{arguments.power[1]} gives {top_power['figures']['power_mw']:.1f} mW for the block, less than its "
                          f"four copies' {copies_power:.1f} mW, so it counted no partition power: run the partition's "
                          f"power, ir and drc checks into build/signoff/{PARTITION} and the top's after it")
+    counted = [float(value) for note in top_power["notes"]
+               for value in re.findall(rf"^each {PARTITION} counts with the (\S+) mW of its own run$", note)]
+    if counted != [round(partition_power["figures"]["power_mw"], 2)]:
+        raise SystemExit(f"{arguments.power[1]} counts the copies at {counted or 'no'} mW, not at the "
+                         f"{partition_power['figures']['power_mw']:.2f} mW of {arguments.power[0]}")
     limits = {PARTITION: partition_power, TOP: top_power}
     scale_peak = LOAD_SCALE * PEAK_OVER_WORKLOAD
     power_rows = []
