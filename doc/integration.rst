@@ -101,65 +101,8 @@ pin, so the top aims its pins at |expected_pin_arrival| after the block's
 and 10 ps among the four pins, so that the one clock latency in the
 partition's timing views serves all four copies.
 
-Resets and trigger
-------------------
-
-Each reset may be asserted at any time and on its own. Assertion is
-asynchronous and release is synchronised inside the block. A minimum length
-counts cycles of a running clock.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - minimum length
-     - note
-   * - ``core_rst_n``
-     - 16 ``core_clk`` cycles
-     - memory contents are kept, and a ``RUN`` that is still 1 starts a load at release
-   * - ``axi_rst_n``
-     - 8 ``axi_clk`` cycles
-     - stops playback, since ``RUN`` falls
-   * - ``trst_n``
-     - 20 ns, with ``tck`` running or stopped
-     - may be held low in mission mode, with ``tck`` stopped, which keeps the TAP in Test-Logic-Reset and the BIST start bit at 0
-
-In mission mode the three resets need no order among them. At power-up
-``test_mode`` must be settled first, and then ``core_rst_n`` and
-``axi_rst_n`` are held asserted for their minimum lengths with both clocks
-running. They may then be released in either order. The core side stays
-closed to AXI accesses until its reset has ended, and such accesses end
-with SLVERR meanwhile (Interface of cascavel-rtg, Resets).
-
-Changing test_mode
-~~~~~~~~~~~~~~~~~~
-
-``test_mode`` switches the clock multiplexer of the AXI registers, and a
-change can give those registers a clock edge of its own, with the clocks
-running or stopped. The chip must therefore keep to this sequence at
-power-up and at each entry to and exit from test mode:
-
-#. Assert ``core_rst_n`` and ``axi_rst_n``.
-#. Change ``test_mode``, and set ``core_clk`` to the rate of the new mode.
-#. Keep both resets asserted for their minimum lengths with the clocks
-   running, then release them.
-
-While ``test_mode`` is 1, ``core_clk`` must run at 100 MHz at most, since
-it then clocks the AXI registers. After test mode the block is as after
-power-up, except that the memories may have been written during scan
-capture and must be loaded again. The reasons are given in the
-Specification of cascavel-rtg, Changing test_mode.
-
-Trigger
-~~~~~~~
-
-``trigger`` is asynchronous. Each high and low level must last at least two
-core cycles (2 ns) so that the synchroniser sees it. The latency from the
-trigger pin to the first sample is 32 or 33 core cycles, and the test set
-subtracts it as range calibration.
-
 Port budgets
-------------
+~~~~~~~~~~~~
 
 The block keeps the inside share of each port's period and leaves the rest
 to the chip. The shares count from the mean clock arrival at the block's
@@ -218,6 +161,63 @@ so the block meets hold at its pins on its own.
 The ``func`` and ``bist`` figures are those of the Specification of
 cascavel-rtg, Top ports. The scan modes' shares stand in the top's
 ``shift`` and ``capture`` constraints and in its sign-off configuration.
+
+Resets and trigger
+------------------
+
+Each reset may be asserted at any time and on its own. Assertion is
+asynchronous and release is synchronised inside the block. A minimum length
+counts cycles of a running clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - note
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - memory contents are kept, and a ``RUN`` that is still 1 starts a load at release
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - stops playback, since ``RUN`` falls
+   * - ``trst_n``
+     - 20 ns, with ``tck`` running or stopped
+     - may be held low in mission mode, with ``tck`` stopped, which keeps the TAP in Test-Logic-Reset and the BIST start bit at 0
+
+In mission mode the three resets need no order among them. At power-up
+``test_mode`` must be settled first, and then ``core_rst_n`` and
+``axi_rst_n`` are held asserted for their minimum lengths with both clocks
+running. They may then be released in either order. The core side stays
+closed to AXI accesses until its reset has ended, and such accesses end
+with SLVERR meanwhile (Interface of cascavel-rtg, Resets).
+
+Changing test_mode
+~~~~~~~~~~~~~~~~~~
+
+``test_mode`` switches the clock multiplexer of the AXI registers, and a
+change can give those registers a clock edge of its own, with the clocks
+running or stopped. The chip must therefore keep to this sequence at
+power-up and at each entry to and exit from test mode:
+
+#. Assert ``core_rst_n`` and ``axi_rst_n``.
+#. Change ``test_mode``, and set ``core_clk`` to the rate of the new mode.
+#. Keep both resets asserted for their minimum lengths with the clocks
+   running, then release them.
+
+While ``test_mode`` is 1, ``core_clk`` must run at 100 MHz at most, since
+it then clocks the AXI registers. After test mode the block is as after
+power-up, except that the memories may have been written during scan
+capture and must be loaded again. The reasons are given in the
+Specification of cascavel-rtg, Changing test_mode.
+
+Trigger
+~~~~~~~
+
+``trigger`` is asynchronous. Each high and low level must last at least two
+core cycles (2 ns) so that the synchroniser sees it. The latency from the
+trigger pin to the first sample is 32 or 33 core cycles, and the test set
+subtracts it as range calibration.
 
 Supply and power
 ----------------
