@@ -23,6 +23,7 @@ include tools/tools.mk
 include flow/layout_checks.mk
 include flow/flat_timing.mk
 include flow/handoff.mk
+include flow/integration.mk
 include formal/formal.mk
 
 .PHONY: synth-partition synth-top equiv-partition equiv-top place-partition place-top early-partition early-top

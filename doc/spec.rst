@@ -814,8 +814,10 @@ die, so that no rail reaches the die edge and the supply pins stay on M6.
      - 53.9% at the floorplan, 55.0% after placement (run P4)
 
 The partition's die is its bounding box, and the notch holds no row, cell,
-signal wire or supply strap of the partition. Its routing blockage stands
-0.15 um off the notch edges, the pins' end-of-line keep-out. With the L as
+signal wire or supply strap of the partition beyond 0.15 um of its edges,
+where the routing blockage stands, the pins' end-of-line keep-out. Strap
+ends, wire ends and via enclosures reach up to 0.13 um past the edges
+(run P4). With the L as
 a polygonal die, the router took the die's notch for an obstruction at
 every pin on a notch edge (run P3). The partition's abstract leaves the notch open on
 every layer, so the top's wires reach the pins across it. Along the notch
