@@ -71,12 +71,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # beside the flow's own constraints.
 export FLOW_SDC = $(FLOW_DIR)/../constraints/cascavel/flow.sdc
 export SCAN_MODES_TCL = $(FLOW_DIR)/scan_modes.tcl
-# In shift and capture the test clock multiplexer clocks the AXI registers
-# about 45 ps after the core registers' mean, which the AXI inputs count
-# from, and global-route estimates read their input buffers up to 23 ps
-# slower than extraction at FF. Two of them missed hold by 1.1 ps with a
-# 20 ps margin (run TM3).
-export HOLD_SLACK_MARGIN = 30
+# The AXI inputs in shift and capture count from a core register's early
+# clock and are captured on the AXI registers' late one, which the 5% derate
+# over the whole tree sets about 24 ps apart at FF. The tree puts the AXI
+# registers within 5 ps of the core registers' mean, and those inputs kept
+# +11.1 ps at FF in shift with this margin (run AX2).
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
