@@ -701,6 +701,28 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 22,803 and 24,424
      -
      - integration_
+   * - AX1
+     - cascavel, TM5 rebuilt at ``107af8c``
+     - routing, layout check passes
+     - +74.0 (TM5)
+     - 0
+     - +13.8 (FF, shift, TM5)
+     -
+     - 0 router
+     - 25,962
+     -
+     - axi_clock_scan_
+   * - AX2
+     - cascavel, as AX1 with a 20 ps hold margin
+     - routing, sign-off slack and electrical pass
+     - +62.7
+     - 0
+     - +8.0 (FF, shift)
+     -
+     - 0 router
+     - 23,410
+     -
+     - axi_clock_scan_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -714,3 +736,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _handoff: handoff.rst
 .. _test_mode_repair: test_mode_repair.rst
 .. _integration: integration.rst
+.. _axi_clock_scan: axi_clock_scan.rst
