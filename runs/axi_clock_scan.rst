@@ -109,7 +109,10 @@ groups:
 
 Its worst AXI input in shift at FF, ``s_axi_awaddr[11]``, kept +11.1 ps
 with 37.0 ps between the reference register (222.1 ps, early) and the
-AXI register (259.1 ps, late). The worst hold path of the top is now a
+AXI register (259.1 ps, late). Without the derate these are 233.8 and
+246.8 ps, so with sign-off's extraction the AXI register still trails by
+about 13 ps, where the router's extraction gives about 2 ps. That
+difference was not looked into. The worst hold path of the top is now a
 scan input, ``scan_in[31]`` to ``u_param_engine.param_phase[1]``, at
 +8.0 ps in shift at FF.
 
