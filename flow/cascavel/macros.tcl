@@ -45,12 +45,15 @@ foreach {name place} $corners {
 # edges, where their abstracts give them exactly. The top's wires land on
 # the pins there on the pins' own layers, and the top's vias stay out of the
 # band, since a via beside a partition via of the pin's own net broke V4
-# spacing (SO7).
+# spacing (SO7). The partitions' via cuts also reach up to 0.024 um past
+# their notch edges, and a top via 0.024 um beyond one broke V4 spacing
+# again (SO14), so the band runs 0.2 um out into the notch too.
 source [file join [file dirname [info script]] partition_area.tcl]
 set tech [ord::get_db_tech]
 set band [expr {round(0.8 * $micron)}]
+set reach [expr {round(0.2 * $micron)}]
 foreach name [dict keys $corners] {
-    foreach area [notch_edge_strips [$block findInst $name] $band 0] {
+    foreach area [notch_edge_strips [$block findInst $name] $band $reach] {
         foreach layer {V2 V3 V4 V5} {
             odb::dbObstruction_create $block [$tech findLayer $layer] {*}$area
         }
