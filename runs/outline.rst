@@ -1,5 +1,5 @@
-Outline at RTL freeze (runs P4, N11, SO11 and SO12)
-===================================================
+Outline at RTL freeze (runs P4 to P5, N11 to N13, SO11 to SO15)
+===============================================================
 
 The top of run N10 kept the first estimate of the notch, 43.2 um, although
 the specification's sizing rule gives 51.84 um for the synthesized top
@@ -85,3 +85,65 @@ sum wires against the trigger latency and the bump array through the
 routed N11 and P4 layouts, and found six faults, none in the layout: stale
 figures in the integration notes and the specification, the floorplan
 check's notch clearance, and the top's outline report. Each is fixed.
+
+Final runs
+----------
+
+The flow then gained the chain leaves of the partition's tree (runs C1 to
+C9), the repair in the scan modes (TM0 to TM5), timing views from
+OpenROAD's extraction (H1) and the fix of the clutter generator's gate
+(M7), and both levels were laid out and signed off again with
+``--record``.
+
+- P5 and SO13: the partition, SIGNOFF PASS, every check of the command
+  passing. Setup +49.8 ps at SS, hold +17.1 ps at FF, drop 0.20% on VDD
+  and 0.22% on VSS.
+- N12 and SO14: the top with the 20 ps hold margin of run AX2. Sign-off's
+  DRC found three V4 spacing faults where a top via stood 0.06 um into a
+  notch beside a partition via whose cut reaches 0.024 um past the notch
+  edge::
+
+    fail rule/V4.S.1-2-3: 3 of 'Min. spacing between V4 : 33nm' at (70.57, 60.52) in cascavel, (73.16, 172.74) in cascavel, (173.92, 60.52) in cascavel; stock blocks have none
+
+  The top's via keep-out along the notch edges, 0.8 um into the L, now
+  runs 0.2 um out into the notch as well. No top via of V2 to V5 stands
+  within 0.2 um of a partition's notch edge on N13. A first run of the top
+  with the 30 ps margin of TM5 was stopped when AX2 showed that 20 ps
+  suffice.
+- N13 and SO15: the top, SIGNOFF OPEN on the placement and macro checks
+  alone, both faults of the command (``signoff/pending``), with 730 and
+  52,694 overlaps against the partitions' bounding boxes. Setup +66.1 ps
+  at SS, hold +12.6 ps at FF, drop 1.45% on VDD and 1.14% on VSS. DRC
+  passed on its 120 windows and LVS on the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SO10 (43.2 um notch)
+     - SO13 and SO15 (51.84 um notch)
+   * - partition setup and hold
+     - +34.5 and +18.1 ps
+     - +49.8 and +17.1 ps
+   * - top setup and hold
+     - +66.4 and +16.8 ps
+     - +66.1 and +12.6 ps
+   * - flat timing, setup and hold
+     - +25.1 and +16.2 ps
+     - +39.3 and +13.2 ps
+   * - drop at 1.25 x peak, VDD and VSS
+     - 1.86% and 1.95%
+     - 2.06% and 1.71%
+   * - top logic cells
+     - 24,621
+     - 23,421, 2,744 of them hold buffers
+   * - partition logic cells
+     - 24,269
+     - 22,844, 1,135 of them hold buffers
+   * - top cells outside the central square
+     - 17% of the cell area
+     - none
+
+Flat timing, the floorplan and layout checks, the drop check, and the scan
+shift, reset, BIST-through-TAP and test-mode simulations with their broken
+copies, and the mutant proofs all passed on P5 and N13.

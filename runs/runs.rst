@@ -723,6 +723,39 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 23,410
      -
      - axi_clock_scan_
+   * - P5, SO13
+     - echo_partition, 51.84 um notch, chain leaves, scan-mode repair
+     - sign-off, SIGNOFF PASS
+     - +49.8
+     - 0
+     - +17.1 (FF)
+     -
+     - 0
+     - 22,844
+     - 3,856
+     - outline_
+   * - N12, SO14
+     - cascavel, scan-mode repair at a 20 ps hold margin
+     - sign-off, failed (drc, three V4 spacing faults at the notch edges)
+     - +62.7
+     - 0
+     - +8.0 (FF)
+     -
+     - 3 (sign-off)
+     - 23,410
+     -
+     - outline_
+   * - N13, SO15
+     - cascavel, top vias 0.2 um out of the notch edges
+     - sign-off, SIGNOFF OPEN (placement and macros, faults of the command)
+     - +66.1
+     - 0
+     - +12.6 (FF)
+     -
+     - 0
+     - 23,421
+     - 3,659
+     - outline_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
