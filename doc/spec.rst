@@ -764,12 +764,12 @@ of the 8 top chains. ``M_t = 16.72 x 42.0 + 8.36 x 42.0 + 16.72 x 84.0 =
 
    * - size
      - value
-   * - top cell area ``A_t``, 18,501 cells at synthesis
-     - 3,225 um2
+   * - top cell area ``A_t``, 18,541 cells at synthesis
+     - 3,226 um2
    * - top memory area ``M_t``
      - 2,458 um2
    * - square side needed, ``sqrt((A_t + M_t) / 0.54)``
-     - 102.58 um
+     - 102.60 um
    * - notch ``N``
      - 51.84 um (43.2 um would leave a 95.04 um square, 63% full)
    * - central square ``2N + w``
@@ -866,8 +866,8 @@ tracks, and the channels are 8.616 um.
      - 247.104 x 233.28 um, 57,644 um2
    * - central square
      - 112.32 um on a side (112.296 um as placed), 12,616 um2
-   * - top cells after routing (run N11)
-     - 23,516 cells, 3,663 um2, with the memories 48% of the square
+   * - top cells after routing (run N13)
+     - 23,421 logic cells, 3,659 um2, with the memories 48.5% of the square
 
 The placer, the legalizer and the grid builder take a hardened block as its
 bounding box, and the tap placement leaves out taps beside it (run N10).

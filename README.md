@@ -12,53 +12,51 @@ March C- memory BIST on all 15 macros and an IEEE 1149.1 TAP are built in.
 
 ![cascavel routed](doc/images/cascavel_routed.png)
 
-*The routed block (run N10): the four mirrored partitions at the corners,
-the top's logic and three memories in the central square that their
-notches and the channels' crossing form, the M7 to M9 grid with its bump
-pads over all. Made by `flow/picture.tcl` (`save_image`) from
+*The routed block (run N13): the four mirrored L-shaped partitions at the
+corners, the top's logic and three memories in the central square that
+their 51.84 um notches and the channels' crossing form, the M7 to M9 grid
+with its bump pads over all. Made by `flow/picture.tcl` (`save_image`) from
 `build/flow/cascavel/final.def`, reduced to 800 pixels.
-`doc/images/echo_partition_routed.png` shows the routed partition (run R6)
+`doc/images/echo_partition_routed.png` shows the routed partition (run P5)
 the same way.*
 
-**Status: not signed off.** The partition gives SIGNOFF PASS (run SO6).
-The top gives SIGNOFF OPEN (run SO10) on two items alone, both listed in
+**Status: not signed off.** The partition gives SIGNOFF PASS (run SO13).
+The top gives SIGNOFF OPEN (run SO15) on two items alone, both listed in
 `signoff/pending` as faults of the sign-off command: its placement and
 macro checks read a hardened partition as its bounding box, so every top
 cell and memory in a partition's notch counts as an overlap. The
 project's floorplan check stands in for them on the placed and the routed
 top. Every other check of the command, and every project check of what
 the command does not measure, passes.
-A `make signoff` from a clean clone of `e471f69` (55 minutes) rebuilt both
-levels from their RTL, with final DEFs and netlists byte-identical to those
-of SO6 and SO10, gave the same two verdicts and passed every project step.
 
 ## Targets
 
-Figures come from the runs named in each row. The partition's are at
-commit `88e2a81`, and its layout rebuilt at `aec1ed1` is byte-identical.
-The top's are at commit `3b9cf77`. Later commits change documents and
-comments, and drop the run-time OVERLAP outline, which the stand-ins made
-needless. The top rebuilt at `7cc97de` has a byte-identical final DEF,
-netlist and views.
-Runs are recorded in [runs/](runs/runs.rst), and the sign-off figures in
+Both levels stand on the outline that the specification's sizing rule
+gives for the synthesized RTL: a 51.84 um notch, a 119.232 x 112.32 um
+partition and a 247.104 x 233.28 um die. Figures come from the runs named
+in each row, made at commit `5d68918` (the partition's layout has not
+changed since commit `107af8c`, where run SO13 was made). Runs are
+recorded in [runs/](runs/runs.rst), and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, SS, extracted | no negative slack | partition +34.5 ps, top +66.4 ps, flat +25.1 ps | SO6, SO10, flat timing |
-| hold, every mode, FF, extracted | no negative slack | partition +18.1 ps, top +16.8 ps, flat +16.2 ps | SO6, SO10, flat timing |
-| SLVT share | at most 35% per level | partition 4.7%, top 4.0% | layout checks on R6, N10 |
-| static IR drop at 1.25 x peak power | 3% per rail over both levels | VDD 1.86%, VSS 1.95% (0.21% + 1.28% on VDD and 0.20% + 1.36% on VSS at workload power, against 0.6% and 1.8%) | SO6, SO10, `make ir-check` |
-| scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops, top 8 x 540 to 541; every chain shifts in final-netlist simulation | R6, N10, `make scan-shift-partition scan-shift-top` |
-| lockup latches | at every domain change and partition chain end | 6 per partition, 4 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | R6, N10 |
-| March C- BIST through the TAP | within 20,000 core cycles in final-netlist simulation | 7,351 cycles, no fail, on both levels' final netlists | SO6 and SO10 gatesim, `+test=bist` |
+| setup, every mode, SS, extracted | no negative slack | partition +49.8 ps, top +66.1 ps, flat +39.3 ps | SO13, SO15, flat timing |
+| hold, every mode, FF, extracted | no negative slack | partition +17.1 ps, top +12.6 ps, flat +13.2 ps | SO13, SO15, flat timing |
+| SLVT share | at most 35% per level | partition 4.8%, top 3.7% | layout checks on P5, N13 |
+| static IR drop at 1.25 x peak power | 3% per rail over both levels | VDD 2.06%, VSS 1.71% (0.20% + 1.45% on VDD and 0.22% + 1.14% on VSS at workload power, against 0.6% and 1.8%) | SO13, SO15, `make ir-check` |
+| scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops, top 8 x 540 to 541; every chain shifts in final-netlist simulation | P5, N13, `make scan-shift-partition scan-shift-top` |
+| lockup latches | at every domain change and partition chain end | 6 per partition, 4 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | P5, N13 |
+| March C- BIST through the TAP | within 20,000 core cycles in final-netlist simulation | 7,351 cycles in sign-off's gate-level bench; 3,620 cycles for the tester's TAP sequence on both final netlists together | SO13, SO15, `make bist-tap` |
 | no unknown control output after reset | four-state, playback off and on | none unknown at either level | `make reset-check-partition reset-check-top` |
-| trigger latency | at most 40 core cycles | 33 from the trigger pin (32 from the sampling edge) | SO10 bench `+test=workload` |
-| trigger latency spread | at most 1 cycle | 0 | SO10 bench `+test=latency` |
-| cycles per sample within a pulse | exactly 8 | 8 | SO10 bench `+test=workload` |
-| partition utilization | 54% of the L at the start | 54.8% after placement | P2 |
-| channels between partitions | at most 10 um | 8.616 um, the top's logic and memories in the central square | N10, floorplan check |
-| cells per partition and in the top | 24,000 and 16,000 planned | 19,942 and 18,501 at synthesis; 24,269 and 24,621 placed and routed | SO6, SO10, layout checks |
+| trigger latency | at most 40 core cycles | 33 from the trigger pin (32 from the sampling edge) | SO15 bench `+test=workload` |
+| trigger latency spread | at most 1 cycle | 0 | SO15 bench `+test=latency` |
+| cycles per sample within a pulse | exactly 8 | 8 | SO15 bench `+test=workload` |
+| partition utilization | 54% of the L at the start | 53.9% at the floorplan, 55.0% after placement | P5, floorplan check |
+| channels between partitions | at most 10 um | 8.616 um; every top cell and memory in the central square | N13, floorplan check |
+| die area (goals) | partition 13,600 um2, top 58,500 um2 | 13,392 and 57,644 um2 | SO13, SO15 |
+| clock trees (specification's targets) | register spread 25 ps, partition pins 10 ps, partition registers within 20 ps of the top's, AXI with core 25 ps | partition 19.8 ps; top 16.5 ps, pins 8.6 ps, +11.5 ps, 16.5 ps | layout checks on P5, N13 |
+| cells per partition and in the top | 24,000 and 16,000 planned | 19,942 and 18,541 at synthesis; 22,844 and 23,421 logic cells placed and routed | SO13, SO15, layout checks |
 
 Figures that involve the SRAMs are estimates, because the kit's memories
 have typical timing only (10% derate) and their power is the specification's
@@ -67,26 +65,31 @@ allowance.
 ## What is open
 
 - Sign-off's placement and macro checks at the top (`signoff/pending`,
-  faults of the command). They read the delivered abstract, which has no
-  L outline, with the kit's technology LEF, which has no OVERLAP layer to
-  give one, so each partition counts as its bounding box and the top's
-  cells and memories in the notches as overlaps (858 and 35,179 in SO10).
-  `scripts/check_floorplan.tcl` (`make floorplan-checks`) stands in: no top
-  cell or memory reaches into a partition's L, and the legality check
-  passes with each partition placed as the square at the outer corner of
-  its L, as the flow places it
-  ([runs/top_notch.rst](runs/top_notch.rst)).
-- The notch is 43.2 um, below the 51.84 um that the specification's sizing
-  rule gives for the synthesized top, so 17% of the top's cell area stands
-  in the east and west channel arms (part of the clutter generator east,
-  parts of the parameter engine, the AXI slave, the BIST control and the
-  TAP west). A larger notch grows the
-  partition and the die by one grid step each.
+  faults of the command). The macro check compares bounding boxes, and the
+  placement check runs its legality check on a database in which the
+  partition's master is its bounding box, so every top cell and memory in
+  a notch counts as an overlap (730 and 52,694 in
+  SO15). `scripts/check_floorplan.tcl` (`make floorplan-checks`) stands in:
+  every top cell and memory stands in the central square, none reaches
+  into a partition's L, and the legality check passes with each partition
+  placed as the rectangle at the outer corner of its L, as the flow places
+  it ([runs/outline.rst](runs/outline.rst)).
 - The partition's die is its bounding box, and its L is made by keeping
   the notch free of rows, cells and wires. With the L as a polygonal die
   (run P3), the router counted the die's notch as an obstruction against
   the 300 pins on the notch edges, 600 faults that no wire mends
   ([runs/partition_die.rst](runs/partition_die.rst)).
+- Hold buffers. Leaves formed from the scan chains took the partition's
+  buffers after the tree from 2,460 to 1,046 (runs C4 and C6), but the
+  same leaves at the top broke the clock-tree targets, so the top keeps the
+  tree builder's own leaves and 2,733 hold buffers in its final netlist
+  ([runs/clock_trees.rst](runs/clock_trees.rst),
+  [runs/axi_clock_scan.rst](runs/axi_clock_scan.rst)).
+- The least hold slack at the top is +8.0 ps at FF in shift (`scan_in[31]`),
+  held by the common 20 ps repair margin alone. Under sign-off's
+  extraction the AXI registers trail the core registers' mean by about
+  13 ps at FF in shift, against about 2 ps under the router's own
+  extraction; the difference was not traced.
 - The block holds 96 targets and 15 macros (`LANES = 3`, chosen for the
   planned partition size), where the headline figures speak of 64 and 11.
 
@@ -96,12 +99,13 @@ allowance.
 |---|---|
 | `rtl/` | the RTL, one module per file; `cascavel_pkg.sv` sets `LANES` |
 | `models/` | our simulation models of the kit's memories (a write replaces the word) |
-| `tb/` | the self-checking top-level bench, eleven runs |
+| `tb/` | the self-checking top-level bench with its eleven runs, and the scan shift, reset, BIST and test-mode benches |
 | `model/`, `tests/` | the bit-exact reference model, its tests and the vectors that it writes (`tests/cases/`) |
+| `formal/` | the proofs that the partition's mutant survivors change no output of the top |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`, `bist`) |
-| `flow/` | floorplan, pin, macro, power-grid, scan and check scripts, by level |
+| `flow/` | floorplan, pin, macro, power-grid, scan, repair, hand-off and check scripts, by level |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `doc/` | specification, interface, design review, integration and [test](doc/test.rst) notes |
+| `doc/` | specification, interface, design review, [integration](doc/integration.rst) and [test](doc/test.rst) notes, with the tables generated from the layouts in `doc/generated/` |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tools/` | which tool runs each step, their versions and their own scripts |
 
@@ -115,9 +119,10 @@ the tools named in [tools/README.rst](tools/README.rst), and the machine's
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command |
 | `make ci` | the same without the installs: model tests, bench with coverage and mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing and the floorplan, layout, drop, scan shift and reset checks, with broken netlist copies on which the scan and reset checks must fail |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain order and bump list of both levels in `build/handoff`, with a manifest of the run and commit |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing, the floorplan, layout (clock-tree targets, SLVT) and drop checks, the scan shift, reset, BIST-through-TAP and test-mode simulations, each with a broken copy that must fail, and the mutant proofs |
+| `make handoff RUN=NAME` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain order and bump list of both levels in `build/handoff`, with a manifest of the run and commit |
 | `make handoff-check` | each hand-off SDC read alone in OpenSTA against sign-off's slack, and the partition's Liberty against flat timing ([runs/handoff.rst](runs/handoff.rst)) |
+| `make test-figures integration-figures` | the layout's tables in the test and integration notes, from the final layouts and the sign-off runs |
 | `make synth-partition synth-top` | synthesis of both levels |
 | `make route-partition route-top` | both levels to GDS and timing views |
 | `python3 model/gen_cases.py` | writes the bench's vectors again |
