@@ -222,11 +222,39 @@ slew and load, and the clock reconvergence credit inside a copy is not
 kept. The check allows 3 ps (``HANDOFF_FLAT_TOLERANCE_PS``). Flat timing
 itself passed in all eight sessions with every loaded net annotated.
 
-Note that sign-off's top run (SO10, and the ``ho_cascavel`` run here) reads
-the flow's views, so its boundary hold figures are up to 5.6 ps optimistic.
-The top's worst paths do not cross the boundary, and flat timing of the
-same layout passes, so no figure changes. Writing the flow's views from
-OpenROAD's extraction would remove the difference at its source.
+Note that sign-off's top run (SO10, and the ``ho_cascavel`` run here) read
+the flow's views of that time, so its boundary hold figures were up to
+5.6 ps optimistic. The top's worst paths did not cross the boundary, and
+flat timing of the same layout passed, so no figure changed. The flow now
+writes its views from OpenROAD's extraction (run H2).
+
+Run H2, on the final layouts
+----------------------------
+
+H2 built the hand-off from the layouts of runs P5 and N13 at commit
+``907e9f3`` (``make handoff RUN=N13``; the manifest reads ``tree clean``)
+and ran ``make handoff-check`` on it. The partition's timing views are now
+the flow's own, timed with OpenROAD's extraction, so the views that
+sign-off reads and the hand-off's agree.
+
+- The Liberty check passed. The top timed with the partition's views came
+  within 1.9 ps of flat timing in every mode at SS and FF (largest
+  difference +1.89 ps in setup in shift and capture at SS).
+- The SDC check failed on two of 48 rows, hold at the typical corner in
+  shift and capture at the top, where the hand-off SDC alone gives
+  23.99 ps and sign-off 25.13 ps, 1.14 ps apart against the 1 ps that the
+  check allows::
+
+    cascavel        shift           typical         hold                     25.13         23.99    -1.14 FAIL
+
+  Sign-off picks the reference register of the port delays at each corner,
+  while the hand-off SDC names one register, chosen at the slow and fast
+  corners, for all three. At TT that register is not the one nearest the
+  mean, and the scan inputs' hold reads 1.14 ps lower. The hand-off SDC is
+  the pessimistic side, and the slow and fast rows, which sign-off judges,
+  agree within 0.4 ps. The miss stays listed until the SDC carries a
+  reference per corner or the typical corner's reference is chosen as
+  sign-off chooses it; the tolerance was not changed.
 
 What was not checked
 --------------------

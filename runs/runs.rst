@@ -756,6 +756,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 23,421
      - 3,659
      - outline_
+   * - H2
+     - echo_partition and cascavel, hand-off of P5 and N13 at ``907e9f3``
+     - hand-off check, Liberty passed, SDC failed on 2 of 48 rows (TT hold in shift and capture, 1.14 ps against 1 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst

@@ -90,6 +90,13 @@ allowance.
   extraction the AXI registers trail the core registers' mean by about
   13 ps at FF in shift, against about 2 ps under the router's own
   extraction; the difference was not traced.
+- The hand-off check (run H2) fails on two of its 48 SDC rows: at the
+  typical corner the top's hold in shift and capture reads 23.99 ps with
+  the hand-off SDC alone and 25.13 ps in sign-off, 1.14 ps apart against
+  the 1 ps allowed, because the SDC names one reference register for the
+  port delays at all corners. The Liberty check passes within 1.9 ps of
+  flat timing ([runs/handoff.rst](runs/handoff.rst)). No release has
+  been made.
 - The block holds 96 targets and 15 macros (`LANES = 3`, chosen for the
   planned partition size), where the headline figures speak of 64 and 11.
 
