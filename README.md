@@ -28,6 +28,10 @@ cell and memory in a partition's notch counts as an overlap. The
 project's floorplan check stands in for them on the placed and the routed
 top. Every other check of the command, and every project check of what
 the command does not measure, passes.
+A `make signoff` from a clean clone of `907e9f3` (70 minutes) rebuilt both
+levels from their RTL, with final DEFs and netlists byte-identical to those
+of SO13 and SO15, gave the same two verdicts with the recorded figures
+matched, and passed every project step.
 
 ## Targets
 
