@@ -7,7 +7,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture bist
 RUN ?= unnamed
 
-HELPER_PATTERN := ^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff
+UNRESOLVED_PATTERN := ^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff
 
 final_database = build/flow/$(1)/results/asap7/$(1)/base/6_final.odb
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _supply.v \
@@ -68,7 +68,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: buil
 # CONSTRAINTS
 # Each mode's SDC is written from the final database, where the port budgets
 # take their reference registers. The file must read without the flow's
-# helper, so a source or a call of it left in fails.
+# port-delay procedure, so a source line or a call of it left in fails.
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(foreach corner,slow fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
 		$(if $(filter cascavel,$(1)),$(foreach corner,slow fast,$(HANDOFF)/echo_partition/echo_partition_$(corner).lib)) \
 		flow/handoff_sdc.tcl scripts/kit_liberty.tcl $(wildcard constraints/$(1)/*.sdc)
@@ -76,8 +76,8 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(foreach corner,slow fast,$(HANDOFF)/$(1)/$(1)_$(co
 	DATABASE=$(call final_database,$(1)) DESIGN=$(1) MODE=$$* SPEF_PREFIX=$(HANDOFF)/$(1)/$(1) \
 	    PARTITION_VIEWS=$(HANDOFF)/echo_partition WORK=$(HANDOFF_WORK)/$(1)/$$* SDC_OUT=$$@.tmp FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD_EXE) -exit -no_init -threads 4 flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$*/sdc.log 2>&1
-	@if grep -nE "$(HELPER_PATTERN)" $$@.tmp; then \
-	    echo "$$@: the SDC still sources or calls the helper"; exit 1; fi
+	@if grep -nE "$(UNRESOLVED_PATTERN)" $$@.tmp; then \
+	    echo "$$@: the SDC still sources a file or calls the port-delay procedure"; exit 1; fi
 	@grep -c "reference_pin" $$@.tmp | sed 's|^|$$@: port delays at a reference register: |'
 	mv $$@.tmp $$@
 endef
@@ -198,5 +198,5 @@ handoff-check-broken: $(call handoff_views,echo_partition) build/signoff/ho_echo
 	    status=$$?; cat $(HANDOFF_BROKEN)/summary.txt; \
 	    [ $$status -ne 0 ] && grep -qE "^echo_partition +func +slow +setup .*FAIL$$" $(HANDOFF_BROKEN)/summary.txt
 	@echo "the comparison failed on the broken SDC, as it must"
-	grep -nE "$(HELPER_PATTERN)" constraints/echo_partition/func.sdc constraints/echo_partition/ports.sdc
-	@echo "the helper check finds the flow's own constraints, as it must"
+	grep -nE "$(UNRESOLVED_PATTERN)" constraints/echo_partition/func.sdc constraints/echo_partition/ports.sdc
+	@echo "the unresolved-constraint check finds the flow's own constraints, as it must"

@@ -60,13 +60,13 @@ slack (``tools/README.rst``), so it is not handed off.
 Constraints
 -----------
 
-The flow's SDC set the port delays with the helper ``at_mean_arrival``,
+The flow's SDC set the port delays with the procedure ``at_mean_arrival``,
 which picks the register nearest the mean clock arrival once the tree is
 built. Each hand-off SDC is written by ``write_sdc`` from the final
 database, with the slow and fast extraction and views loaded, after the
 mode's SDC has been read. The port delays then name their reference
 register directly (``-reference_pin``), which holds at every corner. The
-rule fails on any ``source`` line, helper call or ``/opt/signoff`` path
+rule fails on any ``source`` line, call of that procedure or ``/opt/signoff`` path
 left in the file, and it takes the slow library's name off
 ``set_driving_cell`` so that the file serves every corner.
 
@@ -152,7 +152,7 @@ must:
    echo_partition  func            slow            hold                     41.87         41.87         +0.00
    HANDOFF SDC FAIL
 
-The same target runs the helper pattern over the flow's own partition SDC,
+The same target runs that pattern over the flow's own partition SDC,
 where it finds the ``source`` lines and the ``at_mean_arrival`` calls.
 
 Liberty against flat timing
