@@ -62,9 +62,10 @@ route-top: synth-top route-partition
 # TEST FIGURES
 # The test notes take their chain table, the cells off the chains and the
 # test results from the layouts. They are written again after every layout,
-# once the scan shift, BIST and gate-level sign-off runs have been made on it.
-GATESIM_PARTITION ?= build/signoff/gatesim-partition
-GATESIM_TOP ?= build/signoff/gatesim-top
+# once the scan shift and BIST runs and the whole sign-off runs, which hold
+# the gate-level bench, have been made on it.
+GATESIM_PARTITION ?= build/signoff/echo_partition
+GATESIM_TOP ?= build/signoff/cascavel
 .PHONY: test-figures
 test-figures:
 	python3 scripts/test_figures.py --gatesim $(GATESIM_PARTITION) $(GATESIM_TOP) --out doc/generated

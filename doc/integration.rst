@@ -18,11 +18,9 @@ into ``doc/generated/``, and included here. Each generated file names the
 files that it was made from, and the text below names the run. They must
 be made again after every layout (see `Figures that follow the layout`_).
 
-The figures here are those of run I1: both levels laid out at
-``df9113f``, whose layout check figures equal those of run C9, the layout
-checks of those layouts, and the sign-off runs
-``build/signoff/echo_partition`` (power, drop and DRC) and
-``build/signoff/integ_top`` (power and drop).
+The figures here are those of the final layouts, runs P5 and N13 at
+``5d68918``, their layout checks, and the sign-off runs SO13
+(``build/signoff/echo_partition``) and SO15 (``build/signoff/cascavel``).
 
 Outline and pins
 ----------------
@@ -83,7 +81,7 @@ Clock trees
 The layout check measures each level's trees on its extracted final layout
 at SS in the functional mode, against the targets of the Specification of
 cascavel-rtg, Clock trees. The table is written from its logs
-(``build/layout_checks``, run I1). Arrivals are taken midway between early
+(``build/layout_checks``, runs P5 and N13). Arrivals are taken midway between early
 and late and count from the level's own clock port.
 
 .. include:: generated/integration_clocks.inc
@@ -458,17 +456,15 @@ whose power it counts. After a new layout:
 
 .. code-block:: sh
 
-   make route-top
-   make layout-checks-partition layout-checks-top
-   signoff run signoff/echo_partition.toml --only power,ir,drc -j 4 --out build/signoff/echo_partition
-   signoff run signoff/cascavel.toml --only power,ir -j 4 --out build/signoff/integ_top
-   make ir-check IR_LEVELS="build/signoff/echo_partition/ir build/signoff/integ_top/ir"
+   make signoff
    make integration-figures
 
 The top's power check counts each copy at the power of the partition's run
 in ``build/signoff/echo_partition``, and only when that run covered the
 partition's GDS, as its ``drc`` check does. Otherwise it counts the copies
 as nothing, the top's power and drop come out at its own logic's alone, and
-the generator refuses the top's run (run I1). After a full ``make
-signoff``, ``make integration-figures INTEGRATION_TOP_RUN=build/signoff/cascavel``
-reads its runs instead.
+the generator refuses the top's run (run I1). A shorter set of runs may
+stand in for ``make signoff``: the layout checks, the partition with
+``--only power,ir,drc`` into ``build/signoff/echo_partition``, and the top
+with ``--only power,ir`` into a folder that ``INTEGRATION_TOP_RUN``
+names.

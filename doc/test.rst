@@ -543,15 +543,12 @@ netlists that it covers. After a new layout:
 
 .. code-block:: sh
 
-   make route-top
-   make scan-shift-partition scan-shift-top scan-shift-broken-partition
-   make bist-tap bist-tap-broken
-   signoff run signoff/echo_partition.toml --only gatesim -j 4 --out build/signoff/gatesim-partition
-   signoff run signoff/cascavel.toml --only gatesim -j 4 --out build/signoff/gatesim-top
+   make signoff
    make test-figures
 
-After a full ``make signoff``, ``make test-figures
-GATESIM_PARTITION=build/signoff/echo_partition GATESIM_TOP=build/signoff/cascavel``
-reads its logs instead. The text gives the sequence and the wait, which
+``make test-figures`` reads the gate-level bench from the whole sign-off
+runs in ``build/signoff/echo_partition`` and ``build/signoff/cascavel``.
+Runs of the ``gatesim`` group alone may stand in, named by
+``GATESIM_PARTITION`` and ``GATESIM_TOP``. The text gives the sequence and the wait, which
 follow from the RTL, and every number that depends on the layout only
 through the generated values.

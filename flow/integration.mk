@@ -2,11 +2,11 @@
 # The integration notes take their pin maps, layers, bumps, clock figures,
 # power and drop from the final layouts, the layout checks' logs and a
 # sign-off run of each level with its power and drop. They are written again
-# after every layout, once those have been made on it. The top's power check
-# counts the partition copies only at the power of a partition run in
-# build/signoff/echo_partition that covered its GDS, so that run goes there.
+# after every layout, from the whole sign-off runs that make signoff leaves.
+# The top's power check counts the partition copies only at the power of a
+# partition run in build/signoff/echo_partition that covered its GDS.
 INTEGRATION_PARTITION_RUN ?= build/signoff/echo_partition
-INTEGRATION_TOP_RUN ?= build/signoff/integ_top
+INTEGRATION_TOP_RUN ?= build/signoff/cascavel
 .PHONY: integration-figures
 integration-figures:
 	python3 scripts/integration_figures.py --flow build/flow --layout-checks build/layout_checks \

@@ -244,7 +244,7 @@ def main():
     parser.add_argument("--scan-shift", default="build/scan_shift")
     parser.add_argument("--bist-tap", default="build/bist_tap/final/sim.log")
     parser.add_argument("--gatesim", nargs=2, metavar=("PARTITION", "TOP"),
-                        default=["build/signoff/gatesim-partition", "build/signoff/gatesim-top"])
+                        default=["build/signoff/echo_partition", "build/signoff/cascavel"])
     parser.add_argument("--out", default="doc/generated")
     arguments = parser.parse_args()
 
