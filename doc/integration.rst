@@ -373,15 +373,16 @@ SHA-256.
    * - SPEF
      - parasitics of the final layout for each of the three corners, extracted as for sign-off; ASAP7 has one set of extraction rules, so the three files are equal
    * - SDC
-     - one file for each mode, ``func``, ``bist``, ``shift`` and ``capture``, which reads alone
+     - one file for each mode (``func``, ``bist``, ``shift`` and ``capture``) and corner, which reads alone
    * - test
      - each level's chain order file and the bump list
 
 The flow's constraints place each port budget against the mean clock
 arrival at the block's registers. In the delivered SDC this is resolved:
-every port delay names the register nearest that mean
-(``-reference_pin``), so the budget follows the clock tree at every corner
-with no script of ours. The SDC names instances of the delivered netlist
+every port delay names the register nearest that mean at the file's
+corner (``-reference_pin``), so the budget follows the clock tree with no
+script of ours. The nearest register differs between corners, so each
+corner has its own file. The SDC names instances of the delivered netlist
 and is written again with every layout. Clocks are propagated, and the
 timer must use on-chip variation analysis with recovery, removal and clock gating
 checks, as sign-off does. Read alone in OpenSTA with the delivered netlist,

@@ -12,7 +12,7 @@ UNRESOLVED_PATTERN := ^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_arri
 final_database = build/flow/$(1)/results/asap7/$(1)/base/6_final.odb
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _supply.v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(HANDOFF)/$(1)/scan_chains.tsv
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc))) $(HANDOFF)/$(1)/scan_chains.tsv
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF)/cascavel/bumps.csv
 
 # RUN names the hand-off in its MANIFEST (make handoff RUN=H1).
@@ -66,16 +66,19 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: buil
 	grep -h "RCX-0045" $(HANDOFF_WORK)/$(1)/extract.log
 
 # CONSTRAINTS
-# Each mode's SDC is written from the final database, where the port budgets
-# take their reference registers. The file must read without the flow's
+# Each mode's SDC is written for each corner from the final DEF, where the
+# port budgets take their reference registers. OpenROAD writes it, as
+# sign-off reads the constraints there, and the router's session picked
+# other registers (run H3). The file must read without the flow's
 # port-delay procedure, so a source line or a call of it left in fails.
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(foreach corner,slow fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-		$(if $(filter cascavel,$(1)),$(foreach corner,slow fast,$(HANDOFF)/echo_partition/echo_partition_$(corner).lib)) \
+$(HANDOFF)/$(1)/$(1)_%.sdc: build/flow/$(1)/final.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+		$(if $(filter cascavel,$(1)),$(HANDOFF)/echo_partition/echo_partition.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/echo_partition/echo_partition_$(corner).lib)) \
 		flow/handoff_sdc.tcl scripts/kit_liberty.tcl $(wildcard constraints/$(1)/*.sdc)
 	@mkdir -p $(HANDOFF_WORK)/$(1)/$$*
-	DATABASE=$(call final_database,$(1)) DESIGN=$(1) MODE=$$* SPEF_PREFIX=$(HANDOFF)/$(1)/$(1) \
+	session=$$*; \
+	DEF=build/flow/$(1)/final.def DESIGN=$(1) MODE=$$$${session%_*} CORNER=$$$${session#*_} SPEF_PREFIX=$(HANDOFF)/$(1)/$(1) \
 	    PARTITION_VIEWS=$(HANDOFF)/echo_partition WORK=$(HANDOFF_WORK)/$(1)/$$* SDC_OUT=$$@.tmp FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD_EXE) -exit -no_init -threads 4 flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$*/sdc.log 2>&1
+	    openroad -exit -no_init -no_splash -threads 4 flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$*/sdc.log 2>&1
 	@if grep -nE "$(UNRESOLVED_PATTERN)" $$@.tmp; then \
 	    echo "$$@: the SDC still sources a file or calls the port-delay procedure"; exit 1; fi
 	@grep -c "reference_pin" $$@.tmp | sed 's|^|$$@: port delays at a reference register: |'
@@ -180,18 +183,18 @@ handoff-liberty-check: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fas
 	    status=$$?; cat $(HANDOFF_CHECK)/liberty_summary.txt; exit $$status
 
 # BROKEN CONSTRAINTS
-# The comparison on a copy of the hand-off whose partition func SDC has a
-# core clock of 1.1 ns. This target passes only when the comparison fails
+# The comparison on a copy of the hand-off whose partition func SDC at the
+# slow corner has a core clock of 1.1 ns. This target passes only when the comparison fails
 # on that mode's setup slack.
 HANDOFF_BROKEN := build/handoff_broken
 handoff-check-broken: $(call handoff_views,echo_partition) build/signoff/ho_echo_partition/report.json
 	rm -rf $(HANDOFF_BROKEN)
 	mkdir -p $(HANDOFF_BROKEN)/files/echo_partition
 	for file in $(call handoff_views,echo_partition); do ln -s $(abspath $$file) $(HANDOFF_BROKEN)/files/echo_partition/; done
-	rm $(HANDOFF_BROKEN)/files/echo_partition/echo_partition_func.sdc
-	sed -E 's/^(create_clock .*-period )1000(\.0*)? /\11100 /' $(HANDOFF)/echo_partition/echo_partition_func.sdc \
-	    > $(HANDOFF_BROKEN)/files/echo_partition/echo_partition_func.sdc
-	! cmp -s $(HANDOFF)/echo_partition/echo_partition_func.sdc $(HANDOFF_BROKEN)/files/echo_partition/echo_partition_func.sdc
+	rm $(HANDOFF_BROKEN)/files/echo_partition/echo_partition_func_slow.sdc
+	sed -E 's/^(create_clock .*-period )1000(\.0*)? /\11100 /' $(HANDOFF)/echo_partition/echo_partition_func_slow.sdc \
+	    > $(HANDOFF_BROKEN)/files/echo_partition/echo_partition_func_slow.sdc
+	! cmp -s $(HANDOFF)/echo_partition/echo_partition_func_slow.sdc $(HANDOFF_BROKEN)/files/echo_partition/echo_partition_func_slow.sdc
 	$(MAKE) HANDOFF_INPUT=$(HANDOFF_BROKEN)/files HANDOFF_CHECK=$(HANDOFF_BROKEN)/check $(HANDOFF_BROKEN)/check/echo_partition/func_slow/result.tsv
 	python3 scripts/handoff_compare.py sdc --results $(HANDOFF_BROKEN)/check --tolerance $(HANDOFF_TOLERANCE_PS) \
 	    --modes func --corners slow --report echo_partition=build/signoff/ho_echo_partition/report.json > $(HANDOFF_BROKEN)/summary.txt; \

@@ -1,23 +1,29 @@
 source scripts/kit_liberty.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set design $::env(DESIGN)
-set corners {slow SS fast FF}
+set corner $::env(CORNER)
 
 # LAYOUT AND TIMING VIEWS
-# The port budgets are resolved against the slow and fast corners together,
-# so that the register that stands for the mean clock arrival is the one
-# nearest it at both.
-read_db $::env(DATABASE)
-define_corners {*}[dict keys $corners]
-dict for {corner kit} $corners {
-    foreach library [kit_libraries $platform $kit $::env(WORK)/liberty_$corner] {
-        read_liberty -corner $corner $library
-    }
-    if {$design eq "cascavel"} {
-        read_liberty -corner $corner $::env(PARTITION_VIEWS)/echo_partition_$corner.lib
-    }
-    read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+# One corner a session, on the final DEF, as sign-off times the layout. The
+# register that stands for the mean clock arrival is then the one nearest
+# it at this corner. Chosen at slow and fast together, it put the top's
+# hold at the typical corner 1.14 ps from sign-off's (run H2).
+set lefs [concat $platform/lef/asap7_tech_1x_201209.lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] \
+    [lmap macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} { string cat $platform/lef/$macro.lef }]]
+if {$design eq "cascavel"} {
+    lappend lefs $::env(PARTITION_VIEWS)/echo_partition.lef
 }
+foreach lef $lefs {
+    read_lef $lef
+}
+read_def $::env(DEF)
+foreach library [kit_libraries $platform [dict get {slow SS typical TT fast FF} $corner] $::env(WORK)/liberty] {
+    read_liberty $library
+}
+if {$design eq "cascavel"} {
+    read_liberty $::env(PARTITION_VIEWS)/echo_partition_$corner.lib
+}
+read_spef $::env(SPEF_PREFIX)_$corner.spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -26,7 +32,7 @@ set_propagated_clock [all_clocks]
 write_sdc -digits 6 $::env(SDC_OUT).written
 
 # DRIVING CELLS
-# The writer names the slow corner's library for the driving cell. It is
+# The writer names the corner's own library for the driving cell. It is
 # taken out, so that a timer finds the cell in whatever corner it reads.
 set channel [open $::env(SDC_OUT).written]
 set text [read $channel]

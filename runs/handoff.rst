@@ -36,8 +36,8 @@ What is built
      - OpenROAD's extraction of the final DEF with the kit's rules and via resistances
    * - ``LEVEL_slow.lib``, ``_typical``, ``_fast``
      - timing views written from that extraction, one corner a session
-   * - ``LEVEL_func.sdc``, ``_shift``, ``_capture``, ``_bist``
-     - each mode's constraints, written from the final database
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of each mode (``func``, ``shift``, ``capture``, ``bist``) at each corner, written from the final database (one file for each mode until run H3)
    * - ``scan_chains.tsv``, ``bumps.csv``
      - chain order with each element's final cell, and the bump list (top only)
 

@@ -24,7 +24,7 @@ if {$level eq "cascavel"} {
 read_verilog $handoff/$level/$level.v
 link_design $level
 read_spef $handoff/$level/${level}_$corner.spef
-read_sdc $handoff/$level/${level}_$mode.sdc
+read_sdc $handoff/$level/${level}_${mode}_$corner.sdc
 
 # ANALYSIS
 # Recovery, removal and clock gating checks count, as in sign-off.
