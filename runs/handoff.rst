@@ -62,9 +62,10 @@ Constraints
 
 The flow's SDC set the port delays with the procedure ``at_mean_arrival``,
 which picks the register nearest the mean clock arrival once the tree is
-built. Each hand-off SDC is written by ``write_sdc`` from the final
-database, with the slow and fast extraction and views loaded, after the
-mode's SDC has been read. The port delays then name their reference
+built. In runs H1 and H2 each hand-off SDC was written by ``write_sdc`` from
+the final database, with the slow and fast extraction and views loaded,
+after the mode's SDC had been read (run H3 below gives the method that
+replaced it). The port delays then name their reference
 register directly (``-reference_pin``), which holds at every corner. The
 rule fails on any ``source`` line, call of that procedure or ``/opt/signoff`` path
 left in the file, and it takes the slow library's name off
@@ -255,6 +256,58 @@ sign-off reads and the hand-off's agree.
   agree within 0.4 ps. The miss stays listed until the SDC carries a
   reference per corner or the typical corner's reference is chosen as
   sign-off chooses it; the tolerance was not changed.
+
+Run H3, one SDC for each mode and corner
+----------------------------------------
+
+H3 wrote the constraints again for the same layouts (P5 and N13) and ran
+``make handoff-check`` and ``make handoff-check-broken`` on them.
+
+The first attempt wrote each SDC in a session of one corner, in the
+router, from the final database. The two rows of H2 moved, and two more
+failed::
+
+    cascavel        shift           slow            hold                     40.56         39.09    -1.47 FAIL
+    cascavel        shift           typical         hold                     25.13         24.12    -1.01 FAIL
+
+The constraints as sign-off read them (``timing/shift/SS/effective.sdc``
+of the ``ho_cascavel`` run) name ``u_adder_tree.input_q[3][7]$_DFF_P_/CLK``
+for the 430 port delays on ``core_clk`` at SS, and the router's session
+named ``u_clutter_gen.g_term[1].u_multiplier_qq.sum_row[13]$_DFF_P_/CLK``.
+The port-delay procedure has two forms. The router lacks OpenSTA's inner
+commands, so it runs the one built from public commands, which ranks the
+registers by another measure of their arrival. Many registers lie within
+a picosecond of the mean, so the two forms pick different ones.
+
+The SDC is now written by OpenROAD, as sign-off reads it, from the final
+DEF with the corner's Liberty and SPEF, one corner a session. The register
+at SS is then sign-off's, and every file is named ``LEVEL_MODE_CORNER.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - H2
+     - H3
+   * - SDC files
+     - 8 (one for each level and mode)
+     - 24 (one for each level, mode and corner)
+   * - rows of the SDC check within 1 ps
+     - 46 of 48
+     - 48 of 48
+   * - largest difference from sign-off
+     - 1.14 ps (top, hold at TT in shift and capture)
+     - 0.01 ps
+   * - top, hold at TT in shift, sign-off and hand-off SDC
+     - 25.13 and 23.99 ps
+     - 25.13 and 25.13 ps
+
+The Liberty check passed again, within 1.84 ps of flat timing in every
+mode at SS and FF (largest difference +1.84 ps in setup in shift and
+capture at SS, where H2 read +1.89 ps with the older reference registers).
+``make handoff-check-broken`` failed on the partition's func SDC at SS
+with a 1.1 ns core clock, as it must (setup 49.84 ps in sign-off, 149.84 ps
+with that file).
 
 What was not checked
 --------------------

@@ -767,6 +767,28 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - handoff_
+   * - T1
+     - cascavel, N13 with the sign-off command 1.6d
+     - placement and macro checks again, both still fail on the partitions' bounding boxes (730 and 52,694 overlaps, as in SO15)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_tool_rows_
+   * - H3
+     - echo_partition and cascavel, hand-off of P5 and N13 at ``00b5214``
+     - hand-off check passed, SDC for each mode and corner within 0.01 ps of sign-off (48 of 48), Liberty within 1.84 ps of flat timing
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -781,3 +803,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _test_mode_repair: test_mode_repair.rst
 .. _integration: integration.rst
 .. _axi_clock_scan: axi_clock_scan.rst
+.. _signoff_tool_rows: signoff_tool_rows.rst

@@ -1,0 +1,34 @@
+Sign-off's placement and macro checks at the top, tried again (run T1)
+======================================================================
+
+Run SO15 left the top open on two rows of ``signoff/pending`` whose
+reasons start with 'tool:': the placement check's legality step and the
+macro check's overlap step both read a hardened partition as its bounding
+box, so every top cell, memory and fill cell in a partition's notch counts
+as an overlap. The sign-off command installed on the machine is now 1.6d,
+so both checks were run again on the final top of run N13, unchanged::
+
+   signoff run signoff/cascavel.toml --only placement,macros -j 4 --out build/signoff/retry_tool
+
+The result is the same as in SO15, with the same counts:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 9 s
+           fail legal: check_placement: overlap (730): u_part_ne (echo_partition) overlaps PHY_EDGE_ROW_635_0_Right_623 (TAPCELL_ASAP7_75t_R), ...
+   OPEN  macros       18 of 19 items passed, 60 s
+           fail overlap: 52694 overlaps: u_antenna_table.u_macro and u_part_sw at (0, 0), u_clutter_profile.u_macro and u_part_ne at (127.848, 120.936), ...
+
+Each overlap that the report names is between a partition and a top
+memory, tap or fill cell, and the floorplan check finds no top cell or
+memory inside a partition's L on the same database. Both rows
+stay in ``signoff/pending``, and ``scripts/check_floorplan.tcl``
+(``make floorplan-checks``) still stands in for them, as the README says.
+
+The same release of the command's notes warns that a block's timing views,
+written with several corners loaded, all take the slow corner's
+clock-to-output. The partition's views are written one corner a session
+from a file without driving cells (``flow/flow.mk``, ``flow/abstract.tcl``).
+In the views of run P5 the rising delay of ``sum_valid`` from ``core_clk``
+at the smallest load is 369.1 ps at SS, 255.7 ps at TT and 191.7 ps at FF,
+so each view carries its own corner.
