@@ -6,10 +6,10 @@ Integration notes
 cascavel-rtg is delivered as one hard block, ``cascavel``, which holds four
 placed copies of the hardened ``echo_partition``. It is built in ASAP7 on a
 0.7 V supply. Its signals route up to M7 and its power grid uses M7 to M9,
-so no chip wire can cross it. The outline is |die|, as the delivered LEF
-gives it. Its ports, registers and pin timing are given in the Interface of
-cascavel-rtg, and its floorplan and test structures in the Specification
-of cascavel-rtg.
+so no chip wire can cross it. The outline is |die| (run N13), as the
+delivered LEF gives it. Its ports, registers and pin timing are given in
+the Interface of cascavel-rtg, and its floorplan and test structures in
+the Specification of cascavel-rtg.
 
 Figures that depend on the layout are written by
 ``scripts/integration_figures.py`` (``make integration-figures``) from the
@@ -28,7 +28,8 @@ Outline and pins
 The four partition copies stand at the corners of the die, mirrored so that
 every notch faces the centre. The east and north copies stand 0.024 um in
 from the corners, so that their pins land on the top's tracks
-(Specification of cascavel-rtg, Top outline).
+(Specification of cascavel-rtg, Top outline). The places and pins below
+are those of run N13.
 
 .. include:: generated/integration_copies.inc
 
@@ -223,8 +224,8 @@ Supply and power
 The block has one supply pair, VDD and VSS. Supply enters only through the
 bump pads on M9, which are the block's supply pins. There are |bumps|
 bumps on one 50 um array, with VDD and VSS alternating in a checkerboard,
-and each pad is |bump_pad|. The table gives each bump's rail at its
-centre, in um from the block's origin, from the bump list
+and each pad is |bump_pad| (run N13). The table gives each bump's rail at
+its centre, in um from the block's origin, from the bump list
 (``flow/cascavel/bumps.csv``), which is delivered with the views and which
 the flow and sign-off read too. The chip's bump array must fall on these
 places, which fixes the block's placement on the chip to steps of 50 um
@@ -239,12 +240,12 @@ own M6 and M5 straps and M1 and M2 rails in the central square.
 Peak load is all 96 targets at full gain with clutter and noise on, and
 the bench's workload run plays exactly that, so the peak-load power is the
 workload's. Power is the sign-off command's power check, at TT on that
-run, over each level's final netlist and extraction. The top's figure
-counts each of the four copies at the partition's own figure, so it is the
-whole block's, while its clock network and leakage are those of its own
-logic. VDD and VSS carry the same current, |block_current| at the
-workload's |block_power| and |block_peak_current| at 1.25 times peak
-(|block_peak_power|).
+run, over each level's final netlist and extraction (runs SO13 and SO15).
+The top's figure counts each of the four copies at the partition's own
+figure, so it is the whole block's, while its clock network and leakage
+are those of its own logic. VDD and VSS carry the same current,
+|block_current| at the workload's |block_power| and |block_peak_current|
+at 1.25 times peak (|block_peak_power|).
 
 .. include:: generated/integration_power.inc
 
@@ -253,9 +254,10 @@ the workload's power, since static drop scales with current. It is shared
 out between the levels, whose drops add: 0.6% inside a partition, from its
 M6 supply pins, and 1.8% in the top grid, from the bumps. The drop below is
 the sign-off command's ir check at the workload's power with ideal supplies
-at the supply pins of each level, summed per rail as ``make ir-check`` sums
-it. The rail drops at 1.25 times peak are |vdd_drop_peak| on VDD and
-|vss_drop_peak| on VSS. Drop in the package and the bumps is the chip's.
+at the supply pins of each level (runs SO13 and SO15), summed per rail as
+``make ir-check`` sums it. The rail drops at 1.25 times peak are
+|vdd_drop_peak| on VDD and |vss_drop_peak| on VSS. Drop in the package
+and the bumps is the chip's.
 
 .. include:: generated/integration_drop.inc
 
@@ -263,10 +265,11 @@ Layers
 ------
 
 The table gives each level's wire length by layer, on signal nets and on
-the two supply nets, from its final DEF. The grid builder's fill between
-stacked supply vias is left out, so the via stacks from M2 to M5 show no
-length on M3 and M4. In the top, M7 carries signals across the partitions
-and straps of both rails, and M8 and M9 carry supply alone.
+the two supply nets, from its final DEF (runs P5 and N13). The grid
+builder's fill between stacked supply vias is left out, so the via stacks
+from M2 to M5 show no length on M3 and M4. In the top, M7 carries
+signals across the partitions and straps of both rails, and M8 and M9
+carry supply alone.
 
 .. include:: generated/integration_layers.inc
 
@@ -274,9 +277,9 @@ Partition on its own
 --------------------
 
 Whoever integrates ``echo_partition`` alone takes its LEF, Liberty views,
-GDS and netlist from ``build/handoff/echo_partition``. Its die is the
-bounding box of an L, |partition_size|, less a square notch of |notch| at
-its north-east corner in R0. The notch's inner corner is at
+GDS and netlist from ``build/handoff/echo_partition``. In run P5 its die
+is the bounding box of an L, |partition_size|, less a square notch of
+|notch| at its north-east corner in R0. The notch's inner corner is at
 |inner_corner|. The partition routes signals and supplies on M1 to M6 and
 has no wire above M6.
 
@@ -302,7 +305,7 @@ The notch
 
 The partition's abstract closes the L on |closed_layers| up to |band| short
 of the notch edges (``generated/integration_values.inc``, from the
-partition's routed LEF). In that band the partition's own wires and vias are
+routed LEF of run P5). In that band the partition's own wires and vias are
 given exactly, and the notch itself is open on every layer. Wire ends and
 via enclosures of the partition reach at most |notch_depth| past the
 notch edges, on |notch_depth_layers|, and the router takes them as
@@ -387,7 +390,8 @@ and is written again with every layout. Clocks are propagated, and the
 timer must use on-chip variation analysis with recovery, removal and clock gating
 checks, as sign-off does. Read alone in OpenSTA with the delivered netlist,
 Liberty and SPEF, each SDC gives sign-off's worst setup and hold slack
-within 1 ps, in every mode at every corner (``make handoff-check``).
+within 1 ps, in every mode at every corner (``make handoff-check``,
+run H3).
 
 The SRAMs are the kit's fakeram views with typical timing only. Their
 timing carries a 10% derate, and every figure that rests on them is an
@@ -440,9 +444,11 @@ memories end with SLVERR while it runs.
 Status
 ------
 
-No view has been delivered yet. The layouts on the 51.84 um notch have not
-had a whole sign-off run since the GDS merge was mended (runs SO11 and
-SO12). Each release lists here what it delivers, what it lacks, and the
+No view has been delivered yet. The final layouts on the 51.84 um notch
+had whole sign-off runs after the GDS merge was mended (run SO12). The
+partition gives SIGNOFF PASS (run SO13). The top gives SIGNOFF OPEN (run
+SO15) on its placement and macro checks alone, both faults of the
+command. Each release lists here what it delivers, what it lacks, and the
 sign-off verdict of each level.
 
 Figures that follow the layout

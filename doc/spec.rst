@@ -38,8 +38,8 @@ The size is set by ``LANES`` in ``cascavel_pkg``, which may be 1 to 3 (32 to
 96 targets, one code memory per lane). It is 3, so the block serves 96
 targets from 12 code memories. The first synthesis gave 13,350 partition
 cells with two lanes and 19,945 with three, and three is nearer the planned
-24,000 (run record Sizing the partition). ``LANES`` is set in the package
-only and never overridden at an instance. Targets are numbered as in the
+24,000 (runs S1 and S2). ``LANES`` is set in the package only and never
+overridden at an instance. Targets are numbered as in the
 Interface of cascavel-rtg, Target numbering.
 
 Data flow
@@ -320,12 +320,14 @@ when one is over its limit.
 Skew within a level is bounded by hold rather than by setup. The shortest
 path between two registers is a scan link, one flop's output straight into
 the scan input of its neighbour. At FF it delivers its bit about 34 ps
-after its clock edge, against a scan input hold time of about 7 ps and the
-10 ps hold uncertainty, so it keeps about 17 ps with no skew. The tree's
-delays at FF are a little over half of those at SS, so a spread of 25 ps at
-SS is about 14 ps at FF, and no link needs a hold buffer for skew alone,
-even between the two ends of the spread. For setup the same 25 ps adds
-2.5% of the 1.0 ns period to the 30 ps of uncertainty.
+after its clock edge, against a scan input hold time of about 7 ps and
+the 10 ps hold uncertainty. With the 5% derates, such a link on one leaf
+buffer keeps 11.5 ps or more (run C4). The tree's delays at FF are a
+little over half of those at SS (run AX1), so a spread of 25 ps at SS is
+about 14 ps at FF. A link between the two ends of that spread can
+therefore miss hold by a few picoseconds, and repair gives it a hold
+buffer. For setup the same 25 ps adds 2.5% of the 1.0 ns period to the
+30 ps of uncertainty.
 
 The 600 ps that the partition's port budgets leave outside the partition
 (Partition port timing) hold the top register's clock to output, the wire,
@@ -352,7 +354,7 @@ most 40 flops within 25 um, each with a leaf buffer of its own, and the tree
 builder builds the levels above them. A link between two neighbouring chain
 flops then shares one leaf and sees no skew. The top keeps the tree
 builder's own leaves, since with chain leaves its trees missed the targets
-above (run record Hold buffers and clock trees).
+above (runs C5 and C8).
 
 Resets
 ~~~~~~
@@ -470,7 +472,7 @@ levels still give the edge, and a glitch-free multiplexer would not remove
 the need for the reset after scan. The test-mode check enters and leaves
 test mode on the top netlist under this rule and then reads and writes the
 registers. With the rule broken by a pulse on ``test_mode`` during a read,
-the extra edge drops the read's response (run record Synthesis warnings).
+the extra edge drops the read's response (run W1).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -757,7 +759,7 @@ the largest grid step not over 10 um (8.64 um). ``A_t`` counts every flop
 of the synthesized top at the area of the scan flop that replaces it, and
 adds the 24 end flops of the partition chains and a lockup latch for each
 of the 8 top chains. ``M_t = 16.72 x 42.0 + 8.36 x 42.0 + 16.72 x 84.0 =
-2,458 um2``.
+2,458 um2``. The table gives the figures of run N13.
 
 .. list-table::
    :header-rows: 1
@@ -793,6 +795,8 @@ die, so that no rail reaches the die edge and the supply pins stay on M6.
 - The width ``W`` is the narrowest multiple of 1.728 um for which the core's
   L, ``(W - 2m)(H - 2m) - (N - m)^2``, holds ``A_L``.
 
+The table gives the figures of run P5.
+
 .. list-table::
    :header-rows: 1
 
@@ -811,13 +815,13 @@ die, so that no rail reaches the die edge and the supply pins stay on M6.
    * - core L
      - 10,511.5 um2
    * - utilization
-     - 53.9% at the floorplan, 55.0% after placement (run P4)
+     - 53.9% at the floorplan, 55.0% after placement (runs P4 and P5)
 
 The partition's die is its bounding box, and the notch holds no row, cell,
 signal wire or supply strap of the partition beyond 0.15 um of its edges,
 where the routing blockage stands, the pins' end-of-line keep-out. Strap
 ends, wire ends and via enclosures reach up to 0.13 um past the edges
-(run P4). With the L as
+(run P5). With the L as
 a polygonal die, the router took the die's notch for an obstruction at
 every pin on a notch edge (run P3). The partition's abstract leaves the notch open on
 every layer, so the top's wires reach the pins across it. Along the notch
@@ -1029,7 +1033,7 @@ cycles. One TCK period is 20 core cycles, so we keep the TAP sequence short.
 The shortest sequence therefore takes about 3,620 core cycles against the
 limit of 20,000. The bench's ``bist`` run on the RTL also reads ``IDCODE``,
 checks ``BYPASS`` and polls the status until done, and measures
-``bist_cycles`` at 7,351.
+``bist_cycles`` at 7,351 (runs SO13 and SO15).
 
 Sign-off
 --------

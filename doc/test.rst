@@ -14,7 +14,9 @@ clock, and scan runs with ``test_mode`` high at 100 MHz.
 Figures that depend on the layout are written from the routed layouts, the
 final netlists and the logs of the runs by ``scripts/test_figures.py`` into
 ``doc/generated/``, and included here. They must be made again after every
-layout (see `Figures that follow the layout`_).
+layout (see `Figures that follow the layout`_). The figures here are those
+of the final layouts, runs P5 and N13, and of the gate-level bench in the
+sign-off runs SO13 and SO15.
 
 Test pins
 ---------
@@ -307,11 +309,12 @@ full.
 
 The sequence takes 181 ``tck`` cycles, 3,620 core cycles at 50 MHz, and
 184 with the reset by ``tms``, against the requirement of 20,000 core
-cycles. On the final netlists the two took |bist_sequence_cycles| and
-|bist_tms_sequence_cycles| core cycles and read a passing status at the
-first attempt. Polled every six ``tck`` cycles, done was first captured
-|bist_done_cycles| core cycles after the start bit's update, and the poll
-before it still read 0 (``make bist-tap``, `Results`_).
+cycles. On the final netlists of runs P5 and N13 the two took
+|bist_sequence_cycles| and |bist_tms_sequence_cycles| core cycles and read
+a passing status at the first attempt. Polled every six ``tck`` cycles,
+done was first captured |bist_done_cycles| core cycles after the start
+bit's update, and the poll before it still read 0 (``make bist-tap``,
+`Results`_).
 
 To run BIST again, write the start bit to 0 and then to 1, or repeat the
 whole sequence, whose TAP reset clears the start bit. Writing a 1 over a 1
@@ -495,9 +498,10 @@ These sequential cells of the final netlists are not on any chain.
 Verification
 ------------
 
-Both structures were checked on the final netlists of the routed layouts.
-Our two testbenches run in the simulator, four-state from an unknown start,
-with the kit's cell models and the project's memory models.
+Both structures were checked on the final netlists of the routed layouts,
+runs P5 and N13. Our two testbenches run in the simulator, four-state
+from an unknown start, with the kit's cell models and the project's memory
+models.
 
 - The scan shift testbench (``tb/scan_shift_tb.sv``) shifts a random
   pattern through every chain at 100 MHz for 256 cycles more than the
@@ -523,11 +527,14 @@ with the kit's cell models and the project's memory models.
   the partition its four copies stand in the top's RTL. Its
   ``bist_cycles`` figure counts from the first TAP reset to the read of a
   passing status, and includes the ``IDCODE`` and ``BYPASS`` checks and the
-  polling of that run, so at |bist_bench_cycles| core cycles it is longer
-  than the sequence above.
+  polling of that run, so at |bist_bench_cycles| core cycles (runs SO13
+  and SO15) it is longer than the sequence above.
 
 Results
 ~~~~~~~
+
+The checks ran on the final netlists of runs P5 and N13, and the sign-off
+rows come from runs SO13 and SO15.
 
 .. include:: generated/test_results.inc
 

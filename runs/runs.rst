@@ -767,7 +767,7 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - handoff_
-   * - T1
+   * - V1
      - cascavel, N13 with the sign-off command 1.6d
      - placement and macro checks again, both still fail on the partitions' bounding boxes (730 and 52,694 overlaps, as in SO15)
      -

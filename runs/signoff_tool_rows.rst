@@ -1,4 +1,4 @@
-Sign-off's placement and macro checks at the top, tried again (run T1)
+Sign-off's placement and macro checks at the top, tried again (run V1)
 ======================================================================
 
 Run SO15 left the top open on two rows of ``signoff/pending`` whose
