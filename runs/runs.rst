@@ -789,6 +789,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - handoff_
+   * - A3
+     - cascavel, N13, shift at FF, both extractions in OpenSTA
+     - analysis, the AXI registers' lag is +3.5 ps (OpenROAD's extraction) and +2.8 ps (router's) by the mean, 13.5 and 12.8 ps by one hold pair; the extractions agree within 1 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - axi_clock_extraction_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -804,3 +815,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _integration: integration.rst
 .. _axi_clock_scan: axi_clock_scan.rst
 .. _signoff_tool_rows: signoff_tool_rows.rst
+.. _axi_clock_extraction: axi_clock_extraction.rst
