@@ -444,12 +444,18 @@ memories end with SLVERR while it runs.
 Status
 ------
 
-No view has been delivered yet. The final layouts on the 51.84 um notch
-had whole sign-off runs after the GDS merge was mended (run SO12). The
-partition gives SIGNOFF PASS (run SO13). The top gives SIGNOFF OPEN (run
-SO15) on its placement and macro checks alone, both faults of the
-command. Each release lists here what it delivers, what it lacks, and the
-sign-off verdict of each level.
+Release 1.0 is commit ``00b5214``. Its release run (R1) rebuilt both
+levels from a clean checkout with ``make signoff`` and built every view
+above with ``make handoff``, and ``make handoff-check`` passed on those
+views. The layouts are those of runs P5 and N13, byte for byte.
+
+- The partition gives SIGNOFF PASS (runs SO13 and R1).
+- The top gives SIGNOFF OPEN (runs SO15 and R1) on its placement and
+  macro checks alone. Both read a partition as its bounding box, so every
+  top cell and memory in a notch counts as an overlap. These are faults of
+  the sign-off command, and the project's floorplan check stands in for
+  them. The top is therefore not signed off.
+- Figures that rest on the SRAMs' typical-only views are estimates.
 
 Figures that follow the layout
 ------------------------------

@@ -779,7 +779,7 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      - signoff_tool_rows_
    * - H3
-     - echo_partition and cascavel, hand-off of P5 and N13 at ``00b5214``
+     - echo_partition and cascavel, hand-off of P5 and N13 with the hand-off scripts of ``00b5214``
      - hand-off check passed, SDC for each mode and corner within 0.01 ps of sign-off (48 of 48), Liberty within 1.84 ps of flat timing
      -
      -
@@ -800,6 +800,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - axi_clock_extraction_
+   * - R1
+     - echo_partition and cascavel, release 1.0, clean clone of ``00b5214``
+     - make signoff (partition SIGNOFF PASS, top SIGNOFF OPEN on the two 'tool:' rows, every project step passed), make handoff, make handoff-check passed; layouts byte-identical to P5 and N13
+     - +49.8 and +66.1
+     - 0
+     - +17.1 and +12.6 (FF)
+     -
+     - 0
+     - 22,844 and 23,421
+     - 3,856 and 3,659
+     - release_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -816,3 +827,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _axi_clock_scan: axi_clock_scan.rst
 .. _signoff_tool_rows: signoff_tool_rows.rst
 .. _axi_clock_extraction: axi_clock_extraction.rst
+.. _release: release.rst

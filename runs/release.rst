@@ -1,0 +1,99 @@
+Release 1.0 (run R1)
+====================
+
+Release 1.0 is commit ``00b5214``. R1 is the release run on a clean clone
+of that commit, with an empty build folder and the installed tools, in this
+order::
+
+   make signoff
+   make handoff RUN=R1
+   make handoff-check
+   make handoff-check-broken
+
+The sign-off command was version 1.6d. CI (``.ci/run`` on a clean clone
+with an empty HOME) passed on the same commit: "ci: 7 passed, 0 failed",
+in 17 minutes.
+
+Sign-off
+--------
+
+``make signoff`` rebuilt both levels from their RTL to GDS and ran every
+step in 79 minutes, ending with "signoff: every step passed".
+
+.. code-block:: text
+
+   SIGNOFF PASS echo_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN cascavel (not signed off): 28 passed; open: placement, macros; not applicable: frozen, antenna, rebuilt, faults
+
+The top's two open checks are the rows of ``signoff/pending`` whose
+reasons start with 'tool:' (run V1). The ``record`` check passed at both
+levels (18 and 19 items), and every figure of both report files equals
+that of SO13 and SO15, apart from the bench's run time. Both levels'
+final DEFs and netlists are byte-identical to those of runs P5 and N13, so
+every figure that the documents take from P5, N13, SO13 and SO15 holds
+for the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - flat timing, both netlists, every mode at SS and FF
+     - FLAT TIMING PASS, setup +39.3 ps, hold +13.2 ps
+   * - floorplan checks, placed partition, placed and routed top
+     - FLOORPLAN CHECK PASSED (three times)
+   * - layout checks (clock-tree targets, SLVT share), both levels
+     - check_layout: PASS (twice)
+   * - static drop over both levels
+     - ir-check: PASS
+   * - scan shift through every chain, both levels
+     - SCAN SHIFT PASS (twice); the broken partition copy failed, as it must
+   * - four-state reset check, both levels
+     - RESET CHECK PASS (twice); the broken partition copy failed with 152 errors, as it must
+   * - BIST through the TAP, both final netlists
+     - BIST TAP PASS, 3,620 core cycles; the copy with a read bit stuck in memories 10 and 12 failed and named those two, as it must
+   * - test-mode check
+     - TEST MODE CHECK PASS; the access outside the protocol failed, as it must
+   * - mutant proofs
+     - both proofs (``shadow_reset``, ``bist_fail``) PASS
+
+Hand-off
+--------
+
+``make handoff RUN=R1`` built every view of both levels in 12 minutes.
+Its MANIFEST reads ``run R1``, ``commit 00b52142859a...`` and
+``tree clean``. Of the 47 files, the LEFs, Liberty views, netlists, chain
+orders and bump list are byte-identical to those of run H3, and the SDC
+and SPEF files differ from H3's only in their date line. The GDS files
+carry their date of writing.
+
+``make handoff-check`` passed in 17 minutes:
+
+.. code-block:: text
+
+   HANDOFF SDC PASS
+   FLAT TIMING PASS
+   HANDOFF LIBERTY PASS
+
+Every one of the 48 SDC rows (two levels, four modes, three corners,
+setup and hold) agrees with sign-off's slack within 0.01 ps, and the top
+timed with the partition's Liberty agrees with flat timing within 1.84 ps
+(setup in shift and capture at SS), as in run H3.
+``make handoff-check-broken`` failed on the partition's func SDC with a
+1.1 ns core clock, and its pattern found the ``source`` lines and the
+``at_mean_arrival`` call in the flow's own constraints, both as they must.
+The clone's working tree was still clean after all four targets. After
+them, ``make test-figures integration-figures`` in the clone wrote the
+generated tables of the test and integration notes again from R1's runs,
+and left them unchanged.
+
+What was not done
+-----------------
+
+- The top is not signed off: its placement and macro checks stay open as
+  faults of the command, and ``scripts/check_floorplan.tcl`` stands in.
+- ``signoff run --release`` was not run, since it allows no open item.
+- The hand-off GDS, SPEF and SDC files carry their date of writing, so
+  they are not byte-identical from run to run.
+- The netlist with supplies was not run through LVS or simulation, as in
+  run H3.

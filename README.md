@@ -20,18 +20,22 @@ with its bump pads over all. Made by `flow/picture.tcl` (`save_image`) from
 `doc/images/echo_partition_routed.png` shows the routed partition (run P5)
 the same way.*
 
-**Status: not signed off.** The partition gives SIGNOFF PASS (run SO13).
-The top gives SIGNOFF OPEN (run SO15) on two items alone, both listed in
-`signoff/pending` as faults of the sign-off command: its placement and
-macro checks read a hardened partition as its bounding box, so every top
-cell and memory in a partition's notch counts as an overlap. The
-project's floorplan check stands in for them on the placed and the routed
-top. Every other check of the command, and every project check of what
-the command does not measure, passes.
-A `make signoff` from a clean clone of `907e9f3` (70 minutes) rebuilt both
-levels from their RTL, with final DEFs and netlists byte-identical to those
-of SO13 and SO15, gave the same two verdicts with the recorded figures
-matched, and passed every project step.
+**Release 1.0 is commit `00b5214`. The top is not signed off.** The
+partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN on two items
+alone, both listed in `signoff/pending` as faults of the sign-off command:
+its placement and macro checks read a hardened partition as its bounding
+box, so every top cell and memory in a partition's notch counts as an
+overlap. The project's floorplan check stands in for them on the placed
+and the routed top. Every other check of the command, and every project
+check of what the command does not measure, passes.
+
+The release run R1 ([runs/release.rst](runs/release.rst)) took a clean
+clone of `00b5214` through `make signoff` (79 minutes), which rebuilt both
+levels from their RTL with final DEFs and netlists byte-identical to those
+of runs P5 and N13, gave the two verdicts above with the recorded figures
+matched, and passed every project step. `make handoff RUN=R1` then built
+every view of both levels, and `make handoff-check` passed on them.
+CI passed on the same commit.
 
 ## Targets
 
@@ -39,7 +43,8 @@ Both levels stand on the outline that the specification's sizing rule
 gives for the synthesized RTL: a 51.84 um notch, a 119.232 x 112.32 um
 partition and a 247.104 x 233.28 um die. Figures come from the runs named
 in each row, made at commit `5d68918` (the partition's layout has not
-changed since commit `107af8c`, where run SO13 was made). Runs are
+changed since commit `107af8c`, where run SO13 was made). The release run
+R1 at `00b5214` gave the same layouts and the same figures. Runs are
 recorded in [runs/](runs/runs.rst), and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
@@ -72,8 +77,10 @@ allowance.
   faults of the command). The macro check compares bounding boxes, and the
   placement check runs its legality check on a database in which the
   partition's master is its bounding box, so every top cell and memory in
-  a notch counts as an overlap (730 and 52,694 in
-  SO15). `scripts/check_floorplan.tcl` (`make floorplan-checks`) stands in:
+  a notch counts as an overlap (730 and 52,694 in SO15, and the same again
+  with the command's version 1.6d in run V1,
+  [runs/signoff_tool_rows.rst](runs/signoff_tool_rows.rst)).
+  `scripts/check_floorplan.tcl` (`make floorplan-checks`) stands in:
   every top cell and memory stands in the central square, none reaches
   into a partition's L, and the legality check passes with each partition
   placed as the rectangle at the outer corner of its L, as the flow places
@@ -86,21 +93,17 @@ allowance.
 - Hold buffers. Leaves formed from the scan chains took the partition's
   buffers after the tree from 2,460 to 1,046 (runs C4 and C6), but the
   same leaves at the top broke the clock-tree targets, so the top keeps the
-  tree builder's own leaves and 2,733 hold buffers in its final netlist
+  tree builder's own leaves and 2,744 hold buffers in its final netlist (run N13)
   ([runs/clock_trees.rst](runs/clock_trees.rst),
   [runs/axi_clock_scan.rst](runs/axi_clock_scan.rst)).
-- The least hold slack at the top is +8.0 ps at FF in shift (`scan_in[31]`),
-  held by the common 20 ps repair margin alone. Under sign-off's
-  extraction the AXI registers trail the core registers' mean by about
-  13 ps at FF in shift, against about 2 ps under the router's own
-  extraction; the difference was not traced.
-- The hand-off check (run H2) fails on two of its 48 SDC rows: at the
-  typical corner the top's hold in shift and capture reads 23.99 ps with
-  the hand-off SDC alone and 25.13 ps in sign-off, 1.14 ps apart against
-  the 1 ps allowed, because the SDC names one reference register for the
-  port delays at all corners. The Liberty check passes within 1.9 ps of
-  flat timing ([runs/handoff.rst](runs/handoff.rst)). No release has
-  been made.
+- The least hold slack at the top is +12.6 ps at FF in shift and capture
+  (`scan_in[31]` to `u_param_engine.param_phase[1]`, run SO15), held by the
+  common 20 ps repair margin alone. The AXI registers' clock arrives
+  +3.5 ps after the core registers' mean at FF in shift under sign-off's
+  extraction (run A3,
+  [runs/axi_clock_extraction.rst](runs/axi_clock_extraction.rst)); the
+  13 ps read earlier was one hold pair's late-against-early figure, not a
+  difference between extractions.
 - The block holds 96 targets and 15 macros (`LANES = 3`, chosen for the
   planned partition size), where the headline figures speak of 64 and 11.
 
@@ -132,7 +135,7 @@ the tools named in [tools/README.rst](tools/README.rst), and the machine's
 | `make ci` | the same without the installs: model tests, bench with coverage and mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing, the floorplan, layout (clock-tree targets, SLVT) and drop checks, the scan shift, reset, BIST-through-TAP and test-mode simulations, each with a broken copy that must fail, and the mutant proofs |
 | `make handoff RUN=NAME` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain order and bump list of both levels in `build/handoff`, with a manifest of the run and commit |
-| `make handoff-check` | each hand-off SDC read alone in OpenSTA against sign-off's slack, and the partition's Liberty against flat timing ([runs/handoff.rst](runs/handoff.rst)) |
+| `make handoff-check` | each hand-off SDC (one for each mode and corner) read alone in OpenSTA against sign-off's slack, and the partition's Liberty against flat timing ([runs/handoff.rst](runs/handoff.rst)) |
 | `make test-figures integration-figures` | the layout's tables in the test and integration notes, from the final layouts and the sign-off runs |
 | `make synth-partition synth-top` | synthesis of both levels |
 | `make route-partition route-top` | both levels to GDS and timing views |
