@@ -35,7 +35,8 @@ levels from their RTL with final DEFs and netlists byte-identical to those
 of runs P5 and N13, gave the two verdicts above with the recorded figures
 matched, and passed every project step. `make handoff RUN=R1` then built
 every view of both levels, and `make handoff-check` passed on them.
-CI passed on the same commit.
+CI passed on the same commit. The commits after it change only the
+README, the documents and the run records.
 
 ## Targets
 
