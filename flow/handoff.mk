@@ -32,16 +32,17 @@ $(HANDOFF)/$(1)/$(1).lef: build/flow/$(1)/views/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# TIMING VIEWS
-# Written as the flow writes its views, one corner a session, but from the
-# hand-off's own extraction. Views from the flow's extraction put the top's
-# paths across the partitions' pins up to 6.9 ps from flat timing (run H1).
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef flow/abstract.tcl constraints/$(1)/views.sdc \
-		$(if $(filter cascavel,$(1)),$(HANDOFF)/echo_partition/echo_partition_%.lib)
-	@mkdir -p $(HANDOFF_WORK)/$(1)
-	DESIGN=$(1) DATABASE=$(call final_database,$(1)) SPEF=$$< CORNER=$$* SDC=constraints/$(1)/views.sdc \
-	    LIBERTY=$$@ PARTITION_VIEW_DIR=$(HANDOFF)/echo_partition FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD_EXE) -exit -no_init -threads 4 flow/abstract.tcl > $(HANDOFF_WORK)/$(1)/liberty_$$*.log 2>&1
+# TIMING VIEWS AND EXTRACTION
+# The flow's own views of the routed level, which sign-off and the top read.
+# ASAP7 has one set of extraction rules, so each corner's SPEF is the same
+# extraction.
+$(HANDOFF)/$(1)/$(1)_%.lib: build/flow/$(1)/views/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: build/flow/$(1)/views/$(1).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1).v: build/flow/$(1)/final.v
 	@mkdir -p $$(@D)
@@ -52,18 +53,6 @@ $(HANDOFF)/$(1)/$(1)_supply.v: build/flow/$(1)/final.def flow/handoff_netlist.tc
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	DATABASE=$(call final_database,$(1)) SUPPLY_NETLIST=$$@ \
 	    $(OPENROAD_EXE) -exit -no_init flow/handoff_netlist.tcl > $(HANDOFF_WORK)/$(1)/netlist.log 2>&1
-
-# EXTRACTION
-# OpenROAD's extraction, from the final DEF, as in sign-off. The router's
-# own extraction gave the partition 4.1 ps less setup slack in func at SS
-# than sign-off (tools/README.rst), so it is not used here.
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: build/flow/$(1)/final.def flow/extract.tcl \
-		$(if $(filter cascavel,$(1)),$(HANDOFF)/echo_partition/echo_partition.lef)
-	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	DEF=build/flow/$(1)/final.def BLOCK_LEFS="$(if $(filter cascavel,$(1)),$(HANDOFF)/echo_partition/echo_partition.lef)" \
-	    SPEF_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)" FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_init -no_splash -threads 4 flow/extract.tcl > $(HANDOFF_WORK)/$(1)/extract.log 2>&1
-	grep -h "RCX-0045" $(HANDOFF_WORK)/$(1)/extract.log
 
 # CONSTRAINTS
 # Each mode's SDC is written for each corner from the final DEF, where the
