@@ -33,9 +33,9 @@ What is built
    * - ``LEVEL.v``, ``LEVEL_supply.v``
      - the final netlist, without and with supply pins, both without taps, fill and decaps
    * - ``LEVEL_slow.spef``, ``_typical``, ``_fast``
-     - OpenROAD's extraction of the final DEF with the kit's rules and via resistances
+     - OpenROAD's extraction of the final DEF with the kit's rules and via resistances (since run H4 the flow's own, copied)
    * - ``LEVEL_slow.lib``, ``_typical``, ``_fast``
-     - timing views written from that extraction, one corner a session
+     - timing views written from that extraction, one corner a session (since run H4 the flow's own, copied)
    * - ``LEVEL_MODE_CORNER.sdc``
      - the constraints of each mode (``func``, ``shift``, ``capture``, ``bist``) at each corner, written from the final database (one file for each mode until run H3)
    * - ``scan_chains.tsv``, ``bumps.csv``
@@ -308,6 +308,29 @@ capture at SS, where H2 read +1.89 ps with the older reference registers).
 ``make handoff-check-broken`` failed on the partition's func SDC at SS
 with a 1.1 ns core clock, as it must (setup 49.84 ps in sign-off, 149.84 ps
 with that file).
+
+Run H4, the flow's views handed off
+-----------------------------------
+
+Since run H2 the flow writes each level's timing views from OpenROAD's
+extraction, one corner a session, and the top and sign-off read those
+views. The hand-off still extracted both levels again and wrote the
+Liberty views again from that extraction. In the release run R1 the two
+sets were the same: the six Liberty files were byte-identical, and the
+hand-off's SPEF files equalled the flow's apart from the date line. The
+hand-off now copies the flow's Liberty views and its extraction (once for
+each corner name), as it already copied the GDS, LEF and netlists, so it
+ships the files that the top and sign-off read.
+
+H4 rebuilt the Liberty, SPEF and SDC files of the hand-off from the
+layouts of P5 and N13 (``make handoff-views RUN=H4``, 4.4 minutes, where
+the extraction and the Liberty sessions had taken part of R1's 12). Against
+R1's hand-off, the 15 LEF, Liberty, netlist, chain and bump files are
+byte-identical, the 24 SDC and 6 SPEF files differ only in their date
+line, and the two GDS files in their dates. ``make handoff-check`` then
+ran on the H4 files and passed ("HANDOFF SDC PASS", "FLAT TIMING PASS",
+"HANDOFF LIBERTY PASS"), with every SDC row within 0.01 ps of sign-off
+and the Liberty within 1.84 ps of flat timing, as in H3 and R1.
 
 What was not checked
 --------------------

@@ -811,6 +811,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 22,844 and 23,421
      - 3,856 and 3,659
      - release_
+   * - H4
+     - echo_partition and cascavel, hand-off of P5 and N13, the flow's views copied
+     - hand-off views equal to R1's (dates aside), hand-off check passed (SDC within 0.01 ps, Liberty within 1.84 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst

@@ -35,8 +35,10 @@ levels from their RTL with final DEFs and netlists byte-identical to those
 of runs P5 and N13, gave the two verdicts above with the recorded figures
 matched, and passed every project step. `make handoff RUN=R1` then built
 every view of both levels, and `make handoff-check` passed on them.
-CI passed on the same commit. The commits after it change only the
-README, the documents and the run records.
+CI passed on the same commit. The commits after it change the README,
+the documents and the run records, and one hand-off rule: the hand-off
+now copies the flow's timing views and extraction, which R1 showed to be
+the same as its own (run H4).
 
 ## Targets
 
