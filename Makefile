@@ -25,6 +25,7 @@ include flow/flat_timing.mk
 include flow/handoff.mk
 include flow/integration.mk
 include formal/formal.mk
+include eco/eco.mk
 
 .PHONY: synth-partition synth-top equiv-partition equiv-top place-partition place-top early-partition early-top
 

@@ -158,13 +158,13 @@ and ignore writes.
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0xCA5C0001``
-     - part and version
+     - ``0xCA5C0002``
+     - part and revision
    * - ``0x0004``
      - ``CONTROL``
      - RW
      - 0
-     - [0] ``RUN``, [1] ``BANK``, [2] ``CLUTTER_EN``, [3] ``NOISE_EN``
+     - [0] ``RUN``, [1] ``BANK``, [2] ``CLUTTER_EN``, [3] ``NOISE_EN``, [4] ``DAC_FORMAT``
    * - ``0x0008``
      - ``STATUS``
      - core
@@ -200,6 +200,10 @@ and ignore writes.
      - RW
      - 0
      - [15:0] noise amplitude, unsigned
+
+This note describes revision 2, whose ``ID`` reads ``0xCA5C0002``. Revision
+1 read ``0xCA5C0001`` and had no ``DAC_FORMAT``, so ``CONTROL`` bit 4 read 0
+and ignored writes. Nothing else differs between the two.
 
 ``STATUS`` and ``SCAN_POS`` are kept in the core domain. While the core side
 is in reset ``STATUS`` reads ``0x8`` (only ``CORE_RESET`` set), and
@@ -413,6 +417,24 @@ window of sample ``n``:
 ``dac_i`` and ``dac_q`` hold their value between samples, and are 0 after a
 core reset.
 
+Output format
+~~~~~~~~~~~~~
+
+With ``DAC_FORMAT`` at 0, its reset value, ``dac_i`` and ``dac_q`` are two's
+complement as above. With ``DAC_FORMAT`` at 1 they are offset binary: bit 15
+of both is inverted, and no other bit changes. The field may be written at
+any time, also during playback.
+
+A sample is registered in the format that ``DAC_FORMAT`` holds at the core
+clock edge that raises its ``dac_valid``, so I and Q of one sample always
+share a format, and a value held between samples keeps the format that it
+was registered in. A ``CONTROL`` write changes the field at the AXI clock
+edge that raises the write's ``BVALID``. A sample whose ``dac_valid`` rises
+at that edge or earlier has the old format, and a sample whose ``dac_valid``
+rises at a later edge has the new one. After a core reset alone the outputs
+are 0 whatever the field holds, and the next sample takes the field's
+current value.
+
 Resets
 ------
 
@@ -478,6 +500,9 @@ embedded in a larger die.
    * - ``BYPASS``
      - ``1111`` and every other code
      - 1 bit, captures 0
+
+``IDCODE`` keeps version 1 in revision 2 of the registers, since the TAP is
+unchanged.
 
 Memory ``m`` is code memory ``g = m`` for ``m < 4*LANES``, then the target
 table, the antenna-pattern table and the clutter profile (memories 12, 13
