@@ -25,3 +25,63 @@ eco-source:
 	python3 eco/design_json.py $(ECO_SOURCE) > $(ECO)/cascavel.json.new
 	cmp -s $(ECO)/cascavel.json.new $(ECO)/cascavel.json || mv $(ECO)/cascavel.json.new $(ECO)/cascavel.json
 	rm -f $(ECO)/cascavel.json.new
+
+include tools/eco.mk
+
+# LOGIC OF THE PATCH
+# The registers whose next state the patch changes: the new field, the two
+# DAC sign bits, and the read data bits of the ID change (0 and 1) and of
+# CONTROL[4]. Each takes its logic from the patched synthesis, down to the
+# nets that the released layout already holds.
+ECO_REGISTERS := u_register_file.dac_format u_adder_tree.dac_i[15] u_adder_tree.dac_q[15] \
+	u_axi_lite_slave.s_axi_rdata[0] u_axi_lite_slave.s_axi_rdata[1] u_axi_lite_slave.s_axi_rdata[4]
+ECO_START := build/flow/cascavel
+ECO_START_RESULTS := $(ECO_START)/results/asap7/cascavel/base
+ECO_LAYOUT := $(ECO)/layout
+ECO_RESULTS := $(ECO_LAYOUT)/results/asap7/cascavel/base
+eco_config = $(shell sed -n 's/^export $(1) *= *//p' flow/cascavel/config.mk)
+
+$(ECO)/patch.tcl: $(ECO)/synth/cascavel.v build/synth/cascavel/cascavel.v $(ECO_START)/final.def eco/patch_cones.py
+	python3 eco/patch_cones.py --base build/synth/cascavel/cascavel.v --patched $(ECO)/synth/cascavel.v \
+	    --layout $(ECO_START)/final.def --registers $(ECO_REGISTERS) --out $@.tmp 2> $(ECO)/patch.log; \
+	    status=$$?; cat $(ECO)/patch.log; [ $$status = 0 ]
+	mv $@.tmp $@
+
+# ECO ON THE ROUTED TOP
+# The ECO's folder starts as a copy of the released top's stages, so that
+# the flow takes the ECO's database as its fill stage and only writes the
+# final database, GDS and views from it. It is made again when the content
+# of its inputs changes.
+$(ECO)/layout.inputs: $(ECO)/patch.tcl FORCE
+	@$(call content_stamp,$(ECO_START_RESULTS)/6_1_fill.odb $(ECO_START_RESULTS)/6_1_fill.sdc $(ECO_START)/scan_chains.tsv $(ECO)/patch.tcl eco/eco.tcl)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.inputs
+	rm -rf $(ECO_LAYOUT)
+	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT)/stamps $(ECO_LAYOUT)/reports
+	for file in $(ECO_START_RESULTS)/*; do \
+	    case $${file##*/} in 6_1_fill.odb|6_final*|6_1_merged.gds|*-failed*) ;; *) cp -p $$file $(ECO_RESULTS)/ ;; esac; \
+	done
+	for file in $(ECO_START)/stamps/*; do [ $${file##*/} = 6_final ] || cp -p $$file $(ECO_LAYOUT)/stamps/; done
+	DATABASE=$(ECO_START_RESULTS)/6_1_fill.odb SDC=$(ECO_START_RESULTS)/6_1_fill.sdc PATCH=$(ECO)/patch.tcl \
+	    CHAINS=$(ECO_START)/scan_chains.tsv OUT_CHAINS=$(ECO_LAYOUT)/scan_chains.tsv OUT_DATABASE=$@.tmp \
+	    RECORD=$(ECO_LAYOUT)/eco_record.txt REPORTS=$(ECO_LAYOUT)/reports FLOW_HOME=$(FLOW_HOME) \
+	    EXTRA_LIBS="build/flow/echo_partition/views/echo_partition_slow.lib $(ECO_START)/kit/echo_partition_placement_slow.lib" \
+	    MIN_ROUTING_LAYER=$(call eco_config,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call eco_config,MAX_ROUTING_LAYER) \
+	    MIN_CLK_ROUTING_LAYER=$(call eco_config,MIN_CLK_ROUTING_LAYER) \
+	    $(OPENROAD_EXE) -exit -no_init -threads 4 eco/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -5 $(ECO_LAYOUT)/eco.log; exit 1; }
+	grep -h "^cells_\|^nets_" $(ECO_LAYOUT)/eco_record.txt
+	mv $@.tmp $@
+	md5sum $@ > $(ECO_LAYOUT)/eco.md5
+
+# The flow writes the final database, GDS, picture and views. Its stamps
+# name the released stand-in LEF, and the ECO's database must come out of
+# the flow untouched.
+.PHONY: eco-route eco-final-check
+eco-route: route-top $(ECO_RESULTS)/6_1_fill.odb
+	$(MAKE) -f flow/flow.mk DESIGN=cascavel WORK=$(abspath $(ECO_LAYOUT)) \
+	    STAND_IN_LEF=$(abspath $(ECO_START)/kit/echo_partition_placement.lef) route
+	md5sum --quiet -c $(ECO_LAYOUT)/eco.md5
+
+eco-final-check: eco-route
+	$(MAKE) -f flow/flow.mk DESIGN=cascavel WORK=$(abspath $(ECO_LAYOUT)) \
+	    STAND_IN_LEF=$(abspath $(ECO_START)/kit/echo_partition_placement.lef) final-check

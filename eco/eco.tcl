@@ -1,0 +1,359 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# LIBRARIES
+foreach flavour {RVT LVT SLVT} {
+    foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2{11120,20122,20123}.lib*]] {
+        read_liberty $library
+    }
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach library [split [string trim $::env(EXTRA_LIBS)]] {
+    read_liberty $library
+}
+
+read_db $::env(DATABASE)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+source $::env(PATCH)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "ECO: no instance $name in the layout"
+    }
+    return $inst
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The released layout stays where it is: every cell is locked until fill.
+set start_status {}
+foreach inst [$block getInsts] {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+set touched_nets {}
+set routing_layers "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+set_routing_layers -signal $routing_layers
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+remove_fillers
+foreach inst [$block getInsts] {
+    $inst setPlacementStatus LOCKED
+}
+global_route -start_incremental
+
+# NETS AND CELLS OF THE PATCH
+# A connection names a net of the patch, an existing cell's pin or a port.
+set new_nets {}
+proc patch_net {connection} {
+    lassign $connection kind first second
+    switch $kind {
+        net {
+            if {![dict exists $::new_nets $first]} {
+                dict set ::new_nets $first [odb::dbNet_create $::block $first]
+            }
+            return [dict get $::new_nets $first]
+        }
+        pin {
+            set net [[[find_inst $first] findITerm $second] getNet]
+            if {$net eq "NULL"} {
+                error "ECO: pin $first/$second has no net"
+            }
+            return $net
+        }
+        port {
+            return [[$::block findBTerm $first] getNet]
+        }
+    }
+    error "ECO: connection $connection"
+}
+
+set new_cells {}
+foreach cell $eco_cells {
+    lassign $cell name master_name pins
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    foreach pin $pins {
+        lassign $pin pin_name connection
+        set net [patch_net $connection]
+        [$inst findITerm $pin_name] connect $net
+        lappend touched_nets $net
+    }
+    lappend new_cells $inst
+}
+
+set new_registers {}
+foreach register $eco_registers {
+    lassign $register name master_name output siblings
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    [$inst findITerm QN] connect [patch_net $output]
+    lappend new_registers [list $inst $siblings]
+    lappend new_cells $inst
+}
+
+# DATA PINS
+# Each changed register takes its new logic. The old cone, back to the
+# registers, ports and blocks that feed it, loses the cells that then drive
+# nothing.
+set old_cone {}
+foreach entry $eco_data_pins {
+    lassign $entry name connection
+    set pin [[find_inst $name] findITerm D]
+    set old_net [$pin getNet]
+    if {$old_net ne "NULL"} {
+        $pin disconnect
+        lappend touched_nets $old_net
+        set pending [list $old_net]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set inst [$driver getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isSequential] || [dict exists $old_cone [$inst getName]]} continue
+                dict set old_cone [$inst getName] $inst
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend pending [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+    set net [patch_net $connection]
+    $pin connect $net
+    lappend touched_nets $net
+}
+
+set removed {}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach name [dict keys $old_cone] {
+        set inst [dict get $old_cone $name]
+        set used 0
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set net [$output getNet]
+            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+                set used 1
+            }
+        }
+        if {$used} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+                lappend touched_nets [$iterm getNet]
+            }
+        }
+        lappend removed $name
+        odb::dbInst_destroy $inst
+        dict unset old_cone $name
+        set changed 1
+    }
+}
+
+# PLACES
+# A new cell starts at the mean of the cells that its outputs drive, or of
+# all it connects to where it drives only new cells whose place is not yet
+# known. The legalizer then moves it to the nearest free sites.
+set places {}
+foreach inst $new_cells {
+    dict set places [$inst getName] {}
+}
+proc estimate_places {cells} {
+    for {set round 0} {$round < 8} {incr round} {
+        foreach inst $cells {
+            set loads {}
+            set others {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    if {[dict exists $::places [$neighbour getName]]} {
+                        set place [dict get $::places [$neighbour getName]]
+                        if {$place eq {}} continue
+                    } else {
+                        set place [inst_center $neighbour]
+                    }
+                    lappend others $place
+                    if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+                        lappend loads $place
+                    }
+                }
+            }
+            set points [expr {[llength $loads] ? $loads : $others}]
+            if {[llength $points]} {
+                set x 0
+                set y 0
+                foreach point $points {
+                    incr x [lindex $point 0]
+                    incr y [lindex $point 1]
+                }
+                dict set ::places [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+            }
+        }
+    }
+}
+estimate_places $new_cells
+
+# NEW REGISTERS
+# A new register joins its unit's nearest register on the same clock: it
+# takes that register's clock leaf and scan enable, and enters its chain
+# right after it.
+set chain_rows {}
+set chain_file [open $::env(CHAINS)]
+gets $chain_file chain_header
+while {[gets $chain_file line] >= 0} {
+    lappend chain_rows [split $line \t]
+}
+close $chain_file
+
+foreach entry $new_registers {
+    lassign $entry inst siblings
+    lassign [dict get $places [$inst getName]] x y
+    set best {}
+    foreach name $siblings {
+        set sibling [find_inst $name]
+        lassign [inst_center $sibling] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq {} || $distance < [lindex $best 1]} {
+            set best [list $sibling $distance]
+        }
+    }
+    set sibling [lindex $best 0]
+    dict set places [$inst getName] [inst_center $sibling]
+    foreach pin {CLK SE} {
+        set net [[$sibling findITerm $pin] getNet]
+        [$inst findITerm $pin] connect $net
+        lappend touched_nets $net
+    }
+
+    set index [lsearch -exact -index 2 $chain_rows [string map {[ \\[ ] \\]} [$sibling getName]]]
+    if {$index < 0} {
+        set index [lsearch -exact -index 2 $chain_rows [$sibling getName]]
+    }
+    if {$index < 0 || $index + 1 >= [llength $chain_rows]} {
+        error "ECO: [$sibling getName] has no successor in the chain order file"
+    }
+    lassign [lindex $chain_rows $index] chain position sibling_name sibling_cell inverted
+    lassign [lindex $chain_rows [expr {$index + 1}]] next_chain
+    if {$next_chain != $chain} {
+        error "ECO: [$sibling getName] ends chain $chain"
+    }
+    set next [find_inst [lindex $chain_rows [expr {$index + 1}] 2]]
+    set scan_pin [expr {[string match DLL* [[$next getMaster] getName]] ? "D" : "SI"}]
+    set scan_net [[$next findITerm $scan_pin] getNet]
+    [$next findITerm $scan_pin] disconnect
+    [$next findITerm $scan_pin] connect [[$inst findITerm QN] getNet]
+    [$inst findITerm SI] connect $scan_net
+    lappend touched_nets $scan_net
+
+    # The new flop inverts, so every later element of the chain changes parity.
+    set row [list $chain [expr {$position + 1}] [$inst getName] [[$inst getMaster] getName] [expr {1 - $inverted}]]
+    set rows [lrange $chain_rows 0 $index]
+    lappend rows $row
+    foreach later [lrange $chain_rows [expr {$index + 1}] end] {
+        lassign $later later_chain later_position later_name later_cell later_inverted
+        if {$later_chain == $chain} {
+            set later [list $later_chain [expr {$later_position + 1}] $later_name $later_cell [expr {1 - $later_inverted}]]
+        }
+        lappend rows $later
+    }
+    set chain_rows $rows
+    utl::report "ECO: [$inst getName] after [$sibling getName] in chain $chain, position [expr {$position + 1}]"
+}
+
+set combinational {}
+foreach inst $new_cells {
+    if {![[$inst getMaster] isSequential]} {
+        lappend combinational $inst
+    }
+}
+estimate_places $combinational
+foreach inst $new_cells {
+    lassign [dict get $places [$inst getName]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::report "ECO: [$inst getName] [[$inst getMaster] getName] near ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
+global_connect
+
+# LEGAL PLACES
+detailed_placement
+check_placement -verbose
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    utl::report "ECO: [$inst getName] placed at ([expr {[$box xMin] / 1000.0}], [expr {[$box yMin] / 1000.0}])"
+}
+
+# ROUTING
+# Every net whose pins changed loses its wires and is routed again.
+set rerouted {}
+foreach net [lsort -unique $touched_nets] {
+    if {[catch {$net getName} name]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    dict set rerouted $name 1
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1
+
+# FILL
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} {
+        $inst setPlacementStatus [dict get $start_status $name]
+    }
+}
+global_connect
+check_placement
+
+# RECORD
+set record [open $::env(RECORD) w]
+puts $record "cells_added [llength $new_cells]"
+puts $record "cells_removed [llength $removed]"
+puts $record "nets_rerouted [dict size $rerouted]"
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    puts $record "added [$inst getName] [[$inst getMaster] getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]"
+}
+foreach name $removed {
+    puts $record "removed $name"
+}
+foreach name [lsort [dict keys $rerouted]] {
+    puts $record "rerouted $name"
+}
+close $record
+
+set chain_file [open $::env(OUT_CHAINS) w]
+puts $chain_file $chain_header
+foreach row $chain_rows {
+    puts $chain_file [join $row \t]
+}
+close $chain_file
+
+write_db $::env(OUT_DATABASE)
