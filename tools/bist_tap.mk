@@ -13,7 +13,7 @@ define bist_tap_run
 	mkdir -p $(1)
 	cp $(BIST_TAP_TOP_NETLIST) $(1)/cascavel.v
 	cp $(BIST_TAP_PARTITION_NETLIST) $(1)/echo_partition.v
-	{ printf '%s\n' rtl/cascavel_pkg.sv $(1)/cascavel.v $(1)/echo_partition.v tb/bist_tap_tb.sv; cat $(NETLIST_CELLS); printf -- '-v %s\n' models/*.v; } > $(1)/sim.f
+	{ printf '%s\n' rtl/cascavel_pkg.sv $(1)/cascavel.v $(1)/echo_partition.v $(CHECK_BENCHES)/bist_tap_tb.sv; cat $(NETLIST_CELLS); printf -- '-v %s\n' models/*.v; } > $(1)/sim.f
 	start=$$(date +%s); \
 	poppy sim -f $(1)/sim.f -nospecify --timescale 1ns/1ps --top bist_tap_tb --seed 1 --threads 4 +wait_tck=$(BIST_TAP_WAIT) $(2) > $(1)/sim.log 2>&1; \
 	echo $$? > $(1)/status; \

@@ -9,7 +9,7 @@ RESET_TOP_NETLIST ?= build/flow/cascavel/final.v
 # simulator's exit status goes to $(1)/status, and each target then reads the
 # bench's verdict too, so a run that cannot compile never counts as a result.
 define reset_check_run
-	{ printf '%s\n' rtl/cascavel_pkg.sv $(3) tb/reset_check_$(2)_tb.sv; cat $(NETLIST_CELLS); printf -- '-v %s\n' models/*.v; } > $(1)/sim.f
+	{ printf '%s\n' rtl/cascavel_pkg.sv $(3) $(CHECK_BENCHES)/reset_check_$(2)_tb.sv; cat $(NETLIST_CELLS); printf -- '-v %s\n' models/*.v; } > $(1)/sim.f
 	start=$$(date +%s%N); \
 	poppy sim -f $(1)/sim.f -nospecify --timescale 1ns/1ps --top reset_check_$(2)_tb --seed 1 --threads 4 > $(1)/sim.log 2>&1; \
 	echo $$? > $(1)/status; \

@@ -19,7 +19,7 @@ $(SCAN_SHIFT)/top/taps.svh: $(SCAN_TOP_CHAINS) scripts/scan_expect.py
 
 # scan_shift_run LEVEL, FILES, LOG leaves the simulator's exit code in status.
 scan_shift_run = \
-	{ printf '%s\n' +incdir+$(SCAN_SHIFT)/$(1) $(2); cat $(NETLIST_CELLS); echo tb/scan_shift_tb.sv; } > $(3:.log=.f); \
+	{ printf '%s\n' +incdir+$(SCAN_SHIFT)/$(1) $(2); cat $(NETLIST_CELLS); echo $(CHECK_BENCHES)/scan_shift_tb.sv; } > $(3:.log=.f); \
 	TIMEFORMAT="run time %R s"; \
 	{ time poppy sim -f $(3:.log=.f) -nospecify --timescale 1ns/1ps --top scan_shift_tb --seed $(SCAN_SEED) --threads 4 \
 	    +chain_table=$(SCAN_SHIFT)/$(1)/chains.memh +tap_table=$(SCAN_SHIFT)/$(1)/taps.memh > $(3) 2>&1; } 2>> $(3); \

@@ -11,7 +11,7 @@ define test_mode_check_run
 	mkdir -p $(1)
 	cp $(TEST_MODE_TOP_NETLIST) $(1)/cascavel.v
 	cp $(TEST_MODE_PARTITION_NETLIST) $(1)/echo_partition.v
-	{ printf '%s\n' rtl/cascavel_pkg.sv $(1)/cascavel.v $(1)/echo_partition.v tb/test_mode_check_tb.sv; cat $(NETLIST_CELLS); printf -- '-v %s\n' models/*.v; } > $(1)/sim.f
+	{ printf '%s\n' rtl/cascavel_pkg.sv $(1)/cascavel.v $(1)/echo_partition.v $(CHECK_BENCHES)/test_mode_check_tb.sv; cat $(NETLIST_CELLS); printf -- '-v %s\n' models/*.v; } > $(1)/sim.f
 	poppy sim -f $(1)/sim.f -nospecify --timescale 1ns/1ps --top test_mode_check_tb --seed 1 --threads 4 $(2) > $(1)/sim.log 2>&1; \
 	    echo $$? > $(1)/status; echo "exit $$(cat $(1)/status)"; \
 	    grep -h -m 8 "TEST MODE CHECK ERROR" $(1)/sim.log; grep -h "^edges\|^TEST MODE CHECK [PF]" $(1)/sim.log

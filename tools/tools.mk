@@ -112,6 +112,9 @@ $(NETLIST_CELLS):
 	done
 	printf -- '-v %s\n' $(@D)/*.v > $@
 
+# The netlist simulations' benches. The ECO's checks read its patched copy.
+CHECK_BENCHES ?= tb
+
 include tools/scan_shift.mk
 include tools/reset_check.mk
 include tools/bist_tap.mk
