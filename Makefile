@@ -75,8 +75,10 @@ test-figures:
 # Each level from its RTL to GDS and through the sign-off command, the
 # partition first, since the top's run reads its verdict. Then the project's
 # own checks of what the command does not measure, each of the simulations
-# with a broken input that must fail. Every step runs even when
-# one before it has failed, and the target fails if any did.
+# with a broken input that must fail. Last, the DAC format ECO on the routed
+# top, its sign-off and the same checks of the ECO'd top (eco/eco.mk).
+# Every step runs even when one before it has failed, and the target fails
+# if any did.
 .PHONY: signoff signoff-partition signoff-top floorplan-checks
 signoff-partition: route-partition
 	signoff run signoff/echo_partition.toml -j 4 --out build/signoff/echo_partition
@@ -93,7 +95,8 @@ SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks flat-timing \
 	layout-checks-partition layout-checks-top ir-check \
 	scan-shift-partition scan-shift-top scan-shift-broken-partition \
 	reset-check-partition reset-check-top reset-check-broken-partition \
-	bist-tap bist-tap-broken test-mode-check test-mode-check-outside mutant-proofs
+	bist-tap bist-tap-broken test-mode-check test-mode-check-outside mutant-proofs \
+	$(ECO_STEPS)
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -118,8 +121,9 @@ early-top: place-top
 # The bench with its coverage and mutants at both levels, the partition
 # through global placement with its own checks and a proof against the RTL,
 # and the early sign-off of both levels' constraints.
-.PHONY: ci model-tests function-partition function-top placed-checks-partition equiv-placed-partition
-CI_STEPS := model-tests function-top function-partition placed-checks-partition equiv-placed-partition early-partition early-top
+.PHONY: ci model-tests function-partition function-top function-eco placed-checks-partition equiv-placed-partition
+CI_STEPS := model-tests function-top function-partition placed-checks-partition equiv-placed-partition early-partition early-top \
+	function-eco
 ci: $(CI_STEPS)
 
 .PHONY: ci-steps
@@ -131,6 +135,10 @@ model-tests:
 
 function-top:
 	signoff run signoff/cascavel.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/cascavel
+
+# The patched bench on the patched RTL of the DAC format ECO.
+function-eco: eco-source
+	signoff run signoff/cascavel_eco.toml --only lock,design,bench -j 8 --out build/ci/cascavel_eco
 
 function-partition:
 	signoff run signoff/echo_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/echo_partition

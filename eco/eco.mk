@@ -3,7 +3,7 @@
 # changes are patches, applied in this order to a copy of those folders.
 ECO := build/eco
 ECO_SOURCE := $(ECO)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/cases.patch eco/bench.patch)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/cases.patch eco/bench.patch eco/checks.patch)
 ECO_FOLDERS := rtl model tb tests designs models
 
 # The copy is made afresh and then synchronised by content, so that files
@@ -65,7 +65,9 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.inputs
 	DATABASE=$(ECO_START_RESULTS)/6_1_fill.odb SDC=$(ECO_START_RESULTS)/6_1_fill.sdc PATCH=$(ECO)/patch.tcl \
 	    CHAINS=$(ECO_START)/scan_chains.tsv OUT_CHAINS=$(ECO_LAYOUT)/scan_chains.tsv OUT_DATABASE=$@.tmp \
 	    RECORD=$(ECO_LAYOUT)/eco_record.txt REPORTS=$(ECO_LAYOUT)/reports FLOW_HOME=$(FLOW_HOME) \
-	    EXTRA_LIBS="build/flow/echo_partition/views/echo_partition_slow.lib $(ECO_START)/kit/echo_partition_placement_slow.lib" \
+	    EXTRA_LIBS_SLOW="build/flow/echo_partition/views/echo_partition_slow.lib $(ECO_START)/kit/echo_partition_placement_slow.lib" \
+	    EXTRA_LIBS_FAST="build/flow/echo_partition/views/echo_partition_fast.lib $(ECO_START)/kit/echo_partition_placement_fast.lib" \
+	    HOLD_MARGIN=$(call eco_config,HOLD_SLACK_MARGIN) HOLD_BUFFER=BUFx2_ASAP7_75t_R \
 	    MIN_ROUTING_LAYER=$(call eco_config,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call eco_config,MAX_ROUTING_LAYER) \
 	    MIN_CLK_ROUTING_LAYER=$(call eco_config,MIN_CLK_ROUTING_LAYER) \
 	    $(OPENROAD_EXE) -exit -no_init -threads 4 eco/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -5 $(ECO_LAYOUT)/eco.log; exit 1; }
@@ -85,3 +87,41 @@ eco-route: route-top $(ECO_RESULTS)/6_1_fill.odb
 eco-final-check: eco-route
 	$(MAKE) -f flow/flow.mk DESIGN=cascavel WORK=$(abspath $(ECO_LAYOUT)) \
 	    STAND_IN_LEF=$(abspath $(ECO_START)/kit/echo_partition_placement.lef) final-check
+
+# SIGN-OFF OF THE ECO'D TOP
+# The command's run on the ECO's own configuration, then each of the
+# project's own checks of the top on the ECO's layout, netlist and chain
+# order, in folders of their own. The partition is release 1.0's.
+ECO_SIGNOFF := build/signoff/cascavel_eco
+ECO_STEPS := eco-signoff eco-floorplan-check eco-flat-timing eco-layout-checks eco-ir-check \
+	eco-scan-shift eco-reset-check eco-bist-tap eco-test-mode-check
+.PHONY: $(ECO_STEPS)
+
+eco-signoff: eco-route
+	signoff run signoff/cascavel_eco.toml -j 4 --out $(ECO_SIGNOFF)
+
+eco-floorplan-check: eco-final-check
+
+eco-flat-timing:
+	$(MAKE) flat-timing FLAT_TIMING=$(ECO)/flat_timing FLAT_TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+	    FLAT_TOP_SPEF='$(ECO_SIGNOFF)/parasitics/$$(corner).spef'
+
+eco-layout-checks:
+	$(MAKE) layout-checks-partition layout-checks-top CHECK_DIR=$(ECO)/layout_checks TOP_RESULTS=$(ECO_RESULTS)
+
+eco-ir-check:
+	$(MAKE) ir-check IR_LEVELS="build/signoff/echo_partition/ir $(ECO_SIGNOFF)/ir"
+
+eco-scan-shift: eco-source
+	$(MAKE) CHECK_BENCHES=$(ECO_SOURCE)/tb scan-shift-top SCAN_SHIFT=$(ECO)/scan_shift SCAN_TOP_CHAINS=$(ECO_LAYOUT)/scan_chains.tsv \
+	    SCAN_TOP_NETLIST=$(ECO_LAYOUT)/final.v
+
+eco-reset-check: eco-source
+	$(MAKE) CHECK_BENCHES=$(ECO_SOURCE)/tb reset-check-top RESET_CHECK=$(ECO)/reset_check RESET_TOP_NETLIST=$(ECO_LAYOUT)/final.v
+
+eco-bist-tap: eco-source
+	$(MAKE) CHECK_BENCHES=$(ECO_SOURCE)/tb bist-tap bist-tap-broken BIST_TAP=$(ECO)/bist_tap BIST_TAP_TOP_NETLIST=$(ECO_LAYOUT)/final.v
+
+eco-test-mode-check: eco-source
+	$(MAKE) CHECK_BENCHES=$(ECO_SOURCE)/tb test-mode-check test-mode-check-outside TEST_MODE_CHECK=$(ECO)/test_mode_check \
+	    TEST_MODE_TOP_NETLIST=$(ECO_LAYOUT)/final.v

@@ -1,16 +1,20 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # LIBRARIES
-foreach flavour {RVT LVT SLVT} {
-    foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2{11120,20122,20123}.lib*]] {
-        read_liberty $library
+# The slow corner times setup and the fast one hold, as in the flow.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach flavour {RVT LVT SLVT} {
+        foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${tag}_nldm_2{11120,20122,20123}.lib*]] {
+            read_liberty -corner $corner $library
+        }
     }
-}
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach library [split [string trim $::env(EXTRA_LIBS)]] {
-    read_liberty $library
+    foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+    foreach library [split [string trim $::env(EXTRA_LIBS_[string toupper $corner])]] {
+        read_liberty -corner $corner $library
+    }
 }
 
 read_db $::env(DATABASE)
@@ -296,6 +300,54 @@ check_placement -verbose
 foreach inst $new_cells {
     set box [$inst getBBox]
     utl::report "ECO: [$inst getName] placed at ([expr {[$box xMin] / 1000.0}], [expr {[$box yMin] / 1000.0}])"
+}
+
+# HOLD
+# The replaced cones take their hold buffers with them. A patched data pin
+# that holds less than the flow's margin gets buffers in front of it, one at
+# a time, each placed beside its register.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set endpoints {}
+foreach entry $eco_data_pins {
+    lappend endpoints [find_inst [lindex $entry 0]]
+}
+foreach entry $new_registers {
+    lappend endpoints [lindex $entry 0]
+}
+set hold_buffers {}
+foreach inst $endpoints {
+    set pin [get_pins "[$inst getName]/D"]
+    for {set count 0} {$count < 4} {incr count} {
+        set slack [get_property $pin slack_min]
+        if {$slack >= $::env(HOLD_MARGIN)} break
+        lassign [inst_center $inst] x y
+        insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        foreach buffer [$block getInsts] {
+            if {[string match eco_hold* [$buffer getName]] && [lsearch -exact $hold_buffers $buffer] < 0} {
+                lappend hold_buffers $buffer
+                foreach iterm [$buffer getITerms] {
+                    if {[$iterm getSigType] eq "SIGNAL"} {
+                        lappend touched_nets [$iterm getNet]
+                    }
+                }
+            }
+        }
+        estimate_parasitics -placement
+        utl::report "ECO: [$inst getName]/D held [format %.1f $slack] ps, buffer [llength $hold_buffers] added"
+    }
+}
+foreach buffer $hold_buffers {
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+foreach inst $endpoints {
+    set pin [get_pins "[$inst getName]/D"]
+    utl::report "ECO: [$inst getName]/D hold [format %.1f [get_property $pin slack_min]] ps, setup [format %.1f [get_property $pin slack_max]] ps after legalization"
 }
 
 # ROUTING

@@ -9,7 +9,12 @@ RUN ?= unnamed
 
 UNRESOLVED_PATTERN := ^\s*source\b|at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff
 
-final_database = build/flow/$(1)/results/asap7/$(1)/base/6_final.odb
+# The top that leaves is the ECO'd one, with release 1.0's partition, and
+# its constraints are checked against its own sign-off configuration.
+HANDOFF_TOP_DIR := build/eco/layout
+HANDOFF_TOP_CONFIG := signoff/cascavel_eco.toml
+level_dir = $(if $(filter cascavel,$(1)),$(HANDOFF_TOP_DIR),build/flow/$(1))
+final_database = $(call level_dir,$(1))/results/asap7/$(1)/base/6_final.odb
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _supply.v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc))) $(HANDOFF)/$(1)/scan_chains.tsv
@@ -17,18 +22,18 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)
 
 # RUN names the hand-off in its MANIFEST (make handoff RUN=H1).
 .PHONY: handoff handoff-views
-handoff: route-top
+handoff: route-top eco-route
 	$(MAKE) handoff-views
 
 handoff-views: $(HANDOFF)/MANIFEST
 	@cat $<
 
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: build/flow/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(call level_dir,$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef: build/flow/$(1)/views/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $(call level_dir,$(1))/views/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -36,20 +41,20 @@ $(HANDOFF)/$(1)/$(1).lef: build/flow/$(1)/views/$(1).lef
 # The flow's own views of the routed level, which sign-off and the top read.
 # ASAP7 has one set of extraction rules, so each corner's SPEF is the same
 # extraction.
-$(HANDOFF)/$(1)/$(1)_%.lib: build/flow/$(1)/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(call level_dir,$(1))/views/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.spef: build/flow/$(1)/views/$(1).spef
+$(HANDOFF)/$(1)/$(1)_%.spef: $(call level_dir,$(1))/views/$(1).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: build/flow/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).v: $(call level_dir,$(1))/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # NETLIST WITH SUPPLIES
-$(HANDOFF)/$(1)/$(1)_supply.v: build/flow/$(1)/final.def flow/handoff_netlist.tcl
+$(HANDOFF)/$(1)/$(1)_supply.v: $(call level_dir,$(1))/final.def flow/handoff_netlist.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	DATABASE=$(call final_database,$(1)) SUPPLY_NETLIST=$$@ \
 	    $(OPENROAD_EXE) -exit -no_init flow/handoff_netlist.tcl > $(HANDOFF_WORK)/$(1)/netlist.log 2>&1
@@ -60,12 +65,12 @@ $(HANDOFF)/$(1)/$(1)_supply.v: build/flow/$(1)/final.def flow/handoff_netlist.tc
 # sign-off reads the constraints there, and the router's session picked
 # other registers (run H3). The file must read without the flow's
 # port-delay procedure, so a source line or a call of it left in fails.
-$(HANDOFF)/$(1)/$(1)_%.sdc: build/flow/$(1)/final.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(call level_dir,$(1))/final.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
 		$(if $(filter cascavel,$(1)),$(HANDOFF)/echo_partition/echo_partition.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/echo_partition/echo_partition_$(corner).lib)) \
 		flow/handoff_sdc.tcl scripts/kit_liberty.tcl $(wildcard constraints/$(1)/*.sdc)
 	@mkdir -p $(HANDOFF_WORK)/$(1)/$$*
 	session=$$*; \
-	DEF=build/flow/$(1)/final.def DESIGN=$(1) MODE=$$$${session%_*} CORNER=$$$${session#*_} SPEF_PREFIX=$(HANDOFF)/$(1)/$(1) \
+	DEF=$(call level_dir,$(1))/final.def DESIGN=$(1) MODE=$$$${session%_*} CORNER=$$$${session#*_} SPEF_PREFIX=$(HANDOFF)/$(1)/$(1) \
 	    PARTITION_VIEWS=$(HANDOFF)/echo_partition WORK=$(HANDOFF_WORK)/$(1)/$$* SDC_OUT=$$@.tmp FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -no_splash -threads 4 flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$$*/sdc.log 2>&1
 	@if grep -nE "$(UNRESOLVED_PATTERN)" $$@.tmp; then \
@@ -82,9 +87,9 @@ $(HANDOFF)/echo_partition/scan_chains.tsv: build/flow/echo_partition/scan_chains
 	@mkdir -p $(@D)
 	python3 scripts/chain_cells.py $< build/flow/echo_partition/final.v - $@
 
-$(HANDOFF)/cascavel/scan_chains.tsv: build/flow/cascavel/scan_chains.tsv build/flow/cascavel/final.v build/flow/echo_partition/final.v scripts/chain_cells.py
+$(HANDOFF)/cascavel/scan_chains.tsv: $(HANDOFF_TOP_DIR)/scan_chains.tsv $(HANDOFF_TOP_DIR)/final.v build/flow/echo_partition/final.v scripts/chain_cells.py
 	@mkdir -p $(@D)
-	python3 scripts/chain_cells.py $< build/flow/cascavel/final.v build/flow/echo_partition/final.v $@
+	python3 scripts/chain_cells.py $< $(HANDOFF_TOP_DIR)/final.v build/flow/echo_partition/final.v $@
 
 $(HANDOFF)/cascavel/bumps.csv: flow/cascavel/bumps.csv
 	@mkdir -p $(@D)
@@ -127,8 +132,11 @@ handoff-sdc-check: $(HANDOFF_SESSIONS) $(SIGNOFF_SLACK_REPORTS) scripts/handoff_
 	    $(foreach level,$(HANDOFF_LEVELS),--report $(level)=build/signoff/ho_$(level)/report.json) > $(HANDOFF_CHECK)/sdc_summary.txt; \
 	    status=$$?; cat $(HANDOFF_CHECK)/sdc_summary.txt; exit $$status
 
-build/signoff/ho_%/report.json: build/flow/%/final.def
-	signoff run signoff/$*.toml --only slack -j 4 --out $(@D)
+build/signoff/ho_echo_partition/report.json: build/flow/echo_partition/final.def
+	signoff run signoff/echo_partition.toml --only slack -j 4 --out $(@D)
+
+build/signoff/ho_cascavel/report.json: $(HANDOFF_TOP_DIR)/final.def
+	signoff run $(HANDOFF_TOP_CONFIG) --only slack -j 4 --out $(@D)
 
 # A session runs on one thread, and a failed one leaves no result, which the
 # comparison counts as a fault. A name in the SDC that the netlist lacks

@@ -12,12 +12,43 @@ def = "build/eco/layout/final.def"
 gds = "build/eco/layout/final.gds"
 
 # FROZEN LAYOUT
-# The ECO starts from release 1.0's routed top.
+# The ECO starts from release 1.0's routed top. The new DAC_FORMAT flop is
+# the one sink added to the AXI clock tree. The cells removed are those of
+# the replaced cones that drove nothing once the patched logic took their
+# registers' data pins: the DAC sign bits' old data logic, and the read data
+# logic of bits 0, 1 and 4 with its hold buffers (the ECO's record lists
+# them, run E1).
 [frozen]
 start = "build/flow/cascavel/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
-reason = "a functional ECO on the released top: the partitions, ports, outline, tree, placement and supply layers stay as released"
+except = [
+    "u_register_file.dac_format$_DFFE_PP_",
+    "u_adder_tree._1381_", "u_adder_tree._1382_", "u_adder_tree._1770_", "u_adder_tree._1771_",
+    "u_axi_lite_slave._0324_", "u_axi_lite_slave._0328_", "u_axi_lite_slave._0329_", "u_axi_lite_slave._0330_",
+    "u_axi_lite_slave._0331_", "u_axi_lite_slave._0332_", "u_axi_lite_slave._0333_", "u_axi_lite_slave._0334_",
+    "u_axi_lite_slave._0335_", "u_axi_lite_slave._0336_", "u_axi_lite_slave._0337_", "u_axi_lite_slave._0352_",
+    "u_axi_lite_slave._0353_", "u_axi_lite_slave._0354_",
+    "hold2867", "hold3079", "hold3080", "hold3083", "hold4747", "hold5035", "hold5264", "hold5274", "hold5473",
+]
+reason = "a functional ECO on the released top: the new register's clock sink, and the cells of the replaced cones that the patched logic left without a load"
+
+# ECO TARGETS
+# No released cell moves, and the cells removed are the replaced cones'
+# alone. The cells added and nets rerouted are recorded.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 27
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"
 
 # MODES
 [[mode]]
