@@ -64,12 +64,14 @@ route-top: synth-top route-partition
 # The test notes take their chain table, the cells off the chains and the
 # test results from the layouts. They are written again after every layout,
 # once the scan shift and BIST runs and the whole sign-off runs, which hold
-# the gate-level bench, have been made on it.
+# the gate-level bench, have been made on it. They describe the ECO'd top
+# that release 1.1 ships, with release 1.0's partition.
 GATESIM_PARTITION ?= build/signoff/echo_partition
-GATESIM_TOP ?= build/signoff/cascavel
+GATESIM_TOP ?= build/signoff/cascavel_eco
 .PHONY: test-figures
 test-figures:
-	python3 scripts/test_figures.py --gatesim $(GATESIM_PARTITION) $(GATESIM_TOP) --out doc/generated
+	python3 scripts/test_figures.py --top build/eco/layout --top-scan-shift build/eco/scan_shift \
+	    --bist-tap build/eco/bist_tap/final/sim.log --gatesim $(GATESIM_PARTITION) $(GATESIM_TOP) --out doc/generated
 
 # SIGN-OFF
 # Each level from its RTL to GDS and through the sign-off command, the
@@ -136,8 +138,10 @@ model-tests:
 function-top:
 	signoff run signoff/cascavel.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/cascavel
 
-# The patched bench on the patched RTL of the DAC format ECO.
+# The patched model's tests, and the patched bench on the patched RTL of the
+# DAC format ECO.
 function-eco: eco-source
+	cd build/eco/src && python3 -m pytest -q tests
 	signoff run signoff/cascavel_eco.toml --only lock,design,bench -j 8 --out build/ci/cascavel_eco
 
 function-partition:

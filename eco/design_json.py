@@ -18,5 +18,8 @@ bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 bench["data"] = [moved(path) for path in bench["data"]]
+defines = bench.get("defines", {})
+if "CASE_FOLDER" in defines:
+    defines["CASE_FOLDER"] = '"' + moved(defines["CASE_FOLDER"].strip('"')) + '"'
 json.dump(design, sys.stdout, indent=2)
 print()

@@ -161,3 +161,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops and stitched into chains after the floorplan"
+
+# FAULTS
+# Each is planted in the ECO's patched copy of the RTL, which make leaves in
+# build/eco/src, and the patched bench must fail on it.
+[[fault]]
+patch = "eco/faults/revision_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/one_msb.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/noise_gate.patch"
+fails = "bench"
