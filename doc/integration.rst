@@ -6,8 +6,8 @@ Integration notes
 cascavel-rtg is delivered as one hard block, ``cascavel``, which holds four
 placed copies of the hardened ``echo_partition``. It is built in ASAP7 on a
 0.7 V supply. Its signals route up to M7 and its power grid uses M7 to M9,
-so no chip wire can cross it. The outline is |die| (run N13), as the
-delivered LEF gives it. Its ports, registers and pin timing are given in
+so no chip wire can cross it. The outline is |die| (runs N13 and E2), as
+the delivered LEF gives it. Its ports, registers and pin timing are given in
 the Interface of cascavel-rtg, and its floorplan and test structures in
 the Specification of cascavel-rtg.
 
@@ -18,9 +18,31 @@ into ``doc/generated/``, and included here. Each generated file names the
 files that it was made from, and the text below names the run. They must
 be made again after every layout (see `Figures that follow the layout`_).
 
-The figures here are those of the final layouts, runs P5 and N13 at
-``5d68918``, their layout checks, and the sign-off runs SO13
-(``build/signoff/echo_partition``) and SO15 (``build/signoff/cascavel``).
+The figures here are those of release 1.1: the partition's final layout,
+run P5 at ``5d68918``, and the ECO'd top of run E2, their layout checks,
+and the sign-off runs SO13 (``build/signoff/echo_partition``) and SO16
+(``build/signoff/cascavel_eco``).
+
+Revision 2
+----------
+
+Revision 2 of the registers (``ID`` ``0xCA5C0002``) adds ``CONTROL[4]``
+``DAC_FORMAT``, which switches ``dac_i`` and ``dac_q`` to offset binary
+(Interface of cascavel-rtg, Output format). It was made as an ECO on
+release 1.0's routed top, and the partition is release 1.0's. For
+integration:
+
+- Ports, pins, outline, clocks, port budgets, latency and the TAP are
+  unchanged, and so are the partition's views. The block's LEF keeps its
+  pins and outline, and its obstructions change only where new cells
+  stand.
+- The top's GDS, netlists, Liberty, SPEF and SDC are new, since 34 cells
+  were added and 27 removed in the central square (run E2).
+- Chain 28 holds one more flop, and its ``scan_out`` changes polarity
+  (Test notes for cascavel-rtg, Scan). Test programs must take the new
+  order file.
+- Software that reads ``ID`` can tell the revision. Revision 1 reads
+  ``0xCA5C0001`` and ignores writes to ``CONTROL[4]``.
 
 Outline and pins
 ----------------
@@ -29,7 +51,7 @@ The four partition copies stand at the corners of the die, mirrored so that
 every notch faces the centre. The east and north copies stand 0.024 um in
 from the corners, so that their pins land on the top's tracks
 (Specification of cascavel-rtg, Top outline). The places and pins below
-are those of run N13.
+are those of run E2, which keeps those of release 1.0 (run N13).
 
 .. include:: generated/integration_copies.inc
 
@@ -82,7 +104,7 @@ Clock trees
 The layout check measures each level's trees on its extracted final layout
 at SS in the functional mode, against the targets of the Specification of
 cascavel-rtg, Clock trees. The table is written from its logs
-(``build/layout_checks``, runs P5 and N13). Arrivals are taken midway between early
+(``build/eco/layout_checks``, runs P5 and E2). Arrivals are taken midway between early
 and late and count from the level's own clock port.
 
 .. include:: generated/integration_clocks.inc
@@ -224,7 +246,7 @@ Supply and power
 The block has one supply pair, VDD and VSS. Supply enters only through the
 bump pads on M9, which are the block's supply pins. There are |bumps|
 bumps on one 50 um array, with VDD and VSS alternating in a checkerboard,
-and each pad is |bump_pad| (run N13). The table gives each bump's rail at
+and each pad is |bump_pad| (runs N13 and E2). The table gives each bump's rail at
 its centre, in um from the block's origin, from the bump list
 (``flow/cascavel/bumps.csv``), which is delivered with the views and which
 the flow and sign-off read too. The chip's bump array must fall on these
@@ -240,7 +262,7 @@ own M6 and M5 straps and M1 and M2 rails in the central square.
 Peak load is all 96 targets at full gain with clutter and noise on, and
 the bench's workload run plays exactly that, so the peak-load power is the
 workload's. Power is the sign-off command's power check, at TT on that
-run, over each level's final netlist and extraction (runs SO13 and SO15).
+run, over each level's final netlist and extraction (runs SO13 and SO16).
 The top's figure counts each of the four copies at the partition's own
 figure, so it is the whole block's, while its clock network and leakage
 are those of its own logic. VDD and VSS carry the same current,
@@ -254,7 +276,7 @@ the workload's power, since static drop scales with current. It is shared
 out between the levels, whose drops add: 0.6% inside a partition, from its
 M6 supply pins, and 1.8% in the top grid, from the bumps. The drop below is
 the sign-off command's ir check at the workload's power with ideal supplies
-at the supply pins of each level (runs SO13 and SO15), summed per rail as
+at the supply pins of each level (runs SO13 and SO16), summed per rail as
 ``make ir-check`` sums it. The rail drops at 1.25 times peak are
 |vdd_drop_peak| on VDD and |vss_drop_peak| on VSS. Drop in the package
 and the bumps is the chip's.
@@ -265,7 +287,7 @@ Layers
 ------
 
 The table gives each level's wire length by layer, on signal nets and on
-the two supply nets, from its final DEF (runs P5 and N13). The grid
+the two supply nets, from its final DEF (runs P5 and E2). The grid
 builder's fill between stacked supply vias is left out, so the via stacks
 from M2 to M5 show no length on M3 and M4. In the top, M7 carries
 signals across the partitions and straps of both rails, and M8 and M9

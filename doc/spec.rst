@@ -195,6 +195,29 @@ The top holds:
 Every SRAM, clock gate and synchroniser is used through a wrapper of ours.
 The SRAM wrappers hold the BIST multiplexer in front of the macro pins.
 
+Revision 2: DAC output format
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 lets the block drive DACs that take offset binary. It starts
+from revision 1, release 1.0, whose ``ID`` reads ``0xCA5C0001``, and reads
+``0xCA5C0002``. ``CONTROL[4]`` is the new field ``DAC_FORMAT``, whose
+behaviour at the pins is in the Interface of cascavel-rtg, Output format.
+
+- The field is a register-file flop on ``axi_clk``, reset by the AXI reset
+  and written with the other ``CONTROL`` bits.
+- The DAC output register inverts bit 15 of I and of Q when it loads a
+  sample with the field at 1. It reads the AXI register directly, as a
+  path between the related clocks, so it has one core cycle from the
+  ``axi_clk`` edge that changes the field. A sample and its two sign bits
+  therefore always take the field's value at one edge, and a held value
+  keeps its format.
+- No port, latency, mode or test structure changes. The new flop joins a
+  top scan chain (Test, Scan chains).
+
+Revision 2 is made as an ECO on release 1.0's routed top, so the RTL in
+``rtl/`` stays revision 1 and ``eco/rtl.patch`` holds the change. The ECO
+and its figures are in the ECO's run record (run E1).
+
 Memories
 --------
 

@@ -15,8 +15,9 @@ Figures that depend on the layout are written from the routed layouts, the
 final netlists and the logs of the runs by ``scripts/test_figures.py`` into
 ``doc/generated/``, and included here. They must be made again after every
 layout (see `Figures that follow the layout`_). The figures here are those
-of the final layouts, runs P5 and N13, and of the gate-level bench in the
-sign-off runs SO13 and SO15.
+of the final layouts, run P5 for the partition and the ECO'd top of run E2
+(release 1.1), and of the gate-level bench in the sign-off runs SO13 and
+SO16.
 
 Test pins
 ---------
@@ -309,7 +310,7 @@ full.
 
 The sequence takes 181 ``tck`` cycles, 3,620 core cycles at 50 MHz, and
 184 with the reset by ``tms``, against the requirement of 20,000 core
-cycles. On the final netlists of runs P5 and N13 the two took
+cycles. On the final netlists of runs P5 and E2 the two took
 |bist_sequence_cycles| and |bist_tms_sequence_cycles| core cycles and read
 a passing status at the first attempt. Polled every six ``tck`` cycles,
 done was first captured |bist_done_cycles| core cycles after the start
@@ -380,6 +381,15 @@ bits 24 to 31 to the top.
 
 The chains hold |scan_flops| flops, and the longest is |longest_chain|.
 
+Revision 2 adds one flop to the top, ``u_register_file.dac_format``, the
+``CONTROL[4]`` field (Specification of cascavel-rtg, Revision 2). It is an
+AXI register, so the ECO puts it on the chain of the AXI register beside it,
+chain 28 (``scan_in[28]``), right after ``u_register_file.clutter_a1[23]``
+and in the same clock domain, so no lockup latch is needed. Chain 28 grows
+by one flop, and every element after the new flop changes polarity, as
+does ``scan_out[28]``. The other 31 chains are unchanged. The tables below
+are those of the ECO'd top.
+
 .. include:: generated/scan_chains.inc
 
 The positions count every element of the order file, latches included.
@@ -390,7 +400,9 @@ Order files
 ~~~~~~~~~~~
 
 Each level's stitching writes an order file, ``build/flow/echo_partition/scan_chains.tsv``
-and ``build/flow/cascavel/scan_chains.tsv``. ``make handoff`` copies both to
+and ``build/flow/cascavel/scan_chains.tsv``, and the ECO writes the ECO'd
+top's, ``build/eco/layout/scan_chains.tsv``. ``make handoff`` copies the
+partition's and the ECO'd top's to
 ``build/handoff/LEVEL/scan_chains.tsv`` with each element's cell taken from
 the final netlist, since repair resizes scan flops after the stitching. The
 top's file holds all 32 chains. The partition's holds its own six, numbered
@@ -499,7 +511,7 @@ Verification
 ------------
 
 Both structures were checked on the final netlists of the routed layouts,
-runs P5 and N13. Our two testbenches run in the simulator, four-state
+runs P5 and E2. Our two testbenches run in the simulator, four-state
 from an unknown start, with the kit's cell models and the project's memory
 models.
 
@@ -533,8 +545,9 @@ models.
 Results
 ~~~~~~~
 
-The checks ran on the final netlists of runs P5 and N13, and the sign-off
-rows come from runs SO13 and SO15.
+The checks ran on the final netlists of runs P5 and E2, and the sign-off
+rows come from runs SO13 and SO16. Release 1.0's top (run N13) gave the
+same results before the ECO, with chain 28 one flop shorter.
 
 .. include:: generated/test_results.inc
 
@@ -554,7 +567,9 @@ netlists that it covers. After a new layout:
    make test-figures
 
 ``make test-figures`` reads the gate-level bench from the whole sign-off
-runs in ``build/signoff/echo_partition`` and ``build/signoff/cascavel``.
+runs in ``build/signoff/echo_partition`` and ``build/signoff/cascavel_eco``,
+and the top's order file, netlist and checks from the ECO's folders in
+``build/eco``.
 Runs of the ``gatesim`` group alone may stand in, named by
 ``GATESIM_PARTITION`` and ``GATESIM_TOP``. The text gives the sequence and the wait, which
 follow from the RTL, and every number that depends on the layout only

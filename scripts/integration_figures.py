@@ -406,6 +406,7 @@ def flush():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", default="build/flow")
+    parser.add_argument("--top", default=None, help="the top's layout folder, if not the flow's")
     parser.add_argument("--layout-checks", default="build/layout_checks")
     parser.add_argument("--power", nargs=2, metavar=("PARTITION", "TOP"),
                         default=["build/signoff/echo_partition", "build/signoff/cascavel"])
@@ -416,7 +417,7 @@ def main():
     arguments = parser.parse_args()
 
     partition_dir = os.path.join(arguments.flow, PARTITION)
-    top_dir = os.path.join(arguments.flow, TOP)
+    top_dir = arguments.top or os.path.join(arguments.flow, TOP)
     partition_def = os.path.join(partition_dir, "final.def")
     partition_lef = os.path.join(partition_dir, "views", f"{PARTITION}.lef")
     top_def = os.path.join(top_dir, "final.def")

@@ -241,7 +241,9 @@ def flush():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", default="build/flow")
+    parser.add_argument("--top", default=None, help="the top's layout folder, if not the flow's")
     parser.add_argument("--scan-shift", default="build/scan_shift")
+    parser.add_argument("--top-scan-shift", default=None, help="the top's scan shift folder, if not --scan-shift")
     parser.add_argument("--bist-tap", default="build/bist_tap/final/sim.log")
     parser.add_argument("--gatesim", nargs=2, metavar=("PARTITION", "TOP"),
                         default=["build/signoff/echo_partition", "build/signoff/cascavel"])
@@ -249,7 +251,7 @@ def main():
     arguments = parser.parse_args()
 
     partition_dir = os.path.join(arguments.flow, "echo_partition")
-    top_dir = os.path.join(arguments.flow, "cascavel")
+    top_dir = arguments.top or os.path.join(arguments.flow, "cascavel")
     partition_netlist = os.path.join(partition_dir, "final.v")
     top_netlist = os.path.join(top_dir, "final.v")
     partition_cells = netlist_cells(partition_netlist)
@@ -261,7 +263,7 @@ def main():
     if len(partition_rows) != PARTITION_CHAINS or len(rows) != len(PARTITIONS) * PARTITION_CHAINS + TOP_CHAINS:
         raise SystemExit(f"{len(partition_rows)} partition chains and {len(rows)} chains at the top")
 
-    source_note = (f"the chain order files and final netlists in {arguments.flow} "
+    source_note = (f"the chain order files and final netlists in {partition_dir} and {top_dir} "
                    f"(echo_partition final.v {digest(partition_netlist)}, cascavel final.v {digest(top_netlist)})")
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -293,7 +295,8 @@ def main():
 
     # Results
     scan_partition = read_shift_log(os.path.join(arguments.scan_shift, "partition", "shift.log"), [partition_netlist])
-    scan_top = read_shift_log(os.path.join(arguments.scan_shift, "top", "shift.log"), [partition_netlist, top_netlist])
+    scan_top = read_shift_log(os.path.join(arguments.top_scan_shift or arguments.scan_shift, "top", "shift.log"),
+                              [partition_netlist, top_netlist])
     for results, expected, level in ((scan_partition, partition_rows, "partition"), (scan_top, rows, "top")):
         for row in expected:
             result = results.get(row["chain"])
@@ -333,7 +336,8 @@ def main():
          f"``bist_cycles`` {span(gatesim_top)}, passing from {starts(gatesim_top)}"],
     ]
     write(os.path.join(arguments.out, "test_results.inc"),
-          source_note + f", the logs in {arguments.scan_shift} and {os.path.dirname(os.path.dirname(arguments.bist_tap))}, "
+          source_note + f", the logs in {' and '.join(sorted({arguments.scan_shift, arguments.top_scan_shift or arguments.scan_shift}))} "
+          f"and {os.path.dirname(os.path.dirname(arguments.bist_tap))}, "
           f"and sign-off's gate-level logs in {' and '.join(arguments.gatesim)}",
           table(["check", "command", "result"], result_rows, [40, 25, 35]))
 
