@@ -128,8 +128,15 @@ which followed only the enable and ``active``, was closed for a scale load
 in that cycle. The gate now also follows the enable's value of the cycle
 before, and the check passes with the profile unchanged. The noise source
 has the same gate, but its pipeline only holds a draw that does not change
-until ``active`` is set, so a missed edge there changes no output; this was
-argued from the RTL and not simulated.
+until ``active`` is set, so a missed edge there changes no output. In
+release 1.0 this was argued from the RTL and not simulated. The revision 2
+bench (``eco/bench.patch``, run SO16) simulates it in its registers run:
+16 pulses end a long enable in each AXI phase, so that ``active`` falls as
+a draw is taken, and then hold the enable for exactly its settling time, so
+that the gate is closed at the edge that raises ``active``. Every sample
+after them matches the bench's own model of the sources. The check passes
+on the patched RTL and fails on a copy whose noise gate ignores the enable
+(``eco/faults/noise_gate.patch``), which no earlier run caught.
 
 In M7, on the fixed RTL, the mutant's run fails the same check at the step
 that lines up, since the mutant then takes slot 0 of the old row (bin 8),

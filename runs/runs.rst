@@ -824,6 +824,29 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - handoff_
 
 .. _sizing: sizing.rst
+   * - E1
+     - cascavel, DAC format ECO on N13, without a hold step
+     - ECO routed, 0 router faults; sign-off slack failed on hold at FF (``s_axi_rdata[0]``, ``func`` and ``bist``)
+     - +66.1
+     - 0
+     - -3.4 (FF)
+     -
+     - 0
+     - 23,425
+     -
+     - eco_
+   * - E2, SO16
+     - cascavel, DAC format ECO on N13, with hold buffers on the patched pins
+     - sign-off, SIGNOFF OPEN (placement and macros, faults of the command); 34 cells added, 27 removed, none moved
+     - +66.1
+     - 0
+     - +12.5 (FF)
+     -
+     - 0
+     - 23,428
+     - 3,660
+     - eco_
+
 .. _placement: placement.rst
 .. _routing: routing.rst
 .. _top_routing: top_routing.rst
@@ -839,3 +862,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _signoff_tool_rows: signoff_tool_rows.rst
 .. _axi_clock_extraction: axi_clock_extraction.rst
 .. _release: release.rst
+.. _eco: eco.rst

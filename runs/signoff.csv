@@ -16,6 +16,23 @@ cascavel,setup_slack_ns,0.066092
 cascavel,synth_cells,18541
 cascavel,timed_endpoints,38987
 cascavel,wire_length_um,243605
+cascavel-eco,bench_bist_cycles,7351
+cascavel-eco,bench_cycles_per_sample,8
+cascavel-eco,bench_trigger_latency_cycles,33
+cascavel-eco,bench_trigger_latency_spread_cycles,0
+cascavel-eco,cell_area_um2,3660.24
+cascavel-eco,core_area_um2,12367.2
+cascavel-eco,die_area_um2,57644.4
+cascavel-eco,excepted_endpoints,456
+cascavel-eco,exceptions,25
+cascavel-eco,hold_slack_ns,0.012523
+cascavel-eco,max_delays_ns,9
+cascavel-eco,period_ns,1
+cascavel-eco,power_mw,136.797
+cascavel-eco,setup_slack_ns,0.066092
+cascavel-eco,synth_cells,18536
+cascavel-eco,timed_endpoints,38995
+cascavel-eco,wire_length_um,244250
 echo_partition,bench_bist_cycles,7351
 echo_partition,bench_cycles_per_sample,8
 echo_partition,bench_trigger_latency_cycles,33

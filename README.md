@@ -9,66 +9,79 @@ each, with a 256x64 code memory per lane) stand at the corners of the top
 its target and antenna-pattern tables, the clutter generator with its
 profile memory, the noise source, the adder tree and the DAC outputs. Scan,
 March C- memory BIST on all 15 macros and an IEEE 1149.1 TAP are built in.
+Revision 2 (`ID` `0xCA5C0002`) adds a register field that switches the DAC
+outputs to offset binary. It is made as an ECO on release 1.0's routed top,
+with the partition as released ([eco/](eco/), [runs/eco.rst](runs/eco.rst)).
 
 ![cascavel routed](doc/images/cascavel_routed.png)
 
-*The routed block (run N13): the four mirrored L-shaped partitions at the
-corners, the top's logic and three memories in the central square that
-their 51.84 um notches and the channels' crossing form, the M7 to M9 grid
-with its bump pads over all. Made by `flow/picture.tcl` (`save_image`) from
-`build/flow/cascavel/final.def`, reduced to 800 pixels.
+*The routed block of revision 2 (run E2, the ECO on run N13): the four
+mirrored L-shaped partitions at the corners, the top's logic and three
+memories in the central square that their 51.84 um notches and the
+channels' crossing form, the M7 to M9 grid with its bump pads over all.
+Made by `flow/picture.tcl` (`save_image`) from `build/eco/layout/final.def`,
+reduced to 800 pixels.
 `doc/images/echo_partition_routed.png` shows the routed partition (run P5)
 the same way.*
 
-**Release 1.0 is commit `00b5214`. The top is not signed off.** The
-partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN on two items
-alone, both listed in `signoff/pending` as faults of the sign-off command:
-its placement and macro checks read a hardened partition as its bounding
-box, so every top cell and memory in a partition's notch counts as an
-overlap. The project's floorplan check stands in for them on the placed
-and the routed top. Every other check of the command, and every project
-check of what the command does not measure, passes.
+**Release 1.0 is commit `00b5214`. Release 1.1, revision 2, is being
+qualified on this commit, and its release run (RE1) has not been made yet.
+The top is not signed off.** The partition gives SIGNOFF PASS. The top,
+released and ECO'd, gives SIGNOFF OPEN on two items alone, both listed in
+`signoff/pending` as faults of the sign-off command: its placement and
+macro checks read a hardened partition as its bounding box, so every top
+cell and memory in a partition's notch counts as an overlap. The project's
+floorplan check stands in for them on the placed, the routed and the ECO'd
+top. Every other check of the command, and every project check of what the
+command does not measure, passes.
 
-The release run R1 ([runs/release.rst](runs/release.rst)) took a clean
-clone of `00b5214` through `make signoff` (79 minutes), which rebuilt both
-levels from their RTL with final DEFs and netlists byte-identical to those
-of runs P5 and N13, gave the two verdicts above with the recorded figures
-matched, and passed every project step. `make handoff RUN=R1` then built
-every view of both levels, and `make handoff-check` passed on them.
-CI passed on the same commit. The commits after it change the README,
-the documents and the run records, and one hand-off rule: the hand-off
-now copies the flow's timing views and extraction, which R1 showed to be
-the same as its own (run H4).
+The ECO (runs E2 and SO16, [runs/eco.rst](runs/eco.rst)) keeps release
+1.0's RTL, scripts, bench and constraints as they are and works on a
+patched copy. It added 34 cells and removed 27 in the central square,
+moved or resized none, and rerouted 158 nets. Its own sign-off
+configuration (`signoff/cascavel_eco.toml`) holds the ports, pins, outline,
+clock tree, placement and the M8 and M9 supply layers to release 1.0's,
+with the new flop's clock sink and the replaced cones' cells listed as
+exceptions. `make signoff` rebuilds release 1.0 and then the ECO, and
+`make handoff` ships the ECO'd top with release 1.0's partition.
+
+Release 1.0's run R1 ([runs/release.rst](runs/release.rst)) took a clean
+clone of `00b5214` through `make signoff`, `make handoff` and `make
+handoff-check`, all passing, with layouts byte-identical to runs P5 and
+N13.
 
 ## Targets
 
 Both levels stand on the outline that the specification's sizing rule
 gives for the synthesized RTL: a 51.84 um notch, a 119.232 x 112.32 um
 partition and a 247.104 x 233.28 um die. Figures come from the runs named
-in each row, made at commit `5d68918` (the partition's layout has not
-changed since commit `107af8c`, where run SO13 was made). The release run
-R1 at `00b5214` gave the same layouts and the same figures. Runs are
-recorded in [runs/](runs/runs.rst), and the sign-off figures in
+in each row: the partition's from its layout of commit `107af8c` (runs P5
+and SO13), which releases 1.0 and 1.1 share, and the top's from the ECO'd
+layout of revision 2 (runs E2 and SO16, made with the scripts and patches
+of commit `a580ff5`). Release 1.0's top (runs N13 and SO15) gave the
+same figures where the table does not name it. Runs are recorded in
+[runs/](runs/runs.rst), and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, every mode, SS, extracted | no negative slack | partition +49.8 ps, top +66.1 ps, flat +39.3 ps | SO13, SO15, flat timing |
-| hold, every mode, FF, extracted | no negative slack | partition +17.1 ps, top +12.6 ps, flat +13.2 ps | SO13, SO15, flat timing |
-| SLVT share | at most 35% per level | partition 4.8%, top 3.7% | layout checks on P5, N13 |
-| static IR drop at 1.25 x peak power | 3% per rail over both levels | VDD 2.06%, VSS 1.71% (0.20% + 1.45% on VDD and 0.22% + 1.14% on VSS at workload power, against 0.6% and 1.8%) | SO13, SO15, `make ir-check` |
-| scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops, top 8 x 540 to 541; every chain shifts in final-netlist simulation | P5, N13, `make scan-shift-partition scan-shift-top` |
-| lockup latches | at every domain change and partition chain end | 6 per partition, 4 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | P5, N13 |
-| March C- BIST through the TAP | within 20,000 core cycles in final-netlist simulation | 7,351 cycles in sign-off's gate-level bench; 3,620 cycles for the tester's TAP sequence on both final netlists together | SO13, SO15, `make bist-tap` |
-| no unknown control output after reset | four-state, playback off and on | none unknown at either level | `make reset-check-partition reset-check-top` |
-| trigger latency | at most 40 core cycles | 33 from the trigger pin (32 from the sampling edge) | SO15 bench `+test=workload` |
-| trigger latency spread | at most 1 cycle | 0 | SO15 bench `+test=latency` |
-| cycles per sample within a pulse | exactly 8 | 8 | SO15 bench `+test=workload` |
+| setup, every mode, SS, extracted | no negative slack | partition +49.8 ps, top +66.1 ps, flat +39.3 ps | SO13, SO16, `make eco-flat-timing` |
+| hold, every mode, FF, extracted | no negative slack | partition +17.1 ps, top +12.5 ps, flat +12.4 ps (release 1.0: top +12.6 ps, flat +13.2 ps) | SO13, SO16, `make eco-flat-timing` |
+| SLVT share | at most 35% per level | partition 4.8%, top 3.7% | layout checks on P5, E2 |
+| static IR drop at 1.25 x peak power | 3% per rail over both levels | VDD 2.06%, VSS 1.71% (0.20% + 1.45% on VDD and 0.22% + 1.14% on VSS at workload power, against 0.6% and 1.8%) | SO13, SO16, `make eco-ir-check` |
+| scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops, top 8 x 540 to 541 (chain 28 holds the new flop); every chain shifts in final-netlist simulation | P5, E2, `make scan-shift-partition eco-scan-shift` |
+| lockup latches | at every domain change and partition chain end | 6 per partition, 4 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | P5, E2 |
+| March C- BIST through the TAP | within 20,000 core cycles in final-netlist simulation | 7,351 cycles in sign-off's gate-level bench; 3,620 cycles for the tester's TAP sequence on both final netlists together | SO13, SO16, `make eco-bist-tap` |
+| no unknown control output after reset | four-state, playback off and on | none unknown at either level | `make reset-check-partition eco-reset-check` |
+| trigger latency | at most 40 core cycles | 33 from the trigger pin (32 from the sampling edge) | SO16 bench `+test=workload` |
+| trigger latency spread | at most 1 cycle | 0 | SO16 bench `+test=latency` |
+| cycles per sample within a pulse | exactly 8 | 8 | SO16 bench `+test=workload` |
 | partition utilization | 54% of the L at the start | 53.9% at the floorplan, 55.0% after placement | P5, floorplan check |
-| channels between partitions | at most 10 um | 8.616 um; every top cell and memory in the central square | N13, floorplan check |
-| die area (goals) | partition 13,600 um2, top 58,500 um2 | 13,392 and 57,644 um2 | SO13, SO15 |
-| clock trees (specification's targets) | register spread 25 ps, partition pins 10 ps, partition registers within 20 ps of the top's, AXI with core 25 ps | partition 19.8 ps; top 16.5 ps, pins 8.6 ps, +11.5 ps, 16.5 ps | layout checks on P5, N13 |
-| cells per partition and in the top | 24,000 and 16,000 planned | 19,942 and 18,541 at synthesis; 22,844 and 23,421 logic cells placed and routed | SO13, SO15, layout checks |
+| channels between partitions | at most 10 um | 8.616 um; every top cell and memory in the central square | E2, `make eco-floorplan-check` |
+| die area (goals) | partition 13,600 um2, top 58,500 um2 | 13,392 and 57,644 um2 | SO13, SO16 |
+| clock trees (specification's targets) | register spread 25 ps, partition pins 10 ps, partition registers within 20 ps of the top's, AXI with core 25 ps | partition 19.8 ps; top 16.5 ps, pins 8.6 ps, +11.5 ps, 16.5 ps | layout checks on P5, E2 |
+| cells per partition and in the top | 24,000 and 16,000 planned | 19,942 and 18,536 at synthesis; 22,844 and 23,428 logic cells placed and routed | SO13, SO16, layout checks |
+| ECO (own goals) | no released cell moved; cells removed only in the replaced cones | 0 moved, 0 resized, 27 removed (all in the replaced cones), 34 added, 158 nets rerouted | SO16 |
 
 Figures that involve the SRAMs are estimates, because the kit's memories
 have typical timing only (10% derate) and their power is the specification's
@@ -82,8 +95,10 @@ allowance.
   partition's master is its bounding box, so every top cell and memory in
   a notch counts as an overlap (730 and 52,694 in SO15, and the same again
   with the command's version 1.6d in run V1,
-  [runs/signoff_tool_rows.rst](runs/signoff_tool_rows.rst)).
-  `scripts/check_floorplan.tcl` (`make floorplan-checks`) stands in:
+  [runs/signoff_tool_rows.rst](runs/signoff_tool_rows.rst); 731 and 52,700
+  on the ECO'd top in SO16).
+  `scripts/check_floorplan.tcl` (`make floorplan-checks`, and
+  `make eco-floorplan-check` on the ECO'd top) stands in:
   every top cell and memory stands in the central square, none reaches
   into a partition's L, and the legality check passes with each partition
   placed as the rectangle at the outer corner of its L, as the flow places
@@ -96,7 +111,8 @@ allowance.
 - Hold buffers. Leaves formed from the scan chains took the partition's
   buffers after the tree from 2,460 to 1,046 (runs C4 and C6), but the
   same leaves at the top broke the clock-tree targets, so the top keeps the
-  tree builder's own leaves and 2,744 hold buffers in its final netlist (run N13)
+  tree builder's own leaves and 2,744 hold buffers in its final netlist (run N13;
+  2,738 after the ECO, which removed nine with the replaced cones and added three)
   ([runs/clock_trees.rst](runs/clock_trees.rst),
   [runs/axi_clock_scan.rst](runs/axi_clock_scan.rst)).
 - The least hold slack at the top is +12.6 ps at FF in shift and capture
@@ -109,14 +125,28 @@ allowance.
   difference between extractions.
 - The block holds 96 targets and 15 macros (`LANES = 3`, chosen for the
   planned partition size), where the headline figures speak of 64 and 11.
+- The ECO takes its list of changed registers (the new field, the two DAC
+  sign bits and read data bits 0, 1 and 4) from the RTL change, named in
+  `eco/eco.mk`, since synthesis is global and no comparison of the two
+  netlists' structure isolates them. The command's `equiv` check proves
+  the ECO'd netlist equal to the patched synthesis at every register.
+- The proofs of the partition's mutant survivors (`make mutant-proofs`) run
+  on release 1.0's RTL and were not repeated on the patched copy. The
+  command's mutants on the patched RTL keep release 1.0's score, 28 of 30,
+  with the same three survivors.
+- On the ECO'd top the least hold at FF in `func` and `bist` is a patched
+  read data pin (`s_axi_rdata[1]`, +13.8 ps, SO16). The ECO's own estimate
+  over placement read +24.7 ps there, so it added no buffer; the
+  extraction gives 11 ps less.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file; `cascavel_pkg.sv` sets `LANES` |
+| `rtl/` | the RTL of release 1.0, one module per file; `cascavel_pkg.sv` sets `LANES` |
+| `eco/` | revision 2: the patches to the RTL, model, cases and benches, the ECO script and its make rules, and the faults that the patched bench must catch |
 | `models/` | our simulation models of the kit's memories (a write replaces the word) |
-| `tb/` | the self-checking top-level bench with its eleven runs, and the scan shift, reset, BIST and test-mode benches |
+| `tb/` | the self-checking top-level bench with its eleven runs (twelve with the ECO's patch), and the scan shift, reset, BIST and test-mode benches |
 | `model/`, `tests/` | the bit-exact reference model, its tests and the vectors that it writes (`tests/cases/`) |
 | `formal/` | the proofs that the partition's mutant survivors change no output of the top |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`, `bist`) |
@@ -135,9 +165,10 @@ the tools named in [tools/README.rst](tools/README.rst), and the machine's
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command |
-| `make ci` | the same without the installs: model tests, bench with coverage and mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing, the floorplan, layout (clock-tree targets, SLVT) and drop checks, the scan shift, reset, BIST-through-TAP and test-mode simulations, each with a broken copy that must fail, and the mutant proofs |
-| `make handoff RUN=NAME` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain order and bump list of both levels in `build/handoff`, with a manifest of the run and commit |
+| `make ci` | the same without the installs: model tests, bench with coverage and mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels, and the patched model's tests and bench of revision 2 |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing, the floorplan, layout (clock-tree targets, SLVT) and drop checks, the scan shift, reset, BIST-through-TAP and test-mode simulations, each with a broken copy that must fail, and the mutant proofs; then the ECO on the routed top, its sign-off and the same checks of the ECO'd top (`eco-*` steps) |
+| `make eco-route` | the ECO on release 1.0's routed top: the patched copy, its synthesis, the ECO script and the final database, GDS and views in `build/eco/layout` |
+| `make handoff RUN=NAME` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain order and bump list of the partition and the ECO'd top in `build/handoff`, with a manifest of the run and commit |
 | `make handoff-check` | each hand-off SDC (one for each mode and corner) read alone in OpenSTA against sign-off's slack, and the partition's Liberty against flat timing ([runs/handoff.rst](runs/handoff.rst)) |
 | `make test-figures integration-figures` | the layout's tables in the test and integration notes, from the final layouts and the sign-off runs |
 | `make synth-partition synth-top` | synthesis of both levels |
