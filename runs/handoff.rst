@@ -332,6 +332,20 @@ ran on the H4 files and passed ("HANDOFF SDC PASS", "FLAT TIMING PASS",
 "HANDOFF LIBERTY PASS"), with every SDC row within 0.01 ps of sign-off
 and the Liberty within 1.84 ps of flat timing, as in H3 and R1.
 
+The ECO'd top (run H5)
+----------------------
+
+Release 1.1 ships the ECO'd top of run E2 with release 1.0's partition.
+The hand-off rules take the top's files from ``build/eco/layout`` and
+check its SDC against the ECO's own sign-off configuration. H5 built the
+hand-off in the working build of ``f324443`` (``make handoff RUN=W1``; its
+MANIFEST reads ``tree clean``), and ``make handoff-check`` passed on it:
+every one of the 48 SDC rows within 0.01 ps of sign-off's slack on the
+same layouts, and the partition's Liberty within 0.84 ps of flat timing
+across the partition pins. The top's worst hold at FF in ``func`` and
+``bist``, the patched read data pin at +13.81 ps, came out the same from
+the SDC read alone as from sign-off.
+
 What was not checked
 --------------------
 

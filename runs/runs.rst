@@ -846,6 +846,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 23,428
      - 3,660
      - eco_
+   * - H5
+     - echo_partition and cascavel, hand-off of P5 and the ECO'd top of E2
+     - hand-off check passed, SDC within 0.01 ps of sign-off (48 of 48), Liberty within 0.84 ps of flat timing
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_
 
 .. _placement: placement.rst
 .. _routing: routing.rst
