@@ -413,7 +413,7 @@ timer must use on-chip variation analysis with recovery, removal and clock gatin
 checks, as sign-off does. Read alone in OpenSTA with the delivered netlist,
 Liberty and SPEF, each SDC gives sign-off's worst setup and hold slack
 within 1 ps, in every mode at every corner (``make handoff-check``,
-run H3).
+runs H3 and H5).
 
 The SRAMs are the kit's fakeram views with typical timing only. Their
 timing carries a 10% derate, and every figure that rests on them is an
@@ -466,17 +466,19 @@ memories end with SLVERR while it runs.
 Status
 ------
 
-Release 1.0 is commit ``00b5214``. Its release run (R1) rebuilt both
-levels from a clean checkout with ``make signoff`` and built every view
-above with ``make handoff``, and ``make handoff-check`` passed on those
-views. The layouts are those of runs P5 and N13, byte for byte.
+Release 1.1, revision 2, is commit ``f324443``. Its release run (RE1)
+rebuilt release 1.0 and the ECO from a clean checkout with ``make
+signoff``, built every view above from the partition of release 1.0 and
+the ECO'd top with ``make handoff``, and ``make handoff-check`` passed on
+those views. The layouts are those of runs P5, N13 and E2, byte for byte.
+Release 1.0 is commit ``00b5214`` (run R1).
 
-- The partition gives SIGNOFF PASS (runs SO13 and R1).
-- The top gives SIGNOFF OPEN (runs SO15 and R1) on its placement and
-  macro checks alone. Both read a partition as its bounding box, so every
-  top cell and memory in a notch counts as an overlap. These are faults of
-  the sign-off command, and the project's floorplan check stands in for
-  them. The top is therefore not signed off.
+- The partition gives SIGNOFF PASS (runs SO13 and RE1).
+- The ECO'd top gives SIGNOFF OPEN (runs SO16 and RE1) on its placement
+  and macro checks alone, as release 1.0's top did. Both read a partition
+  as its bounding box, so every top cell and memory in a notch counts as
+  an overlap. These are faults of the sign-off command, and the project's
+  floorplan check stands in for them. The top is therefore not signed off.
 - Figures that rest on the SRAMs' typical-only views are estimates.
 
 Figures that follow the layout

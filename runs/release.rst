@@ -1,3 +1,65 @@
+Release 1.1 (run RE1)
+=====================
+
+Release 1.1 is revision 2, the DAC format ECO on release 1.0's routed top
+(run E2, ``runs/eco.rst``), at commit ``f324443``. RE1 is its release run,
+on a clean clone of that commit with an empty build folder, in the same
+order as R1, with ``make test-figures integration-figures`` at the end.
+The sign-off command was version 1.6d.
+
+Sign-off
+--------
+
+``make signoff`` rebuilt both levels of release 1.0 from their RTL, then
+the ECO, and ran every step in 144 minutes, ending with "signoff: every
+step passed".
+
+.. code-block:: text
+
+   SIGNOFF PASS echo_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN cascavel (not signed off): 28 passed; open: placement, macros; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF OPEN cascavel-eco (not signed off): 30 passed; open: placement, macros; not applicable: antenna, rebuilt
+
+Both open checks of each top are the rows of ``signoff/pending`` whose
+reasons start with 'tool:'. The ECO'd top's ``record`` check compared its
+figures with the rows that run SO16 wrote, and passed. The partition's,
+the released top's and the ECO'd top's final DEFs and netlists, the
+ECO's chain order file and its patch are byte-identical to those of runs
+P5, N13 and E2, and the flat timing summary of the ECO'd top is the same
+as in E2 (+39.3 ps setup, +12.4 ps hold). The ECO again added 34 cells,
+removed 27 and touched 116 nets, and the flow left its database
+unchanged.
+
+Hand-off
+--------
+
+``make handoff RUN=RE1`` was first started while ``make signoff`` was
+still running, to save time, and the release script's own call then ran
+beside it, so two sessions wrote the same temporary SDC file and the
+second failed. Both were stopped, the hand-off and check folders removed,
+and the hand-off built again alone (14 minutes), then checked. Its MANIFEST
+reads ``run RE1``, ``commit f32444371d29...`` and ``tree clean``, with 47
+files: release 1.0's partition and the ECO'd top.
+
+``make handoff-check`` passed (20 minutes): every one of the 48 SDC rows
+within 0.01 ps of sign-off's slack ("HANDOFF SDC PASS"), flat timing of the
+hand-off netlists and SPEF passing ("FLAT TIMING PASS"), and the
+partition's Liberty within 0.84 ps of flat timing across the partition
+pins ("HANDOFF LIBERTY PASS"), as in run H5. ``make handoff-check-broken``
+failed on its broken SDC, as it must. ``make test-figures
+integration-figures`` then wrote the generated tables of the test and
+integration notes unchanged, and the clone's working tree was still clean.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on ``baaf3f9``,
+whose code is that of ``f324443``: "ci: 8 passed, 0 failed", in 20 minutes
+beside the release run.
+
+What was not done
+-----------------
+
+- ``signoff run --release`` was not run, since it allows no open item.
+- The RTL mutant proofs ran on release 1.0's RTL only.
+
 Release 1.0 (run R1)
 ====================
 

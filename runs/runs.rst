@@ -857,6 +857,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - handoff_
+   * - RE1
+     - echo_partition and cascavel, release 1.1, clean clone of ``f324443``
+     - make signoff (partition SIGNOFF PASS, both tops SIGNOFF OPEN on the two 'tool:' rows, every project step passed), make handoff, make handoff-check passed; layouts byte-identical to P5, N13 and E2
+     - +49.8 and +66.1
+     - 0
+     - +17.1 and +12.5 (FF)
+     -
+     - 0
+     - 22,844 and 23,428
+     - 3,856 and 3,660
+     - release_
 
 .. _placement: placement.rst
 .. _routing: routing.rst

@@ -24,16 +24,26 @@ reduced to 800 pixels.
 `doc/images/echo_partition_routed.png` shows the routed partition (run P5)
 the same way.*
 
-**Release 1.0 is commit `00b5214`. Release 1.1, revision 2, is being
-qualified on this commit, and its release run (RE1) has not been made yet.
-The top is not signed off.** The partition gives SIGNOFF PASS. The top,
-released and ECO'd, gives SIGNOFF OPEN on two items alone, both listed in
-`signoff/pending` as faults of the sign-off command: its placement and
-macro checks read a hardened partition as its bounding box, so every top
-cell and memory in a partition's notch counts as an overlap. The project's
-floorplan check stands in for them on the placed, the routed and the ECO'd
-top. Every other check of the command, and every project check of what the
-command does not measure, passes.
+**Release 1.1 is commit `f324443`, revision 2 (release 1.0 is commit
+`00b5214`). The top is not signed off.** The partition gives SIGNOFF
+PASS. The top, released and ECO'd, gives SIGNOFF OPEN on two items alone,
+both listed in `signoff/pending` as faults of the sign-off command: its
+placement and macro checks read a hardened partition as its bounding box,
+so every top cell and memory in a partition's notch counts as an overlap.
+The project's floorplan check stands in for them on the placed, the routed
+and the ECO'd top. Every other check of the command, and every project
+check of what the command does not measure, passes.
+
+The release run RE1 ([runs/release.rst](runs/release.rst)) took a clean
+clone of `f324443` through `make signoff` (144 minutes), which rebuilt
+release 1.0 and then the ECO with final DEFs and netlists byte-identical
+to runs P5, N13 and E2, gave the three verdicts above with the recorded
+figures matched, and passed every project step on both tops. `make
+handoff RUN=RE1` then built every view of release 1.0's partition and the
+ECO'd top, `make handoff-check` passed on them, and CI passed on the same
+code.
+The commits after it change the README, the documents and the run
+records alone.
 
 The ECO (runs E2 and SO16, [runs/eco.rst](runs/eco.rst)) keeps release
 1.0's RTL, scripts, bench and constraints as they are and works on a
@@ -45,10 +55,8 @@ with the new flop's clock sink and the replaced cones' cells listed as
 exceptions. `make signoff` rebuilds release 1.0 and then the ECO, and
 `make handoff` ships the ECO'd top with release 1.0's partition.
 
-Release 1.0's run R1 ([runs/release.rst](runs/release.rst)) took a clean
-clone of `00b5214` through `make signoff`, `make handoff` and `make
-handoff-check`, all passing, with layouts byte-identical to runs P5 and
-N13.
+Release 1.0's run R1 took a clean clone of `00b5214` through the same
+targets, all passing, with layouts byte-identical to runs P5 and N13.
 
 ## Targets
 
@@ -58,7 +66,8 @@ partition and a 247.104 x 233.28 um die. Figures come from the runs named
 in each row: the partition's from its layout of commit `107af8c` (runs P5
 and SO13), which releases 1.0 and 1.1 share, and the top's from the ECO'd
 layout of revision 2 (runs E2 and SO16, made with the scripts and patches
-of commit `a580ff5`). Release 1.0's top (runs N13 and SO15) gave the
+of commit `a580ff5`; the release run RE1 at `f324443` gave the same
+layouts and figures). Release 1.0's top (runs N13 and SO15) gave the
 same figures where the table does not name it. Runs are recorded in
 [runs/](runs/runs.rst), and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
