@@ -72,7 +72,7 @@ released top.
      - 0
      -
    * - nets rerouted
-     - 116, among them one clock leaf of ``axi_clk``
+     - 116 whose pins changed, among them one clock leaf of ``axi_clk``; sign-off's frozen check counts 158 whose wiring differs (SO16), since the router also moves neighbouring wires
      -
    * - router faults after the detailed route
      - 0 (35 in its first pass, none after the third)

@@ -2,7 +2,7 @@ Release 1.1 (run RE1)
 =====================
 
 Release 1.1 is revision 2, the DAC format ECO on release 1.0's routed top
-(run E2, ``runs/eco.rst``), at commit ``f324443``. RE1 is its release run,
+(run E2, the ECO's run record), at commit ``f324443``. RE1 is its release run,
 on a clean clone of that commit with an empty build folder, in the same
 order as R1, with ``make test-figures integration-figures`` at the end.
 The sign-off command was version 1.6d.
@@ -27,7 +27,7 @@ the released top's and the ECO'd top's final DEFs and netlists, the
 ECO's chain order file and its patch are byte-identical to those of runs
 P5, N13 and E2, and the flat timing summary of the ECO'd top is the same
 as in E2 (+39.3 ps setup, +12.4 ps hold). The ECO again added 34 cells,
-removed 27 and touched 116 nets, and the flow left its database
+removed 27 and changed the pins of 116 nets, and the flow left its database
 unchanged.
 
 Hand-off
