@@ -32,3 +32,17 @@ from a file without driving cells (``flow/flow.mk``, ``flow/abstract.tcl``).
 In the views of run P5 the rising delay of ``sum_valid`` from ``core_clk``
 at the smallest load is 369.1 ps at SS, 255.7 ps at TT and 191.7 ps at FF,
 so each view carries its own corner.
+
+Run V2 tried both checks once more, with the same command version 1.6d,
+on the ECO'd top of run E2::
+
+   signoff run signoff/cascavel_eco.toml --only placement,macros --out build/so_toolrows
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 12 s
+           fail legal: check_placement: overlap (731): u_part_ne (echo_partition) overlaps PHY_EDGE_ROW_635_0_Right_623 (TAPCELL_ASAP7_75t_R), ...
+   OPEN  macros       18 of 19 items passed, 75 s
+           fail overlap: 52700 overlaps: u_antenna_table.u_macro and u_part_sw at (0, 0), ...
+
+The counts are those of SO16, so the rows stay open.
