@@ -811,6 +811,28 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 22,844 and 23,421
      - 3,856 and 3,659
      - release_
+   * - PB1
+     - echo_partition and cascavel, SO13 and SO16 (P5, E2)
+     - power breakdown at the workload by unit and class: 136.8 mW, of which 42.7 mW memories' Liberty power, 38.0 mW memory allowance, shadow sets 7.7 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_
+   * - V2
+     - cascavel, E2 with the sign-off command 1.6d
+     - placement and macro checks again, both still fail on the partitions' bounding boxes (731 and 52,700 overlaps, as in SO16)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_tool_rows_
    * - H4
      - echo_partition and cascavel, hand-off of P5 and N13, the flow's views copied
      - hand-off views equal to R1's (dates aside), hand-off check passed (SDC within 0.01 ps, Liberty within 1.84 ps)
@@ -885,3 +907,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _axi_clock_extraction: axi_clock_extraction.rst
 .. _release: release.rst
 .. _eco: eco.rst
+.. _power: power.rst
