@@ -94,7 +94,7 @@ floorplan-checks: route-top
 	$(MAKE) -f flow/flow.mk DESIGN=cascavel final-check
 
 SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks flat-timing \
-	layout-checks-partition layout-checks-top ir-check \
+	layout-checks-partition layout-checks-top ir-check pin-compare-partition pin-compare-top \
 	scan-shift-partition scan-shift-top scan-shift-broken-partition \
 	reset-check-partition reset-check-top reset-check-broken-partition \
 	bist-tap bist-tap-broken test-mode-check test-mode-check-outside mutant-proofs \

@@ -63,3 +63,16 @@ layout-checks-top:
 IR_LEVELS ?= build/signoff/echo_partition/ir build/signoff/cascavel/ir
 ir-check:
 	python3 scripts/check_ir.py $(IR_LEVELS)
+
+# PINS AGAINST RELEASE 1.0
+# The chip's integration keeps release 1.0's outlines, partition pins, top
+# ports, bumps and M8 and M9 straps. Each level's final DEF, and the
+# partition's abstract, are held to the tables written from release 1.0's
+# layouts by the same script.
+.PHONY: pin-compare-partition pin-compare-top
+pin-compare-partition:
+	python3 scripts/compare_pins.py --def build/flow/echo_partition/final.def \
+	    --lef build/flow/echo_partition/views/echo_partition.lef --check flow/echo_partition/release_pins.tsv
+
+pin-compare-top:
+	python3 scripts/compare_pins.py --def build/flow/cascavel/final.def --check flow/cascavel/release_pins.tsv
