@@ -26,24 +26,37 @@ eco-source:
 	cmp -s $(ECO)/cascavel.json.new $(ECO)/cascavel.json || mv $(ECO)/cascavel.json.new $(ECO)/cascavel.json
 	rm -f $(ECO)/cascavel.json.new
 
-include tools/eco.mk
-
 # LOGIC OF THE PATCH
-# The registers whose next state the patch changes: the new field, the two
-# DAC sign bits, and the read data bits of the ID change (0 and 1) and of
-# CONTROL[4]. Each takes its logic from the patched synthesis, down to the
-# nets that the released layout already holds.
-ECO_REGISTERS := u_register_file.dac_format u_adder_tree.dac_i[15] u_adder_tree.dac_q[15] \
+# The registers whose next state the patch changes come from an equivalence
+# check of the released and the patched synthesis, register by register
+# (tools/eco.mk). The list below is what the RTL change gives by reading: the
+# new field, the two DAC sign bits, and the read data bits of the ID change
+# (0 and 1) and of CONTROL[4]. Any difference between the two stops the ECO.
+# Each changed register takes its logic from the patched synthesis, down to
+# the nets that the released layout already holds.
+ECO_EXPECTED_REGISTERS := u_register_file.dac_format u_adder_tree.dac_i[15] u_adder_tree.dac_q[15] \
 	u_axi_lite_slave.s_axi_rdata[0] u_axi_lite_slave.s_axi_rdata[1] u_axi_lite_slave.s_axi_rdata[4]
-ECO_START := build/flow/cascavel
+
+# The base layout is release 1.0's routed top, rebuilt by route-top. A base
+# built in another checkout is given with its folders and an empty
+# ECO_BASE_TARGET, and its databases are then taken as they are.
+ECO_START ?= build/flow/cascavel
+ECO_START_SYNTH ?= build/synth/cascavel/cascavel.v
+ECO_BASE_TARGET ?= route-top
 ECO_START_RESULTS := $(ECO_START)/results/asap7/cascavel/base
 ECO_LAYOUT := $(ECO)/layout
 ECO_RESULTS := $(ECO_LAYOUT)/results/asap7/cascavel/base
 eco_config = $(shell sed -n 's/^export $(1) *= *//p' flow/cascavel/config.mk)
 
-$(ECO)/patch.tcl: $(ECO)/synth/cascavel.v build/synth/cascavel/cascavel.v $(ECO_START)/final.def eco/patch_cones.py
-	python3 eco/patch_cones.py --base build/synth/cascavel/cascavel.v --patched $(ECO)/synth/cascavel.v \
-	    --layout $(ECO_START)/final.def --registers $(ECO_REGISTERS) --out $@.tmp 2> $(ECO)/patch.log; \
+include tools/eco.mk
+
+$(ECO)/changed_registers.txt: $(ECO_CHANGED)/points.txt
+	python3 eco/changed_registers.py changed --points $< --added $(ECO_CHANGED)/added.txt \
+	    --expect $(foreach register,$(ECO_EXPECTED_REGISTERS),'$(register)') --out $@
+
+$(ECO)/patch.tcl: $(ECO)/synth/cascavel.v $(ECO_START_SYNTH) $(ECO_START)/final.def $(ECO)/changed_registers.txt eco/patch_cones.py
+	set -f; python3 eco/patch_cones.py --base $(ECO_START_SYNTH) --patched $(ECO)/synth/cascavel.v \
+	    --layout $(ECO_START)/final.def --registers $$(cat $(ECO)/changed_registers.txt) --out $@.tmp 2> $(ECO)/patch.log; \
 	    status=$$?; cat $(ECO)/patch.log; [ $$status = 0 ]
 	mv $@.tmp $@
 
@@ -79,7 +92,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.inputs
 # name the released stand-in LEF, and the ECO's database must come out of
 # the flow untouched.
 .PHONY: eco-route eco-final-check
-eco-route: route-top $(ECO_RESULTS)/6_1_fill.odb
+eco-route: $(ECO_BASE_TARGET) $(ECO_RESULTS)/6_1_fill.odb
 	$(MAKE) -f flow/flow.mk DESIGN=cascavel WORK=$(abspath $(ECO_LAYOUT)) \
 	    STAND_IN_LEF=$(abspath $(ECO_START)/kit/echo_partition_placement.lef) route
 	md5sum --quiet -c $(ECO_LAYOUT)/eco.md5
