@@ -113,6 +113,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the inputs are handed to make with -o, so that their dates count for
 # nothing. The final stage's database comes with the report step's log, which
 # the flow takes as that step's output, so both go.
+# ADOPT_STAGES=1 takes every stage that the folder holds as up to date, by
+# its stamp and by its files' dates, for a layout that was made in another
+# checkout and is carried on here.
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
 	4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
@@ -138,6 +141,9 @@ space := $(empty) $(empty)
 STAGE_INPUTS := $(foreach stage,$(STAGES),$(stage)=$(subst $(space),$(comma),$(strip $(inputs.$(stage)))))
 KEEP_DATES := $(foreach file,$(sort $(HOOKS) $(CONFIG) scripts/scan_chains.tcl),-o $(abspath $(file))) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+ifeq ($(ADOPT_STAGES),1)
+KEEP_DATES += $(foreach file,$(filter-out $(RESULTS)/6_final% $(RESULTS)/6_1_merged%,$(wildcard $(RESULTS)/*)),-o $(file))
+endif
 
 # The flow writes the layout viewer's technology file, which lists the LEF
 # files that the GDS merge reads, only when the kit's technology files
@@ -156,6 +162,7 @@ stages: $(BLOCK_VIEWS) $(BLOCK_LEFS) $(STAND_IN_LEF) $(STAND_IN_LIBS)
 	for entry in $(STAGE_INPUTS); do \
 	    stage=$${entry%%=*}; files=$${entry#*=}; \
 	    sum=$$( { echo "$$previous"; for file in $${files//,/ }; do echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16); \
+	    [ "$(ADOPT_STAGES)" != 1 ] || [ ! -f $(RESULTS)/$$stage.odb ] || echo "$$sum" > $(STAMPS)/$$stage; \
 	    if [ $$stale = 1 ] || [ ! -f $(RESULTS)/$$stage.odb ] || [ "$$(cat $(STAMPS)/$$stage 2>/dev/null)" != "$$sum" ]; then \
 	        [ $$stale = 1 ] || echo "Stage $$stage and those after it are out of date"; \
 	        stale=1; rm -f $(RESULTS)/$$stage.odb $(STAMPS)/$$stage $(LOGS)/6_report.log; \
