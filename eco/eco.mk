@@ -64,9 +64,15 @@ $(ECO)/patch.tcl: $(ECO)/synth/cascavel.v $(ECO_START_SYNTH) $(ECO_START)/final.
 # The ECO's folder starts as a copy of the released top's stages, so that
 # the flow takes the ECO's database as its fill stage and only writes the
 # final database, GDS and views from it. It is made again when the content
-# of its inputs changes.
+# of its inputs changes. A new cell takes a spare of its function within
+# ECO_SPARE_DISTANCE (um, along x plus y) of its place. The patched pins'
+# hold is extracted after each route, with the stand-in LEF that the fill
+# stage's database names.
+ECO_SPARE_DISTANCE ?= 20
+ECO_HOLD_ROUNDS ?= 4
+ECO_THREADS ?= 4
 $(ECO)/layout.inputs: $(ECO)/patch.tcl FORCE
-	@$(call content_stamp,$(ECO_START_RESULTS)/6_1_fill.odb $(ECO_START_RESULTS)/6_1_fill.sdc $(ECO_START)/scan_chains.tsv $(ECO)/patch.tcl eco/eco.tcl)
+	@$(call content_stamp,$(ECO_START_RESULTS)/6_1_fill.odb $(ECO_START_RESULTS)/6_1_fill.sdc $(ECO_START)/scan_chains.tsv $(ECO)/patch.tcl eco/eco.tcl flow/extract.tcl)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.inputs
 	rm -rf $(ECO_LAYOUT)
@@ -78,28 +84,42 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.inputs
 	DATABASE=$(ECO_START_RESULTS)/6_1_fill.odb SDC=$(ECO_START_RESULTS)/6_1_fill.sdc PATCH=$(ECO)/patch.tcl \
 	    CHAINS=$(ECO_START)/scan_chains.tsv OUT_CHAINS=$(ECO_LAYOUT)/scan_chains.tsv OUT_DATABASE=$@.tmp \
 	    RECORD=$(ECO_LAYOUT)/eco_record.txt REPORTS=$(ECO_LAYOUT)/reports FLOW_HOME=$(FLOW_HOME) \
+	    WORK=$(ECO_LAYOUT) THREADS=$(ECO_THREADS) EXTRACT_LEFS=$(ECO_START)/kit/echo_partition_placement.lef \
+	    SPARE_DISTANCE=$(ECO_SPARE_DISTANCE) HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) \
 	    EXTRA_LIBS_SLOW="build/flow/echo_partition/views/echo_partition_slow.lib $(ECO_START)/kit/echo_partition_placement_slow.lib" \
 	    EXTRA_LIBS_FAST="build/flow/echo_partition/views/echo_partition_fast.lib $(ECO_START)/kit/echo_partition_placement_fast.lib" \
 	    HOLD_MARGIN=$(call eco_config,HOLD_SLACK_MARGIN) HOLD_BUFFER=BUFx2_ASAP7_75t_R \
 	    MIN_ROUTING_LAYER=$(call eco_config,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call eco_config,MAX_ROUTING_LAYER) \
 	    MIN_CLK_ROUTING_LAYER=$(call eco_config,MIN_CLK_ROUTING_LAYER) \
-	    $(OPENROAD_EXE) -exit -no_init -threads 4 eco/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -5 $(ECO_LAYOUT)/eco.log; exit 1; }
-	grep -h "^cells_\|^nets_" $(ECO_LAYOUT)/eco_record.txt
+	    $(OPENROAD_EXE) -exit -no_init -threads $(ECO_THREADS) eco/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -5 $(ECO_LAYOUT)/eco.log; exit 1; }
+	grep -h "^cells_\|^nets_\|^hold" $(ECO_LAYOUT)/eco_record.txt
 	mv $@.tmp $@
 	md5sum $@ > $(ECO_LAYOUT)/eco.md5
 
 # The flow writes the final database, GDS, picture and views. Its stamps
 # name the released stand-in LEF, and the ECO's database must come out of
-# the flow untouched.
+# the flow untouched. The base's stages and stand-in LEF are taken as they
+# are, since a base built in another checkout has stamps that name its own
+# paths, and files older than this checkout's scripts.
 .PHONY: eco-route eco-final-check
 eco-route: $(ECO_BASE_TARGET) $(ECO_RESULTS)/6_1_fill.odb
-	$(MAKE) -f flow/flow.mk DESIGN=cascavel WORK=$(abspath $(ECO_LAYOUT)) \
-	    STAND_IN_LEF=$(abspath $(ECO_START)/kit/echo_partition_placement.lef) route
+	$(MAKE) -o $(abspath $(ECO_START)/kit/echo_partition_placement.lef) -f flow/flow.mk DESIGN=cascavel WORK=$(abspath $(ECO_LAYOUT)) \
+	    STAND_IN_LEF=$(abspath $(ECO_START)/kit/echo_partition_placement.lef) ADOPT_STAGES=1 route
 	md5sum --quiet -c $(ECO_LAYOUT)/eco.md5
 
 eco-final-check: eco-route
-	$(MAKE) -f flow/flow.mk DESIGN=cascavel WORK=$(abspath $(ECO_LAYOUT)) \
-	    STAND_IN_LEF=$(abspath $(ECO_START)/kit/echo_partition_placement.lef) final-check
+	$(MAKE) -o $(abspath $(ECO_START)/kit/echo_partition_placement.lef) -f flow/flow.mk DESIGN=cascavel WORK=$(abspath $(ECO_LAYOUT)) \
+	    STAND_IN_LEF=$(abspath $(ECO_START)/kit/echo_partition_placement.lef) ADOPT_STAGES=1 final-check
+
+# FROZEN EXCEPTIONS
+# The frozen check's exceptions are the run's: the new clock sinks and the
+# removed cells that the ECO's record lists. The sign-off configuration is
+# written from the committed one with that list, and fails to be written
+# where the committed list differs.
+ECO_CONFIG := $(ECO)/cascavel_eco.toml
+$(ECO_CONFIG): eco-route signoff/cascavel_eco.toml eco/frozen_config.py
+	python3 eco/frozen_config.py --record $(ECO_LAYOUT)/eco_record.txt --config signoff/cascavel_eco.toml \
+	    --start $(ECO_START)/final.def --out $@
 
 # SIGN-OFF OF THE ECO'D TOP
 # The command's run on the ECO's own configuration, then each of the
@@ -110,8 +130,8 @@ ECO_STEPS := eco-signoff eco-floorplan-check eco-flat-timing eco-layout-checks e
 	eco-scan-shift eco-reset-check eco-bist-tap eco-test-mode-check
 .PHONY: $(ECO_STEPS)
 
-eco-signoff: eco-route
-	signoff run signoff/cascavel_eco.toml -j 4 --out $(ECO_SIGNOFF)
+eco-signoff: $(ECO_CONFIG)
+	signoff run $(ECO_CONFIG) -j 4 --out $(ECO_SIGNOFF)
 
 eco-floorplan-check: eco-final-check
 
@@ -138,3 +158,20 @@ eco-bist-tap: eco-source
 eco-test-mode-check: eco-source
 	$(MAKE) CHECK_BENCHES=$(ECO_SOURCE)/tb test-mode-check test-mode-check-outside TEST_MODE_CHECK=$(ECO)/test_mode_check \
 	    TEST_MODE_TOP_NETLIST=$(ECO_LAYOUT)/final.v
+
+# PATCHED PINS UNDER SIGN-OFF'S EXTRACTION
+# Hold at FF and setup at SS at each data pin that the ECO timed, beside
+# the ECO's own figure from its last round of extraction.
+ECO_PIN_SIGNOFF ?= $(ECO_SIGNOFF)
+ECO_PIN_SLACK := $(ECO)/pin_slack
+.PHONY: eco-pin-slack
+eco-pin-slack:
+	rm -rf $(ECO_PIN_SLACK)
+	mkdir -p $(ECO_PIN_SLACK)
+	for run in func:FF bist:FF func:SS; do \
+	    MODE=$${run%:*} CORNER=$${run#*:} SIGNOFF=$(ECO_PIN_SIGNOFF) RECORD=$(ECO_LAYOUT)/eco_record.txt FLOW_HOME=$(FLOW_HOME) \
+	        PARTITION_LIB=build/flow/echo_partition/views/echo_partition_$$([ $${run#*:} = FF ] && echo fast || echo slow).lib \
+	        OUT=$(ECO_PIN_SLACK)/$${run/:/_}.tsv openroad -exit -no_init -no_splash -threads $(ECO_THREADS) eco/patched_pins.tcl \
+	        > $(ECO_PIN_SLACK)/$${run/:/_}.log 2>&1 || { tail -5 $(ECO_PIN_SLACK)/$${run/:/_}.log; exit 1; }; \
+	done
+	cat $(ECO_PIN_SLACK)/*.tsv

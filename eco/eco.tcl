@@ -26,6 +26,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 proc find_inst {name} {
+    if {[dict exists $::taken_by $name]} {
+        return [dict get $::taken_by $name]
+    }
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
         set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
@@ -39,6 +42,84 @@ proc find_inst {name} {
 proc inst_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SPARES
+# Spare cells carry the prefix spare_, with their inputs tied and their
+# outputs open. A spare serves a new cell of the same function (the cell
+# name without its drive strength and flavour) and the same signal pins.
+set free_spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend free_spares $inst
+    }
+}
+set spare_cells {}
+set spare_uses {}
+set taken_by {}
+set spare_distance [expr {$::env(SPARE_DISTANCE) * [$block getDbUnitsPerMicron]}]
+utl::report "ECO: [llength $free_spares] spare cells, used within $::env(SPARE_DISTANCE) um"
+
+proc cell_function {master} {
+    if {[regexp {^(\w+?)(x\d+(p\d+)?|xp\d+)_ASAP7_75t_(R|L|SL)$} [$master getName] - function]} {
+        return $function
+    }
+    return [$master getName]
+}
+
+proc signal_pins {master} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            lappend pins [$mterm getName]
+        }
+    }
+    return [lsort $pins]
+}
+
+# The nearest free spare within reach takes every connection of the new
+# cell, which is then deleted.
+proc take_spare {inst place} {
+    lassign $place x y
+    set master [$inst getMaster]
+    set best {}
+    foreach spare $::free_spares {
+        if {[cell_function [$spare getMaster]] ne [cell_function $master]} continue
+        if {[signal_pins [$spare getMaster]] ne [signal_pins $master]} continue
+        lassign [inst_center $spare] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance <= $::spare_distance && ($best eq {} || $distance < [lindex $best 1])} {
+            set best [list $spare $distance]
+        }
+    }
+    if {$best eq {}} {
+        return {}
+    }
+    lassign $best spare distance
+    foreach iterm [$spare getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            lappend ::touched_nets [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            $iterm disconnect
+            [$spare findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    set index [lsearch -exact $::free_spares $spare]
+    set ::free_spares [lreplace $::free_spares $index $index]
+    lappend ::spare_cells $spare
+    set name [$inst getName]
+    set distance_um [expr {$distance / double([$::block getDbUnitsPerMicron])}]
+    dict set ::spare_uses [$spare getName] [list $name [$master getName] $distance_um]
+    dict set ::taken_by $name $spare
+    dict set ::places [$spare getName] [inst_center $spare]
+    utl::report "ECO: $name takes spare [$spare getName] ([[$spare getMaster] getName]), [format %.1f $distance_um] um away"
+    odb::dbInst_destroy $inst
+    return $spare
 }
 
 # The released layout stays where it is: every cell is locked until fill.
@@ -224,6 +305,7 @@ while {[gets $chain_file line] >= 0} {
 }
 close $chain_file
 
+set register_cells {}
 foreach entry $new_registers {
     lassign $entry inst siblings
     lassign [dict get $places [$inst getName]] x y
@@ -238,6 +320,13 @@ foreach entry $new_registers {
     }
     set sibling [lindex $best 0]
     dict set places [$inst getName] [inst_center $sibling]
+    set spare [take_spare $inst [inst_center $sibling]]
+    if {$spare ne {}} {
+        set index [lsearch -exact $new_cells $inst]
+        set new_cells [lreplace $new_cells $index $index $spare]
+        set inst $spare
+    }
+    lappend register_cells $inst
     foreach pin {CLK SE} {
         set net [[$sibling findITerm $pin] getNet]
         [$inst findITerm $pin] connect $net
@@ -286,7 +375,30 @@ foreach inst $new_cells {
     }
 }
 estimate_places $combinational
+
+# SPARE CELLS
+# A new logic cell whose place lies within SPARE_DISTANCE of a free spare
+# of the same function takes that spare instead, so that it changes only
+# metal. The spare keeps its place, and its tied inputs are freed.
+set remaining {}
 foreach inst $new_cells {
+    if {[lsearch -exact $spare_cells $inst] >= 0 || [[$inst getMaster] isSequential]} {
+        lappend remaining $inst
+        continue
+    }
+    set spare [take_spare $inst [dict get $places [$inst getName]]]
+    if {$spare eq {}} {
+        lappend remaining $inst
+    } else {
+        lappend remaining $spare
+    }
+}
+set new_cells $remaining
+
+set placed_cells {}
+foreach inst $new_cells {
+    if {[lsearch -exact $spare_cells $inst] >= 0} continue
+    lappend placed_cells $inst
     lassign [dict get $places [$inst getName]] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -295,38 +407,91 @@ foreach inst $new_cells {
 global_connect
 
 # LEGAL PLACES
-detailed_placement
-check_placement -verbose
+if {[llength $placed_cells]} {
+    detailed_placement
+    check_placement -verbose
+}
 foreach inst $new_cells {
     set box [$inst getBBox]
-    utl::report "ECO: [$inst getName] placed at ([expr {[$box xMin] / 1000.0}], [expr {[$box yMin] / 1000.0}])"
+    utl::report "ECO: [$inst getName] at ([expr {[$box xMin] / 1000.0}], [expr {[$box yMin] / 1000.0}])"
 }
 
+# ROUTING
+# Every net whose pins changed loses its wires and is routed again.
+set rerouted {}
+proc route_touched {round} {
+    foreach net [lsort -unique $::touched_nets] {
+        if {[catch {$net getName} name]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+            continue
+        }
+        dict set ::rerouted $name 1
+    }
+    set ::touched_nets {}
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS)/eco_route_drc_$round.rpt -verbose 1
+}
+route_touched 0
+
 # HOLD
-# The replaced cones take their hold buffers with them. A patched data pin
-# that holds less than the flow's margin gets buffers in front of it, one at
-# a time, each placed beside its register.
+# The patched data pins are timed on the routed layout with OpenROAD's
+# extraction, which sign-off uses too, since the placement estimate read
+# 11 ps more hold at a read data pin than sign-off did (run E2). A pin that
+# holds less than the flow's margin gets a buffer in front of it, beside its
+# register, and the touched nets are routed and extracted again.
+proc extract_routed {round} {
+    set def $::env(WORK)/eco_round_$round.def
+    set spef $::env(WORK)/eco_round_$round.spef
+    write_def $def
+    set ::env(DEF) $def
+    set ::env(SPEF_FILES) $spef
+    set ::env(BLOCK_LEFS) $::env(EXTRACT_LEFS)
+    exec openroad -exit -no_init -no_splash -threads $::env(THREADS) flow/extract.tcl > $::env(WORK)/eco_extract_$round.log 2>@1
+    read_spef $spef
+}
+
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set endpoints {}
 foreach entry $eco_data_pins {
     lappend endpoints [find_inst [lindex $entry 0]]
 }
-foreach entry $new_registers {
-    lappend endpoints [lindex $entry 0]
+foreach inst $register_cells {
+    if {[lsearch -exact $endpoints $inst] < 0} {
+        lappend endpoints $inst
+    }
 }
 set hold_buffers {}
-foreach inst $endpoints {
-    set pin [get_pins "[$inst getName]/D"]
-    for {set count 0} {$count < 4} {incr count} {
-        set slack [get_property $pin slack_min]
-        if {$slack >= $::env(HOLD_MARGIN)} break
+set hold_figures {}
+for {set round 1} {1} {incr round} {
+    extract_routed $round
+    set short {}
+    foreach inst $endpoints {
+        set pin [get_pins "[$inst getName]/D"]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        lappend hold_figures [list $round [$inst getName] $hold $setup]
+        utl::report "ECO: round $round, [$inst getName]/D hold [format %.1f $hold] ps, setup [format %.1f $setup] ps, extracted"
+        if {$hold < $::env(HOLD_MARGIN)} {
+            lappend short $inst
+        }
+    }
+    if {![llength $short] || $round > $::env(HOLD_ROUNDS)} break
+
+    global_route -start_incremental
+    foreach inst $short {
+        set pin [get_pins "[$inst getName]/D"]
         lassign [inst_center $inst] x y
         insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
         foreach buffer [$block getInsts] {
             if {[string match eco_hold* [$buffer getName]] && [lsearch -exact $hold_buffers $buffer] < 0} {
                 lappend hold_buffers $buffer
+                lappend new_cells $buffer
+                $buffer setPlacementStatus PLACED
                 foreach iterm [$buffer getITerms] {
                     if {[$iterm getSigType] eq "SIGNAL"} {
                         lappend touched_nets [$iterm getNet]
@@ -334,38 +499,12 @@ foreach inst $endpoints {
                 }
             }
         }
-        estimate_parasitics -placement
-        utl::report "ECO: [$inst getName]/D held [format %.1f $slack] ps, buffer [llength $hold_buffers] added"
+        utl::report "ECO: [$inst getName]/D takes hold buffer [llength $hold_buffers]"
     }
+    detailed_placement
+    check_placement -verbose
+    route_touched $round
 }
-foreach buffer $hold_buffers {
-    $buffer setPlacementStatus PLACED
-    lappend new_cells $buffer
-}
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-foreach inst $endpoints {
-    set pin [get_pins "[$inst getName]/D"]
-    utl::report "ECO: [$inst getName]/D hold [format %.1f [get_property $pin slack_min]] ps, setup [format %.1f [get_property $pin slack_max]] ps after legalization"
-}
-
-# ROUTING
-# Every net whose pins changed loses its wires and is routed again.
-set rerouted {}
-foreach net [lsort -unique $touched_nets] {
-    if {[catch {$net getName} name]} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-        continue
-    }
-    dict set rerouted $name 1
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1
 
 # FILL
 set fill_cells {}
@@ -385,16 +524,39 @@ global_connect
 check_placement
 
 # RECORD
+# The record lists the new cells, the spares taken, the new clock sinks and
+# the removed cells, from which make writes the frozen check's exceptions,
+# and the extracted hold of each patched pin in each round.
+set added {}
+foreach inst $new_cells {
+    if {[lsearch -exact $spare_cells $inst] < 0} {
+        lappend added $inst
+    }
+}
 set record [open $::env(RECORD) w]
-puts $record "cells_added [llength $new_cells]"
+puts $record "cells_added [llength $added]"
+puts $record "cells_from_spares [llength $spare_cells]"
 puts $record "cells_removed [llength $removed]"
 puts $record "nets_rerouted [dict size $rerouted]"
-foreach inst $new_cells {
+puts $record "hold_buffers [llength $hold_buffers]"
+puts $record "hold_rounds $round"
+foreach inst $added {
     set box [$inst getBBox]
     puts $record "added [$inst getName] [[$inst getMaster] getName] [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]"
 }
+foreach inst $spare_cells {
+    lassign [dict get $spare_uses [$inst getName]] original master distance
+    puts $record "spare [$inst getName] [[$inst getMaster] getName] $original $master [format %.3f $distance]"
+}
+foreach inst $register_cells {
+    puts $record "sink [$inst getName]"
+}
 foreach name $removed {
     puts $record "removed $name"
+}
+foreach figure $hold_figures {
+    lassign $figure hold_round name hold setup
+    puts $record "hold $hold_round $name [format %.1f $hold] [format %.1f $setup]"
 }
 foreach name [lsort [dict keys $rerouted]] {
     puts $record "rerouted $name"

@@ -16,8 +16,9 @@ gds = "build/eco/layout/final.gds"
 # the one sink added to the AXI clock tree. The cells removed are those of
 # the replaced cones that drove nothing once the patched logic took their
 # registers' data pins: the DAC sign bits' old data logic, and the read data
-# logic of bits 0, 1 and 4 with its hold buffers (the ECO's record lists
-# them, run E1).
+# logic of bits 0, 1 and 4 with its hold buffers. make signs off a copy of
+# this file whose list comes from the ECO's record, and stops where the
+# record and the list below differ (run E3).
 [frozen]
 start = "build/flow/cascavel/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
