@@ -13,14 +13,20 @@ How the patch is found
 
 The patched RTL is synthesized with the released script and constraints.
 Synthesis is global, so the two netlists differ in many units that the
-patch does not touch, and no register-by-register comparison of their
-structure can tell which registers changed: one that compared every
-register's data cone flagged 2,691. The registers whose next state the
-patch changes are therefore named in ``eco/eco.mk`` from the RTL change:
-the new field, the two DAC sign bits, and read data bits 0 and 1 (the
-``ID`` value) and 4 (``CONTROL[4]``). The sign-off command's ``equiv`` check
+patch does not touch, and a structural comparison of every register's
+data cone flagged 2,691 registers. From run E3 on, the equivalence checker
+compares the two syntheses register by register instead, with registers
+paired by name and every point either proved equal or shown different by
+a pair of values. A register that only the patched netlist has (the new
+field) gets a stand-in of its name in a copy of the released netlist,
+which holds its state, so that the pairs are one to one, and its own next
+state and that of every register that reads it come out as different
+(``eco/changed_registers.py``). The list must equal the one that
+``eco/eco.mk`` names from the RTL change (the new field, the two DAC sign
+bits, and read data bits 0 and 1 of the ``ID`` value and 4 of
+``CONTROL[4]``), or the ECO stops. The sign-off command's ``equiv`` check
 then proves the ECO'd netlist equal to the patched synthesis at every
-register, which would fail on a register missed there.
+register.
 
 For each named register, ``eco/patch_cones.py`` walks the patched data cone
 back from the register's data pin and stops at every net whose logic the
@@ -202,3 +208,149 @@ Not checked
   the patched RTL kept release 1.0's score, 28 of 30.
 - The netlist with supplies is not run through LVS or simulation, as in
   release 1.0.
+
+Run E3: the ECO on a base it was not written for
+------------------------------------------------
+
+Release 1.2 brings a new top (clock gates in the RTL, spare cells, another
+netlist, placement and tree), and revision 2 must be carried onto it with
+the same patches and script. Run E3 made the ECO take all that depended on
+release 1.0's netlist from the run itself, and reran it with ``make
+eco-route`` on release 1.1's base, copied into a build folder of its own
+(``ECO_BASE_TARGET`` empty, so that the base is taken as built):
+
+- The changed registers come from the equivalence check described above.
+  On release 1.1 it found exactly the six that ``eco/eco.mk`` expects, in
+  5 s. With a copy of the patched netlist in which one gate of the clutter
+  generator had two inputs swapped, it also found
+  ``u_clutter_gen.fetch_bin[0]`` and the ECO stopped. A shortened expected
+  list stopped it too, as did the report of an earlier comparison with
+  unpaired registers.
+- The frozen check's exceptions come from the ECO's record (the new clock
+  sinks and the removed cells), and make writes the sign-off configuration
+  from the committed one with that list and the base's start DEF. It stops
+  where the committed list differs: a record without ``hold5473`` and the
+  spare test's record below both stopped it.
+- The hold step no longer reads the placement estimate. After each route
+  the script writes a DEF, OpenROAD extracts it as sign-off does, and the
+  patched pins are timed on that SPEF. A pin under the 20 ps margin gets a
+  ``BUFx2`` beside its register, and the touched nets are routed and
+  extracted again, for up to four rounds.
+- A new cell takes a spare cell (prefix ``spare_``) of the same function
+  and signal pins within 20 um of its place, and the record counts them.
+- The flow's final step adopts the base's stages (``ADOPT_STAGES``). Before
+  that, a base copied from another checkout had stamps with other paths and
+  files older than the scripts, and the flow began to rebuild it from the
+  global route, over the ECO's database.
+
+The hold rounds on release 1.1, in ps at FF, with the placement estimate of
+run E2 and sign-off's extraction of E2 (SO16) and of E3 (``make
+eco-pin-slack``, which times sign-off's own copy of the layout on its
+SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - data pin
+     - E2 estimate
+     - E2 sign-off
+     - E3 round 1
+     - E3 round 3
+     - E3 sign-off
+   * - ``dac_i[15]``
+     - +40.8
+     - +16.0
+     - +16.3
+     - +27.3
+     - +27.2
+   * - ``dac_q[15]``
+     - +43.8
+     - +17.1
+     - +17.4
+     - +28.9
+     - +28.8
+   * - ``s_axi_rdata[0]``
+     - +21.7
+     - +19.5
+     - -2.4
+     - +20.4
+     - +19.5
+   * - ``s_axi_rdata[1]``
+     - +24.7
+     - +13.8
+     - +14.9
+     - +25.3
+     - +24.4
+   * - ``s_axi_rdata[4]``
+     - +30.6
+     - +19.0
+     - +8.7
+     - +31.3
+     - +30.4
+   * - ``dac_format``
+     - +65.5
+     - +64.3
+     - +64.5
+     - +64.5
+     - +64.6
+
+Round 1 has none of the replaced cones' hold buffers, so it starts below
+E2. The script's extraction reads within 0.9 ps of sign-off's at every
+patched pin, where the estimate read up to 27 ps too much hold. Setup at
+SS under sign-off's extraction is +407.5 ps or more at the patched pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E2 (SO16)
+     - E3
+   * - cells added
+     - 34 (30 logic cells, the flop, 3 hold buffers)
+     - 38 (30 logic cells, the flop, 7 hold buffers)
+   * - cells from spares
+     - none
+     - 0 (the base has none)
+   * - cells removed, moved, resized
+     - 27, 0, 0
+     - 27, 0, 0
+   * - nets rerouted, by pins and by wiring
+     - 116 and 158
+     - 120 and 165
+   * - router faults after the last route
+     - 0
+     - 0
+   * - least hold, ``func`` and ``bist``, FF
+     - +13.8 (``s_axi_rdata[1]``)
+     - +17.3 (the clutter multiplier's, as in release 1.0)
+   * - least hold, ``shift`` and ``capture``, FF
+     - +12.5 (``scan_in[31]``)
+     - +13.0 (``scan_in[31]``)
+   * - least setup, SS
+     - +66.1
+     - +66.1
+
+Sign-off on E3 ran ``slack``, ``frozen``, ``equiv``, ``structure``,
+``electrical`` and ``routing``, and each passed (``antenna`` is not
+applicable in the kit). ``goals`` in that partial run had no bench or die
+figures to judge and failed on those five, while ``cells_moved`` (0) and
+``cells_removed`` (27) met their bounds. The project's checks that were
+run on E3 passed: the floorplan check (``make eco-final-check``), the scan
+shift through all 32 chains, the four-state reset check, BIST through the
+TAP (3,620 core cycles, with the broken copy failing on memories 10 and
+12) and the test-mode check. The whole sign-off, flat timing, the layout
+checks and the drop check were not run on E3.
+
+The spare path was tested on a scratch copy of release 1.1's fill-stage
+database, not kept, with three groups of spare cells (``INVx1``,
+``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``BUFx2``,
+``SDFHx1``, inputs on a ``TIELOx1``) placed by the legalizer near the two
+patch areas and in the middle of the square. Five new cells took spares,
+3.9 to 8.5 um away: the new flop (``spare_b_sdfh``, which then entered
+chain 28 and the frozen list as the new clock sink), an ``INV``, an
+``XOR2``, an ``AOI21`` and a ``NOR2``. The second sign bit's ``XOR2`` stayed
+a new cell, since the only other free ``XOR2`` was about 100 um away. The
+run added 32 cells and 6 hold buffers and routed with no fault. Its netlist,
+without fill and with the scan outputs off, was proved equal to the patched
+synthesis with ``scan_en`` and ``test_mode`` at 0, and a copy with the
+spare ``AOI21``'s A1 and B swapped was found different.

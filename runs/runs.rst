@@ -890,6 +890,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 22,844 and 23,428
      - 3,856 and 3,660
      - release_
+   * - E3
+     - cascavel, DAC format ECO on release 1.1's base with derived registers, extracted hold and spare cells
+     - ECO routed, 0 router faults; sign-off's slack, frozen, equiv, structure, electrical and routing checks and the floorplan, scan shift, reset, BIST and test-mode checks passed (no whole sign-off); 38 cells added (7 hold buffers), 27 removed, none moved
+     - +66.1
+     - 0
+     - +13.0 (FF)
+     -
+     - 0
+     - 23,432
+     -
+     - eco_
 
 .. _placement: placement.rst
 .. _routing: routing.rst

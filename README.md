@@ -134,19 +134,26 @@ allowance.
   difference between extractions.
 - The block holds 96 targets and 15 macros (`LANES = 3`, chosen for the
   planned partition size), where the headline figures speak of 64 and 11.
-- The ECO takes its list of changed registers (the new field, the two DAC
-  sign bits and read data bits 0, 1 and 4) from the RTL change, named in
-  `eco/eco.mk`, since synthesis is global and no comparison of the two
-  netlists' structure isolates them. The command's `equiv` check proves
-  the ECO'd netlist equal to the patched synthesis at every register.
+- The ECO's list of changed registers (the new field, the two DAC sign
+  bits and read data bits 0, 1 and 4) now comes from a register-by-register
+  equivalence check of the released and the patched synthesis, and must
+  equal the list that `eco/eco.mk` gives from the RTL change (run E3). The
+  command's `equiv` check proves the ECO'd netlist equal to the patched
+  synthesis at every register.
 - The proofs of the partition's mutant survivors (`make mutant-proofs`) run
   on release 1.0's RTL and were not repeated on the patched copy. The
   command's mutants on the patched RTL keep release 1.0's score, 28 of 30,
   with the same three survivors.
-- On the ECO'd top the least hold at FF in `func` and `bist` is a patched
-  read data pin (`s_axi_rdata[1]`, +13.8 ps, SO16). The ECO's own estimate
-  over placement read +24.7 ps there, so it added no buffer; the
-  extraction gives 11 ps less.
+- On the released ECO'd top (E2) the least hold at FF in `func` and `bist`
+  is a patched read data pin (`s_axi_rdata[1]`, +13.8 ps, SO16), where
+  the ECO's estimate over placement read +24.7 ps. The ECO script now
+  times the patched pins on the routed layout with OpenROAD's extraction,
+  within 1 ps of sign-off's, and buffers them to the 20 ps margin (run E3:
+  +19.5 ps or more at every patched pin, with four more hold buffers).
+  Release 1.1 ships E2. E3, which the scripts now make, passed the
+  command's slack, frozen, equiv, structure, electrical and routing checks
+  and the project's floorplan, scan shift, reset, BIST and test-mode
+  checks, but has not been through the whole sign-off.
 
 ## Layout of the repository
 
@@ -177,6 +184,7 @@ the tools named in [tools/README.rst](tools/README.rst), and the machine's
 | `make ci` | the same without the installs: model tests, bench with coverage and mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels, and the patched model's tests and bench of revision 2 |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing, the floorplan, layout (clock-tree targets, SLVT) and drop checks, the scan shift, reset, BIST-through-TAP and test-mode simulations, each with a broken copy that must fail, and the mutant proofs; then the ECO on the routed top, its sign-off and the same checks of the ECO'd top (`eco-*` steps) |
 | `make eco-route` | the ECO on release 1.0's routed top: the patched copy, its synthesis, the ECO script and the final database, GDS and views in `build/eco/layout` |
+| `make eco-pin-slack` | hold at FF and setup at SS at the ECO's patched data pins under sign-off's extraction (`ECO_PIN_SIGNOFF`, its run folder), beside the ECO script's own figures |
 | `make handoff RUN=NAME` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain order and bump list of the partition and the ECO'd top in `build/handoff`, with a manifest of the run and commit |
 | `make handoff-check` | each hand-off SDC (one for each mode and corner) read alone in OpenSTA against sign-off's slack, and the partition's Liberty against flat timing ([runs/handoff.rst](runs/handoff.rst)) |
 | `make test-figures integration-figures` | the layout's tables in the test and integration notes, from the final layouts and the sign-off runs |
