@@ -90,9 +90,10 @@ What failed on the way
 - Run E1, the first ECO, had no hold step. The replaced cones took nine
   hold buffers with them, and sign-off found ``s_axi_rdata[0]`` 3.4 ps
   short of hold at FF in ``func`` and ``bist`` (from
-  ``u_core_access.rdata[0]``). The ECO now times the patched data pins at
-  both corners after legalization and puts a ``BUFx2`` in front of each one
-  that holds less than the flow's 20 ps margin, one at a time. Run E2 added
+  ``u_core_access.rdata[0]``). Run E2 timed the patched data pins at
+  both corners after legalization, on the placement estimate, and put a
+  ``BUFx2`` in front of each one that held less than the flow's 20 ps
+  margin, one at a time (run E3 times them after the route instead). It added
   two on bit 0 and one on bit 4, and the least hold among the patched pins
   went to +21.7 ps in the ECO's own estimate.
 - The first try at writing the final views called the flow's make with the
