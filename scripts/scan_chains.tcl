@@ -457,3 +457,246 @@ proc scan_chain_leaves {chain_file sinks span} {
     utl::report "Scan: [llength $leaves] chain leaves for the clock tree"
     return $leaves
 }
+
+# CHAIN ORDER BY LEAF
+# Once the tree stands, each chain of this level is traced from its scan_in
+# port through buffers, flops and lockup latches to its scan_out port, and
+# the flops between two lockup latches are taken leaf by leaf: the leaves in
+# the order in which the chain first reached them, and the flops of one leaf
+# from the one nearest the last flop placed. A chain keeps its flops, its
+# latches and its ends, so its length and clock domains stay as stitched.
+proc scan_chain_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match SDFH* $master] && $pin eq "SI")
+                || ([string match DLL* $master] && [string match scan_lockup* [$inst getName]] && $pin eq "D")} {
+            return $iterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set out [scan_output_net [$iterm getInst]]
+            if {$out ne "NULL" && [scan_chain_reaches $out]} {
+                return $iterm
+            }
+        }
+    }
+    return ""
+}
+
+proc scan_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# A net reaches the rest of a chain when it feeds a scan input, a lockup
+# latch or a scan_out port, directly or through buffers.
+proc scan_chain_reaches {net} {
+    foreach port [$net getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+            return 1
+        }
+        if {[regexp {^BUF} $master] && [scan_chain_reaches [scan_output_net $inst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc scan_clock_leaf {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+        return [$net getName]
+    }
+    return [[$driver getInst] getName]
+}
+
+proc scan_order_by_leaf {first_port chain_count chain_file} {
+    set block [ord::get_db_block]
+    set listing {}
+    set links 0
+    set crossings_before 0
+    set crossings_after 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set port [expr {$first_port + $chain}]
+
+        # Trace the chain. Each element is the pin that takes the bit in.
+        set head [scan_port_net "scan_in\[$port\]"]
+        set net $head
+        set elements {}
+        while {1} {
+            set iterm [scan_chain_load $net]
+            if {$iterm eq ""} {
+                break
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                set net [scan_output_net $inst]
+                if {[llength $elements] == 0} {
+                    set head $net
+                }
+                continue
+            }
+            lappend elements $inst
+            set net [scan_output_net $inst]
+        }
+        if {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_out\[$port\]"} {
+            utl::error FLW 1 "Scan: chain $chain does not reach scan_out\[$port\] after [llength $elements] elements"
+        }
+
+        # New order, segment by segment between lockup latches.
+        set order {}
+        set segment {}
+        foreach inst [concat $elements [list ""]] {
+            if {$inst ne "" && [string match SDFH* [[$inst getMaster] getName]]} {
+                lappend segment $inst
+                continue
+            }
+            set groups {}
+            set previous ""
+            foreach flop $segment {
+                set leaf [scan_clock_leaf $flop]
+                dict lappend groups $leaf $flop
+                if {$previous ne "" && $leaf ne $previous} {
+                    incr crossings_before
+                }
+                set previous $leaf
+            }
+            set last [expr {[llength $order] ? [lindex $order end] : ""}]
+            dict for {leaf flops} $groups {
+                while {[llength $flops] > 0} {
+                    set best 0
+                    if {$last ne ""} {
+                        lassign [$last getLocation] x y
+                        set distance -1
+                        for {set i 0} {$i < [llength $flops]} {incr i} {
+                            lassign [[lindex $flops $i] getLocation] fx fy
+                            set d [expr {abs($fx - $x) + abs($fy - $y)}]
+                            if {$distance < 0 || $d < $distance} {
+                                set distance $d
+                                set best $i
+                            }
+                        }
+                    }
+                    set last [lindex $flops $best]
+                    set flops [lreplace $flops $best $best]
+                    lappend order $last
+                }
+            }
+            incr crossings_after [expr {max([dict size $groups] - 1, 0)}]
+            set segment {}
+            if {$inst ne ""} {
+                lappend order $inst
+                set last $inst
+            }
+        }
+
+        # Rewire. Every element takes its bit from the one before it, and
+        # the net that left the last element moves to the new last one.
+        set tail $net
+        set tail_loads {}
+        foreach bterm [$tail getBTerms] {
+            lappend tail_loads $bterm
+        }
+        foreach iterm [$tail getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] && [scan_chain_reaches [scan_output_net [$iterm getInst]]]} {
+                lappend tail_loads $iterm
+            }
+        }
+        set net $head
+        set inverted 0
+        set position 0
+        foreach inst $order {
+            set master [[$inst getMaster] getName]
+            set input [expr {[string match SDFH* $master] ? "SI" : "D"}]
+            set pin [$inst findITerm $input]
+            set old [$pin getNet]
+            $pin disconnect
+            $pin connect $net
+            scan_drop_buffers $old
+            set net [scan_output_net $inst]
+            if {[string match SDFH* $master]} {
+                set inverted [expr {1 - $inverted}]
+            }
+            lappend listing [list $port [incr position] [$inst getName] $master $inverted]
+            incr links
+        }
+        if {$net ne $tail} {
+            foreach load $tail_loads {
+                if {[string match *dbBTerm* $load] || [catch {$load getInst}]} {
+                    scan_join $net [$load getName]
+                } else {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+        }
+    }
+
+    # Chain file: the other chains as stitched, this level's in the new order.
+    set kept {}
+    set file [open $chain_file]
+    set header [gets $file]
+    while {[gets $file line] >= 0} {
+        set chain [lindex [split $line \t] 0]
+        if {$chain < $first_port || $chain >= $first_port + $chain_count} {
+            lappend kept $line
+        }
+    }
+    close $file
+    set file [open $chain_file w]
+    puts $file $header
+    foreach line $kept {
+        puts $file $line
+    }
+    foreach item $listing {
+        puts $file [join $item \t]
+    }
+    close $file
+    utl::report "Scan: $links elements in $chain_count chains ordered by clock leaf, $crossings_before links between leaves before and $crossings_after after"
+}
+
+# A buffer left without loads by the new order is removed.
+proc scan_drop_buffers {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        return
+    }
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}

@@ -1,3 +1,11 @@
+# CHAIN ORDER BY LEAF
+# A scan link between two leaves sees their skew and the derate on both
+# branches below their common buffer, and such links took most of the hold
+# buffers on the top's chains (run TH1). Once the tree stands, each chain
+# is taken leaf by leaf, with its flops, latches and ends kept.
+source [file join [file dirname [info script]] .. .. scripts scan_chains.tcl]
+scan_order_by_leaf $::env(SCAN_FIRST_PORT) $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_FILE)
+
 # AXI CLOCK BALANCE
 # axi_clk meets core_clk at the test clock multiplexer, whose core_clk input
 # the tree has delayed to the latency of the core registers. Buffers ahead
