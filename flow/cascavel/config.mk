@@ -80,6 +80,8 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
+# Timing after global route is repaired once, in all modes (route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 # M8 and M9 carry supplies only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

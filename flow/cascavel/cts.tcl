@@ -30,8 +30,11 @@ source $::env(SCAN_MODES_TCL)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The repair pads no endpoint that meets the hold margin already. Kept in
+# hand beyond the margin, that slack took two to three buffers more on each
+# path between the two clocks and from the partitions' pins (run TH2).
 repair_design
-repair_timing_helper
+repair_timing_helper -hold_missed_only
 detailed_placement
 check_placement
 estimate_parasitics -placement
