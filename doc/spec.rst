@@ -377,7 +377,8 @@ most 40 flops within 25 um, each with a leaf buffer of its own, and the tree
 builder builds the levels above them. A link between two neighbouring chain
 flops then shares one leaf and sees no skew. The top keeps the tree
 builder's own leaves, since with chain leaves its trees missed the targets
-above (runs C5 and C8).
+above (runs C5 and C8). Its chains are ordered leaf by leaf instead, once
+the tree stands, so that a chain enters each leaf once (run TH1).
 
 Resets
 ~~~~~~

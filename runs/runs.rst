@@ -901,6 +901,50 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 23,432
      -
      - eco_
+   * - TH0
+     - cascavel, N13's scripts rerun from the tree step in a clone
+     - global route, same hold buffers (2,744), slacks and tree as N13
+     - +49.0 (GRT)
+     - 0
+     - +20.0 (FF, GRT)
+     -
+     -
+     -
+     -
+     - top_hold_
+   * - TH1
+     - cascavel, chains ordered by clock leaf after the tree
+     - global route, 2,294 hold buffers
+     - +44.5 (GRT)
+     - 0
+     - +20.0 (FF, GRT)
+     -
+     -
+     -
+     -
+     - top_hold_
+   * - TH2, SOH
+     - cascavel, TH1 with no hold padding beyond the margin, one repair after global route
+     - routing, 1,431 hold buffers; sign-off slack, electrical and clocks pass; layout, floorplan and flat timing checks pass
+     - +58.1
+     - 0
+     - +1.4 (FF, shift)
+     -
+     - 0 router
+     - 22,120
+     -
+     - top_hold_
+   * - TH3
+     - cascavel, TH2 with hold repaired after global route alone
+     - global route, 1,466 hold buffers, dropped
+     - +13.0 (GRT)
+     - 0
+     - +20.0 (FF, GRT)
+     -
+     -
+     -
+     -
+     - top_hold_
 
 .. _placement: placement.rst
 .. _routing: routing.rst
@@ -919,3 +963,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _release: release.rst
 .. _eco: eco.rst
 .. _power: power.rst
+.. _top_hold: top_hold.rst

@@ -134,3 +134,215 @@ estimated, 23.1 ps in sign-off), whose input delay counts from a reference
 register that the flow's session and sign-off choose apart by 10 ps. The
 20 ps margin covers every other endpoint under 40 ps, so it stays as it
 is. What it does not need is slack kept in hand beyond it.
+
+Changes
+-------
+
+- TH1 orders each of the top's chains by clock leaf once the tree stands
+  (``scan_order_by_leaf`` in the scan script, called from the tree step).
+  Between two lockup latches a chain takes the flops of each leaf together,
+  the leaves in the order in which the stitched chain first reached them,
+  and each next flop nearest to the last one. Flops, latches and chain ends
+  stay, so the lengths and clock domains are those of the stitching, and
+  the tree builder's own leaves and balance are not touched. The chain file
+  is written again with the new order. Links between two leaves fell from
+  1,264 to 314.
+- TH2 keeps the 20 ps margin and lets the repair pad only the endpoints
+  that miss it (``-hold_missed_only``), after the tree and after global
+  route. The flow's own repair after global route, which timed the flow
+  mode alone, is skipped, and ours times the flow mode, shift and capture
+  together.
+- TH3 repaired hold after global route alone, since the placement estimate
+  after the tree reads the core tree about 10 ps later at FF against the
+  AXI tree than global route and sign-off do (median capture against
+  launch of the AXI to core pairs +12.2 ps at the tree step of N13, +2.1 ps
+  in the final layout). It took more buffers than TH2 and 20 ps of setup,
+  and was dropped.
+
+Results
+-------
+
+TH0 is release 1.0's scripts rerun in this clone from the tree step on
+N13's placement. Its counts, slacks and tree equal N13's. TH1 to TH3 start
+from the same placement, which the flow rebuilt byte for byte from the
+same inputs. Slacks after global route are the flow's, on global-route
+parasitics (flow mode at SS and FF, and the scan modes at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TH0 (N13)
+     - TH1
+     - TH2
+     - TH3
+   * - hold buffers after the tree
+     - 1,789
+     - 1,346
+     - 1,308
+     - 10
+   * - hold buffers after global route
+     - 861 + 94
+     - 873 + 75
+     - 123
+     - 1,456
+   * - hold buffers in all
+     - 2,744
+     - 2,294
+     - 1,431
+     - 1,466
+   * - setup at SS, flow mode, global route
+     - +49.0 ps
+     - +44.5 ps
+     - +33.2 ps
+     - +13.0 ps
+   * - hold at FF, every mode, global route
+     - +20.0 ps
+     - +20.0 ps
+     - +20.0 ps
+     - +20.0 ps
+
+.. list-table:: Hold buffers by path at global route
+   :header-rows: 1
+
+   * - path
+     - TH0 (N13)
+     - TH1
+     - TH2
+   * - AXI register to core register
+     - 897
+     - 904
+     - 630
+   * - scan link on one leaf
+     - 453
+     - 433
+     - 385
+   * - register to memory input
+     - 243
+     - 267
+     - 157
+   * - scan link between two leaves
+     - 614
+     - 117
+     - 95
+   * - AXI input port to AXI register
+     - 112
+     - 90
+     - 72
+   * - register to register on one clock
+     - 120
+     - 140
+     - 38
+   * - core register to AXI register
+     - 93
+     - 94
+     - 34
+   * - partition output pin to top register
+     - 186
+     - 222
+     - 0
+   * - other
+     - 26
+     - 27
+     - 20
+
+After TH2 the AXI to core endpoints keep +29.4 ps at the median on
+global-route parasitics (+24.7 ps at the tenth percentile), so about one
+buffer each still comes from the placement estimate after the tree. TH3
+shows that moving their repair later does not recover it.
+
+TH2 routed
+----------
+
+TH2 was routed to the final database (0 router faults) against release
+1.1's routed partition views, with 1,431 hold buffers in the final netlist
+against N13's 2,744 and the partition's 1,046 unchanged. Sign-off's
+timing alone (``signoff run signoff/cascavel.toml --only
+slack,electrical,clocks --out build/so_hold``) passed every item:
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed, 118 s
+   PASS  slack        90 of 90 items passed, 118 s
+   figures: period_ns=1 setup_slack_ns=0.058145 hold_slack_ns=0.00136
+
+.. list-table:: TH2 against N13 (sign-off, layout check and flat timing)
+   :header-rows: 1
+
+   * - figure
+     - N13 (SO15)
+     - TH2
+   * - hold buffers in the final netlist
+     - 2,744
+     - 1,431
+   * - logic cells, routed
+     - 23,421
+     - 22,120
+   * - setup at SS, ``func`` and ``bist``
+     - +66.1 ps
+     - +58.1 ps
+   * - hold at FF, ``func`` and ``bist``
+     - +17.3 ps
+     - +4.7 ps
+   * - hold at FF, shift and capture
+     - +12.6 ps
+     - +1.4 ps
+   * - hold at SS, ``func`` / shift
+     - +40.6 / +40.6 ps
+     - +25.5 / +17.5 ps
+   * - ``core_clk`` registers, spread (limit 25 ps)
+     - 16.5 ps
+     - 15.2 ps
+   * - partition clock pins, spread (limit 10 ps)
+     - 8.6 ps
+     - 9.4 ps
+   * - partition registers against the top's (limit 20 ps)
+     - +11.5 ps
+     - +9.9 ps
+   * - AXI and core registers together (limit 25 ps)
+     - 16.5 ps
+     - 15.2 ps (AXI mean +3.9 ps)
+   * - flat timing, worst setup / hold
+     - +39.3 / +13.2 ps
+     - +39.3 / +2.7 ps
+   * - chains, lengths and step
+     - 540 to 541, 4.3 um
+     - 540 to 541, 2.9 um
+
+The clock tree is the tree builder's as in N13, so the layout check's
+figures move only by the repair's cells. The floorplan check on the routed
+top passed, with every chain as the chain file lists it.
+
+The worst hold endpoints in sign-off are the two groups whose global-route
+estimate reads too well, as the comparison above showed:
+
+.. code-block:: text
+
+   shift FF   +1.36 ps  u_axi_lite_slave.aw_address[0]$_DFFE_PP_/D from s_axi_awaddr[0]
+   shift FF   +4.92 ps  u_axi_lite_slave.w_data[15]$_DFFE_PP_/D from s_axi_wdata[15]
+   func FF    +4.75 ps  part_code_length[30]$_DFF_P_/D from u_register_file.code_length[6]
+
+In N13 both groups kept 12 ps or more only because the repair had padded
+them beyond the margin. The AXI inputs count from a reference register
+that the flow's session and sign-off pick apart, and the ``part_*``
+registers beside the partitions' pins read 20 to 26 ps worse in sign-off
+than on global-route parasitics. Neither cause was mended here, and
+nothing holds these endpoints beyond the common margin now.
+
+What did not work, and what was not checked
+-------------------------------------------
+
+- TH3 (hold repaired after global route alone) took 1,466 buffers and
+  left +13.0 ps of setup at global route, against TH2's 1,431 and
+  +33.2 ps. It was not routed.
+- The target of 1,369 buffers was missed by 62. About one buffer on each
+  of the 159 AXI to core endpoints still comes from the placement estimate
+  after the tree (TH2's median of +29.4 ps at global route against the
+  20 ps margin).
+- Leaves formed from the chains, and a shared trunk for the top's
+  registers, were not tried. The one-leaf scan links (385 buffers in TH2)
+  and the memory inputs (157) now hold the most after the AXI to core paths.
+- The ECO of revision 2 was not applied to TH2, so these figures are those
+  of release 1.0's top with the new scripts. No scan shift simulation,
+  equivalence check, gate-level bench or other sign-off group was run on
+  TH2, and the partition was not touched.
