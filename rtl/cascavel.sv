@@ -318,6 +318,7 @@ module cascavel
   core_access u_core_access (
     .clk                     (core_clk),
     .reset_n                 (access_logic_reset_n),
+    .test_mode               (test_mode),
     .request                 (core_request),
     .request_write           (core_write),
     .request_address         (core_address),
@@ -417,6 +418,9 @@ module cascavel
   // TOP MEMORIES
   sram_256x64 u_target_table (
     .clk         (core_clk),
+    .reset_n     (core_reset_n),
+    .test_mode   (test_mode),
+    .bist_active (bist_running),
     .bist_select (top_bist_active[0]),
     .ce          (target_ce),
     .we          (target_we),
@@ -431,6 +435,9 @@ module cascavel
 
   sram_256x32 u_antenna_table (
     .clk         (core_clk),
+    .reset_n     (core_reset_n),
+    .test_mode   (test_mode),
+    .bist_active (bist_running),
     .bist_select (top_bist_active[1]),
     .ce          (antenna_ce),
     .we          (antenna_we),
@@ -445,6 +452,9 @@ module cascavel
 
   sram_256x128 u_clutter_profile (
     .clk         (core_clk),
+    .reset_n     (core_reset_n),
+    .test_mode   (test_mode),
+    .bist_active (bist_running),
     .bist_select (top_bist_active[2]),
     .ce          (profile_ce),
     .we          (profile_we),

@@ -4,6 +4,7 @@ module core_access
 (
   input  logic                                clk,
   input  logic                                reset_n,    // core reset and the core copy of the AXI reset
+  input  logic                                test_mode,
 
   // REQUEST FROM THE AXI SIDE
   input  logic                                request,
@@ -239,11 +240,27 @@ module core_access
     end
   end
 
+  // CAPTURE CLOCK
+  // The request fields, code request fields and write buffers load only as a
+  // request is taken in IDLE, in DECODE or in reset, so their clock runs only
+  // then.
+  logic capture_enable;
+  logic capture_clk;
+
+  assign capture_enable = (state == IDLE && request) || state == DECODE || !reset_n || bist_running;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (test_mode),
+    .gated_clk   (capture_clk)
+  );
+
   // REQUEST CAPTURE
   // The AXI side holds the request steady until it is acknowledged. It is
   // taken into core registers first, so decode starts a full core cycle
   // after the AXI edge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (state == IDLE && request) begin
       access_write <= request_write;
       access_address <= request_address;
@@ -252,7 +269,7 @@ module core_access
   end
 
   // CODE REQUEST FIELDS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (state == DECODE && code_selected) begin
       code_write <= access_write;
       read_partition <= code_partition;
@@ -264,7 +281,7 @@ module core_access
   end
 
   // WRITE BUFFERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (!reset_n) begin
       target_buffer <= '0;
       code_buffer <= '0;

@@ -160,6 +160,7 @@ module echo_partition
       .clk              (core_clk),
       .rst_n            (rst_q),
       .test_mode        (test_mode),
+      .bist_active      (bist_active),
       .gate_enable      (gate_enable),
       .ring_index       (ring_index),
       .commit           (commit),

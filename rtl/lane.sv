@@ -5,6 +5,7 @@ module lane
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             test_mode,
+  input  logic                             bist_active,
   input  logic                             gate_enable,
 
   // RING AND WINDOW TIMING
@@ -55,9 +56,22 @@ module lane
   } target_t;
 
   // SHADOW SET
+  // The set changes only at a parameter write or in reset, so its clock runs
+  // only then.
   target_t shadow [SLOTS];
+  logic    shadow_enable;
+  logic    shadow_clk;
 
-  always_ff @(posedge clk) begin
+  assign shadow_enable = param_write || !rst_n || bist_active;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_enable),
+    .test_enable (test_mode),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (!rst_n) begin
       for (int slot = 0; slot < SLOTS; slot++)
         shadow[slot] <= '0;
@@ -122,6 +136,9 @@ module lane
 
   sram_256x64 u_code_memory (
     .clk         (clk),
+    .reset_n     (rst_n),
+    .test_mode   (test_mode),
+    .bist_active (bist_active),
     .bist_select (bist_select),
     .ce          (memory_ce),
     .we          (memory_we),

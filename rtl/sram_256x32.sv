@@ -1,6 +1,9 @@
-// Single-port 256x32 memory with its BIST multiplexer, whose read data holds while ce is low.
+// Single-port 256x32 memory with its BIST multiplexer and a clock gate that runs the macro only for an access.
 module sram_256x32 (
   input  logic        clk,
+  input  logic        reset_n,
+  input  logic        test_mode,
+  input  logic        bist_active,
   input  logic        bist_select,
 
   // FUNCTIONAL PORT
@@ -28,8 +31,23 @@ module sram_256x32 (
   assign macro_addr = bist_select ? bist_addr : addr;
   assign macro_wdata = bist_select ? bist_wdata : wdata;
 
+  // MACRO CLOCK
+  // The macro holds its read data in a cycle without an access, so its clock
+  // stops there. It runs throughout reset and BIST, as every gate's does.
+  logic gate_enable;
+  logic macro_clk;
+
+  assign gate_enable = macro_ce || !reset_n || bist_active;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),
