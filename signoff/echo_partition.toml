@@ -40,6 +40,16 @@ output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# PARTITION BENCH
+# The top's bench reaches the partition only through the load engine, which
+# writes every shadow slot in order before a commit. This bench drives the
+# partition's own pins, so that reset values and out-of-order writes of the
+# shadow sets, and bist_fail during a reset, are seen.
+[[extra_bench]]
+top = "echo_partition_tb"
+files = ["tests/echo_partition_tb.sv"]
+plusargs = ["+test=shadow"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
