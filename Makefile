@@ -98,6 +98,7 @@ SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks flat-timing \
 	scan-shift-partition scan-shift-top scan-shift-broken-partition \
 	reset-check-partition reset-check-top reset-check-broken-partition \
 	bist-tap bist-tap-broken test-mode-check test-mode-check-outside mutant-proofs \
+	gate-proofs gate-proofs-broken \
 	$(ECO_STEPS)
 signoff:
 	@failed=""; \

@@ -423,7 +423,9 @@ core-side copy.
   of the scan chains.
 - Every clock gate's enable includes its domain's reset and a BIST-active
   bit, so gated registers see their reset and run while BIST runs. Every
-  macro takes the ungated core clock. The
+  macro's clock is gated in its wrapper by the chip enable after the BIST
+  multiplexer, so it runs only in cycles with an access, in reset and during
+  BIST. The
   Doppler phases, the clutter filter state and the noise source are reset,
   so no loop starts from an unknown value.
 - The AXI slave takes a register of the partitions' reset, which is released
@@ -1006,8 +1008,10 @@ chain's flops in shift order with their polarity.
 - The TAP's registers, the BIST registers on ``tck``, the reset
   synchronisers and the first stage of every other synchroniser stay out of
   the chains (Test notes for cascavel-rtg, Left off the chains).
-- Clock gates with a test enable (``ICGx*``) gate each lane, ``clutter_gen``
-  and ``noise_gen``. The test enable forces them on in test mode.
+- Clock gates with a test enable (``ICGx*``) gate each lane's datapath and
+  shadow set, every memory macro, ``clutter_gen``, ``noise_gen`` and the
+  core access logic's capture registers. The test enable forces them on in
+  test mode.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -347,7 +347,7 @@ until done is set.
    * - ``scan_out``
      - toggles with the last flop of each chain, and carries no meaning outside the shift mode
 
-The lane, clutter and noise clock gates are open while BIST runs.
+Every clock gate, those of the memory macros included, is open while BIST runs.
 
 Scan
 ----
@@ -469,8 +469,8 @@ In test mode each reset synchroniser passes its reset pin straight to its
 two plain stages. A reset driven low in capture therefore reaches the logic
 two core cycles later, through flops that are off the chains. ATPG that
 pulses a reset must model those stages, and the simpler choice is to hold
-both resets high. The clock gates of the lanes, the clutter generator and
-the noise source are forced open by ``test_mode``.
+both resets high. Every clock gate, the memory macros' included, is forced
+open by ``test_mode``.
 
 The macros are not bypassed in test mode. Their enables and addresses come
 from scan flops, so the memories are written at random during shift and

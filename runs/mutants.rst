@@ -237,3 +237,17 @@ Coverage at the top stays at 99.4% of lines and 95.8% of branches, and the
 partition's coverage check passes too. The new check was run on the RTL
 only, not yet on the netlists. The top's survivors 7, 26 and 93 still rest
 on the module proofs of M2, which were not repeated here.
+
+Clock gates (runs M8 to M10)
+----------------------------
+
+The clock gates added after release 1.1 brought three control survivors.
+Partition mutant 104, which clears a shadow slot outside reset, no longer
+shows at the top once the shadow clock stops between writes. The partition
+bench at the partition's own pins (``tests/echo_partition_tb.sv``) catches
+it and the four earlier partition survivors, 30 of 30 and 20 of 20 in run
+M10. At the top, mutants 91 (a memory gate's BIST-active bit inverted) and
+95 (a shadow gate's reset term inverted) change no output of the top: the
+first is covered by the memory gate proof and the second by the
+``shadow_reset`` proof. They stay as listed misses, and the top's control
+score is 17 of 20 against release 1.1's 19 (Clock gates for the next base layout).

@@ -907,6 +907,10 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - +49.0 (GRT)
      - 0
      - +20.0 (FF, GRT)
+   * - S3
+     - echo_partition and cascavel, clock-gated RTL
+     - synthesis, netlists proved equal to the RTL
+     - +4 and +2 (estimate)
      -
      -
      -
@@ -918,6 +922,12 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - +44.5 (GRT)
      - 0
      - +20.0 (FF, GRT)
+     - 20,370 and 18,624
+     - 5,228 and 5,317
+     - clock_gates_
+   * - F1
+     - memory wrappers, lane, core access logic, cascavel
+     - clock gate proofs passed, both broken copies failed, mutant proofs passed
      -
      -
      -
@@ -943,8 +953,52 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      -
+     - clock_gates_
+   * - M8
+     - echo_partition, clock-gated RTL
+     - bench, coverage and mutants passed, 26 of 30 and 19 of 20, one new survivor
+     -
+     -
+     -
      -
      - top_hold_
+     -
+     -
+     -
+     - clock_gates_
+   * - M9
+     - cascavel, clock-gated RTL
+     - bench, coverage and mutants passed, 28 of 30 and 17 of 20, two new survivors that change no output
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_gates_
+   * - M10
+     - echo_partition, clock-gated RTL with its own bench
+     - bench, coverage and mutants passed, 30 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_gates_
+   * - T6
+     - echo_partition and cascavel, clock-gated RTL and its synthesized netlists
+     - four-state bench runs, reset checks, test mode checks and BIST through the TAP passed, broken copies failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_gates_
 
 .. _placement: placement.rst
 .. _routing: routing.rst
@@ -964,3 +1018,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _eco: eco.rst
 .. _power: power.rst
 .. _top_hold: top_hold.rst
+.. _clock_gates: clock_gates.rst

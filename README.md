@@ -43,7 +43,13 @@ handoff RUN=RE1` then built every view of release 1.0's partition and the
 ECO'd top, `make handoff-check` passed on them, and CI passed on the same
 code.
 The commits after it change the README, the documents and the run
-records alone.
+records, and add clock gates to the RTL for the next base layout: on every
+memory macro, on each lane's shadow set and on the core access logic's
+capture registers ([doc/rtl_changes.rst](doc/rtl_changes.rst), runs S3,
+F1, M8 to M10 and T6 in [runs/clock_gates.rst](runs/clock_gates.rst)).
+They are estimated to take the workload's power from 136.8 mW to about
+104 mW. No layout has been made of that RTL yet, so `make signoff` on
+those commits builds new layouts rather than release 1.0's.
 
 The ECO (runs E2 and SO16, [runs/eco.rst](runs/eco.rst)) keeps release
 1.0's RTL, scripts, bench and constraints as they are and works on a
@@ -140,6 +146,12 @@ allowance.
   equal the list that `eco/eco.mk` gives from the RTL change (run E3). The
   command's `equiv` check proves the ECO'd netlist equal to the patched
   synthesis at every register.
+- The clock-gated RTL after release 1.1 has no layout yet, and its power
+  figures are estimates from release 1.1's reports. What the flow needs to
+  look at is listed in [doc/rtl_changes.rst](doc/rtl_changes.rst), Layout.
+  The top's mutant draw on it keeps two survivors that change no output of
+  the top (91 and 95), so its control score is 17 of 20, against 19 in
+  release 1.1 ([runs/clock_gates.rst](runs/clock_gates.rst)).
 - The proofs of the partition's mutant survivors (`make mutant-proofs`) run
   on release 1.0's RTL and were not repeated on the patched copy. The
   command's mutants on the patched RTL keep release 1.0's score, 28 of 30,
@@ -159,12 +171,12 @@ allowance.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL of release 1.0, one module per file; `cascavel_pkg.sv` sets `LANES` |
+| `rtl/` | the RTL, one module per file: release 1.0's with the clock gates added since; `cascavel_pkg.sv` sets `LANES` |
 | `eco/` | revision 2: the patches to the RTL, model, cases and benches, the ECO script and its make rules, and the faults that the patched bench must catch |
 | `models/` | our simulation models of the kit's memories (a write replaces the word) |
 | `tb/` | the self-checking top-level bench with its eleven runs (twelve with the ECO's patch), and the scan shift, reset, BIST and test-mode benches |
-| `model/`, `tests/` | the bit-exact reference model, its tests and the vectors that it writes (`tests/cases/`) |
-| `formal/` | the proofs that the partition's mutant survivors change no output of the top |
+| `model/`, `tests/` | the bit-exact reference model, its tests and the vectors that it writes (`tests/cases/`), and the partition's bench at its own pins |
+| `formal/` | the proofs that the partition's mutant survivors change no output of the top, and that every clock gate passes each edge that its macro or registers act on |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`, `bist`) |
 | `flow/` | floorplan, pin, macro, power-grid, scan, repair, hand-off and check scripts, by level |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
@@ -182,7 +194,7 @@ the tools named in [tools/README.rst](tools/README.rst), and the machine's
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command |
 | `make ci` | the same without the installs: model tests, bench with coverage and mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels, and the patched model's tests and bench of revision 2 |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing, the floorplan, layout (clock-tree targets, SLVT) and drop checks, the scan shift, reset, BIST-through-TAP and test-mode simulations, each with a broken copy that must fail, and the mutant proofs; then the ECO on the routed top, its sign-off and the same checks of the ECO'd top (`eco-*` steps) |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing, the floorplan, layout (clock-tree targets, SLVT) and drop checks, the scan shift, reset, BIST-through-TAP and test-mode simulations, each with a broken copy that must fail, and the mutant and clock gate proofs; then the ECO on the routed top, its sign-off and the same checks of the ECO'd top (`eco-*` steps) |
 | `make eco-route` | the ECO on release 1.0's routed top: the patched copy, its synthesis, the ECO script and the final database, GDS and views in `build/eco/layout` |
 | `make eco-pin-slack` | hold at FF and setup at SS at the ECO's patched data pins under sign-off's extraction (`ECO_PIN_SIGNOFF`, its run folder), beside the ECO script's own figures |
 | `make handoff RUN=NAME` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain order and bump list of the partition and the ECO'd top in `build/handoff`, with a manifest of the run and commit |
