@@ -138,9 +138,12 @@ These groups were looked at and left as they are.
   sources in every cycle, so the same argument applies.
 - The clutter generator's multipliers and the noise source, which work in
   every sample of a pulse and already stand behind their own gates, the
-  adder tree, which works in every sample, the register file (0.06 mW)
-  and the partition's read data register (64 flops, 0.08 mW per
-  partition).
+  adder tree, which works in every sample, and the register file
+  (0.06 mW).
+- The partition's code read data register (64 flops, 0.08 mW per
+  partition and about 0.03 mW of leaves). It loads only with a read and
+  would qualify, but it drives output pins, and a gate would put its clock
+  later against the pins' budget for about 0.1 mW.
 - The Doppler and ring registers, which must never stop, and everything on
   the scan lockup, TAP and reset synchroniser paths.
 

@@ -133,6 +133,11 @@ Simulations (T6)
   must. ``bist-tap`` passed, BIST at 1.0 GHz through the memory gates
   taking 3,620 core cycles with the tester's TAP sequence, as before, and
   ``bist-tap-broken`` failed on memories 10 and 12 as it must.
+- The sign-off command's ``gatesim`` check on the partition ran every bench
+  run on the synthesized partition netlist, from three random starts and
+  from all ones, and all 44 passed. Its final netlist part, and the whole
+  check at the top, could not run, since they need the partition's layout
+  and views.
 - ``reset-check-broken-partition`` was not run. Its script finds the reset
   flop by the final netlist's escaped name, which the synthesized netlist
   does not have.
@@ -140,6 +145,6 @@ Simulations (T6)
 Not run
 -------
 
-No layout, gate-level sign-off, timing, scan shift or power run was made on
-this RTL. The power savings in the RTL changes are estimates from the
+No layout, timing, scan shift or power run was made on this RTL, and the
+gate-level bench ran on the synthesized partition alone. The power savings in the RTL changes are estimates from the
 release 1.1 reports.

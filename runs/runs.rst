@@ -990,7 +990,7 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - clock_gates_
    * - T6
      - echo_partition and cascavel, clock-gated RTL and its synthesized netlists
-     - four-state bench runs, reset checks, test mode checks and BIST through the TAP passed, broken copies failed
+     - four-state bench runs, gate-level bench on the synthesized partition, reset checks, test mode checks and BIST through the TAP passed, broken copies failed
      -
      -
      -
