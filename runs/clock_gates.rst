@@ -138,9 +138,11 @@ Simulations (T6)
   from all ones, and all 44 passed. Its final netlist part, and the whole
   check at the top, could not run, since they need the partition's layout
   and views.
-- ``reset-check-broken-partition`` was not run. Its script finds the reset
-  flop by the final netlist's escaped name, which the synthesized netlist
-  does not have.
+- ``reset-check-broken-partition`` reads instance names as the final
+  netlist writes them, escaped, and found no reset flop in the synthesized
+  netlist, whose 15 simple names with a ``$`` are not escaped. On a copy
+  with those names escaped it failed as it must, with the first unknown
+  sum in cycle 355 (152 errors).
 
 Not run
 -------
