@@ -51,6 +51,14 @@ figure = "cells_added"
 [[goal]]
 figure = "nets_rerouted"
 
+# POWER
+# The block, each partition copy counted at its own run's figure, draws at
+# least 10% less on the workload than release 1.1's 136.8 mW (run SO16), so
+# that the new base pays for its memory and register clock gates.
+[[goal]]
+figure = "power_mw"
+max = 123.1
+
 # MODES
 [[mode]]
 name = "func"

@@ -82,3 +82,11 @@ reason = "lockup latches at the end of every scan chain, so that the top's end f
 what = "unread_input"
 names = ["param_phase[0]", "param_phase[1]", "param_phase[2]", "param_phase[3]", "param_phase[4]", "param_phase[5]"]
 reason = "the pattern phase crosses the port in its 16-bit table format, and the lanes use its top 10 bits, the resolution of the sine table"
+
+# POWER
+# The new base draws no more than release 1.1's partition did on the
+# workload (28.28 mW, run SO13), so the block's total falls with the top's
+# own share and no power moves into the partition.
+[[goal]]
+figure = "power_mw"
+max = 28.28
