@@ -11,170 +11,442 @@ index 0e2d7c1..241b172 100644
  000000c4 00000001 00008008 2ae59d75
 diff --git a/tests/cases/dac_format.expect.hex b/tests/cases/dac_format.expect.hex
 new file mode 100644
-index 0000000..0162b6a
+index 0000000..92b10bf
 --- /dev/null
 +++ b/tests/cases/dac_format.expect.hex
-@@ -0,0 +1,154 @@
+@@ -0,0 +1,426 @@
 +// written by model/gen_cases.py
-+00003e5e 000000e9 0000eede
-+00003e66 0000fa60 0000e95d
-+00003e6e 00000012 0000e3c7
-+00003e76 0000db7f 0000c2af
-+00003e7e 0000016b 0000fb98
-+00003e86 0000e4e9 0000eb24
-+00003e8e 0000f8aa 0000faf9
-+00003e96 000000ed 0000004a
-+00003e9e 000001a5 0000fa0e
-+00003ea6 00000038 0000051c
-+00003eae 0000393c 00005669
-+00003eb6 00009cd5 00008c1d
-+00003ebe 0000e2c9 0000b201
-+00003ec6 000077b1 000082f5
-+00003ece 0000730e 00008186
-+00003ed6 000077a4 000058d6
-+00003ede 00008599 000087bb
-+00003ee6 00007dcb 00007bc9
-+00003eee 0000def1 00000801
-+00003ef6 0000f598 0000f4a5
-+00003efe 0000078f 0000fb9f
-+00003f06 00002c55 000026f7
-+00003f0e 0000fb0e 0000fef2
-+00003f16 00007b38 00001be1
-+00003f1e 00005aaf 0000075b
-+00003f26 00002485 00000279
-+00003f2e 000005cd 00000080
-+00003f36 00007f02 0000989d
-+00003f3e 00006e85 00009dec
-+00003f46 00002d6d 0000ffff
-+00003f4e 000079e5 00007822
-+00003f56 00005fbb 0000b2fb
-+00003f5e 00005815 0000b21b
-+00003f66 000043b4 0000ef98
-+00003f6e 0000cd3f 000059a4
-+00003f76 0000ec62 000019cb
-+00003f7e 0000faf8 0000fd34
-+00003f86 0000c520 0000d481
-+00003f8e 0000015f 0000fcb6
-+00003f96 0000fe31 0000f8fd
-+00003f9e 00008000 0000bb62
-+00003fa6 0000f0e0 0000fbee
-+00003fae 0000f816 0000f376
-+00003fb6 00008164 000079df
-+00003fbe 00007dad 000018cf
-+00003fc6 0000779c 00007db9
-+00003fce 0000be5f 0000065f
-+00003fd6 00007d8e 00008720
-+00003fde 00007f98 00007c80
-+00003fe6 00009e10 00005d9d
-+00003fee 00005a8e 0000b095
-+00003ff6 00004636 0000dc0f
-+00003ffe 00003580 0000074b
-+00004006 0000ff76 000000d8
-+0000400e 00003836 0000352e
-+00004016 00003cb4 00003924
-+0000401e 000025dc 0000271e
-+00004026 000015a3 000020f8
-+0000402e 000008a1 000011af
-+00004036 00007f70 00007fc6
-+0000403e 00009a5e 0000c00e
-+00004046 00008022 00007f38
-+0000404e 00007482 0000b2d6
-+00004056 0000804e 00007e6e
-+0000405e 00007e68 00007ef2
-+00004066 00007f9c 00008132
-+0000406e 0000c322 00005d98
-+00004076 0000cf0f 000069fb
-+0000407e 0000f347 000037e4
-+00004086 0000004e 00000098
-+0000408e 00000589 00001aff
-+00004096 0000f9ae 0000017c
-+0000409e 0000df5d 0000f764
-+000040a6 0000b44e 0000ea5f
-+000040ae 000000c2 0000ffe2
-+000040b6 00009030 0000050b
-+000040be 00009aac 00001bd5
-+000040c6 0000ba50 000029b4
-+000040ce 0000dada 00002362
-+000040d6 0000004c 0000ffa0
-+000040e5 00008a8c 0000604f
-+000040ed 00007a31 00006000
-+000040f5 0000632e 00005436
-+000040fd 00000b97 000040b8
-+00004105 00007cf1 00007ba5
-+0000410d 0000300d 0000a68c
-+00004115 0000f76f 00001767
-+0000411d 0000f518 0000ff7e
-+00004125 000000e1 0000ff06
-+0000412d 0000fbb8 0000036d
-+00004135 00001e49 0000b8f4
-+0000413d 00000304 0000e9df
-+00004145 0000aa42 0000945a
-+0000414d 000000a7 000001b3
-+00004155 0000f5b2 0000fcaf
-+0000415d 00002721 00003200
-+00004165 000082c4 0000783c
-+0000416d 00008568 00006331
-+00004175 0000761f 00002528
-+0000417d 00007ee6 00008942
-+00004185 00007894 00007b89
-+0000418d 00009369 00003f99
-+00004195 0000fb9c 000002c8
-+0000419d 00006dbb 0000b2c7
-+000041a5 00005976 0000b517
-+000041ad 00002e07 0000d534
-+000041b5 0000fa2c 0000f861
-+000041bd 00007950 000094f5
-+000041c5 000020cd 0000e362
-+000041cd 00007a97 0000ede9
-+000041d5 0000ffb8 0000f8b9
-+000041dd 0000b89a 0000aeb0
-+000041e5 0000bae9 0000b570
-+000041ed 0000ffdc 0000fa14
-+000041f5 0000eed7 0000ffff
-+000041fd 0000a6ea 0000bc1f
-+00004205 00007d8a 00008008
-+0000420d 0000a8f1 0000fea2
-+00004215 000002dd 0000fce1
-+0000421d 0000fd36 000003b0
-+00004225 0000fc74 000076e4
-+0000422d 0000fdbc 0000f9e6
-+00004235 0000fb6f 00000b92
-+0000423d 00000a26 000001b9
-+00004245 00009a6f 0000662c
-+0000424d 000001d3 000000e6
-+00004255 00008000 0000556e
-+0000425d 000080ff 00007e90
-+00004265 000081a9 00007e23
-+0000426d 00006023 000080e7
-+00004275 00002388 0000681e
-+0000427d 000022b2 00004cc9
-+00004285 00002234 000033aa
-+0000428d 00007ea0 00007f34
-+00004295 0000a1c8 000098d0
-+0000429d 0000aae0 000088fe
-+000042a5 0000cff8 0000ac77
-+000042ad 0000e14e 0000c382
-+000042b5 0000f1ea 0000de1e
-+000042bd 0000ff68 0000008c
-+000042c5 0000fcd7 00009246
-+000042cd 000000de 00000148
-+000042d5 000059ec 00009f60
-+000042dd 00007ed0 00007e7e
-+000042e5 0000813a 00008024
-+000042ed 00007e4c 000081b6
-+000042f5 0000e9ff 0000181d
-+000042fd 0000f4d2 000046a4
-+00004305 0000c906 0000751d
-+0000430d 00007f2e 00007d8a
-+00004315 0000edc1 0000a9b6
-+0000431d 0000b2c1 0000a046
++000044b2 000000e9 0000eede
++000044ba 0000fa60 0000e95d
++000044c2 00000012 0000e3c7
++000044ca 0000dbf2 0000c34b
++000044d2 000000ef 0000fb04
++000044da 0000e4e8 0000ebe5
++000044e2 0000f801 0000fa9b
++000044ea 0000002c 0000004e
++000044f2 000000f8 0000f9b9
++000044fa 0000006c 00000462
++00004502 00003983 0000571c
++0000450a 00009c26 00008c6f
++00004512 0000e389 0000b217
++0000451a 00007726 00008270
++00004522 000072e2 000080ca
++0000452a 00007728 0000596b
++00004532 0000857b 000086fc
++0000453a 00007dae 00007c88
++00004542 0000df3a 0000074e
++0000454a 0000f649 0000f4f4
++00004552 000006f5 0000fc13
++0000455a 00002d13 000026d2
++00004562 0000fbca 0000ff1f
++0000456a 00007bba 00001c71
++00004572 00005b43 000006df
++0000457a 000024e1 000001cf
++00004582 000005f9 0000013d
++0000458a 00007e42 000098b4
++00004592 00006f09 00009d5f
++0000459a 00002e2e 0000ffff
++000045a2 0000798b 000078cd
++000045aa 00006079 0000b322
++000045b2 000058d2 0000b244
++000045ba 0000432f 0000ef0c
++000045c2 0000cded 000059f9
++000045ca 0000ed22 000019e3
++000045d2 0000fb29 0000fdef
++000045da 0000c46a 0000d440
++000045e2 00000112 0000fd68
++000045ea 0000fd70 0000f8ee
++000045f2 00008000 0000bc1f
++000045fa 0000f069 0000fc86
++00004602 0000f758 0000f352
++0000460a 00008164 000079df
++00004612 00007dad 000018cf
++0000461a 0000779c 00007db9
++00004622 0000be5f 0000065f
++0000462a 00007d8e 00008720
++00004632 00007f98 00007c80
++0000463a 00009e10 00005d9d
++00004642 00005a8e 0000b095
++0000464a 00004636 0000dc0f
++00004652 00003580 0000074b
++0000465a 0000ff76 000000d8
++00004662 00003836 0000352e
++0000466a 00003cb4 00003924
++00004672 000025dc 0000271e
++0000467a 000015a3 000020f8
++00004682 000008a1 000011af
++0000468a 00007f70 00007fc6
++00004692 00009a5d 0000c00d
++0000469a 00008021 00007f39
++000046a2 00007481 0000b2d7
++000046aa 0000804f 00007e6e
++000046b2 0000425b 0000b802
++000046ba 000033a3 0000c918
++000046c2 0000c322 00005d99
++000046ca 0000cf10 000069fa
++000046d2 0000ea6b 0000621a
++000046da 000006eb 0000482c
++000046e2 00000685 00001f7c
++000046ea 0000ef05 0000023e
++000046f2 0000d169 0000f3b6
++000046fa 0000aa6b 0000e7d8
++00004702 0000945b 0000f2c1
++0000470a 00009031 0000050c
++00004712 00009aac 00001bd4
++0000471a 0000ba4f 000029b5
++00004722 0000dada 00002363
++0000472a 0000065c 00000945
++00004739 00008bdf 0000609f
++00004741 00007e65 00005d80
++00004749 000061d4 0000576c
++00004751 00000a10 00004297
++00004759 00007be7 00007dfb
++00004761 00003461 0000a2fd
++00004769 0000f1db 000017d9
++00004771 0000f8b3 0000fde7
++00004779 0000ffcc 000005c8
++00004781 00000331 000003eb
++00004789 000021c5 0000bb32
++00004791 0000fe54 0000e53b
++00004799 0000a586 00008a57
++000047a1 0000ff0d 00000232
++000047a9 0000f83d 0000f755
++000047b1 0000246e 00002cee
++000047b9 00007fcf 00007e5b
++000047c1 00007c6f 0000615f
++000047c9 000078c2 00001986
++000047d1 0000742b 00008031
++000047d9 00007163 000079ed
++000047e1 00008f81 00003d52
++000047e9 0000051c 00000888
++000047f1 00006ea3 0000b23d
++000047f9 0000651f 0000b4b0
++00004801 00002d3a 0000da5e
++00004809 000002d7 0000fbd0
++00004811 00007b57 000094fd
++00004819 00002571 0000db6e
++00004821 00007ca8 0000e815
++00004829 0000fad9 0000f5b5
++00004831 0000b283 0000b003
++00004839 0000c364 0000ba05
++00004841 0000f3d1 0000f6ae
++00004849 0000eb78 0000ffff
++00004851 0000a4fc 0000b589
++00004859 000078b8 0000815e
++00004861 0000ad69 0000fd49
++00004869 00000957 0000fe9d
++00004871 0000f809 000009d1
++00004879 0000fddf 00007551
++00004881 0000f974 0000fa69
++00004889 0000fa7f 00000c05
++00004891 0000053f 0000fd1d
++00004899 000097f4 0000614a
++000048a1 0000fdd6 00000471
++000048a9 000080fe 0000567a
++000048b1 00008185 0000811a
++000048b9 00008447 00007bbb
++000048c1 00005ee0 00008321
++000048c9 000022a2 000065a1
++000048d1 000022b2 00004cc9
++000048d9 00002234 000033aa
++000048e1 00007ea0 00007f34
++000048e9 0000a1c8 000098d0
++000048f1 0000aae0 000088fe
++000048f9 0000cff8 0000ac77
++00004901 0000e14e 0000c382
++00004909 0000f1ea 0000de1e
++00004911 0000ff68 0000008c
++00004919 0000fcd6 00009245
++00004921 000000dd 00000149
++00004929 000059eb 00009f61
++00004931 00007ed1 00007e7e
++00004939 0000ffff 00000025
++00004941 0000f0dc 000001b5
++00004949 0000e9ff 0000181e
++00004951 0000f4d3 000046a3
++00004959 0000feff 00006e63
++00004961 0000ff2b 00008ec4
++00004969 0000ff0f 0000b032
++00004971 0000ffff 0000d023
++00004979 0000ffe2 0000e715
++00004981 0000ea3a 0000eb26
++00004989 0000d561 0000f08e
++00004991 0000c6bc 0000f0d9
++00004999 0000b6d0 0000fb5c
++000049a1 0000ad8c 0000fcb0
++000049a9 0000b28b 0000f682
++000049b1 0000b84b 0000e489
++000049b9 0000b094 0000d405
++000049c1 0000a794 0000a56d
++000049c9 0000937c 00007f5e
++000049d1 0000654c 00006232
++000049d9 00003e35 000067ac
++000049e1 00001fc1 00006f35
++000049e9 000019fb 00008a77
++000049f1 0000285f 0000ac0a
++000049f9 00004885 0000cc91
++00004a01 00007e40 0000decf
++00004a09 0000b973 0000d828
++00004a11 0000d5ed 0000b081
++00004a19 0000dd8f 000089d1
++00004a21 0000dfaa 00005e1c
++00004a29 0000c9de 00003277
++00004a31 0000a58a 00001f1d
++00004a39 000070f2 00003196
++00004a41 000046e1 00006075
++00004a49 00004535 0000950d
++00004a51 00004cfa 0000bdc6
++00004a59 000075cc 0000c93e
++00004a61 00009873 0000b53e
++00004a69 0000a63f 00008fee
++00004a71 00009d0e 00006d36
++00004a79 00008145 0000559a
++00004a81 00006169 00004d47
++00004a89 00005276 0000605d
++00004a91 00004601 00007eaf
++00004a99 00005957 0000a9d4
++00004aa1 00007485 0000c396
++00004aa9 00009a3a 0000cc1a
++00004ab1 0000be51 0000ba82
++00004ab9 0000d0f8 0000b769
++00004ac1 0000d590 0000a1b0
++00004ac9 0000bfda 00008f4b
++00004ad1 0000b3b3 000091ba
++00004ad9 0000a188 00009b12
++00004ae1 00008f02 0000c031
++00004ae9 00009208 0000ee02
++00004af1 0000954a 0000fd09
++00004af9 00009a02 0000f6d2
++00004b01 00008c0e 0000d5f3
++00004b09 000074c3 0000c19f
++00004b11 0000529b 0000aed1
++00004b19 000020a3 0000b6da
++00004b21 00000fe6 0000c4c6
++00004b29 00000fce 0000c441
++00004b31 00001aaa 0000c70f
++00004b39 0000191c 0000c4ad
++00004b41 00000e77 0000bb0d
++00004b49 000018e5 0000ab60
++00004b51 00002178 00008059
++00004b59 00002a95 00006042
++00004b61 00003353 000044d2
++00004b69 00004913 00002025
++00004b71 00005486 000000be
++00004b79 000054d5 00000000
++00004b81 0000503d 000011b6
++00004b89 0000438c 00002300
++00004b91 0000451a 00002e86
++00004b99 00004b15 0000523c
++00004ba1 00006b43 00007ee4
++00004ba9 000094cc 00009b9a
++00004bb1 0000ccd3 0000a3cd
++00004bb9 0000f6b5 0000978f
++00004bc1 0000ffff 0000844f
++00004bc9 0000e317 00007011
++00004bd1 0000b730 0000793b
++00004bd9 00009488 00008949
++00004be1 000077e6 0000a438
++00004be9 00006959 0000d12c
++00004bf1 00007f1c 0000ed69
++00004bf9 0000a0c7 0000ecb8
++00004c01 0000af95 0000c71d
++00004c09 00009faa 00009ba4
++00004c11 000083b1 00007ec2
++00004c19 000050b8 00006f66
++00004c21 00002b69 00008781
++00004c29 00002087 0000a83b
++00004c31 00003448 0000bbb2
++00004c39 00004c4f 0000bd20
++00004c41 00005e78 0000ad06
++00004c49 00006fe2 0000888e
++00004c51 00007440 0000601b
++00004c59 0000691c 0000338d
++00004c61 00005af2 000019cf
++00004c69 00004388 00000d92
++00004c71 000031b6 00001313
++00004c79 00002017 00002ef7
++00004c81 000021fa 00004b40
++00004c89 00003836 00005a5f
++00004c91 00005446 00006fac
++00004c99 00006905 0000745b
++00004ca1 00007b1f 00007cc1
++00004ca9 00009e59 000071be
++00004cb1 0000bf09 00005e33
++00004cb9 0000e712 00003f53
++00004cc1 0000fc52 00001529
++00004cc9 0000ec8b 0000006c
++00004cd1 0000dca8 0000024d
++00004cd9 0000cdb5 00000f9d
++00004ce1 0000b8bc 0000271d
++00004ce9 0000bc24 000055b8
++00004cf1 0000ca4e 0000911f
++00004cf9 0000e87e 0000b5b3
++00004d01 0000fed1 0000cb6e
++00004d09 0000ffff 0000e576
++00004d11 0000ff18 0000f8c6
++00004d19 0000ff6c 0000f9c3
++00004d21 0000f0a4 0000ffff
++00004d29 0000e829 0000fe60
++00004d31 0000dbb9 0000f30e
++00004d39 0000c373 0000e8ab
++00004d41 0000ac45 0000f4ff
++00004d49 00009ec7 0000f779
++00004d51 000087c8 0000ffff
++00004d59 00006bbc 0000f8a5
++00004d61 00005918 0000f9f6
++00004d69 00003a5e 0000f879
++00004d71 00002837 0000fb53
++00004d79 00001b59 0000f409
++00004d81 00001927 0000d9b1
++00004d89 00002102 0000cab2
++00004d91 000030cb 0000a3c6
++00004d99 0000345d 000069c4
++00004da1 00003b86 0000359e
++00004da9 00002be7 000017d6
++00004db1 000026e9 00000000
++00004db9 00002149 0000007e
++00004dc1 000037c2 00000e20
++00004dc9 00004b76 000019b8
++00004dd1 00006f3c 00002ab8
++00004dd9 000095f7 00002539
++00004de1 0000ac13 00001b79
++00004de9 0000c148 00000005
++00004df1 0000c0cc 00000000
++00004df9 0000c54c 00000e03
++00004e01 0000db3b 000025fd
++00004e09 0000e8a7 00003e8a
++00004e11 0000f5a3 00005596
++00004e19 0000fe4c 00007013
++00004e21 0000ffff 00008654
++00004e29 0000f820 000098fc
++00004e31 0000f0fe 0000b981
++00004e39 0000ee48 0000eeb5
++00004e41 0000e6ce 0000ff48
++00004e49 0000e47c 0000fda1
++00004e51 0000da6a 0000e6ac
++00004e59 0000bed9 0000c713
++00004e61 00009caf 0000bf7f
++00004e69 000072fd 0000c4ae
++00004e71 0000442f 0000da6b
++00004e79 000019e3 0000f989
++00004e81 000001f8 0000ffa0
++00004e89 00000517 0000ffe4
++00004e91 00001c72 0000ecd2
++00004e99 00002ecc 0000b86c
++00004ea1 00002d31 00007b5a
++00004ea9 000018d4 00004d21
++00004eb1 000001c8 0000312a
++00004eb9 00000112 000027ae
++00004ec1 000007b6 00001be3
++00004ec9 00000bb4 000019c9
++00004ed1 0000258a 0000161e
++00004ed9 00004451 00000d07
++00004ee1 000067ef 0000103c
++00004ee9 00007ad8 00000bf3
++00004ef1 000084a0 0000079f
++00004ef9 00008d47 00000907
++00004f01 0000a21f 00001ebb
++00004f09 0000c082 0000214d
++00004f11 0000e04a 0000123c
++00004f19 0000f2bd 00000000
++00004f21 0000f642 00000000
++00004f29 0000efa9 000010a0
++00004f31 0000e272 00003318
++00004f39 0000d7fc 000059e9
++00004f41 0000d977 000089aa
++00004f49 0000f6b0 0000a44b
++00004f51 0000ffff 0000ad5c
++00004f59 0000f91a 0000ae9a
++00004f61 0000eaa1 0000bce2
++00004f69 0000da6d 0000d1c0
++00004f71 0000c249 0000e26c
++00004f79 0000a120 0000edc8
++00004f81 000081c0 0000fe7e
++00004f89 000059e3 0000ffff
++00004f91 000032d1 0000ffff
++00004f99 00002c88 0000ffff
++00004fa1 00001da2 0000fec6
++00004fa9 0000203f 0000f101
++00004fb1 00002d2d 0000c0ac
++00004fb9 00002b27 00008ca0
++00004fc1 00002137 00006310
++00004fc9 000008e9 00005907
++00004fd1 00000000 000048dc
++00004fd9 00000000 00003f3c
++00004fe1 00000000 000046b1
++00004fe9 00001698 0000488c
++00004ff1 000028f8 00004d54
++000050de 0000830c 00008212
++000050e6 000083f7 00007d53
++000050ee 00007efa 00008199
++000050f6 00007d63 0000805a
++000050fe 0000795d 000075b9
++00005106 000087ac 000080d5
++0000510e 00008267 000078f4
++00005116 000087e1 0000798a
++0000511e 00007be5 00008316
++00005126 00007a02 00007cf3
++0000512e 000076fc 00007d42
++00005136 0000880b 000081ed
++0000513e 000076c6 00007e7d
++00005146 00007b96 000082e4
++0000514e 000086de 000084ab
++00005156 000084d9 000087d0
++0000515e 0000842d 0000877c
++00005166 000073d0 00007f7c
++0000516e 00008a2d 00008773
++00005176 00007e9d 000081ba
++0000517e 00007dcc 00008707
++00005186 0000894b 000077ec
++0000518e 00008200 00008167
++00005196 000084e0 000089bb
++0000519e 0000804d 00008329
++000051a6 00008472 00007d75
++000051ae 0000811f 00007f1f
++000051b6 00008c61 00007f75
++000051be 00008225 000081b0
++000051c6 00008283 00007fa7
++000051ce 00007f77 00007f2e
++000051d6 00008052 00008118
++000051de 00008d61 00007f65
++000051e6 00007200 00007327
++000051ee 00007822 00008768
++000051f6 00008892 000088ec
++000051fe 00008933 00007e2f
++00005206 00007b2d 000083b7
++0000520e 0000830e 000084b4
++00005216 00007411 00008dbf
++0000521e 000084a8 0000848e
++00005226 00008808 000076e0
++0000522e 0000862b 00007928
++00005236 00008698 00007887
++0000523e 0000851a 000079a3
++00005246 00007cff 00007d68
++0000524e 000083d4 00007e35
++00005256 00008521 00007f61
++0000525e 00008172 0000822b
++00005266 00007f0a 00007fc7
++0000526e 00008319 00008001
++00005276 00008000 00008000
++0000527e 00008000 00008000
++00005286 00008000 00008000
++0000528e 00008000 00008000
++00005296 00008000 00008000
++0000529e 00008000 00008000
++000052a6 00008000 00008000
++000052ae 00008000 00008000
++000052b6 00008000 00008000
++000052be 00007fff 00007fff
++000052c6 00007fff 00008001
++000052ce 00007fff 00008001
++000052d6 00008001 00008000
 +ffffffff ffffffff ffffffff
 diff --git a/tests/cases/dac_format.stim.hex b/tests/cases/dac_format.stim.hex
 new file mode 100644
-index 0000000..d93ac41
+index 0000000..8879666
 --- /dev/null
 +++ b/tests/cases/dac_format.stim.hex
-@@ -0,0 +1,451 @@
+@@ -0,0 +1,563 @@
 +// written by model/gen_cases.py
 +00000064 00000002 00000000 ca5c0002
 +00000084 00000002 00000004 00000000
@@ -489,8 +761,8 @@ index 0000000..d93ac41
 +00002724 00000001 000012ec 04d1c008
 +00002744 00000001 000012f0 c65caabc
 +00002764 00000001 000012f4 05d3f003
-+00002784 00000001 000012f8 ad7f1431
-+000027a4 00000001 000012fc 03f3a003
++00002784 00000001 000012f8 00000000
++000027a4 00000001 000012fc 080b403c
 +000027c4 00000001 00002000 e17a977a
 +000027e4 00000001 00002004 bccbdccc
 +00002804 00000001 00002008 fd61cf29
@@ -499,132 +771,244 @@ index 0000000..d93ac41
 +00002864 00000001 00002014 9fc8c894
 +00002884 00000001 00002018 aac9af45
 +000028a4 00000001 0000201c 7a9de961
-+000028c4 00000001 00004000 7fbfdc0d
-+000028e4 00000001 00004004 ffff6bbb
-+00002904 00000001 00004008 b80a0000
-+00002924 00000001 0000400c 00003954
-+00002944 00000001 00004010 00000000
-+00002964 00000001 00004014 4728ffff
-+00002984 00000001 00004018 0000ffff
-+000029a4 00000001 0000401c ffff0000
-+000029c4 00000001 00004020 4bdf0000
-+000029e4 00000001 00004024 0000f79d
-+00002a04 00000001 00004028 b9b20000
-+00002a24 00000001 0000402c ffff0000
-+00002a44 00000001 00004030 6d69c328
-+00002a64 00000001 00004034 ffff0000
-+00002a84 00000001 00004038 ffff6649
-+00002aa4 00000001 0000403c 65c30000
-+00002ac4 00000001 00004040 ffff6ab1
-+00002ae4 00000001 00004044 6899ffff
-+00002b04 00000001 00004048 ffff0000
-+00002b24 00000001 0000404c 00000000
-+00002b44 00000001 00004050 0000ffff
-+00002b64 00000001 00004054 00001fb0
-+00002b84 00000001 00004058 0000d582
-+00002ba4 00000001 0000405c 0000ffff
-+00002bc4 00000001 00004060 53050000
-+00002be4 00000001 00004064 ffffffff
-+00002c04 00000001 00004068 0000ffff
-+00002c24 00000001 0000406c ffffffff
-+00002c44 00000001 00004070 75fcacfd
-+00002c64 00000001 00004074 0000465d
-+00002c84 00000001 00004078 0000ffff
-+00002ca4 00000001 0000407c 0000ffff
-+00002cc4 00000001 00004080 00000000
-+00002ce4 00000001 00004084 ffffffff
-+00002d04 00000001 00004088 0000940b
-+00002d24 00000001 0000408c 6383dd60
-+00002d44 00000001 00004090 e314b2c9
-+00002d64 00000001 00004094 ffff0000
-+00002d84 00000001 00004098 ffffffff
-+00002da4 00000001 0000409c 0000ffff
-+00002dc4 00000001 000040a0 dd5f0000
-+00002de4 00000001 000040a4 00000000
-+00002e04 00000001 000040a8 ffffffff
-+00002e24 00000001 000040ac 6d5a0000
-+00002e44 00000001 000040b0 0000ffff
-+00002e64 00000001 000040b4 e7e87510
-+00002e84 00000001 000040b8 0000b3ff
-+00002ea4 00000001 000040bc 5036af7d
-+00002ec4 00000001 000040c0 ffffffff
-+00002ee4 00000001 000040c4 9035d3b1
-+00002f04 00000001 000040c8 00000000
-+00002f24 00000001 000040cc 0000ffff
-+00002f44 00000001 000040d0 00000000
-+00002f64 00000001 000040d4 00006174
-+00002f84 00000001 000040d8 fffff146
-+00002fa4 00000001 000040dc 00000000
-+00002fc4 00000001 000040e0 0000ffff
-+00002fe4 00000001 000040e4 ffff0000
-+00003004 00000001 000040e8 0000c1d1
-+00003024 00000001 000040ec 53db13fa
-+00003044 00000001 000040f0 0000fe60
-+00003064 00000001 000040f4 e97ba697
-+00003084 00000001 000040f8 00004690
-+000030a4 00000001 000040fc 00000000
-+000030c4 00000001 00004100 ffffe900
-+000030e4 00000001 00004104 ffffdfc3
-+00003104 00000001 00004108 756e0000
-+00003124 00000001 0000410c 26c1ffff
-+00003144 00000001 00004110 68d80000
-+00003164 00000001 00004114 0000ffff
-+00003184 00000001 00004118 ffff0000
-+000031a4 00000001 0000411c ffff43c9
-+000031c4 00000001 00004120 ffff4047
-+000031e4 00000001 00004124 0000ffff
-+00003204 00000001 00004128 00000000
-+00003224 00000001 0000412c 00000000
-+00003244 00000001 00004130 0000fca3
-+00003264 00000001 00004134 ffff0000
-+00003284 00000001 00004138 0000ffff
-+000032a4 00000001 0000413c ec890000
-+000032c4 00000001 00004140 00000000
-+000032e4 00000001 00004144 0000ffff
-+00003304 00000001 00004148 ffffffff
-+00003324 00000001 0000414c ffffffff
-+00003344 00000001 00004150 ffff0000
-+00003364 00000001 00004154 ffff0000
-+00003384 00000001 00004158 ffffffff
-+000033a4 00000001 0000415c ffff0000
-+000033c4 00000001 00004160 00000000
-+000033e4 00000001 00004164 ae90ffff
-+00003404 00000001 00004168 fb7dffff
-+00003424 00000001 0000416c ea470000
-+00003444 00000001 00004170 2757ecb7
-+00003464 00000001 00004174 00000000
-+00003484 00000001 00004178 677b0000
-+000034a4 00000001 0000417c bc2b713d
-+000034c4 00000001 00000018 e60e726a
-+000034e4 00000001 0000001c 1b02c817
-+00003504 00000001 00000020 00002000
-+00003524 00000001 00000004 0000000c
-+00003670 00000001 00000004 0000000d
-+00003e3d 00000003 00000000 00000000
-+00003e41 00000004 00000000 00000000
-+00003eae 00000006 00000004 0000001d
-+00003eb0 00000002 00000004 0000001d
-+00003eec 00000006 00000004 0000000d
-+00003eee 00000002 00000004 0000000d
-+00003f30 00000006 00000004 0000001d
-+00003f32 00000002 00000004 0000001d
-+00003f6a 00000006 00000004 0000000d
-+00003fb2 00000006 00000004 0000001d
-+00003fe8 00000006 00000004 0000000d
-+00004034 00000006 00000004 0000001d
-+00004066 00000006 00000004 0000000d
-+000040c4 00000003 00000000 00000000
-+000040c8 00000004 00000000 00000000
-+000040de 00000006 00000004 0000001d
-+00004114 00000006 00000004 0000000d
-+00004156 00000006 00000004 0000001d
-+00004192 00000006 00000004 0000000d
-+000041d8 00000006 00000004 0000001d
-+00004210 00000006 00000004 0000000d
-+0000425a 00000006 00000004 0000001d
-+0000428e 00000006 00000004 0000000d
-+000042dc 00000006 00000004 0000001d
-+00004321 00000005 00000000 00000000
++000028c4 00000001 00002020 af001000
++000028e4 00000001 00004000 7fbfdc0d
++00002904 00000001 00004004 ffff6bbb
++00002924 00000001 00004008 b80a0000
++00002944 00000001 0000400c 00003954
++00002964 00000001 00004010 00000000
++00002984 00000001 00004014 4728ffff
++000029a4 00000001 00004018 0000ffff
++000029c4 00000001 0000401c ffff0000
++000029e4 00000001 00004020 4bdf0000
++00002a04 00000001 00004024 0000f79d
++00002a24 00000001 00004028 b9b20000
++00002a44 00000001 0000402c ffff0000
++00002a64 00000001 00004030 6d69c328
++00002a84 00000001 00004034 ffff0000
++00002aa4 00000001 00004038 ffff6649
++00002ac4 00000001 0000403c 65c30000
++00002ae4 00000001 00004040 ffff6ab1
++00002b04 00000001 00004044 6899ffff
++00002b24 00000001 00004048 ffff0000
++00002b44 00000001 0000404c 00000000
++00002b64 00000001 00004050 0000ffff
++00002b84 00000001 00004054 00001fb0
++00002ba4 00000001 00004058 0000d582
++00002bc4 00000001 0000405c 0000ffff
++00002be4 00000001 00004060 53050000
++00002c04 00000001 00004064 ffffffff
++00002c24 00000001 00004068 0000ffff
++00002c44 00000001 0000406c ffffffff
++00002c64 00000001 00004070 75fcacfd
++00002c84 00000001 00004074 0000465d
++00002ca4 00000001 00004078 0000ffff
++00002cc4 00000001 0000407c 0000ffff
++00002ce4 00000001 00004080 ffffffff
++00002d04 00000001 00004084 ffffffff
++00002d24 00000001 00004088 ffffffff
++00002d44 00000001 0000408c ffffffff
++00002d64 00000001 00004090 ffffffff
++00002d84 00000001 00004094 ffffffff
++00002da4 00000001 00004098 ffffffff
++00002dc4 00000001 0000409c ffffffff
++00002de4 00000001 000040a0 ffffffff
++00002e04 00000001 000040a4 ffffffff
++00002e24 00000001 000040a8 ffffffff
++00002e44 00000001 000040ac ffffffff
++00002e64 00000001 000040b0 ffffffff
++00002e84 00000001 000040b4 ffffffff
++00002ea4 00000001 000040b8 ffffffff
++00002ec4 00000001 000040bc ffffffff
++00002ee4 00000001 000040c0 ffffffff
++00002f04 00000001 000040c4 ffffffff
++00002f24 00000001 000040c8 ffffffff
++00002f44 00000001 000040cc ffffffff
++00002f64 00000001 000040d0 ffffffff
++00002f84 00000001 000040d4 ffffffff
++00002fa4 00000001 000040d8 ffffffff
++00002fc4 00000001 000040dc ffffffff
++00002fe4 00000001 000040e0 ffffffff
++00003004 00000001 000040e4 ffffffff
++00003024 00000001 000040e8 ffffffff
++00003044 00000001 000040ec ffffffff
++00003064 00000001 000040f0 ffffffff
++00003084 00000001 000040f4 ffffffff
++000030a4 00000001 000040f8 ffffffff
++000030c4 00000001 000040fc ffffffff
++000030e4 00000001 00004100 ffffffff
++00003104 00000001 00004104 ffffffff
++00003124 00000001 00004108 ffffffff
++00003144 00000001 0000410c ffffffff
++00003164 00000001 00004110 ffffffff
++00003184 00000001 00004114 ffffffff
++000031a4 00000001 00004118 ffffffff
++000031c4 00000001 0000411c ffffffff
++000031e4 00000001 00004120 ffffffff
++00003204 00000001 00004124 ffffffff
++00003224 00000001 00004128 ffffffff
++00003244 00000001 0000412c ffffffff
++00003264 00000001 00004130 ffffffff
++00003284 00000001 00004134 ffffffff
++000032a4 00000001 00004138 ffffffff
++000032c4 00000001 0000413c ffffffff
++000032e4 00000001 00004140 ffffffff
++00003304 00000001 00004144 ffffffff
++00003324 00000001 00004148 ffffffff
++00003344 00000001 0000414c ffffffff
++00003364 00000001 00004150 ffffffff
++00003384 00000001 00004154 ffffffff
++000033a4 00000001 00004158 ffffffff
++000033c4 00000001 0000415c ffffffff
++000033e4 00000001 00004160 ffffffff
++00003404 00000001 00004164 ffffffff
++00003424 00000001 00004168 ffffffff
++00003444 00000001 0000416c ffffffff
++00003464 00000001 00004170 ffffffff
++00003484 00000001 00004174 ffffffff
++000034a4 00000001 00004178 ffffffff
++000034c4 00000001 0000417c ffffffff
++000034e4 00000001 00004180 ffffffff
++00003504 00000001 00004184 ffffffff
++00003524 00000001 00004188 ffffffff
++00003544 00000001 0000418c ffffffff
++00003564 00000001 00004190 ffffffff
++00003584 00000001 00004194 ffffffff
++000035a4 00000001 00004198 ffffffff
++000035c4 00000001 0000419c ffffffff
++000035e4 00000001 000041a0 ffffffff
++00003604 00000001 000041a4 ffffffff
++00003624 00000001 000041a8 ffffffff
++00003644 00000001 000041ac ffffffff
++00003664 00000001 000041b0 ffffffff
++00003684 00000001 000041b4 ffffffff
++000036a4 00000001 000041b8 ffffffff
++000036c4 00000001 000041bc ffffffff
++000036e4 00000001 000041c0 ffffffff
++00003704 00000001 000041c4 ffffffff
++00003724 00000001 000041c8 ffffffff
++00003744 00000001 000041cc ffffffff
++00003764 00000001 000041d0 ffffffff
++00003784 00000001 000041d4 ffffffff
++000037a4 00000001 000041d8 ffffffff
++000037c4 00000001 000041dc ffffffff
++000037e4 00000001 000041e0 ffffffff
++00003804 00000001 000041e4 ffffffff
++00003824 00000001 000041e8 ffffffff
++00003844 00000001 000041ec ffffffff
++00003864 00000001 000041f0 ffffffff
++00003884 00000001 000041f4 ffffffff
++000038a4 00000001 000041f8 ffffffff
++000038c4 00000001 000041fc ffffffff
++000038e4 00000001 00004200 ffffffff
++00003904 00000001 00004204 ffffffff
++00003924 00000001 00004208 ffffffff
++00003944 00000001 0000420c ffffffff
++00003964 00000001 00004210 ffffffff
++00003984 00000001 00004214 ffffffff
++000039a4 00000001 00004218 ffffffff
++000039c4 00000001 0000421c ffffffff
++000039e4 00000001 00004220 ffffffff
++00003a04 00000001 00004224 ffffffff
++00003a24 00000001 00004228 ffffffff
++00003a44 00000001 0000422c ffffffff
++00003a64 00000001 00000018 e60e726a
++00003a84 00000001 0000001c 1b02c817
++00003aa4 00000001 00000020 00002000
++00003ac4 00000001 00000004 0000000c
++00003c10 00000001 00000004 0000000d
++00004491 00000003 00000000 00000000
++00004495 00000004 00000000 00000000
++00004502 00000006 00000004 0000001d
++00004504 00000002 00000004 0000001d
++00004540 00000006 00000004 0000000d
++00004542 00000002 00000004 0000000d
++00004584 00000006 00000004 0000001d
++00004586 00000002 00000004 0000001d
++000045be 00000006 00000004 0000000d
++00004606 00000006 00000004 0000001d
++0000463c 00000006 00000004 0000000d
++00004688 00000006 00000004 0000001d
++000046ba 00000006 00000004 0000000d
++00004718 00000003 00000000 00000000
++0000471c 00000004 00000000 00000000
++00004732 00000006 00000004 0000001d
++00004768 00000006 00000004 0000000d
++000047aa 00000006 00000004 0000001d
++000047e6 00000006 00000004 0000000d
++0000482c 00000006 00000004 0000001d
++00004864 00000006 00000004 0000000d
++000048ae 00000006 00000004 0000001d
++000048e2 00000006 00000004 0000000d
++00004930 00000006 00000004 0000001d
++00004fdd 00000003 00000000 00000000
++00004fe1 00000004 00000000 00000000
++00004fe4 00000003 00000000 00000000
++00004fe8 00000004 00000000 00000000
++00004feb 00000003 00000000 00000000
++00004fef 00000004 00000000 00000000
++00004ff0 00000001 00000004 00000011
++00004ff2 00000003 00000000 00000000
++00004ff6 00000004 00000000 00000000
++00004ff9 00000003 00000000 00000000
++00004ffd 00000004 00000000 00000000
++00005000 00000003 00000000 00000000
++00005004 00000004 00000000 00000000
++00005007 00000003 00000000 00000000
++0000500b 00000004 00000000 00000000
++0000500e 00000003 00000000 00000000
++00005012 00000004 00000000 00000000
++00005015 00000003 00000000 00000000
++00005019 00000004 00000000 00000000
++0000501c 00000003 00000000 00000000
++00005020 00000004 00000000 00000000
++00005023 00000003 00000000 00000000
++00005027 00000004 00000000 00000000
++0000502a 00000003 00000000 00000000
++0000502e 00000004 00000000 00000000
++00005031 00000003 00000000 00000000
++00005035 00000004 00000000 00000000
++00005038 00000003 00000000 00000000
++0000503c 00000004 00000000 00000000
++0000503f 00000003 00000000 00000000
++00005043 00000004 00000000 00000000
++00005046 00000003 00000000 00000000
++0000504a 00000004 00000000 00000000
++0000504d 00000003 00000000 00000000
++00005051 00000004 00000000 00000000
++00005054 00000003 00000000 00000000
++00005058 00000004 00000000 00000000
++0000505b 00000003 00000000 00000000
++0000505f 00000004 00000000 00000000
++00005062 00000003 00000000 00000000
++00005066 00000004 00000000 00000000
++00005069 00000003 00000000 00000000
++0000506d 00000004 00000000 00000000
++00005070 00000003 00000000 00000000
++00005074 00000004 00000000 00000000
++00005077 00000003 00000000 00000000
++0000507b 00000004 00000000 00000000
++0000507e 00000003 00000000 00000000
++00005082 00000004 00000000 00000000
++00005085 00000003 00000000 00000000
++00005089 00000004 00000000 00000000
++0000508c 00000003 00000000 00000000
++00005090 00000004 00000000 00000000
++00005093 00000003 00000000 00000000
++00005097 00000004 00000000 00000000
++0000509a 00000003 00000000 00000000
++0000509e 00000004 00000000 00000000
++000050a1 00000003 00000000 00000000
++000050a5 00000004 00000000 00000000
++000050a8 00000003 00000000 00000000
++000050ac 00000004 00000000 00000000
++000050af 00000003 00000000 00000000
++000050b3 00000004 00000000 00000000
++000050b6 00000003 00000000 00000000
++000050ba 00000004 00000000 00000000
++000050bd 00000003 00000000 00000000
++000050c1 00000004 00000000 00000000
++000052da 00000005 00000000 00000000
 +00000000 00000000 00000000 00000000
 diff --git a/tests/cases/ring_phase.stim.hex b/tests/cases/ring_phase.stim.hex
 index bcc576e..f7f3ee2 100644

@@ -141,7 +141,7 @@ index 3f910a4..f318d40 100644
          self.reads = read_data
          return self.samples, self.reads
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index bd26414..f6c572c 100644
+index bd26414..524fa58 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -10,9 +10,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -153,11 +153,29 @@ index bd26414..f6c572c 100644
 -    TARGETS, TRIGGER_LATENCY, Cascavel, ScenarioError)
 +    CODE_MEMS, CODE_WINDOW, CONTROL, DAC_FORMAT, ID, LOAD_CYCLES, NOISE_EN, NOISE_LEVEL, OP_END, OP_END_OF_LIST,
 +    OP_READ, OP_TIMED_WRITE, OP_TRIGGER_FALL, OP_TRIGGER_RISE, OP_WRITE, OVERRUN, RUN, SCAN_POS, SCAN_STEP, STATUS,
-+    TARGET_TABLE, TARGETS, TRIGGER_LATENCY, WINDOW_OFFSET, Cascavel, ScenarioError)
++    TARGET_TABLE, TARGETS, TRIGGER_LATENCY, WINDOW_OFFSET, Cascavel, ScenarioError, target_location)
  
  CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
  HEADER = "// written by model/gen_cases.py"
-@@ -51,6 +51,12 @@ class Script:
+@@ -29,6 +29,17 @@ FIRST_ACCESS = 100
+ LANDING_DELAYS = (0, 40, 120, 200)
+ READ_DELAY = 40
+ 
++# DAC FORMAT CASE
++FORMAT_TARGET = TARGETS - 1
++FORMAT_DELAY = 60                       # past every other target's delay and code
++FORMAT_BEAM = 8
++FORMAT_GAIN = 180
++FORMAT_AMPLITUDE = 0x1000               # so the effective gain is FORMAT_GAIN
++FORMAT_THETA = 640                      # cosine -1443 and sine -1452, each times 180 >> 14 is -16
++FORMAT_ROWS = 35                        # bins 0 to 279
++FORMAT_SECOND_SAMPLES = 280             # the last of them in row 34
++TRAIN_SPACING = 7                       # a window is cut when the next trigger is at most 7 edges later
++
+ 
+ class Script:
+     def __init__(self):
+@@ -51,6 +62,12 @@ class Script:
          self.last_access = self.cursor
          self.cursor += ACCESS_GAP
  
@@ -170,7 +188,7 @@ index bd26414..f6c572c 100644
      def at(self, cycle):
          if cycle < self.cursor:
              raise ScenarioError(f"cursor moves back from {self.cursor} to {cycle}")
-@@ -381,11 +387,73 @@ def clutter():
+@@ -381,11 +398,102 @@ def clutter():
      return script
  
  
@@ -181,19 +199,30 @@ index bd26414..f6c572c 100644
 +    script.read(CONTROL)
 +
 +    length = 40
++    phases = [code_phases(rng, length) for _ in range(CODE_MEMS)]
 +    for memory in range(CODE_MEMS):
-+        script.code(memory, code_phases(rng, length))
++        script.code(memory, phases[memory])
 +    script.write(CODE_LENGTH, length)
 +
++    # The last target is silent until sample FORMAT_DELAY, when every other target has left its code, and its
++    # Doppler step is 0, so its phase stays at 0 and its first code phase alone sets theta.
 +    steps = rng.sample(range(1 << 32), TARGETS)
 +    for k in range(TARGETS):
-+        script.target(0, k, steps[k], rng.randrange(12), rng.randrange(1000, 4096), rng.randrange(8))
++        step, delay, gain, beam = steps[k], rng.randrange(12), rng.randrange(1000, 4096), rng.randrange(8)
++        if k == FORMAT_TARGET:
++            step, delay, gain, beam = 0, FORMAT_DELAY, FORMAT_GAIN, FORMAT_BEAM
++        script.target(0, k, step, delay, gain, beam)
 +    for beam in range(8):
 +        script.antenna(beam, rng.randrange(20000, 65536), rng.randrange(1 << 16))
++    first_phase = phases[target_location(FORMAT_TARGET)[3]][0]
++    script.antenna(FORMAT_BEAM, FORMAT_AMPLITUDE, ((FORMAT_THETA - 4 * first_phase) % 1024) << 6)
 +
-+    # Loud clutter takes a few samples to the rails, in both formats.
-+    for row in range(24):
++    # Loud clutter takes a few samples to the rails, in both formats. From bin 64 on, where the second pulse
++    # has the field set, the profile is at full scale, so that the filter's rails reach the outputs.
++    for row in range(8):
 +        script.profile_row(row, [rng.choice((0, 0xFFFF, rng.randrange(0x1000, 0x10000))) for _ in range(8)])
++    for row in range(8, FORMAT_ROWS):
++        script.profile_row(row, [0xFFFF] * 8)
 +    a1, a2 = ar2_words(cmath.rect(0.99, 0.15), cmath.rect(0.98, -0.6))
 +    script.write(CLUTTER_A1, a1)
 +    script.write(CLUTTER_A2, a2)
@@ -231,7 +260,25 @@ index bd26414..f6c572c 100644
 +    for index, (offset, value) in enumerate(zip(offsets, formats)):
 +        response = second + TRIGGER_LATENCY + 8 * (6 + 8 * index) + offset
 +        script.timed_control(response, RUN | sources | value)
-+    script.end(second + TRIGGER_LATENCY + 8 * 72)
++
++    # The second pulse plays on with the field set until its full-scale bins have taken both outputs to both
++    # rails. Then a train of triggers, each cutting the window of the one before, leaves no sample while a
++    # CONTROL write turns clutter and noise off and keeps the field set. The write changes neither RUN nor
++    # BANK, so the triggers do not wait for it. The last trigger's pulse then plays the targets alone.
++    train = second + WINDOW_OFFSET + 8 * FORMAT_SECOND_SAMPLES
++    switch = train + 2 * TRAIN_SPACING + TRIGGER_WIDTH
++    edges = list(range(train, switch + max(LANDING_DELAYS) + TRAIN_SPACING, TRAIN_SPACING))
++    for edge in edges:
++        if edge - 1 > switch and script.last_access < switch:
++            script.at(switch)
++            script.write(CONTROL, RUN | DAC_FORMAT)
++        script.add(edge - 1, OP_TRIGGER_RISE)
++        script.add(edge - 1 + TRIGGER_WIDTH, OP_TRIGGER_FALL)
++    script.cursor = edges[-1] + TRIGGER_WIDTH
++
++    # Samples from the last target's delay on hold its contribution alone: 0 before it, then a sum of -16,
++    # which rounds to -1.
++    script.end(edges[-1] + TRIGGER_LATENCY + 8 * (FORMAT_DELAY + 4))
 +    return script
 +
 +
@@ -244,7 +291,7 @@ index bd26414..f6c572c 100644
  }
  
  
-@@ -397,7 +465,7 @@ def simulate(records, landing_delay=0, any_control_write_selects=False):
+@@ -397,7 +505,7 @@ def simulate(records, landing_delay=0, any_control_write_selects=False):
  
  
  def expected(samples, reads):
@@ -253,7 +300,7 @@ index bd26414..f6c572c 100644
  
  
  def check_robust(name, records, reference):
-@@ -432,7 +500,7 @@ def write_stimulus(path, records):
+@@ -432,7 +540,7 @@ def write_stimulus(path, records):
  def write_expect(path, samples):
      lines = [HEADER]
      for sample in samples:
@@ -262,7 +309,7 @@ index bd26414..f6c572c 100644
      lines.append("ffffffff ffffffff ffffffff")
      path.write_text("\n".join(lines) + "\n")
  
-@@ -447,7 +515,8 @@ def summary(name, script, block, samples, stim_path, expect_path):
+@@ -447,7 +555,8 @@ def summary(name, script, block, samples, stim_path, expect_path):
      intervals = sorted({after.cycle - before.cycle for before, after in zip(samples, samples[1:])})
      print(f"{name}: {script.records[-2][0]} cycles, first accepted trigger at {first}")
      ignored = len(outcomes) - outcomes.count("commit") - outcomes.count("overrun")
@@ -272,7 +319,7 @@ index bd26414..f6c572c 100644
            f"{ops.count(OP_TRIGGER_RISE)} triggers ({outcomes.count('commit')} commit, "
            f"{outcomes.count('overrun')} overrun, {ignored} ignored)")
      print(f"  samples {len(samples)}, intervals {intervals}, peak |dac_i| {peak_i}, |dac_q| {peak_q}, "
-@@ -466,9 +535,9 @@ def settle_end(script):
+@@ -466,13 +575,29 @@ def settle_end(script):
  
  
  def write_trace(path, samples):
@@ -284,8 +331,37 @@ index bd26414..f6c572c 100644
          lines.append(" ".join(str(part) for part in parts))
      path.write_text("\n".join(lines) + "\n")
  
+ 
++# Codes either side of zero and at both rails, each to be seen on both outputs in offset binary.
++FORMAT_CODES = (0x0000, 0x7FFF, 0x8000, 0xFFFF)
++
++
++def format_codes_missing(samples):
++    seen = {(part, sample.port(value)) for sample in samples if sample.offset_binary
++            for part, value in (("dac_i", sample.i), ("dac_q", sample.q))}
++    return [(part, code) for part in ("dac_i", "dac_q") for code in FORMAT_CODES if (part, code) not in seen]
++
++
++def check_format_codes(name, samples):
++    missing = format_codes_missing(samples)
++    if missing:
++        raise ScenarioError(f"{name}: no offset-binary sample gives " + ", ".join(f"{part} {code:04x}" for part, code in missing))
++
++
+ def generate(name, folder, robust=True, trace=None):
+     script = SCENARIOS[name]()
+     settle_end(script)
+@@ -481,6 +606,8 @@ def generate(name, folder, robust=True, trace=None):
+     if robust:
+         check_robust(name, script.records, reference)
+     check_spacing(name, samples)
++    if name == "dac_format":
++        check_format_codes(name, samples)
+ 
+     read_data = iter(reads)
+     for record in script.records:
 diff --git a/tests/test_model.py b/tests/test_model.py
-index 2fbd5f6..2379ac1 100644
+index 2fbd5f6..82ffa43 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
 @@ -10,9 +10,10 @@ ROOT = Path(__file__).resolve().parent.parent
@@ -298,11 +374,11 @@ index 2fbd5f6..2379ac1 100644
 +    CLUTTER_A1, CLUTTER_EN, CODE_LENGTH, CODE_MEMS, CONTROL, DAC_FORMAT, ID, NOISE_EN, NOISE_LEVEL, OP_TIMED_WRITE,
 +    OVERRUN, QUARTER, RUN, SCAN_POS, SCAN_STEP, STATUS, TARGETS, TRIGGER_LATENCY, Cascavel, ScenarioError, ar2_step,
 +    cosine, dac_round, gaussian, sine)
-+from gen_cases import SCENARIOS, Script  # noqa: E402
++from gen_cases import FORMAT_DELAY, SCENARIOS, Script, format_codes_missing  # noqa: E402
  
  STEP = 0x10000000                       # 64 in theta per ring pass
  
-@@ -204,6 +205,69 @@ def test_clutter_bins_past_the_profile():
+@@ -204,6 +205,89 @@ def test_clutter_bins_past_the_profile():
          block.profile_scale(0, 2047)
  
  
@@ -369,10 +445,30 @@ index 2fbd5f6..2379ac1 100644
 +    assert {sample.offset_binary for sample in samples} == {False, True}
 +
 +
++def test_format_case_reaches_every_code():
++    samples, _ = Cascavel().run(SCENARIOS["dac_format"]().records)
++    assert format_codes_missing(samples) == []
++
++    # the last pulse plays the targets alone: nothing past every code, then the last target's sum of -16
++    last = {sample.number: sample for sample in samples if sample.pulse == samples[-1].pulse}
++    assert all(sample.clutter == (0, 0) and sample.noise == (0, 0) for sample in last.values())
++    assert all((last[n].port_i, last[n].port_q) == (0x8000, 0x8000) for n in range(52, FORMAT_DELAY))
++    edge = last[FORMAT_DELAY]
++    assert edge.offset_binary and edge.targets == (-16, -16) and (edge.i, edge.q) == (-1, -1)
++    assert (edge.port_i, edge.port_q) == (0x7FFF, 0x7FFF)
++
++
++def test_format_codes_missing_names_each_output():
++    samples, _ = Cascavel().run(SCENARIOS["dac_format"]().records)
++    before_train = [sample for sample in samples if sample.pulse <= 2]
++    assert ("dac_i", 0x7FFF) in format_codes_missing(before_train)
++    assert ("dac_q", 0x8000) in format_codes_missing(before_train)
++
++
  # GENERATOR
  def test_clutter_case_reaches_both_rails():
      words = (ROOT / "tests" / "cases" / "clutter.expect.hex").read_text().split()[4:-3]
-@@ -216,7 +280,7 @@ def test_generator_is_deterministic_and_committed(tmp_path):
+@@ -216,7 +300,7 @@ def test_generator_is_deterministic_and_committed(tmp_path):
          subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--fast", "--out",
                          str(tmp_path / folder)], check=True, capture_output=True)
      names = sorted(path.name for path in (tmp_path / "first").iterdir())
