@@ -435,6 +435,38 @@ rises at a later edge has the new one. After a core reset alone the outputs
 are 0 whatever the field holds, and the next sample takes the field's
 current value.
 
+An AXI reset clears the field at the third ``axi_clk`` rising edge after
+``axi_rst_n`` falls. The reset passes the two plain stages of its
+synchroniser, and the register takes its synchronous reset at the next
+edge. As at a write's response edge, a sample whose ``dac_valid`` rises at
+that edge or earlier keeps the old format, and the first sample whose
+``dac_valid`` rises after it is in two's complement. With ``axi_rst_n``
+falling after ``core_clk`` edge ``c``, the clearing edge is ``c + 5`` or
+``c + 6``, whichever ``axi_clk`` rises with. The same reset clears ``RUN`` and
+``CODE_LENGTH``, so a pulse in flight ends. With the field at 1 the samples
+around the reset are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dac_valid`` rises at edge
+     - sample
+   * - up to the clearing edge
+     - value as in Output, offset binary
+   * - after the clearing edge, up to ``c + 16``
+     - value as in Output, two's complement
+   * - ``c + 17`` to ``c + 39``
+     - may be left out. Its target sum may lack the passes after ``CODE_LENGTH`` cleared. Two's complement.
+   * - ``c + 40`` and later
+     - none until the next pulse
+
+The revision 2 bench checks the first, second and last rows in its
+``dac_format`` run. It places the clearing edge at each of the eight offsets
+from the sample grid, once with ``axi_rst_n`` falling 5 and once 6 cycles
+before it, and judges the last sample at or before the edge and the first
+after it at every offset. Its scene model cannot predict a sum that the cleared
+``CODE_LENGTH`` has cut, so it does not judge the samples of the third row.
+
 Resets
 ------
 
