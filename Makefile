@@ -77,10 +77,12 @@ test-figures:
 # Each level from its RTL to GDS and through the sign-off command, the
 # partition first, since the top's run reads its verdict. Then the project's
 # own checks of what the command does not measure, each of the simulations
-# with a broken input that must fail. Last, the DAC format ECO on the routed
-# top, its sign-off and the same checks of the ECO'd top (eco/eco.mk).
-# Every step runs even when one before it has failed, and the target fails
-# if any did.
+# with a broken input that must fail. Then the DAC format ECO on the routed
+# top, its sign-off and the same checks of the ECO'd top (eco/eco.mk). Last,
+# the hand-off of the partition and the ECO'd top, which reads both routed
+# layouts, and its checks (flow/handoff.mk); RUN=NAME names it in the
+# manifest. Every step runs even when one before it has failed, and the
+# target fails if any did.
 .PHONY: signoff signoff-partition signoff-top floorplan-checks
 signoff-partition: route-partition
 	signoff run signoff/echo_partition.toml -j 4 --out build/signoff/echo_partition
@@ -99,7 +101,7 @@ SIGNOFF_STEPS := signoff-partition signoff-top floorplan-checks flat-timing \
 	reset-check-partition reset-check-top reset-check-broken-partition \
 	bist-tap bist-tap-broken test-mode-check test-mode-check-outside mutant-proofs \
 	gate-proofs gate-proofs-broken \
-	$(ECO_STEPS)
+	$(ECO_STEPS) $(HANDOFF_STEPS)
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

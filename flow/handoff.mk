@@ -20,7 +20,10 @@ handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _supply.v \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc))) $(HANDOFF)/$(1)/scan_chains.tsv
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF)/cascavel/bumps.csv
 
-# RUN names the hand-off in its MANIFEST (make handoff RUN=H1).
+# RUN names the hand-off in its MANIFEST (make handoff RUN=H1). make signoff
+# ends with these steps, after the ECO that the hand-off ships.
+HANDOFF_STEPS := handoff handoff-check handoff-check-broken
+
 .PHONY: handoff handoff-views
 handoff: route-top eco-route
 	$(MAKE) handoff-views
