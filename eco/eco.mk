@@ -127,7 +127,7 @@ $(ECO_CONFIG): eco-route signoff/cascavel_eco.toml eco/frozen_config.py
 # order, in folders of their own. The partition is release 1.0's.
 ECO_SIGNOFF := build/signoff/cascavel_eco
 ECO_STEPS := eco-signoff eco-floorplan-check eco-flat-timing eco-layout-checks eco-ir-check \
-	eco-scan-shift eco-reset-check eco-bist-tap eco-test-mode-check
+	eco-scan-shift eco-reset-check eco-bist-tap eco-test-mode-check eco-mutant-proofs
 .PHONY: $(ECO_STEPS)
 
 eco-signoff: $(ECO_CONFIG)

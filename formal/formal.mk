@@ -1,15 +1,49 @@
 # MUTANT PROOFS
 # Each task of formal/mutants.sby proves, on the whole top, that a mutant
-# which no bench run can reach changes no output. They run outside CI.
+# which no bench run can reach changes no output. They run outside CI, on
+# release 1.0's RTL (mutant-proofs) and on the ECO's patched copy, which is
+# the RTL that ships (eco-mutant-proofs). Each run takes its RTL files from
+# its design description, so a file added to or dropped from the RTL needs
+# no change here.
 FORMAL_TASKS := shadow_reset bist_fail
-FORMAL_INPUTS := formal/mutants.sby formal/design.f $(wildcard formal/*.sv) $(wildcard models/*.v) $(TOP_RTL)
+FORMAL_CHECKS := formal/cell_models.sv formal/cascavel_formal.sv formal/shadow_written_check.sv formal/bist_fail_check.sv
 
-.PHONY: mutant-proofs
-mutant-proofs: $(FORMAL_TASKS:%=build/formal/%/PASS)
+FORMAL_RTL_base = $(TOP_RTL)
+FORMAL_MODELS_base = $(wildcard models/*.v)
+FORMAL_RTL_eco = $(call design_files,$(ECO)/cascavel.json)
+FORMAL_MODELS_eco = $(wildcard $(ECO_SOURCE)/models/*.v)
 
-build/formal/%/PASS: $(FORMAL_INPUTS)
-	cd formal && sby -f -d ../build/formal/$* mutants.sby $*
-	test -f $@
+.PHONY: mutant-proofs eco-mutant-proofs
+mutant-proofs: $(FORMAL_TASKS:%=build/formal/base/%/PASS)
+
+eco-mutant-proofs: $(FORMAL_TASKS:%=build/formal/eco/%/PASS)
+
+build/formal/base/inputs: FORCE
+	@$(call content_stamp,formal/mutants.sby formal/options.f $(FORMAL_CHECKS) $(FORMAL_MODELS_base) $(FORMAL_RTL_base))
+
+build/formal/eco/inputs: eco-source FORCE
+	@$(call content_stamp,formal/mutants.sby formal/options.f $(FORMAL_CHECKS) $(FORMAL_MODELS_eco) $(FORMAL_RTL_eco))
+
+# The job file gets its file list here. The prover copies every file into
+# one folder, where design.f names them in reading order.
+define formal_variant
+build/formal/$(1)/mutants.sby: build/formal/$(1)/inputs
+	{ for file in $(FORMAL_CHECKS) $$(FORMAL_MODELS_$(1)) $$(FORMAL_RTL_$(1)); do \
+	    case $$$$file in *_check.sv|*/cascavel_formal.sv) ;; *) basename $$$$file ;; esac; \
+	  done; \
+	  echo cascavel_formal.sv; \
+	  cat formal/options.f; } > build/formal/$(1)/design.f
+	{ cat formal/mutants.sby; \
+	  echo; \
+	  echo "[files]"; \
+	  for file in build/formal/$(1)/design.f $(FORMAL_CHECKS) $$(FORMAL_MODELS_$(1)) $$(FORMAL_RTL_$(1)); do realpath -e $$$$file || exit 1; done; } > $$@.tmp
+	mv $$@.tmp $$@
+
+build/formal/$(1)/%/PASS: build/formal/$(1)/mutants.sby
+	sby -f -d build/formal/$(1)/$$* $$< $$*
+	test -f $$@
+endef
+$(foreach variant,base eco,$(eval $(call formal_variant,$(variant))))
 
 # CLOCK GATE PROOFS
 # Each task of formal/clock_gates.sby proves, on one memory wrapper, a lane or
