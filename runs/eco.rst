@@ -204,9 +204,10 @@ test-mode check (passing, with its outside-the-protocol copy failing).
 Not checked
 -----------
 
-- The RTL mutant proofs (``make mutant-proofs``) cover release 1.0's RTL,
-  and were not run on the patched RTL. The sign-off command's mutants on
-  the patched RTL kept release 1.0's score, 28 of 30.
+- The RTL mutant proofs covered release 1.0's RTL alone in these runs.
+  Run MP1 later proved both on the patched RTL (``make
+  eco-mutant-proofs``, the revision 2 bench and proofs record). The sign-off
+  command's mutants on the patched RTL kept release 1.0's score, 28 of 30.
 - The netlist with supplies is not run through LVS or simulation, as in
   release 1.0.
 

@@ -174,8 +174,10 @@ where it stands in the top. At its own ports they are visible: a
 ``pulse_commit`` with no load before it copies the reset shadows, and
 ``bist_fail`` can be read during reset. We proved instead that none of them
 changes an output of the top. ``make mutant-proofs`` runs both proofs
-outside CI, on the whole top, with the memories, AXI slave, register file,
-core access logic and TAP cut out so that their outputs are free. Every
+outside CI on release 1.0's RTL, and ``make eco-mutant-proofs`` on the
+patched copy of revision 2 (run MP1, both passing). Each runs on the whole
+top, with the memories, AXI slave, register file, core access logic and TAP
+cut out so that their outputs are free. Every
 input is free, except that the core reset, once asserted, holds for the
 16 cycles that the Interface of cascavel-rtg, Resets, requires. The prover
 steps every register with ``core_clk``, which for the few TCK registers

@@ -811,28 +811,6 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 22,844 and 23,421
      - 3,856 and 3,659
      - release_
-   * - PB1
-     - echo_partition and cascavel, SO13 and SO16 (P5, E2)
-     - power breakdown at the workload by unit and class: 136.8 mW, of which 42.7 mW memories' Liberty power, 38.0 mW memory allowance, shadow sets 7.7 mW
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - power_
-   * - V2
-     - cascavel, E2 with the sign-off command 1.6d
-     - placement and macro checks again, both still fail on the partitions' bounding boxes (731 and 52,700 overlaps, as in SO16)
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     - signoff_tool_rows_
    * - H4
      - echo_partition and cascavel, hand-off of P5 and N13, the flow's views copied
      - hand-off views equal to R1's (dates aside), hand-off check passed (SDC within 0.01 ps, Liberty within 1.84 ps)
@@ -844,8 +822,6 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - handoff_
-
-.. _sizing: sizing.rst
    * - E1
      - cascavel, DAC format ECO on N13, without a hold step
      - ECO routed, 0 router faults; sign-off slack failed on hold at FF (``s_axi_rdata[0]``, ``func`` and ``bist``)
@@ -890,6 +866,28 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 22,844 and 23,428
      - 3,856 and 3,660
      - release_
+   * - PB1
+     - echo_partition and cascavel, SO13 and SO16 (P5, E2)
+     - power breakdown at the workload by unit and class: 136.8 mW, of which 42.7 mW memories' Liberty power, 38.0 mW memory allowance, shadow sets 7.7 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_
+   * - V2
+     - cascavel, E2 with the sign-off command 1.6d
+     - placement and macro checks again, both still fail on the partitions' bounding boxes (731 and 52,700 overlaps, as in SO16)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_tool_rows_
    * - E3
      - cascavel, DAC format ECO on release 1.1's base with derived registers, extracted hold and spare cells
      - ECO routed, 0 router faults; sign-off's slack, frozen, equiv, structure, electrical and routing checks and the floorplan, scan shift, reset, BIST and test-mode checks passed (no whole sign-off); 38 cells added (7 hold buffers), 27 removed, none moved
@@ -907,10 +905,6 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - +49.0 (GRT)
      - 0
      - +20.0 (FF, GRT)
-   * - S3
-     - echo_partition and cascavel, clock-gated RTL
-     - synthesis, netlists proved equal to the RTL
-     - +4 and +2 (estimate)
      -
      -
      -
@@ -922,12 +916,6 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - +44.5 (GRT)
      - 0
      - +20.0 (FF, GRT)
-     - 20,370 and 18,624
-     - 5,228 and 5,317
-     - clock_gates_
-   * - F1
-     - memory wrappers, lane, core access logic, cascavel
-     - clock gate proofs passed, both broken copies failed, mutant proofs passed
      -
      -
      -
@@ -953,6 +941,29 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      -
+     -
+     - top_hold_
+   * - S3
+     - echo_partition and cascavel, clock-gated RTL
+     - synthesis, netlists proved equal to the RTL
+     - +4 and +2 (estimate)
+     -
+     -
+     -
+     -
+     - 20,370 and 18,624
+     - 5,228 and 5,317
+     - clock_gates_
+   * - F1
+     - memory wrappers, lane, core access logic, cascavel
+     - clock gate proofs passed, both broken copies failed, mutant proofs passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
      - clock_gates_
    * - M8
      - echo_partition, clock-gated RTL
@@ -961,7 +972,6 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      -
-     - top_hold_
      -
      -
      -
@@ -999,7 +1009,52 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - clock_gates_
+   * - EB1
+     - cascavel, revision 2 bench on the patched RTL, the dac_format case with every offset-binary code and 16 AXI resets in mid-pulse
+     - model tests (25) and bench (12 runs) passed; 0x0000, 0x7FFF, 0x8000 and 0xFFFF each seen on both outputs with the field set
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_bench_
+   * - EB2
+     - cascavel, EB1's bench on the patched RTL with the field clearing one AXI edge late
+     - bench failed in the dac_format run alone, 4 samples after the clearing edge in offset binary, as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_bench_
+   * - EB3
+     - cascavel, EB1's bench with release 1.1's dac_format case
+     - bench failed, 7 of the 8 codes and outputs not seen in offset binary, as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_bench_
+   * - MP1
+     - cascavel, mutant proofs on release 1.0's RTL and on the patched copy
+     - both proofs passed on both; bist_fail failed at step 1 on a planted fault in the patched copy, as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_bench_
 
+.. _sizing: sizing.rst
 .. _placement: placement.rst
 .. _routing: routing.rst
 .. _top_routing: top_routing.rst
@@ -1019,3 +1074,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _power: power.rst
 .. _top_hold: top_hold.rst
 .. _clock_gates: clock_gates.rst
+.. _eco_bench: eco_bench.rst

@@ -152,10 +152,12 @@ allowance.
   The top's mutant draw on it keeps two survivors that change no output of
   the top (91 and 95), so its control score is 17 of 20, against 19 in
   release 1.1 ([runs/clock_gates.rst](runs/clock_gates.rst)).
-- The proofs of the partition's mutant survivors (`make mutant-proofs`) run
-  on release 1.0's RTL and were not repeated on the patched copy. The
-  command's mutants on the patched RTL keep release 1.0's score, 28 of 30,
-  with the same three survivors.
+- The proofs of the partition's mutant survivors pass on release 1.0's RTL
+  (`make mutant-proofs`) and on the patched copy that ships
+  (`make eco-mutant-proofs`, run MP1,
+  [runs/eco_bench.rst](runs/eco_bench.rst)). The command's mutants on the
+  patched RTL keep release 1.0's score, 28 of 30, with the same three
+  survivors; they were not run again with the bench of run EB1.
 - On the released ECO'd top (E2) the least hold at FF in `func` and `bist`
   is a patched read data pin (`s_axi_rdata[1]`, +13.8 ps, SO16), where
   the ECO's estimate over placement read +24.7 ps. The ECO script now
