@@ -141,7 +141,7 @@ index 3f910a4..f318d40 100644
          self.reads = read_data
          return self.samples, self.reads
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index bd26414..524fa58 100644
+index bd26414..6c0c949 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -10,9 +10,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -188,7 +188,7 @@ index bd26414..524fa58 100644
      def at(self, cycle):
          if cycle < self.cursor:
              raise ScenarioError(f"cursor moves back from {self.cursor} to {cycle}")
-@@ -381,11 +398,102 @@ def clutter():
+@@ -381,11 +398,103 @@ def clutter():
      return script
  
  
@@ -264,7 +264,8 @@ index bd26414..524fa58 100644
 +    # The second pulse plays on with the field set until its full-scale bins have taken both outputs to both
 +    # rails. Then a train of triggers, each cutting the window of the one before, leaves no sample while a
 +    # CONTROL write turns clutter and noise off and keeps the field set. The write changes neither RUN nor
-+    # BANK, so the triggers do not wait for it. The last trigger's pulse then plays the targets alone.
++    # BANK, so the triggers may come within QUIET cycles of it. The last trigger's pulse then plays the targets
++    # alone.
 +    train = second + WINDOW_OFFSET + 8 * FORMAT_SECOND_SAMPLES
 +    switch = train + 2 * TRAIN_SPACING + TRIGGER_WIDTH
 +    edges = list(range(train, switch + max(LANDING_DELAYS) + TRAIN_SPACING, TRAIN_SPACING))
@@ -291,7 +292,7 @@ index bd26414..524fa58 100644
  }
  
  
-@@ -397,7 +505,7 @@ def simulate(records, landing_delay=0, any_control_write_selects=False):
+@@ -397,7 +506,7 @@ def simulate(records, landing_delay=0, any_control_write_selects=False):
  
  
  def expected(samples, reads):
@@ -300,7 +301,7 @@ index bd26414..524fa58 100644
  
  
  def check_robust(name, records, reference):
-@@ -432,7 +540,7 @@ def write_stimulus(path, records):
+@@ -432,7 +541,7 @@ def write_stimulus(path, records):
  def write_expect(path, samples):
      lines = [HEADER]
      for sample in samples:
@@ -309,7 +310,7 @@ index bd26414..524fa58 100644
      lines.append("ffffffff ffffffff ffffffff")
      path.write_text("\n".join(lines) + "\n")
  
-@@ -447,7 +555,8 @@ def summary(name, script, block, samples, stim_path, expect_path):
+@@ -447,7 +556,8 @@ def summary(name, script, block, samples, stim_path, expect_path):
      intervals = sorted({after.cycle - before.cycle for before, after in zip(samples, samples[1:])})
      print(f"{name}: {script.records[-2][0]} cycles, first accepted trigger at {first}")
      ignored = len(outcomes) - outcomes.count("commit") - outcomes.count("overrun")
@@ -319,7 +320,7 @@ index bd26414..524fa58 100644
            f"{ops.count(OP_TRIGGER_RISE)} triggers ({outcomes.count('commit')} commit, "
            f"{outcomes.count('overrun')} overrun, {ignored} ignored)")
      print(f"  samples {len(samples)}, intervals {intervals}, peak |dac_i| {peak_i}, |dac_q| {peak_q}, "
-@@ -466,13 +575,29 @@ def settle_end(script):
+@@ -466,13 +576,29 @@ def settle_end(script):
  
  
  def write_trace(path, samples):
@@ -351,7 +352,7 @@ index bd26414..524fa58 100644
  def generate(name, folder, robust=True, trace=None):
      script = SCENARIOS[name]()
      settle_end(script)
-@@ -481,6 +606,8 @@ def generate(name, folder, robust=True, trace=None):
+@@ -481,6 +607,8 @@ def generate(name, folder, robust=True, trace=None):
      if robust:
          check_robust(name, script.records, reference)
      check_spacing(name, samples)
