@@ -121,6 +121,13 @@ twelve runs, in 1.99 s of simulation against 1.92 s before:
    dac_format: 16 AXI resets in mid-pulse, last sample in offset binary judged 16 times, first in two's complement 16 times
    BENCH PASS
 
+The command's coverage and mutant checks on the same configuration
+(``--only coverage,mutants``, 14 minutes on 2 jobs) passed with the new
+bench: lines 99.4% and branches 95.8%, 28 of 30 mutants caught and 19 of
+20 in control logic, with the three survivors of release 1.0's RTL
+(``param_engine.sv`` line 230, ``lane.sv`` line 242 and ``march_c.sv``
+line 36).
+
 Mutant proofs on the patched RTL
 --------------------------------
 
@@ -151,7 +158,7 @@ Not run
 - ``make signoff``, which now ends with ``eco-mutant-proofs`` and the
   hand-off steps. ``make -n signoff`` listed the steps in order, the ECO's
   ten, then ``handoff``, ``handoff-check`` and ``handoff-check-broken``.
-- The sign-off command's gate-level bench, coverage and mutants on the
-  patched RTL with the new bench.
+- The sign-off command's gate-level bench on the ECO'd netlists with the
+  new bench.
 - The lock check, which had no lock to compare in the working copy of these
   runs. ``tb/`` is unchanged.
