@@ -20,7 +20,8 @@ RESULTS := $(WORK)/results/asap7/$(DESIGN)/base
 LOGS := $(WORK)/logs/asap7/$(DESIGN)/base
 STAMPS := $(WORK)/stamps
 CONFIG := flow/$(DESIGN)/config.mk
-HOOKS := $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard tools/$(DESIGN)_*.tcl) flow/tapcell.tcl flow/pin_groups.tcl flow/scan_modes.tcl
+HOOKS := $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard tools/$(DESIGN)_*.tcl) flow/tapcell.tcl flow/pin_groups.tcl flow/scan_modes.tcl \
+	flow/spares.tcl
 PLACED := $(RESULTS)/3_5_place_dp.odb
 ROUTED := $(RESULTS)/6_final.def
 CORES := 4
@@ -84,7 +85,7 @@ endif
 
 .PHONY: place route check final-check clean
 place: $(WORK)/placed.def $(WORK)/timing.rpt $(WORK)/layout.png $(WORK)/scan_chains.tsv
-route: $(WORK)/final.def $(WORK)/final.gds $(WORK)/routed.png $(ROUTE_VIEWS)
+route: $(WORK)/final.def $(WORK)/final.gds $(WORK)/routed.png $(ROUTE_VIEWS) $(WORK)/spares.tsv
 check: $(WORK)/check.log
 final-check: $(WORK)/final_check.log
 
@@ -120,13 +121,13 @@ STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_fl
 	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
 	4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
 inputs.1_synth := $(NETLIST) $(wildcard constraints/$(DESIGN)/*.sdc) $(CONFIG) flow/flow.mk $(sort $(BLOCK_VIEWS) $(BLOCK_LEFS))
-inputs.2_1_floorplan := $(filter %/outline.tcl %/floorplan.tcl %/pins.tcl %/pin_groups.tcl,$(HOOKS)) scripts/scan_chains.tcl
+inputs.2_1_floorplan := $(filter %/outline.tcl %/floorplan.tcl %/pins.tcl %/pin_groups.tcl,$(HOOKS)) scripts/scan_chains.tcl scripts/spare_cells.tcl
 inputs.2_2_floorplan_macro := $(filter %/macros.tcl %/partition_area.tcl %/placement_outline.tcl,$(HOOKS)) $(STAND_IN_LEF)
 inputs.2_3_floorplan_tapcell := $(filter %/tapcell.tcl %/partition_area.tcl %/placement_outline.tcl,$(HOOKS)) $(STAND_IN_LEF)
 inputs.2_4_floorplan_pdn := $(filter %/grid.tcl %/supply_pins.tcl %/partition_area.tcl %/placement_outline.tcl,$(HOOKS)) $(wildcard flow/$(DESIGN)/*.csv)
 inputs.3_1_place_gp_skip_io := $(filter %/scan_stitch.tcl %/placement_outline.tcl %/partition_area.tcl,$(HOOKS)) scripts/scan_chains.tcl $(BLOCK_CHAINS)
 inputs.3_2_place_iop :=
-inputs.3_3_place_gp :=
+inputs.3_3_place_gp := $(filter %/spares.tcl,$(HOOKS)) scripts/spare_cells.tcl
 inputs.3_4_place_resized :=
 inputs.3_5_place_dp :=
 inputs.4_1_cts := $(filter %/cts_setup.tcl %/cts.tcl %_leaf_gates.tcl %/scan_modes.tcl,$(HOOKS)) scripts/scan_chains.tcl
@@ -139,7 +140,7 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 STAGE_INPUTS := $(foreach stage,$(STAGES),$(stage)=$(subst $(space),$(comma),$(strip $(inputs.$(stage)))))
-KEEP_DATES := $(foreach file,$(sort $(HOOKS) $(CONFIG) scripts/scan_chains.tcl),-o $(abspath $(file))) \
+KEEP_DATES := $(foreach file,$(sort $(HOOKS) $(CONFIG) scripts/scan_chains.tcl scripts/spare_cells.tcl),-o $(abspath $(file))) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 ifeq ($(ADOPT_STAGES),1)
 KEEP_DATES += $(foreach file,$(filter-out $(RESULTS)/6_final% $(RESULTS)/6_1_merged%,$(wildcard $(RESULTS)/*)),-o $(file))
@@ -213,6 +214,11 @@ $(WORK)/routed.png: $(WORK)/final.def flow/picture.tcl
 
 $(WORK)/scan_chains.tsv: $(PLACED)
 	@test -s $@
+
+# The spare cells as the final layout places them, for the hand-off.
+$(WORK)/spares.tsv: $(WORK)/final.def flow/spare_list.tcl scripts/spare_cells.tcl
+	DATABASE=$(RESULTS)/6_final.odb LIST=$@ $(OPENROAD_EXE) -exit -no_init flow/spare_list.tcl > $(WORK)/spare_list.log 2>&1 || { tail -3 $(WORK)/spare_list.log; exit 1; }
+	@grep -h "Spares:" $(WORK)/spare_list.log
 
 # VIEWS OF THE PLACED DESIGN
 # The placed database is read only by the router's own tool, so the other

@@ -17,7 +17,8 @@ level_dir = $(if $(filter cascavel,$(1)),$(HANDOFF_TOP_DIR),build/flow/$(1))
 final_database = $(call level_dir,$(1))/results/asap7/$(1)/base/6_final.odb
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _supply.v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc))) $(HANDOFF)/$(1)/scan_chains.tsv
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc))) $(HANDOFF)/$(1)/scan_chains.tsv \
+	$(HANDOFF)/$(1)/spares.tsv
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF)/cascavel/bumps.csv
 
 # RUN names the hand-off in its MANIFEST (make handoff RUN=H1). make signoff
@@ -49,6 +50,13 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(call level_dir,$(1))/views/$(1)_%.lib
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1)_%.spef: $(call level_dir,$(1))/views/$(1).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# SPARE CELLS
+# Each spare cell with its master, place and orientation, for metal-only
+# changes after the hand-off.
+$(HANDOFF)/$(1)/spares.tsv: $(call level_dir,$(1))/spares.tsv
 	@mkdir -p $$(@D)
 	cp $$< $$@
 

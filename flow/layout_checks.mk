@@ -32,7 +32,7 @@ endif
 # The tool's log is kept whole, and its figures and verdict are shown.
 check_layout = \
 	$(OPENROAD_EXE) -exit -no_init scripts/check_layout.tcl > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
-	grep -E "^(cells|slvt|timing|clock|partition|axi|FAIL|check_layout)" $(CHECK_DIR)/$(1).log; \
+	grep -E "^(cells|slvt|spares|timing|clock|partition|axi|FAIL|check_layout)" $(CHECK_DIR)/$(1).log; \
 	verdict=$$(tail -1 $(CHECK_DIR)/$(1).log); \
 	[ $$status = 0 ] && [ "$$verdict" = "check_layout: PASS" ] && exit 0; \
 	case "$$verdict" in "check_layout: FAIL"*) ;; *) tail -3 $(CHECK_DIR)/$(1).log ;; esac; \

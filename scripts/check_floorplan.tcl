@@ -645,6 +645,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set net [[$inst findITerm Q] getNet]
         }
         lappend traced [list [$inst getName] $inverted]
+        dict set chained [$inst getName] $chain
         if {$net eq "NULL"} {
             fail "chain $chain is open after [$inst getName]"
             break
@@ -718,10 +719,17 @@ if {$design eq "cascavel"} {
     }
 }
 
+# Spare cells stay off the chains.
+source [file join [file dirname [info script]] spare_cells.tcl]
+set chained_spares [lsearch -all -inline -glob [dict keys $chained] $::spare_prefix*]
+if {[llength $chained_spares] > 0} {
+    fail "[llength $chained_spares] spare cells are in a chain, first [lindex $chained_spares 0]"
+}
+
 set total 0
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $::spare_prefix* [$inst getName]]} {
         incr scan_flops
         if {![dict exists $chained [$inst getName]]} {
             fail "scan flop [$inst getName] is in no chain"

@@ -3,7 +3,7 @@ set design $::env(DESIGN)
 # LIMITS
 # The specification's targets, the clock trees' in ps at the slow corner.
 # The environment may override each.
-set limits [dict create SLVT_LIMIT 35.0 CLOCK_SKEW_LIMIT 25.0 PARTITION_PIN_LIMIT 10.0 PARTITION_OFFSET_LIMIT 20.0]
+set limits [dict create SLVT_LIMIT 35.0 CLOCK_SKEW_LIMIT 25.0 PARTITION_PIN_LIMIT 10.0 PARTITION_OFFSET_LIMIT 20.0 SPARE_LIMIT 2.0]
 dict for {name value} $limits {
     if {[info exists ::env($name)]} {
         dict set limits $name $::env($name)
@@ -37,17 +37,21 @@ if {[$block getName] ne $design} {
 
 # THRESHOLD MIX
 # Logic cells only: taps (LEF class CORE WELLTAP), fill and decap (CORE
-# SPACER) and macros are left out.
+# SPACER), macros and spare cells are left out.
+source [file join [file dirname [info script]] spare_cells.tcl]
 set flavours [dict create R 0 L 0 SL 0]
 set physical 0
 set blocks {}
 set unknown {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         dict lappend blocks [$master getName] [$inst getName]
     } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP PRE_ENDCAP POST_ENDCAP}} {
         incr physical
+    } elseif {[string match $::spare_prefix* [$inst getName]]} {
+        lappend spares $inst
     } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
         dict incr flavours $flavour
     } else {
@@ -55,8 +59,8 @@ foreach inst [$block getInsts] {
     }
 }
 set cells [tcl::mathop::+ {*}[dict values $flavours]]
-puts [format "cells: %d logic cells (RVT %d, LVT %d, SLVT %d), leaving out %d taps, fill and decap and %d macros" \
-    $cells [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] $physical \
+puts [format "cells: %d logic cells (RVT %d, LVT %d, SLVT %d), leaving out %d taps, fill and decap, %d spare cells and %d macros" \
+    $cells [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL] $physical [llength $spares] \
     [llength [concat {*}[dict values $blocks]]]]
 if {[llength $unknown] > 0} {
     fail "[llength $unknown] cells have no known threshold, first [lindex $unknown 0]"
@@ -118,6 +122,15 @@ proc latency {pin clock edge} {
         return 0.0
     }
     return [tcl::mathfunc::max {*}$found]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
 }
 
 proc summary {values} {
@@ -269,6 +282,87 @@ if {[dict exists $blocks echo_partition]} {
             fail [format "the partition registers sit %+.1f ps from the top's, over %.1f ps" $offset $offset_limit]
         }
     }
+}
+
+# SPARE CELLS
+# Every group is whole and of the listed masters, its gates and tie cells
+# are dont_touch, each input is on a tie cell of its own group at the listed
+# level, no output is wired, no clock reaches a spare flop, and all spares
+# together stay within the share limit of the logic cells.
+set expected [dict create tie_low TIELOx1_ASAP7_75t_R tie_high TIEHIx1_ASAP7_75t_R]
+set levels {}
+foreach {function master_name inputs} $::spare_group {
+    dict set expected $function $master_name
+    dict set levels $function $inputs
+}
+set groups {}
+set spare_faults {}
+foreach inst $spares {
+    set name [$inst getName]
+    if {![regexp "^${::spare_prefix}(\\d+)_(\\w+)$" $name -> group function] || ![dict exists $expected $function]} {
+        lappend spare_faults "$name is no member of a group"
+        continue
+    }
+    dict lappend groups $group $function
+    set master [$inst getMaster]
+    if {[$master getName] ne [dict get $expected $function]} {
+        lappend spare_faults "$name is [$master getName], not [dict get $expected $function]"
+    }
+    if {![$master isSequential] && ![$inst isDoNotTouch]} {
+        lappend spare_faults "$name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {[string match tie_* $function]} {
+                foreach load [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+                    if {$load ne $iterm && ![string match "$::spare_prefix${group}_*" [[$load getInst] getName]]} {
+                        lappend spare_faults "$name drives [[$load getInst] getName], outside its group"
+                    }
+                }
+            } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                lappend spare_faults "$name/$pin is wired"
+            }
+            continue
+        }
+        set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+        set level [dict get [dict get $levels $function] $pin]
+        if {$driver eq "" || [[$driver getInst] getName] ne "$::spare_prefix${group}_tie_$level"} {
+            lappend spare_faults "$name/$pin is not tied $level by its group"
+        }
+    }
+    if {[$master isSequential]} {
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {[llength $clock_pin] != 1 || [llength [get_property $clock_pin clocks]] > 0} {
+            lappend spare_faults "$name is clocked"
+        }
+    }
+}
+set whole [lsort [dict keys $expected]]
+dict for {group functions} $groups {
+    if {[lsort $functions] ne $whole} {
+        lappend spare_faults "group $group holds [lsort $functions]"
+    }
+}
+set share [expr {$cells ? 100.0 * [llength $spares] / $cells : 0.0}]
+set spare_limit [dict get $limits SPARE_LIMIT]
+puts [format "spares: %d groups, %d cells, %.2f%% of the logic cells, limit %.1f%%" \
+    [dict size $groups] [llength $spares] $share $spare_limit]
+if {[dict size $groups] == 0} {
+    fail "the layout holds no spare group"
+}
+if {$share > $spare_limit} {
+    fail [format "spare cells are %.2f%% of the logic cells, over %.1f%%" $share $spare_limit]
+}
+foreach fault [lrange $spare_faults 0 9] {
+    fail "spare cells: $fault"
+}
+if {[llength $spare_faults] > 10} {
+    fail "spare cells: [expr {[llength $spare_faults] - 10}] faults more"
 }
 
 # AXI CLOCK BALANCE

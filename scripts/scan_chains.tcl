@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 proc scan_master_twin {master_name} {
     if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
         return SDFHx${drive}_ASAP7_75t_$flavour
@@ -100,6 +102,9 @@ proc scan_swap {exclude_patterns exclude_clocks} {
         }
         set twin [scan_master_twin [$master getName]]
         set name [$inst getName]
+        if {[string match $::spare_prefix* $name]} {
+            continue
+        }
         set clock [scan_clock_root [[$inst findITerm CLK] getNet]]
         if {$twin eq "" || [scan_is_excluded $name $exclude_patterns] || $clock in $exclude_clocks} {
             lappend kept "$name ([$master getName], $clock)"
@@ -214,7 +219,7 @@ proc scan_stitch {chain_count first_port end_latch band chain_file} {
     set branch_rank {}
     set branches {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $::spare_prefix* [$inst getName]]} {
             lappend flops $inst
             set clock [[$inst findITerm CLK] getNet]
             dict lappend domains [scan_clock_root $clock] $inst

@@ -26,6 +26,7 @@ OFF_CHAIN_GROUPS = [
     ("BIST done synchroniser (``tck``)", ["u_bist_control.u_done_sync.*"]),
     ("reset synchronisers, release and plain stages", ["u_*_reset_sync.*"]),
     ("first flop of the trigger and BIST start synchronisers", ["*.first_stage*"]),
+    ("spare flops for metal-only changes, clock tied low", ["spare_*"]),
 ]
 
 

@@ -58,6 +58,14 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# SPARE CELLS
+# A group of spare gates for metal-only changes stands at each point of
+# this grid that falls on the level's rows, at least the macro halo from
+# every block. They are put in after global placement, before the repairs.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PITCH = 17.28
+export SPARE_CLEARANCE = 2.0
+
 # CLOCK TREE
 # The core tree reaches the four partitions' clock pins at the latency that
 # their views give, and axi_clk is balanced against it, since the paths
