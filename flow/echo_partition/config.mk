@@ -23,6 +23,8 @@ export SDC_FILE = $(FLOW_DIR)/../constraints/echo_partition/flow.sdc
 # the top's synthesized cells and memories at the partitions' utilization.
 export PARTITION_NOTCH = 51.84
 export PARTITION_UTILIZATION = 0.54
+# Release 1.0's outline, which the sizing rule gave at RTL freeze.
+export PARTITION_OUTLINE = 119.232 112.32
 export NOTCH_CLEARANCE = 0.15
 export CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/echo_partition/outline.tcl
@@ -80,6 +82,8 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
+# Timing after global route is repaired once, in all modes (route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4

@@ -4,8 +4,10 @@ source $::env(SCAN_MODES_TCL)
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The repair pads no endpoint that meets the hold margin already, as at the
+# top (run TH2).
 repair_design
-repair_timing_helper
+repair_timing_helper -hold_missed_only
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -37,6 +37,13 @@ set l_area [expr {($cell_area + $macro_area) / $::env(PARTITION_UTILIZATION)}]
 set notch_area [expr {($notch - $margin) * ($notch - $margin)}]
 set height [expr {round((sqrt($l_area + $notch_area) + 2 * $margin) / $row_step) * $row_step}]
 set width [expr {ceil((($l_area + $notch_area) / ($height - 2 * $margin) + 2 * $margin) / $column_step - 1e-9) * $column_step}]
+utl::report [format "Outline: the rule gives %.3f x %.3f um" $width $height]
+
+# The outline stays as it was set at RTL freeze, so that the chip's
+# integration keeps its partition pins, channels and bumps.
+if {[info exists ::env(PARTITION_OUTLINE)]} {
+    lassign $::env(PARTITION_OUTLINE) width height
+}
 set core_l [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_area}]
 set utilization [expr {($cell_area + $macro_area) / $core_l}]
 

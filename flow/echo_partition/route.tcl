@@ -1,10 +1,11 @@
 # SCAN MODES
-# The flow's repair after global route has timed the flow mode alone, so
-# shift and capture are repaired here on the same global-route parasitics.
+# The flow's own repair after global route is skipped, so that this one
+# times the flow mode, shift and capture together on the global-route
+# parasitics, and pads no endpoint that meets the hold margin, as at the top.
 source $::env(SCAN_MODES_TCL)
 estimate_parasitics -global_routing
 repair_design
-repair_timing_helper
+repair_timing_helper -hold_missed_only
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
