@@ -82,7 +82,9 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 # GROUPS
 # The gates of a group stand side by side in two rows at its grid point,
 # and the legalizer takes them to free sites. Each input goes to the group's
-# own tie cell of the level given in the list, and no output is wired.
+# own tie cell of the level given in the list, and no output is wired. The
+# tie nets are named apart from the tie cells, since a netlist reader takes
+# a cell and a net of one name as a clash.
 set group 0
 foreach point $points {
     lassign $point x y
@@ -93,7 +95,7 @@ foreach point $points {
     set ties {}
     foreach {level master_name pin} {low TIELOx1_ASAP7_75t_R L high TIEHIx1_ASAP7_75t_R H} {
         set tie [odb::dbInst_create $block [$db findMaster $master_name] ${name}_tie_$level]
-        set net [odb::dbNet_create $block ${name}_tie_$level]
+        set net [odb::dbNet_create $block ${name}_$level]
         [$tie findITerm $pin] connect $net
         dict set ties $level [list $tie $net]
     }

@@ -1,6 +1,7 @@
 # SPARE GROUP
-# Function, master and the tie level of each input pin. The flop's clock
-# is tied low, so it is never clocked before an ECO wires it.
+# Function, master and the tie level of each input pin. The flop is a scan
+# flop, so that a change which wires it in can also put it on a chain. Its
+# clock is tied low, so it is never clocked before that.
 set ::spare_prefix spare_
 set ::spare_group {
     inv_0  INVx1_ASAP7_75t_R    {A low}
@@ -11,5 +12,5 @@ set ::spare_group {
     oai21  OAI21x1_ASAP7_75t_R  {A1 low A2 low B high}
     xor2   XOR2x1_ASAP7_75t_R   {A low B low}
     buf    BUFx2_ASAP7_75t_R    {A low}
-    flop   DFFHQNx1_ASAP7_75t_R {CLK low D low}
+    flop   SDFHx1_ASAP7_75t_R   {CLK low D low SE low SI low}
 }
