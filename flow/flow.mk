@@ -21,7 +21,7 @@ LOGS := $(WORK)/logs/asap7/$(DESIGN)/base
 STAMPS := $(WORK)/stamps
 CONFIG := flow/$(DESIGN)/config.mk
 HOOKS := $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard tools/$(DESIGN)_*.tcl) flow/tapcell.tcl flow/pin_groups.tcl flow/scan_modes.tcl \
-	flow/spares.tcl
+	flow/spares.tcl flow/recover_power.tcl
 PLACED := $(RESULTS)/3_5_place_dp.odb
 ROUTED := $(RESULTS)/6_final.def
 CORES := 4
@@ -131,7 +131,7 @@ inputs.3_3_place_gp := $(filter %/spares.tcl,$(HOOKS)) scripts/spare_cells.tcl
 inputs.3_4_place_resized :=
 inputs.3_5_place_dp :=
 inputs.4_1_cts := $(filter %/cts_setup.tcl %/cts.tcl %_leaf_gates.tcl %/scan_modes.tcl,$(HOOKS)) scripts/scan_chains.tcl
-inputs.5_1_grt := $(filter %/route.tcl %_global_route.tcl %/scan_modes.tcl,$(HOOKS))
+inputs.5_1_grt := $(filter %/route.tcl %_global_route.tcl %/scan_modes.tcl %/recover_power.tcl,$(HOOKS))
 inputs.5_2_route :=
 inputs.5_3_fillcell :=
 inputs.6_1_fill :=

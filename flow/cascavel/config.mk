@@ -95,6 +95,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cascavel/route.tcl
+# Power and area are recovered at the end of that hook, with the slack
+# that every mode leaves above the setup margin.
+export RECOVER_POWER_TCL = $(FLOW_DIR)/recover_power.tcl
+export POWER_RECOVERY = 100
 # The router's own settings for the top's global route stand with the other
 # tool settings.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/../tools/cascavel_global_route.tcl

@@ -10,6 +10,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+source $::env(RECOVER_POWER_TCL)
 
 # GLOBAL ROUTE RESULT
 # Overflow and slack are judged here, before the detailed route.

@@ -88,6 +88,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/echo_partition/route.tcl
+# Power and area are recovered at the end of that hook, with the slack
+# that every mode leaves above the setup margin.
+export RECOVER_POWER_TCL = $(FLOW_DIR)/recover_power.tcl
+export POWER_RECOVERY = 100
 
 # FINISHING
 # The code memories have no layout in the kit, so they stay empty in the
