@@ -106,10 +106,10 @@ proc recovery_slack {cell} {
 
 # SWAP BY SLACK
 # Each pass changes every cell whose slack is above the margin by the guard.
-# It then gives back the old master to every changed cell on a path that
-# ends under the setup margin, and to every changed cell that loads a net of
-# a path under the hold margin, since its smaller input speeds that path up,
-# until no path is left.
+# It then gives back the old master to every changed cell on a net of a
+# path that ends under the setup or the hold margin, until no such path is
+# left. A changed load counts too, since its smaller input and its moved
+# pins change the timing of the net that drives it.
 proc recovery_restore {changed pins} {
     upvar 1 $changed cells
     set restored 0
@@ -127,6 +127,7 @@ proc recovery_restore {changed pins} {
 proc recovery_pass {step guard} {
     set margin $::env(SETUP_SLACK_MARGIN)
     set hold_margin $::env(HOLD_SLACK_MARGIN)
+    set floor [expr {min([worst_slack -max], $margin)}]
     set changed {}
     foreach cell [get_cells *] {
         set slack [recovery_slack $cell]
@@ -141,26 +142,45 @@ proc recovery_pass {step guard} {
         }
     }
     set kept [dict size $changed]
-    for {set round 0} {$round < 10} {incr round} {
+    for {set round 0} {$round < 20} {incr round} {
         if {$step eq "size"} {
             estimate_parasitics -global_routing
         }
         set restored 0
-        foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-            incr restored [recovery_restore changed [lmap point [get_property $path points] {get_property $point pin}]]
-        }
-        foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
-            set loads {}
+        foreach path [concat \
+                [find_timing_paths -path_delay max -scenes [get_scenes] -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] \
+                [find_timing_paths -path_delay min -scenes [get_scenes] -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin]] {
+            set pins {}
             foreach point [get_property $path points] {
                 foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
-                    lappend loads {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+                    lappend pins {*}[get_pins -quiet -of_objects $net]
                 }
             }
-            incr restored [recovery_restore changed $loads]
+            incr restored [recovery_restore changed $pins]
         }
         incr kept -$restored
         if {$restored == 0} {
             break
+        }
+    }
+
+    # Giving back one change can push another path under the margin, so a
+    # pass that still ends under it is taken back whole.
+    if {$step eq "size"} {
+        estimate_parasitics -global_routing
+    }
+    if {[worst_slack -max] < $floor} {
+        set worst [lindex [find_timing_paths -path_delay max -scenes [get_scenes] -group_path_count 1 -sort_by_slack] 0]
+        utl::report [format "Recovery: %s pass at %.0f ps left %.1f ps at %s after %d rounds, taken back" \
+            $step $guard [worst_slack -max] [get_full_name [get_property $worst endpoint]] $round]
+        set pins {}
+        foreach name [dict keys $changed] {
+            lappend pins [lindex [get_pins -of_objects [get_cells $name]] 0]
+        }
+        recovery_restore changed $pins
+        set kept 0
+        if {$step eq "size"} {
+            estimate_parasitics -global_routing
         }
     }
     utl::report [format "Recovery: %s pass at %.0f ps over the margin, %d cells changed, worst setup slack %.1f ps" \
