@@ -401,6 +401,8 @@ SHA-256.
      - one file for each mode (``func``, ``bist``, ``shift`` and ``capture``) and corner, which reads alone
    * - test
      - each level's chain order file and the bump list
+   * - spares
+     - each level's list of spare cells, ``spares.tsv``
 
 The flow's constraints place each port budget against the mean clock
 arrival at the block's registers. In the delivered SDC this is resolved:
@@ -414,6 +416,15 @@ checks, as sign-off does. Read alone in OpenSTA with the delivered netlist,
 Liberty and SPEF, each SDC gives sign-off's worst setup and hold slack
 within 1 ps, in every mode at every corner (``make handoff-check``,
 runs H3 and H5).
+
+Each level's ``spares.tsv`` lists its spare cells for a change in the
+metal layers after the hand-off, one row a cell: the instance, the master,
+the lower left corner in um in the level's own coordinates, and the
+orientation. The groups, their ties and their grid are in the Specification
+of cascavel-rtg, Spare cells. A spare cell's inputs are on its group's tie
+nets and its outputs are open, and the gates and tie cells are
+dont_touch, so a change must clear dont_touch on the cells that it rewires.
+The list is written from the final layout with every layout.
 
 The SRAMs are the kit's fakeram views with typical timing only. Their
 timing carries a 10% derate, and every figure that rests on them is an

@@ -928,6 +928,74 @@ second M5 track on the south edge, centred in the channel's mouth. The
 8.64 um mouth gives 90 places on one layer, so the west edge puts the AXI
 read channel on M6.
 
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare gates so that a later logic change can be made
+in the metal layers alone, with the base layers of the released layout
+kept. Revision 2 needed 34 new cells, which could only be placed, so its
+ECO changed the base layers. With spares, a change of that size takes
+gates that already stand near the logic and rewires them.
+
+Spares come in groups of eleven cells, all RVT and all of masters that
+the flow may use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - inputs tied
+   * - two inverters
+     - ``INVx1``
+     - one low, one high
+   * - NAND2
+     - ``NAND2x1``
+     - high
+   * - NOR2
+     - ``NOR2x1``
+     - low
+   * - AOI21
+     - ``AOI21x1``
+     - ``A1`` and ``A2`` high, ``B`` low
+   * - OAI21
+     - ``OAI21x1``
+     - ``A1`` and ``A2`` low, ``B`` high
+   * - XOR2
+     - ``XOR2x1``
+     - low
+   * - buffer
+     - ``BUFx2``
+     - low
+   * - scan flop
+     - ``SDFHx1``
+     - ``D``, ``SI``, ``SE`` and ``CLK`` low
+   * - tie cells
+     - ``TIELOx1`` and ``TIEHIx1``
+     - (drive the group's inputs)
+
+- A group stands at every point of a 17.28 um grid over the core whose
+  footprint lies on rows and keeps 2 um from every macro and hard
+  blockage. The rows are exactly where the level's logic stands, so the
+  groups cover the partition's L, never its notch, and the top's central
+  square, never the partitions.
+- The partition holds 25 groups, 275 cells or 1.2% of its 22,854 logic
+  cells (run SP2), and the top 21 groups, 231 cells or 1.0% of its 23,550
+  (run SP4). The layout checks hold the share under 2% of the logic
+  cells.
+- Spares are put in after global placement, before every repair. Their
+  gates and tie cells are dont_touch, so no repair resizes or removes them.
+- The flop stays free of dont_touch, which would stop the tree builder.
+  Its clock is tied low, so no clock reaches it, it joins no tree and has
+  no timing path. It is a scan flop, so that a change which wires it in
+  can put it on a chain as well, but until then it stays off the chains:
+  stitching and the chain checks leave out the ``spare_`` names.
+- Every output is left open. No input of a spare is shared with the
+  level's logic.
+- Every spare's name starts with ``spare_``, then its group's number and
+  its function (``spare_12_nand2``). The tie nets are ``spare_12_low`` and
+  ``spare_12_high``.
+
 Power
 -----
 

@@ -1053,6 +1053,50 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - eco_bench_
+   * - SP1
+     - echo_partition, spares, no power recovery
+     - final layout, layout checks passed
+     -
+     -
+     -
+     -
+     -
+     - 22,794 and 275 spares
+     - 3,827
+     - spares_
+   * - SP2, SP3
+     - echo_partition, spares and power recovery
+     - final layout; layout and floorplan checks passed; sign-off slack, electrical, equiv, power, clocks, constrained, structure, placement and routing passed (SIGNOFF PARTIAL); SLVT 1.5%
+     - +25.5
+     - 0
+     - +16.9 (FF)
+     -
+     - 0
+     - 22,854 and 275 spares
+     - 3,816
+     - spares_
+   * - SP5
+     - echo_partition, sign-off slack on SP1
+     - slack passed (SIGNOFF PARTIAL)
+     - +43.7
+     - 0
+     - +17.4 (FF)
+     -
+     -
+     -
+     -
+     - spares_
+   * - SP4, SP6
+     - cascavel against SP2's views, spares and threshold recovery
+     - final layout; layout and floorplan checks passed; SLVT 1.0%; sign-off slack, electrical, equiv, structure, clocks, constrained and routing passed, placement open on its 'tool:' row (SIGNOFF PARTIAL)
+     - +27.2
+     - 0
+     - +10.5 (FF, shift)
+     -
+     - 0
+     - 23,550 and 231 spares
+     - 3,676
+     - spares_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -1075,3 +1119,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _top_hold: top_hold.rst
 .. _clock_gates: clock_gates.rst
 .. _eco_bench: eco_bench.rst
+.. _spares: spares.rst
