@@ -1,4 +1,4 @@
-Spare cells and power recovery (runs SP1 to SP5)
+Spare cells and power recovery (runs SP1 to SP6)
 ================================================
 
 Two stages were added to the flow of both levels. Spare cells go in after
@@ -35,7 +35,9 @@ flop was first a ``DFFHQNx1`` and is now an ``SDFHx1``, with ``D``, ``SI``,
 - Sign-off's ``structure``, ``equiv``, ``placement``, ``routing``,
   ``clocks`` and ``constrained`` checks pass with the spares in the layout
   (run SP3). The unclocked spare flops and their open outputs need no
-  entry in the configuration.
+  entry in the configuration. The equivalence checker proves the placed
+  partition with its spares equal to the RTL (``make
+  equiv-placed-partition``, as continuous integration runs it).
 - The layout checks (``make layout-checks-partition``) hold the spares to
   whole groups of the listed masters, ties from their own group, open
   outputs, dont_touch on gates and tie cells, no clock at the flops and a
@@ -52,24 +54,25 @@ Power recovery
 The router's own ``repair_timing -recover_power 100`` was tried first, on
 an earlier layout of SP2. It left the threshold mix almost as it was (RVT
 +5, LVT -9, SLVT +1), and with the repair after it the power at the slow
-corner rose by 0.004 mW. The stage
-therefore swaps cells by slack itself. Each pass changes every
+corner rose by 0.004 mW. The stage therefore swaps cells by slack
+itself. Each pass changes every
 combinational cell, off the clock network and free of dont_touch, whose
 worst setup slack over every scene is above the 10 ps margin by a guard:
 first to the next higher threshold (guards 60, 40, 25 and 15 ps), then to
 the next smaller drive of the same threshold (60, 40 and 25 ps). It then
-takes back each change on a path that ends under the setup margin, and
-each change that loads a net of a path under the 20 ps hold margin, until
-none is left.
+takes back each change on a net of a path that ends under the setup
+margin or the 20 ps hold margin in any scene, loads included, until none
+is left, and takes back the whole pass if the worst setup slack still
+ends under the margin.
 
 The flow's own repair after the swaps (setup and hold) resized 1,536 cells,
-632 of them back to a lower threshold, since its setup repair aims beyond
+632 of them in threshold, since its setup repair aims beyond
 the margin, and removed 199 buffers, which cost 134 new hold buffers. Only
 slew and hold are repaired after the stage now. Without the hold check in
 each pass, the downsizing sped up drivers on short paths and left 147
 endpoints under the hold margin. With it, hold repair found 2 and added 7
-buffers. The smaller drives left 33 slew faults, which repair mended with
-59 buffers.
+buffers. The smaller drives left 27 slew faults, which repair mended with
+53 buffers.
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +175,11 @@ not measured.
 
 The top has 23,550 logic cells (3,676.3 um2) and 2,984 hold buffers, 10
 of them from the recovery stage. Release 1.1's top had 2,744 in the flow
-logs of run RE1, whose top is N13's (1,789 after the tree, 861 after global route and 94 in the
-scan modes), against 1,864, 970 and 140 here. The partition's clock
-insertion fell from 266.7 to 224.7 ps, so the top's tree and repair
-differ from N13's, and which part of the 240 more buffers the spares
+logs of run RE1, whose top is N13's (1,789 after the tree, 861 after
+global route and 94 in the scan modes), against 1,864, 970 and 140 here. The partition's clock
+insertion is 224.7 ps against P5's 266.7 ps (SP1 gives 224.9 ps, so the
+spares' new placement made that change, not the recovery), so the top's
+tree and repair differ from N13's, and which part of the 240 more buffers the spares
 cause was not measured.
 
 SP6 ran ``slack``, ``electrical``, ``equiv``, ``structure``, ``clocks``,
@@ -195,5 +199,6 @@ Not run
   ``gatesim`` or ``rtl`` on these layouts.
 - The netlist simulations (scan shift, reset, BIST through the TAP,
   test mode), the flat timing and the hand-off were not run on them.
-- The revision 2 ECO (``make eco-route``) was not run on a top with
-  spares, and ``eco/eco.tcl`` does not use the spares yet.
+- ``make signoff`` rebuilds release 1.0's layouts with these stages, so
+  the revision 2 ECO would run on a top with spares. That was not run, and
+  ``eco/eco.tcl`` of this line adds new cells and does not take spares.
