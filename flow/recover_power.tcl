@@ -200,7 +200,7 @@ foreach guard {60 40 25} {
 # Slew, capacitance and hold only: a setup repair here aims beyond the
 # margin and would take most of the recovery back.
 repair_design_helper
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -verbose
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
