@@ -1097,6 +1097,72 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 23,550 and 231 spares
      - 3,676
      - spares_
+   * - TB0
+     - cascavel, run NT3's scripts again from its placement (netlists of S3, partition NP3)
+     - routing, 1,875 hold buffers (1,674 after the tree, 201 after global route), final DEF equal to NT3's; layout check fails (partition pins 10.6 ps, AXI and core registers 33.0 ps together, AXI -23.8 ps)
+     - +78.6 (GRT)
+     - 0
+     - +20.0 (FF, GRT)
+     -
+     - 0 router
+     -
+     -
+     - top_balance_
+   * - TB1
+     - cascavel, AXI balance on the registers' means with estimates that foretell the router's extraction
+     - routing, 1,726 hold buffers (1,637 and 89); layout check passes (AXI +0.8 ps at SS, -16.1 ps at FF; partition pins 7.3 ps, partition registers +17.1 ps)
+     - +61.2 (GRT)
+     - 0
+     - +20.0 (FF, GRT)
+     -
+     - 0 router
+     -
+     -
+     - top_balance_
+   * - TB2
+     - cascavel, TB1 with the balance matched at SS and FF by RVT, LVT and SLVT buffers
+     - routing, 1,571 hold buffers (1,466 and 105); layout check fails on the partition pins (10.2 ps), AXI +3.3 ps
+     - +70.2 (GRT)
+     - 0
+     - +20.0 (FF, GRT)
+     -
+     - 0 router
+     -
+     -
+     - top_balance_
+   * - TB3
+     - cascavel, TB2 with the kit's hold buffers in the hold repairs and the partition pins' buffers sized to the latest pin
+     - routing, 1,079 hold buffers (959 and 120); layout check fails, partition registers +21.0 ps (pins 1.7 ps, AXI +14.2 ps with core_clk's port wire on M5)
+     - +52.2 (GRT)
+     - 0
+     - +20.0 (FF, GRT)
+     -
+     - 0 router
+     -
+     -
+     - top_balance_
+   * - TB4, SO_BAL
+     - cascavel, TB3 with the partition pins' buffers sized to the pins' mean and the clock port wires held to their layers
+     - routing, 984 hold cells (879 and 105); layout check passes (pins 6.6 ps, partition registers +18.8 ps, AXI +7.4 ps); sign-off slack passes, electrical fails on a test-mode slew and three scan_out ports
+     - +53.9
+     - 0
+     - +10.2 (FF, shift)
+     -
+     - 0 router
+     - 21,709
+     -
+     - top_balance_
+   * - TB4, SO_BAL
+     - cascavel, TB3 with the partition pins' buffers sized to the pins' mean and the clock port wires held to their layers
+     - routing, 984 hold cells (879 and 105); layout check passes (pins 6.6 ps, partition registers +18.8 ps, AXI +7.4 ps); sign-off slack and clocks pass, electrical fails on a test-mode slew and three scan_out ports
+     - +53.9
+     - 0
+     - +10.2 (FF, shift)
+     -
+     - 0 router
+     - 21,709
+     -
+     - top_balance_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -1120,3 +1186,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _clock_gates: clock_gates.rst
 .. _eco_bench: eco_bench.rst
 .. _spares: spares.rst
+.. _top_balance: top_balance.rst
