@@ -1143,7 +1143,7 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - top_balance_
    * - TB4, SO_BAL
      - cascavel, TB3 with the partition pins' buffers sized to the pins' mean and the clock port wires held to their layers
-     - routing, 984 hold cells (879 and 105); layout check passes (pins 6.6 ps, partition registers +18.8 ps, AXI +7.4 ps); sign-off slack passes, electrical fails on a test-mode slew and three scan_out ports
+     - routing, 984 hold cells (879 and 105); layout check passes (pins 6.6 ps, partition registers +18.8 ps, AXI +7.4 ps); sign-off slack and clocks pass, electrical fails on a test-mode slew and three scan_out ports
      - +53.9
      - 0
      - +10.2 (FF, shift)

@@ -159,8 +159,8 @@ Sign-off on TB4
 ---------------
 
 ``signoff run signoff/cascavel.toml --only slack,clocks,electrical -j 4
---out build/so_bal`` on TB4's final layout passed every slack item and
-failed the electrical group:
+--out build/so_bal`` on TB4's final layout passed every slack and clocks
+item and failed the electrical group:
 
 .. code-block:: text
 
@@ -168,6 +168,7 @@ failed the electrical group:
          fail slew/func/SS: 20 pins over; worst u_clutter_gen.u_clock_gate.u_icg/SE 0.6841 ns (at most 0.32), rebuffer221/A 0.6831 ns (at most 0.32)
          fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[25], scan_out[26], scan_out[27]
    PASS  slack        90 of 90 items passed, 273 s
+   PASS  clocks       38 of 38 items passed, 565 s
 
 .. list-table:: Worst slack by mode, TB4 (sign-off)
    :header-rows: 1
