@@ -103,6 +103,19 @@ export POWER_RECOVERY = 100
 # tool settings.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/../tools/cascavel_global_route.tcl
 
+# HOLD ON THE ROUTED LAYOUT
+# After the detailed route the layout is extracted as sign-off extracts it
+# and every endpoint under this margin at any scene is buffered and routed
+# again, for at most this many rounds (routed_hold.tcl). On TH2's routed
+# layout this extraction read at most 1.2 ps more hold than sign-off at FF
+# and 3.5 ps more at SS (AXI registers, whose port delays the session
+# counts from one reference register for both corners), over the 6,696
+# endpoints within 60 ps (run HS0). 5 ps covers the larger with 1.5 ps to
+# spare.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed_hold.tcl
+export ROUTED_HOLD_MARGIN = 5
+export ROUTED_HOLD_ROUNDS = 4
+
 # FINISHING
 # The partition's GDS is merged into the top's. The memories have no layout
 # in the kit and stay empty.
