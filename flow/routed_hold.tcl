@@ -6,7 +6,9 @@
 # front of it. The new cells are legalized with every other cell locked and
 # routed, and the layout is extracted again, until every endpoint meets the
 # margin. A round limit reached with endpoints short stops the stage.
-set margin $::env(ROUTED_HOLD_MARGIN)
+# Scenes of the slow corner, named so by the flow and the scan modes, have a
+# margin of their own.
+set ::routed_hold_margins [list $::env(ROUTED_HOLD_MARGIN) $::env(ROUTED_HOLD_MARGIN_SLOW)]
 set round_limit $::env(ROUTED_HOLD_ROUNDS)
 # The hook is sourced inside a procedure, so that the procedures below share
 # their variables in the global namespace.
@@ -28,18 +30,24 @@ proc extract_routed {round} {
     file delete $def
 }
 
-# Short endpoints and their least hold slack, over every scene.
-proc short_endpoints {limit} {
+# Short endpoints and their largest shortfall against the margin, over
+# every scene.
+proc short_endpoints {} {
     set short {}
-    foreach end [find_timing_paths -path_delay min -slack_max $limit -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-        set pin [get_property $end endpoint]
-        set slack [get_property $end slack]
-        set name [get_full_name $pin]
-        if {![dict exists $short $name] || $slack < [dict get $short $name]} {
-            dict set short $name $slack
+    foreach scene [get_scenes] {
+        lassign $::routed_hold_margins limit slow_limit
+        if {[string match *slow [get_name $scene]]} {
+            set limit $slow_limit
+        }
+        foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+            set name [get_full_name [get_property $end endpoint]]
+            set shortfall [expr {$limit - [get_property $end slack]}]
+            if {![dict exists $short $name] || $shortfall > [dict get $short $name]} {
+                dict set short $name $shortfall
+            }
         }
     }
-    return $short
+    return [lsort -stride 2 -index 1 -real -decreasing $short]
 }
 
 proc report_scenes {round} {
@@ -105,30 +113,30 @@ for {set round 0} {1} {incr round} {
         close $record
         utl::error FLW 904 "Routed hold: setup slack [format %.1f $setup_slack] ps in round $round"
     }
-    set short [short_endpoints $margin]
-    dict for {name slack} $short {
-        puts $record "short\t$round\t$name\t[format %.2f $slack]"
+    set short [short_endpoints]
+    dict for {name shortfall} $short {
+        puts $record "short\t$round\t$name\t[format %.2f $shortfall]"
     }
-    utl::report "Routed hold: round $round, [dict size $short] endpoints under $margin ps, [llength $added] buffers so far"
+    utl::report "Routed hold: round $round, [dict size $short] endpoints under the margin, [llength $added] buffers so far"
     if {$round == 0 || ![dict size $short] || $round >= $round_limit} {
         record_endpoints $round
     }
     if {![dict size $short]} break
     if {$round >= $round_limit} {
         close $record
-        utl::error FLW 901 "Routed hold: [dict size $short] endpoints stay under $margin ps after $round rounds ($::env(REPORTS_DIR)/5_routed_hold.tsv)"
+        utl::error FLW 901 "Routed hold: [dict size $short] endpoints stay under the margin after $round rounds ($::env(REPORTS_DIR)/5_routed_hold.tsv)"
     }
 
     global_route -start_incremental
     set touched {}
     set new_cells {}
-    dict for {name slack} $short {
+    dict for {name shortfall} $short {
         set pin [get_pins $name]
         if {![llength $pin]} {
             utl::warn FLW 902 "Routed hold: $name is a port and gets no buffer"
             continue
         }
-        set count [expr {int(ceil(($margin - $slack) / $buffer_hold))}]
+        set count [expr {int(ceil($shortfall / $buffer_hold))}]
         set setup [get_property $pin slack_max]
         set room [expr {int(floor($setup / $buffer_setup))}]
         if {$room < $count} {
@@ -149,7 +157,7 @@ for {set round 0} {1} {incr round} {
                 }
             }
         }
-        puts $record "buffered\t$round\t$name\t[format %.2f $slack]\t$count"
+        puts $record "buffered\t$round\t$name\t[format %.2f $shortfall]\t$count"
     }
     lappend added {*}$new_cells
 

@@ -104,16 +104,19 @@ export POWER_RECOVERY = 100
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/../tools/cascavel_global_route.tcl
 
 # HOLD ON THE ROUTED LAYOUT
-# After the detailed route the layout is extracted as sign-off extracts it
-# and every endpoint under this margin at any scene is buffered and routed
-# again, for at most this many rounds (routed_hold.tcl). On TH2's routed
-# layout this extraction read at most 1.2 ps more hold than sign-off at FF
-# and 3.5 ps more at SS (AXI registers, whose port delays the session
-# counts from one reference register for both corners), over the 6,696
-# endpoints within 60 ps (run HS0). 5 ps covers the larger with 1.5 ps to
-# spare.
+# After the detailed route the layout is extracted as sign-off extracts it,
+# and every endpoint under the margin in any scene is buffered and routed
+# again, for at most this many rounds (routed_hold.tcl). Against sign-off's
+# timing of the same endpoints, this extraction read at most 1.2 ps more
+# hold at FF and 5.5 ps more at SS, over the 6,700 endpoints within 60 ps
+# on TH2's and HS2's routed layouts (runs HS0 and HS2). The SS gap is on the
+# AXI registers, whose port delays the stage counts from one reference
+# register for both corners where sign-off picks one for each. The margins
+# cover each gap with 3.8 and 4.5 ps to spare. Hold at SS ends 15 ps or more
+# above the FF figure on these paths, so its margin costs no buffer.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed_hold.tcl
 export ROUTED_HOLD_MARGIN = 5
+export ROUTED_HOLD_MARGIN_SLOW = 10
 export ROUTED_HOLD_ROUNDS = 4
 
 # FINISHING
