@@ -79,12 +79,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # beside the flow's own constraints.
 export FLOW_SDC = $(FLOW_DIR)/../constraints/cascavel/flow.sdc
 export SCAN_MODES_TCL = $(FLOW_DIR)/scan_modes.tcl
-# The AXI inputs in shift and capture count from a core register's early
-# clock and are captured on the AXI registers' late one, which the 5% derate
-# over the whole tree sets about 24 ps apart at FF. The tree puts the AXI
-# registers within 5 ps of the core registers' mean, and those inputs kept
-# +11.1 ps at FF in shift with this margin (run AX2).
-export HOLD_SLACK_MARGIN = 20
+# The repairs after the tree and after global route aim at 10 ps of hold.
+# Their estimates read up to 26 ps more hold than sign-off, most on the AXI
+# inputs and beside the partition pins, and the hold step after the detailed
+# route buffers what they leave under its margin. At 20 ps they took 1,431
+# hold buffers, at 10 ps 784 and the step after the route 33 (run HS2).
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
