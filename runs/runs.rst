@@ -1163,6 +1163,39 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 21,709
      -
      - top_balance_
+   * - HS0
+     - cascavel, TH2's routed layout timed by the hold step after the detailed route, no rounds allowed
+     - routing, stopped by the round limit; extracted hold within 1.2 ps (FF) and 5.5 ps (SS) of sign-off's per endpoint
+     - +57.8 (extracted)
+     - 0
+     - +0.8 (FF, shift, extracted)
+     -
+     - 0 router
+     - 22,120
+     -
+     - hold_stage_
+   * - HS1
+     - cascavel, TH2 with the hold step after the detailed route (5 ps margin at FF)
+     - routing, 1,434 hold buffers (3 from the step, one round); sign-off slack and electrical pass
+     - +58.1
+     - 0
+     - +5.9 (FF, shift)
+     -
+     - 0 router, 0 step
+     - 22,123
+     -
+     - hold_stage_
+   * - HS2
+     - cascavel, HS1 with a 10 ps hold margin after the tree and after global route, from TH2's placement
+     - routing, 817 hold buffers (728, 56 and 33 from the step, one round); sign-off slack, electrical and clocks pass; flat timing passes
+     - +58.4
+     - 0
+     - +4.5 (FF, shift)
+     -
+     - 0 router, 0 step
+     - 21,506
+     -
+     - hold_stage_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -1187,3 +1220,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _eco_bench: eco_bench.rst
 .. _spares: spares.rst
 .. _top_balance: top_balance.rst
+.. _hold_stage: hold_stage.rst
