@@ -70,6 +70,9 @@ $(ECO)/patch.tcl: $(ECO)/synth/cascavel.v $(ECO_START_SYNTH) $(ECO_START)/final.
 # stage's database names.
 ECO_SPARE_DISTANCE ?= 20
 ECO_HOLD_ROUNDS ?= 4
+# The patched pins keep the 20 ps hold margin of runs E2 and E3, which was
+# the top's margin before routing until run HS2 lowered that to 10 ps.
+ECO_HOLD_MARGIN ?= 20
 ECO_THREADS ?= 4
 $(ECO)/layout.inputs: $(ECO)/patch.tcl FORCE
 	@$(call content_stamp,$(ECO_START_RESULTS)/6_1_fill.odb $(ECO_START_RESULTS)/6_1_fill.sdc $(ECO_START)/scan_chains.tsv $(ECO)/patch.tcl eco/eco.tcl flow/extract.tcl)
@@ -88,7 +91,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.inputs
 	    SPARE_DISTANCE=$(ECO_SPARE_DISTANCE) HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) \
 	    EXTRA_LIBS_SLOW="build/flow/echo_partition/views/echo_partition_slow.lib $(ECO_START)/kit/echo_partition_placement_slow.lib" \
 	    EXTRA_LIBS_FAST="build/flow/echo_partition/views/echo_partition_fast.lib $(ECO_START)/kit/echo_partition_placement_fast.lib" \
-	    HOLD_MARGIN=$(call eco_config,HOLD_SLACK_MARGIN) HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	    HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_BUFFER=BUFx2_ASAP7_75t_R \
 	    MIN_ROUTING_LAYER=$(call eco_config,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call eco_config,MAX_ROUTING_LAYER) \
 	    MIN_CLK_ROUTING_LAYER=$(call eco_config,MIN_CLK_ROUTING_LAYER) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(ECO_THREADS) eco/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -5 $(ECO_LAYOUT)/eco.log; exit 1; }
