@@ -133,7 +133,7 @@ inputs.3_5_place_dp :=
 inputs.4_1_cts := $(filter %/cts_setup.tcl %/cts.tcl %_leaf_gates.tcl %_estimates.tcl %/scan_modes.tcl,$(HOOKS)) scripts/scan_chains.tcl
 inputs.5_1_grt := $(filter %/route.tcl %_global_route.tcl %_estimates.tcl %/scan_modes.tcl %/recover_power.tcl,$(HOOKS))
 # The hold step after the detailed route is a stage input only where the
-# level's settings run it, so that it leaves the partition's stamps alone.
+# level's settings run it.
 inputs.5_2_route := $(if $(call config_value,POST_DETAIL_ROUTE_TCL),$(filter %/routed_hold.tcl %/extract.tcl %/scan_modes.tcl,$(HOOKS)))
 inputs.5_3_fillcell :=
 inputs.6_1_fill :=

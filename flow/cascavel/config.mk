@@ -107,12 +107,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/../tools/cascavel_global_route.tcl
 # After the detailed route the layout is extracted as sign-off extracts it,
 # and every endpoint under the margin in any scene is buffered and routed
 # again, for at most this many rounds (routed_hold.tcl). Against sign-off's
-# timing of the same endpoints, this extraction read at most 1.2 ps more
-# hold at FF and 5.5 ps more at SS, over the 6,700 endpoints within 60 ps
-# on TH2's and HS2's routed layouts (runs HS0 and HS2). The SS gap is on the
-# AXI registers, whose port delays the stage counts from one reference
+# timing of the same endpoints, this extraction read at most 1.6 ps more
+# hold at FF on the endpoints under 30 ps and 3.6 ps on any other, and
+# 5.5 ps more at SS, over the 6,700 endpoints within 60 ps of each of TH2's,
+# HS2's and HS3's routed layouts (runs HS0, HS2 and HS3). The SS gap is on
+# the AXI registers, whose port delays the step counts from one reference
 # register for both corners where sign-off picks one for each. The margins
-# cover each gap with 3.8 and 4.5 ps to spare. Hold at SS ends 15 ps or more
+# cover each gap with 1.4 and 4.5 ps to spare. Hold at SS ends 15 ps or more
 # above the FF figure on these paths, so its margin costs no buffer.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed_hold.tcl
 export ROUTED_HOLD_MARGIN = 5
