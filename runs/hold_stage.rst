@@ -1,5 +1,5 @@
-Hold on the routed top (runs HS0 to HS2)
-========================================
+Hold on the routed layout (runs HS0 to HS3, HP1)
+================================================
 
 The top's hold was repaired only on estimated wires, after the tree and
 after global route, with a 20 ps margin. On TH2 that estimate read 20 to
@@ -78,6 +78,16 @@ mode is compared with both ``func`` and ``bist``.
      - -1.15
      - -0.77
      - 0.00
+   * - HS3, FF, least over modes
+     - 6,696
+     - -3.56 (-1.58 under 30 ps)
+     - -1.31
+     - 0.00
+   * - HP1 (partition), FF, least over modes
+     - 11,569
+     - -5.14 (-0.09 under 30 ps)
+     - -0.03
+     - 0.00
    * - TH2 (HS0), SS, ``func`` / shift
      - 311 / 335
      - -3.48 / -0.13
@@ -88,13 +98,27 @@ mode is compared with both ``func`` and ``bist``.
      - -3.32 / -5.52
      -
      - 0.00 / 0.00
+   * - HS3, SS, ``func`` / shift
+     - 852 / 867
+     - -3.49 / -3.52
+     -
+     - 0.00 / 0.00
+   * - HP1 (partition), SS, ``func``
+     - 419
+     - -0.11
+     -
+     - 0.00
 
-Where the two differ by more than 1 ps, the endpoint is an AXI register.
-The step times both corners of a mode in one session, so the port delay
-procedure picks one reference register for both, and sign-off picks one
-for each corner in a session of its own. At FF this moves hold by up to
-1.2 ps, at SS by up to 5.5 ps. The margins (5 ps at FF, 10 ps at SS) cover
-these gaps with 3.8 and 4.5 ps to spare. At SS these registers keep 15 ps
+Of the endpoints under 30 ps, those that differ by more than 0.2 ps are
+AXI registers. The step times both corners of a mode in one session, so
+the port delay procedure picks one reference register for both, and
+sign-off picks one for each corner in a session of its own. At FF this
+moves hold by up to 1.6 ps, at SS by up to 5.5 ps. A few endpoints with
+over 45 ps of hold differ more (3.6 ps at the top's
+``u_adder_tree.total_high_i[1][5]``, 5.1 ps at three of the partition's
+sine and cosine registers), and their cause was not traced. The margins
+(5 ps at FF, 10 ps at SS) cover the largest gaps of the top with 1.4 and
+4.5 ps to spare. At SS these registers keep 15 ps
 or more above their FF hold, so the SS margin adds no buffer. On TH2 the
 step read +0.8 ps at ``aw_address[0]`` in shift (sign-off +1.4 ps) and
 +4.8 ps at ``part_code_length[30]`` in the flow mode (sign-off ``func``
@@ -236,6 +260,75 @@ ran with an earlier form of the step that had one margin for both
 corners. No SS endpoint was under 10 ps in its first round, so the
 committed form would buffer the same three endpoints.
 
+The partition (HP1 and HS3)
+---------------------------
+
+HP1 gave the partition the same step and margins, with
+``HOLD_SLACK_MARGIN`` at 10 ps, from release 1.1's placed partition. HS3
+then built the top from synthesis against HP1's views, with HS2's
+settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 partition
+     - HP1
+   * - hold buffers after the tree
+     - 1,033
+     - 558 (206 endpoints)
+   * - hold buffers after global route (flow, scan modes)
+     - 97 + 5
+     - 171 + 30
+   * - hold buffers of the step
+     -
+     - 0
+   * - hold buffers in all
+     - 1,135
+     - 759
+   * - setup at SS, global route
+     - +39.9 ps
+     - +24.6 ps
+   * - step, least hold at FF / SS
+     -
+     - +10.9 / +29.5 ps
+   * - sign-off, hold at FF / SS / TT, every mode
+     - +17.1 ps at FF
+     - +10.9 / +29.5 / +17.9 ps
+   * - sign-off, setup at SS
+     - +49.8 ps
+     - +38.0 ps
+
+HP1 passed sign-off's slack, electrical and clocks checks, the layout check
+and the release pin table. Its abstract's pin rectangles follow the
+partition's own routing, however, and changed. HS2's top, routed against
+release 1.1's rectangles, read with HP1's views left a partition output
+net without a connection in sign-off's extraction (``STA-1670`` at the
+SPEF), so the top has to be routed again against a new partition.
+
+HS3 did so. Its placement is new, since the partition's stand-in follows
+the abstract's obstructions, and its tree repair took 1,052 hold buffers
+(359 endpoints), global route 148 and the step 18 in one round, 1,218 in
+all (21,766 logic cells). The partition's views ask less hold at their
+inputs than release 1.1's (median 5.2 ps less) and give the same
+clock-to-output, so the 401 buffers more than HS2 come from the new
+placement and tree. Sign-off's slack, electrical and clocks checks passed
+(hold at FF +7.9 ps in ``func`` and +3.8 ps in shift, setup at SS
++58.2 ps), flat timing passed (setup +32.6 ps, hold +4.7 ps) and the
+floorplan check passed. The layout check failed on the tree:
+
+.. code-block:: text
+
+   partition pins: 185.9 min, 194.6 mean, 201.0 max ps, spread 15.1 ps, limit 10.0 ps
+   check_layout: FAIL the partition clock pins spread over 15.1 ps, over 10.0 ps
+
+Over the chip, HP1 and HS3 hold 4 x 759 + 1,218 = 4,254 hold buffers
+against 4 x 1,135 + 817 = 5,357 for release 1.1's partition with HS2. The
+partition's change was not taken, because its top misses the partition
+clock pin target, and mending the tree on the new placement was not part
+of this work. The partition's settings are those of release 1.1, without
+the step.
+
 What did not work, and what was not checked
 -------------------------------------------
 
@@ -244,13 +337,17 @@ What did not work, and what was not checked
   endpoints under 20 ps. The SPEF is now read again after the scenes are
   defined.
 - The step does not time TT. Sign-off's TT hold stayed above its FF hold in
-  every mode of HS1 and HS2.
-- The step's failures on negative setup and on routing violations were not
-  seen to fire. Its round limit was (HS0).
-- The partition was not given the step. On release 1.1's partition it
-  would find nothing under 5 ps (sign-off +17.1 ps) and change nothing, and
-  a lower margin at the partition's tree would change its views and so the
-  top. That was not tried.
+  every mode of HS1, HS2 and HS3.
+- The step's round limit fired in HS0. Its setup check fired on a scratch
+  copy of HS2 with the flow constraints' core clock at 900 ps
+  (``[ERROR FLW-0904] Routed hold: setup slack -838.3 ps in round 0``). Its
+  stop on routing violations was not seen to fire.
+- The partition keeps release 1.1's settings without the step (HP1 and
+  HS3 above). On release 1.1's partition the step would find nothing under
+  its margin (sign-off +17.1 ps).
+- HS3 fails the layout check's partition clock pin spread (15.1 ps against
+  10 ps).
 - Only sign-off's slack, electrical and clocks checks, flat timing and the
-  layout and floorplan checks ran on HS2. No whole sign-off, scan shift simulation, equivalence
-  check or gate-level bench ran on HS1 or HS2.
+  layout and floorplan checks ran on HS2. No whole sign-off, scan shift
+  simulation, equivalence check or gate-level bench ran on any of these
+  runs.

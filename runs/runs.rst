@@ -1196,6 +1196,28 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 21,506
      -
      - hold_stage_
+   * - HP1
+     - echo_partition, release 1.1's placement with a 10 ps hold margin before routing and the hold step after the detailed route
+     - routing, 759 hold buffers (release 1.1: 1,135), none from the step; sign-off slack, electrical and clocks pass; not taken
+     - +38.0
+     - 0
+     - +10.9 (FF)
+     -
+     - 0 router, 0 step
+     -
+     -
+     - hold_stage_
+   * - HS3
+     - cascavel, HS2's settings from synthesis against HP1's views
+     - routing, 1,218 hold buffers (18 from the step); sign-off slack, electrical and clocks and flat timing pass; layout check fails on the partition clock pin spread (15.1 ps, limit 10); not taken
+     - +58.2
+     - 0
+     - +3.8 (FF, shift)
+     -
+     - 0 router, 0 step
+     - 21,766
+     -
+     - hold_stage_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
