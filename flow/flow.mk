@@ -254,8 +254,11 @@ $(WORK)/abstract/$(DESIGN)_%.lib: $(PLACED) flow/abstract.tcl constraints/$(DESI
 	    $(OPENROAD_EXE) -exit -no_init -threads $(CORES) flow/abstract.tcl > $(WORK)/abstract/$*.log 2>&1
 
 # FLOORPLAN AND SCAN CHECK
+# The top's chains are ordered again once the tree stands, so the placed
+# database is held to the chain file as it was at placement.
+PLACED_CHAINS = $(if $(wildcard $(WORK)/scan_chains_placed.tsv),$(WORK)/scan_chains_placed.tsv,$(WORK)/scan_chains.tsv)
 $(WORK)/check.log: $(PLACED) scripts/check_floorplan.tcl flow/cascavel/placement_outline.tcl flow/cascavel/partition_area.tcl $(CONFIG) $(NETLIST)
-	DATABASE=$(PLACED) DESIGN=$(DESIGN) CONFIG=$(CONFIG) CHAINS=$(WORK)/scan_chains.tsv NETLIST=$(NETLIST) \
+	DATABASE=$(PLACED) DESIGN=$(DESIGN) CONFIG=$(CONFIG) CHAINS=$(PLACED_CHAINS) NETLIST=$(NETLIST) \
 	    $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $@.tmp
 	@mv $@.tmp $@
 

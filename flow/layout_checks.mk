@@ -43,8 +43,13 @@ layout-checks-partition:
 	@mkdir -p $(CHECK_DIR)
 	@DESIGN=echo_partition DATABASE=$(PARTITION_RESULTS)/$(CHECK_DATABASE) \
 	    SPEF=$(if $(CHECK_SPEF),$(PARTITION_RESULTS)/$(CHECK_SPEF)) \
-	    SDC=constraints/echo_partition/func.sdc LIBERTY='$(CHECK_LIBS)' \
+	    SDC=constraints/echo_partition/views.sdc CLOCK_PIN_SLEW=$(TOP_TREE_SLEW) LIBERTY='$(CHECK_LIBS)' \
 	    $(call check_layout,echo_partition)
+
+# The partition's insertion counts from its clock pin, at the slew limit of
+# the top's tree (CTS_ARGS in flow/cascavel/config.mk) and without a driving
+# cell, as the partition's timing views count it.
+TOP_TREE_SLEW := $(shell sed -n 's/^export CTS_ARGS = .*-max_slew \([0-9]*\).*/\1/p' flow/cascavel/config.mk)
 
 # The partition's own insertion, from its last check, places its registers
 # against the top's. Without it the top's check fails.

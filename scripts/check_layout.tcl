@@ -79,6 +79,15 @@ if {$cells == 0} {
 # Slow corner, functional mode. A layout without extraction has no built tree
 # to time, so its clocks stay ideal and the check fails.
 read_sdc $::env(SDC)
+# In the top the partition's clock pin is driven by the top's own clock
+# buffer, whose delay the pin's arrival there holds already. The partition's
+# insertion is therefore taken from its pin at the slew of the top's tree
+# and without the mode's driving cell, which added a BUFx2's 46 ps to it
+# (run NT5: 276.6 ps through the driving cell, 230.4 ps from an ideal edge,
+# 248.5 ps at 50 ps of slew).
+if {[info exists ::env(CLOCK_PIN_SLEW)]} {
+    set_input_transition $::env(CLOCK_PIN_SLEW) [get_ports core_clk]
+}
 set propagated 0
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)

@@ -660,6 +660,9 @@ proc scan_order_by_leaf {first_port chain_count chain_file} {
     }
 
     # Chain file: the other chains as stitched, this level's in the new order.
+    # The file as stitched at placement is kept beside it, for the check of
+    # the placed database.
+    file copy -force $chain_file [file rootname $chain_file]_placed.tsv
     set kept {}
     set file [open $chain_file]
     set header [gets $file]

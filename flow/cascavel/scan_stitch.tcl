@@ -38,6 +38,9 @@ close $file
 
 set clock [[$block findBTerm core_clk] getNet]
 set end_master [$db findMaster DFFHQNx1_ASAP7_75t_R]
+# The order after the tree replaces this file and keeps it as
+# scan_chains_placed.tsv, which a new placement makes stale.
+file delete [file rootname $::env(SCAN_CHAIN_FILE)]_placed.tsv
 set handoff [open $::env(SCAN_CHAIN_FILE) w]
 puts $handoff "chain\tposition\tinstance\tcell\tinverted"
 set partition 0
