@@ -10,7 +10,9 @@ cascavel-rtg and the integration notes. Layout later showed a fault in the
 plan's floorplan (FR-1), which the flow now works around. At RTL freeze the
 notch grew from 43.2 um to 51.84 um by the specification's sizing rule, and
 the new outline had the same review, worked through the routed layouts of
-runs P4 and N11 (NR-1 to NR-6).
+runs P4 and N11 (NR-1 to NR-6). The clock gates added after release 1.1,
+on the memories, the lanes' shadow sets and the access capture registers,
+had the same review on their RTL and specification (CG-1 to CG-3).
 
 Bench runs are named by their plusargs (``+test=bank``). Sign-off items are
 named as the sign-off command reports them, with the mode where it matters.
@@ -144,3 +146,18 @@ named as the sign-off command reports them, with the mode where it matters.
      - low
      - Both runs have rows in the runs table and a record of the outline change.
      - ``runs/outline.rst``
+   * - CG-1
+     - Each memory's clock gate (an ICGx1 in the SRAM wrapper) would drive the macro's 25 fF clock pin alone: 357 ps of transition at SS against the 320 ps limit, and about 140 ps of extra clock delay, which would take the hold at the macro inputs below zero.
+     - medium
+     - None in the RTL. The tree builder puts a clock buffer between each memory's gate and its macro (``clkbuf_0_*_u_macro`` nets in runs NP4 and NT6), which the review could not see from the RTL.
+     - sign-off ``electrical`` and ``slack`` on SO18 (partition) and on the top of NT4 and SO19
+   * - CG-2
+     - The clock gate proofs show that a gate passes every edge at which its macro or registers act, not that it ever closes: a copy with the enable tied high passes them, and so does the bench.
+     - low
+     - No change to the proofs yet. The gates' closing is measured by sign-off's power check on the workload, where the partition fell from 28.28 to 22.08 mW (SO18).
+     - sign-off ``power`` on SO18 and SO19
+   * - CG-3
+     - A stuck-at-0 on a memory gate's chip-enable term would stop the macro in mission mode while March C- still passes, since the BIST-active term holds the gate open through BIST, and scan forces the gate open too. The shadow and capture gates are the same for their write terms.
+     - low
+     - Open. Dropping the BIST-active term from the memory gates, so that BIST clocks each macro through its chip enable, and taking the register gates' test enable from ``scan_en``, so that capture clocks through the enable, would let production test see these faults. Both change the RTL and the plan's rule that every gate's enable holds its domain's BIST-active bit, and were not made.
+     - none yet; listed in the README
