@@ -1,5 +1,5 @@
 # DAC FORMAT ECO
-# Release 1.0's RTL, bench, model and test cases stay as they are. The ECO's
+# The base's RTL, bench, model and test cases stay as they are. The ECO's
 # changes are patches, applied in this order to a copy of those folders.
 ECO := build/eco
 ECO_SOURCE := $(ECO)/src
@@ -37,7 +37,7 @@ eco-source:
 ECO_EXPECTED_REGISTERS := u_register_file.dac_format u_adder_tree.dac_i[15] u_adder_tree.dac_q[15] \
 	u_axi_lite_slave.s_axi_rdata[0] u_axi_lite_slave.s_axi_rdata[1] u_axi_lite_slave.s_axi_rdata[4]
 
-# The base layout is release 1.0's routed top, rebuilt by route-top. A base
+# The base layout is the routed top that route-top rebuilds. A base
 # built in another checkout is given with its folders and an empty
 # ECO_BASE_TARGET, and its databases are then taken as they are.
 ECO_START ?= build/flow/cascavel
@@ -127,7 +127,7 @@ $(ECO_CONFIG): eco-route signoff/cascavel_eco.toml eco/frozen_config.py
 # SIGN-OFF OF THE ECO'D TOP
 # The command's run on the ECO's own configuration, then each of the
 # project's own checks of the top on the ECO's layout, netlist and chain
-# order, in folders of their own. The partition is release 1.0's.
+# order, in folders of their own. The partition is the base's.
 ECO_SIGNOFF := build/signoff/cascavel_eco
 ECO_STEPS := eco-signoff eco-floorplan-check eco-flat-timing eco-layout-checks eco-ir-check \
 	eco-scan-shift eco-reset-check eco-bist-tap eco-test-mode-check eco-mutant-proofs

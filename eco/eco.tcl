@@ -96,6 +96,8 @@ proc take_spare {inst place} {
         return {}
     }
     lassign $best spare distance
+    # The flow keeps spares dont_touch, which also bars their rewiring.
+    $spare setDoNotTouch 0
     foreach iterm [$spare getITerms] {
         if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
             lappend ::touched_nets [$iterm getNet]

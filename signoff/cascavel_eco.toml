@@ -12,27 +12,47 @@ def = "build/eco/layout/final.def"
 gds = "build/eco/layout/final.gds"
 
 # FROZEN LAYOUT
-# The ECO starts from release 1.0's routed top. The new DAC_FORMAT flop is
-# the one sink added to the AXI clock tree. The cells removed are those of
-# the replaced cones that drove nothing once the patched logic took their
-# registers' data pins: the DAC sign bits' old data logic, and the read data
-# logic of bits 0, 1 and 4 with its hold buffers. make signs off a copy of
-# this file whose list comes from the ECO's record, and stops where the
-# record and the list below differ (run E3).
+# The ECO starts from the routed top of the base layout. The new DAC_FORMAT
+# flop, a spare flop wired in, is the one sink added to the AXI clock tree.
+# The cells removed are those of the replaced cones that drove nothing once
+# the patched logic took their registers' data pins. The list below was
+# written from the record of run E4, the ECO on the new base; make signs
+# off a copy of this file whose list comes from the ECO's record, and stops
+# where the record and the list below differ.
 [frozen]
 start = "build/flow/cascavel/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
 except = [
-    "u_register_file.dac_format$_DFFE_PP_",
-    "u_adder_tree._1381_", "u_adder_tree._1382_", "u_adder_tree._1770_", "u_adder_tree._1771_",
-    "u_axi_lite_slave._0324_", "u_axi_lite_slave._0328_", "u_axi_lite_slave._0329_", "u_axi_lite_slave._0330_",
-    "u_axi_lite_slave._0331_", "u_axi_lite_slave._0332_", "u_axi_lite_slave._0333_", "u_axi_lite_slave._0334_",
-    "u_axi_lite_slave._0335_", "u_axi_lite_slave._0336_", "u_axi_lite_slave._0337_", "u_axi_lite_slave._0352_",
-    "u_axi_lite_slave._0353_", "u_axi_lite_slave._0354_",
-    "hold2867", "hold3079", "hold3080", "hold3083", "hold4747", "hold5035", "hold5264", "hold5274", "hold5473",
+    "spare_7_flop",
+    "hold2778",
+    "hold2899",
+    "hold2900",
+    "hold2907",
+    "hold2908",
+    "u_adder_tree._1393_",
+    "u_adder_tree._1394_",
+    "u_adder_tree._1770_",
+    "u_adder_tree._1771_",
+    "u_axi_lite_slave._0301_",
+    "u_axi_lite_slave._0302_",
+    "u_axi_lite_slave._0303_",
+    "u_axi_lite_slave._0304_",
+    "u_axi_lite_slave._0305_",
+    "u_axi_lite_slave._0306_",
+    "u_axi_lite_slave._0307_",
+    "u_axi_lite_slave._0308_",
+    "u_axi_lite_slave._0310_",
+    "u_axi_lite_slave._0311_",
+    "u_axi_lite_slave._0312_",
+    "u_axi_lite_slave._0313_",
+    "u_axi_lite_slave._0314_",
+    "u_axi_lite_slave._0315_",
+    "u_axi_lite_slave._0330_",
+    "u_axi_lite_slave._0331_",
+    "u_axi_lite_slave._0332_",
 ]
-reason = "a functional ECO on the released top: the new register's clock sink, and the cells of the replaced cones that the patched logic left without a load"
+reason = "a functional ECO on the routed base: the new register's clock sink, and the cells of the replaced cones that the patched logic left without a load"
 
 # ECO TARGETS
 # No released cell moves, and the cells removed are the replaced cones'
@@ -43,7 +63,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 27
+max = 26
 
 [[goal]]
 figure = "cells_added"
