@@ -110,7 +110,10 @@ eco-route: $(ECO_BASE_TARGET) $(ECO_RESULTS)/6_1_fill.odb
 	    STAND_IN_LEF=$(abspath $(ECO_START)/kit/echo_partition_placement.lef) ADOPT_STAGES=1 route
 	md5sum --quiet -c $(ECO_LAYOUT)/eco.md5
 
+# The spares that the ECO wired in are named by its record, which both
+# checks read.
 eco-final-check: eco-route
+	SPARES_TAKEN=$(abspath $(ECO_LAYOUT)/eco_record.txt) \
 	$(MAKE) -o $(abspath $(ECO_START)/kit/echo_partition_placement.lef) -f flow/flow.mk DESIGN=cascavel WORK=$(abspath $(ECO_LAYOUT)) \
 	    STAND_IN_LEF=$(abspath $(ECO_START)/kit/echo_partition_placement.lef) ADOPT_STAGES=1 final-check
 
@@ -143,7 +146,8 @@ eco-flat-timing:
 	    FLAT_TOP_SPEF='$(ECO_SIGNOFF)/parasitics/$$(corner).spef'
 
 eco-layout-checks:
-	$(MAKE) layout-checks-partition layout-checks-top CHECK_DIR=$(ECO)/layout_checks TOP_RESULTS=$(ECO_RESULTS)
+	$(MAKE) layout-checks-partition layout-checks-top CHECK_DIR=$(ECO)/layout_checks TOP_RESULTS=$(ECO_RESULTS) \
+	    TOP_SPARES_TAKEN=$(abspath $(ECO_LAYOUT)/eco_record.txt)
 
 eco-ir-check:
 	$(MAKE) ir-check IR_LEVELS="build/signoff/echo_partition/ir $(ECO_SIGNOFF)/ir"

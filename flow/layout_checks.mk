@@ -58,7 +58,7 @@ layout-checks-top:
 	@insertion=$$(sed -n 's/^clock core_clk: port .*insertion from the port \([-0-9.]*\) ps mean$$/\1/p' \
 	    $(CHECK_DIR)/echo_partition.log 2>/dev/null); \
 	[ -n "$$insertion" ] && export PARTITION_INSERTION=$$insertion; \
-	DESIGN=cascavel DATABASE=$(TOP_RESULTS)/$(CHECK_DATABASE) \
+	DESIGN=cascavel DATABASE=$(TOP_RESULTS)/$(CHECK_DATABASE) SPARES_TAKEN=$(TOP_SPARES_TAKEN) \
 	    SPEF=$(if $(CHECK_SPEF),$(TOP_RESULTS)/$(CHECK_SPEF)) \
 	    SDC=constraints/cascavel/func.sdc LIBERTY='$(CHECK_LIBS) $(CHECK_VIEWS)/echo_partition_slow.lib $(CHECK_STAND_IN)' \
 	    $(call check_layout,cascavel)

@@ -44,13 +44,25 @@ set physical 0
 set blocks {}
 set unknown {}
 set spares {}
+# Spares that a metal-only change has taken serve as logic now. The change's
+# record lists them, one line each: spare NAME ...
+set taken {}
+if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
+    set channel [open $::env(SPARES_TAKEN)]
+    foreach line [split [read $channel] "\n"] {
+        if {[lindex $line 0] eq "spare"} {
+            dict set taken [lindex $line 1] 1
+        }
+    }
+    close $channel
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         dict lappend blocks [$master getName] [$inst getName]
     } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP PRE_ENDCAP POST_ENDCAP}} {
         incr physical
-    } elseif {[string match $::spare_prefix* [$inst getName]]} {
+    } elseif {[string match $::spare_prefix* [$inst getName]] && ![dict exists $taken [$inst getName]]} {
         lappend spares $inst
     } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
         dict incr flavours $flavour
@@ -352,6 +364,11 @@ foreach inst $spares {
     }
 }
 set whole [lsort [dict keys $expected]]
+dict for {name -} $taken {
+    if {[regexp "^${::spare_prefix}(\\d+)_(\\w+)$" $name -> group function]} {
+        dict lappend groups $group $function
+    }
+}
 dict for {group functions} $groups {
     if {[lsort $functions] ne $whole} {
         lappend spare_faults "group $group holds [lsort $functions]"
@@ -359,8 +376,8 @@ dict for {group functions} $groups {
 }
 set share [expr {$cells ? 100.0 * [llength $spares] / $cells : 0.0}]
 set spare_limit [dict get $limits SPARE_LIMIT]
-puts [format "spares: %d groups, %d cells, %.2f%% of the logic cells, limit %.1f%%" \
-    [dict size $groups] [llength $spares] $share $spare_limit]
+puts [format "spares: %d groups, %d cells, %.2f%% of the logic cells, limit %.1f%%, %d taken" \
+    [dict size $groups] [llength $spares] $share $spare_limit [dict size $taken]]
 if {[dict size $groups] == 0} {
     fail "the layout holds no spare group"
 }
