@@ -214,9 +214,11 @@ behaviour at the pins is in the Interface of cascavel-rtg, Output format.
 - No port, latency, mode or test structure changes. The new flop joins a
   top scan chain (Test, Scan chains).
 
-Revision 2 is made as an ECO on release 1.0's routed top, so the RTL in
-``rtl/`` stays revision 1 and ``eco/rtl.patch`` holds the change. The ECO
-and its figures are in the ECO's run record (run E1).
+Revision 2 is made as an ECO on the routed top of the base layout, so the
+RTL in ``rtl/`` stays revision 1 and ``eco/rtl.patch`` holds the change.
+Release 1.1 made it on release 1.0's top (run E2), and release 1.2 on the
+new base (run E4), where it wires in spare cells near its loads (Spare
+cells). The ECO and its figures are in the ECO's run records.
 
 Memories
 --------
@@ -278,6 +280,35 @@ All signal pins of these macros lie on their west edge on M4. A macro is
 placed R0 or MY, never turned by 90 degrees, with its pin edge facing the
 logic that uses it.
 
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit's memory models charge their internal power on every clock edge,
+whatever the chip enable does, and in release 1.1 the memories' own power
+(2.69 mW each) was 42.7 mW of the block's 136.8 mW on the bench's workload,
+beside the 38.0 mW that the specification allows for them (run PB1). From
+release 1.2 on, every macro's clock is gated by its chip enable, and so are
+the lanes' shadow sets, which take one write per target and pulse, and the
+access logic's capture registers (RTL changes after release 1.1). Sign-off
+counts the block at TT on the workload as below, each partition copy at its
+own run's figure. The breakdown by unit and class is in the power record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - release 1.1 (SO13, SO16)
+     - release 1.2 base (SO20, SO19)
+   * - one partition copy
+     - 28.28 mW
+     - 22.08 mW
+   * - the top's own cells and memories, with their allowance
+     - 23.7 mW
+     - 16.3 mW
+   * - block
+     - 136.8 mW
+     - 104.6 mW
+
 Clocks, resets and modes
 ------------------------
 
@@ -335,7 +366,7 @@ when one is over its limit.
      - 25 ps
    * - spread of the four partition copies' ``core_clk`` pins
      - 10 ps
-   * - mean of the partition registers (pin arrival plus the partition's own insertion) against the mean of the top's ``core_clk`` registers
+   * - mean of the partition registers (pin arrival plus the partition's own insertion, counted from its pin at the top tree's 50 ps slew limit) against the mean of the top's ``core_clk`` registers
      - 20 ps either way
    * - spread of the ``axi_clk`` and ``core_clk`` registers of the top taken together
      - 25 ps
@@ -379,6 +410,22 @@ flops then shares one leaf and sees no skew. The top keeps the tree
 builder's own leaves, since with chain leaves its trees missed the targets
 above (runs C5 and C8). Its chains are ordered leaf by leaf instead, once
 the tree stands, so that a chain enters each leaf once (run TH1).
+
+At the top the AXI balance puts a chain of buffers of three threshold
+flavours ahead of the test clock multiplexer's ``axi_clk`` input, chosen so
+that the AXI registers' mean arrival meets the core registers' late at SS
+and early at FF, and each partition pin's own clock buffer is sized for the
+four pins' mean. Both are judged on estimates priced with the router's
+extraction rules, which read the ``axi_clk`` port wire as the final
+extraction does (runs TB1 to TB4).
+
+Hold is repaired at a 10 ps margin after the tree and after global route,
+with the kit's hold cells (``HB*xp67``) let into those repairs alone. After
+the detailed route the top is extracted as sign-off extracts it, and every
+endpoint under 5 ps at FF or 10 ps at SS gets a buffer, is routed and is
+extracted again. That extraction read at most 1.6 ps more hold at FF than
+sign-off on the endpoints under 30 ps (runs HS0 to HS3). The partition keeps
+a 20 ps margin and no step after its route.
 
 Resets
 ~~~~~~

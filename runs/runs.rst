@@ -1218,6 +1218,116 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 21,766
      -
      - hold_stage_
+   * - NP1
+     - echo_partition, new base (clock-gated RTL, spares)
+     - routing; pin comparison failed on all 303 rows (outline rule gave 120.96 um)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - new_base_
+   * - NP2
+     - echo_partition, release 1.0's outline kept
+     - routing, 1,234 hold buffers
+     - +23.8 (GRT)
+     - 0
+     - +20.0 (FF, GRT)
+     -
+     -
+     -
+     -
+     - new_base_
+   * - NP3, SO17
+     - echo_partition, repair without padding beyond the margin, one repair after global route
+     - sign-off, failed on ``record`` alone (release 1.1's figures); 1,117 hold buffers
+     - +46.6
+     - 0
+     - +17.4 (FF)
+     -
+     - 0
+     - 20,360
+     -
+     - new_base_
+   * - NP4, SO18, SO20
+     - echo_partition, NP3 with the power recovery stage
+     - sign-off, SIGNOFF PASS (SO20, recorded); 1,117 hold buffers, 22.08 mW
+     - +23.7
+     - 0
+     - +17.4 (FF)
+     -
+     - 0
+     - 23,362
+     -
+     - new_base_
+   * - NT2
+     - cascavel, TH2's scripts against NP2's views
+     - routing, 1,405 hold buffers
+     - +39.1 (GRT)
+     - 0
+     - +20.0 (FF, GRT)
+     -
+     -
+     -
+     -
+     - new_base_
+   * - NT3
+     - cascavel, TH2's scripts against NP3's views
+     - routing, 1,875 hold buffers, layout check failed (partition pins 10.6 ps, AXI with core 33.0 ps)
+     - +78.6 (GRT)
+     - 0
+     - +20.0 (FF, GRT)
+     -
+     -
+     -
+     -
+     - new_base_
+   * - NT4
+     - cascavel, TB4's balance, hold cells in the hold repair alone, against NP4
+     - routing, 1,065 hold cells; sign-off slack, electrical and clocks pass; layout check failed (partition registers +23.2 ps)
+     - +26.0
+     - 0
+     - +12.0 (FF)
+     -
+     - 0 router
+     -
+     -
+     - new_base_
+   * - NT5, NT6
+     - cascavel, NT4 with the hold step after the detailed route and a 10 ps margin before it
+     - routing, 466 hold cells; layout check passes once it counts the partition's insertion from its pin (-4.2 ps)
+     - +24.5 (step)
+     - 0
+     - +6.0 (FF, step)
+     -
+     - 0 router
+     - 21,789
+     -
+     - new_base_
+   * - NT7
+     - cascavel, NT6 with the port nets named after their ports
+     - routing, 466 hold cells, floorplan, layout and pin checks pass
+     - +24.5 (step)
+     - 0
+     - +6.0 (FF, step)
+     -
+     - 0 router
+     - 21,789
+     -
+     - new_base_
+   * - E4
+     - cascavel, DAC format ECO on NT7
+     - ECO routed, 102 cells added and 15 spares wired in, 26 removed, none moved; floorplan, layout, flat timing, drop, scan shift, reset, BIST and test-mode checks pass
+     -
+     -
+     - +20.4 (FF, patched pins, extracted)
+     -
+     - 0 router
+     -
+     -
+     - new_base_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -1243,3 +1353,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _spares: spares.rst
 .. _top_balance: top_balance.rst
 .. _hold_stage: hold_stage.rst
+.. _new_base: new_base.rst
