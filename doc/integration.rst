@@ -18,26 +18,29 @@ into ``doc/generated/``, and included here. Each generated file names the
 files that it was made from, and the text below names the run. They must
 be made again after every layout (see `Figures that follow the layout`_).
 
-The figures here are those of release 1.1: the partition's final layout,
-run P5 at ``5d68918``, and the ECO'd top of run E2, their layout checks,
-and the sign-off runs SO13 (``build/signoff/echo_partition``) and SO16
-(``build/signoff/cascavel_eco``).
+The figures here are those of the new base prepared for release 1.2: the
+partition's final layout, run NP4, and the ECO'd top of run E4, their
+layout checks, and the sign-off runs SO20 (``build/signoff/echo_partition``)
+and SO22 (``build/signoff/cascavel_eco``). Release 1.1's were those of runs
+P5, E2, SO13 and SO16.
 
 Revision 2
 ----------
 
 Revision 2 of the registers (``ID`` ``0xCA5C0002``) adds ``CONTROL[4]``
 ``DAC_FORMAT``, which switches ``dac_i`` and ``dac_q`` to offset binary
-(Interface of cascavel-rtg, Output format). It was made as an ECO on
-release 1.0's routed top, and the partition is release 1.0's. For
-integration:
+(Interface of cascavel-rtg, Output format). It is made as an ECO on the
+base layout's routed top, with the base's partition: release 1.0's in
+release 1.1, and the new base in release 1.2. For integration:
 
 - Ports, pins, outline, clocks, port budgets, latency and the TAP are
   unchanged, and so are the partition's views. The block's LEF keeps its
   pins and outline, and its obstructions change only where new cells
   stand.
-- The top's GDS, netlists, Liberty, SPEF and SDC are new, since 34 cells
-  were added and 27 removed in the central square (run E2).
+- The top's GDS, netlists, Liberty, SPEF and SDC are new, since cells
+  were added and removed in the central square: 34 and 27 on release 1.0's
+  base (run E2), 102 and 26 on the new base, where 15 spare cells were
+  wired in as well (run E4).
 - Chain 28 holds one more flop, and its ``scan_out`` changes polarity
   (Test notes for cascavel-rtg, Scan). Test programs must take the new
   order file.
@@ -483,6 +486,12 @@ signoff``, built every view above from the partition of release 1.0 and
 the ECO'd top with ``make handoff``, and ``make handoff-check`` passed on
 those views. The layouts are those of runs P5, N13 and E2, byte for byte.
 Release 1.0 is commit ``00b5214`` (run R1).
+
+Release 1.2 is in preparation. Its new base keeps release 1.0's outlines,
+partition pins, top ports, bumps and M8 and M9 straps (``make
+pin-compare-partition pin-compare-top``), so a chip floorplan made for
+release 1.1 takes it unchanged. Its partition gives SIGNOFF PASS (SO20).
+Neither a clean-checkout ``make signoff`` nor its hand-off has been run.
 
 - The partition gives SIGNOFF PASS (runs SO13 and RE1).
 - The ECO'd top gives SIGNOFF OPEN (runs SO16 and RE1) on its placement

@@ -15,9 +15,9 @@ Figures that depend on the layout are written from the routed layouts, the
 final netlists and the logs of the runs by ``scripts/test_figures.py`` into
 ``doc/generated/``, and included here. They must be made again after every
 layout (see `Figures that follow the layout`_). The figures here are those
-of the final layouts, run P5 for the partition and the ECO'd top of run E2
-(release 1.1), and of the gate-level bench in the sign-off runs SO13 and
-SO16.
+of the new base prepared for release 1.2, run NP4 for the partition and the
+ECO'd top of run E4, and of the gate-level bench in the sign-off runs SO20
+and SO22. Release 1.1's were those of P5, E2, SO13 and SO16.
 
 Test pins
 ---------
