@@ -298,7 +298,7 @@ own run's figure. The breakdown by unit and class is in the power record.
 
    * - share
      - release 1.1 (SO13, SO16)
-     - release 1.2 base (SO20, SO19)
+     - release 1.2 base (SO20, SO21)
    * - one partition copy
      - 28.28 mW
      - 22.08 mW

@@ -130,3 +130,47 @@ exceptions in ``signoff/cascavel_eco.toml`` were written from E4's record
 needed the spares that the ECO took, which the record lists: without that
 list the floorplan and layout checks failed (the spare flop in chain 29,
 15 wired spares), with it both pass.
+
+Sign-off
+--------
+
+Each level was then judged with ``--record``, the partition first:
+
+.. code-block:: text
+
+   SIGNOFF PASS echo_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN cascavel (not signed off): 27 passed; open: placement, macros; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN cascavel-eco (not signed off): 29 passed; open: placement, macros; not applicable: antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition (SO20)
+     - top (SO21)
+     - ECO'd top (SO22)
+   * - power at the workload, TT
+     - 22.08 mW
+     - 104.6 mW
+     - 104.6 mW
+   * - least setup slack, SS
+     - +23.7 ps
+     - +25.7 ps
+     - +25.7 ps
+   * - least hold slack, FF
+     - +17.4 ps
+     - +6.0 ps
+     - +5.7 ps
+   * - mutants, all and control
+     - 100% and 100%
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+Flat timing of the ECO'd top with the partition gave +11.4 ps of setup
+(``func`` and ``bist``, SS) and +6.1 ps of hold (``shift`` and
+``capture``, FF), and the drop check 1.58% on VDD and 1.29% on VSS at
+1.25 times peak power. The layout, floorplan and pin checks of both levels
+and the ECO'd top's floorplan, layout, scan shift, reset, BIST-through-TAP
+and test-mode checks passed. Those two figures were first read from an
+older sign-off folder while SO22 was not yet written, and were run again
+once it was.

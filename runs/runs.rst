@@ -1328,6 +1328,28 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - new_base_
+   * - NT7, SO21
+     - cascavel, new base
+     - sign-off, SIGNOFF OPEN (placement and macros, faults of the command), recorded; 466 hold cells, 104.6 mW block
+     - +25.7
+     - 0
+     - +6.0 (FF)
+     -
+     - 0
+     - 18,583
+     -
+     - new_base_
+   * - E4, SO22
+     - cascavel, DAC format ECO on the new base
+     - sign-off, SIGNOFF OPEN (placement and macros, faults of the command), recorded; 102 cells added, 15 spares wired in, 26 removed, none moved; flat timing +11.4 ps setup, +6.1 ps hold; drop 1.58% and 1.29% at 1.25 x peak
+     - +25.7
+     - 0
+     - +5.7 (FF)
+     -
+     - 0
+     - 18,486
+     -
+     - new_base_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst

@@ -15,159 +15,129 @@ with the partition as released ([eco/](eco/), [runs/eco.rst](runs/eco.rst)).
 
 ![cascavel routed](doc/images/cascavel_routed.png)
 
-*The routed block of revision 2 (run E2, the ECO on run N13): the four
-mirrored L-shaped partitions at the corners, the top's logic and three
-memories in the central square that their 51.84 um notches and the
-channels' crossing form, the M7 to M9 grid with its bump pads over all.
+*The routed block of revision 2 on the new base (run E4, the ECO on run
+NT7): the four mirrored L-shaped partitions at the corners, the top's logic
+and three memories in the central square that their 51.84 um notches and
+the channels' crossing form, the M7 to M9 grid with its bump pads over all.
 Made by `flow/picture.tcl` (`save_image`) from `build/eco/layout/final.def`,
-reduced to 800 pixels.
-`doc/images/echo_partition_routed.png` shows the routed partition (run P5)
-the same way.*
+reduced to 800 pixels and 256 colours.
+`doc/images/echo_partition_routed.png` shows the new base's partition (run
+NP4) the same way.*
 
-**Release 1.1 is commit `f324443`, revision 2 (release 1.0 is commit
-`00b5214`). The top is not signed off.** The partition gives SIGNOFF
-PASS. The top, released and ECO'd, gives SIGNOFF OPEN on two items alone,
-both listed in `signoff/pending` as faults of the sign-off command: its
-placement and macro checks read a hardened partition as its bounding box,
-so every top cell and memory in a partition's notch counts as an overlap.
-The project's floorplan check stands in for them on the placed, the routed
-and the ECO'd top. Every other check of the command, and every project
-check of what the command does not measure, passes.
+**Release 1.1 is commit `f324443` and stays the released block (release
+1.0 is commit `00b5214`). Release 1.2 is in preparation and not yet made.**
+Either release rebuilds from its commit: check it out into a clean clone
+and run `make signoff` there, then `make handoff RUN=NAME`.
 
-The release run RE1 ([runs/release.rst](runs/release.rst)) took a clean
-clone of `f324443` through `make signoff` (144 minutes), which rebuilt
-release 1.0 and then the ECO with final DEFs and netlists byte-identical
-to runs P5, N13 and E2, gave the three verdicts above with the recorded
-figures matched, and passed every project step on both tops. `make
-handoff RUN=RE1` then built every view of release 1.0's partition and the
-ECO'd top, `make handoff-check` passed on them, and CI passed on the same
-code.
-The commits after it change the README, the documents and the run
-records, and add clock gates to the RTL for the next base layout: on every
-memory macro, on each lane's shadow set and on the core access logic's
-capture registers ([doc/rtl_changes.rst](doc/rtl_changes.rst), runs S3,
-F1, M8 to M10 and T6 in [runs/clock_gates.rst](runs/clock_gates.rst)).
-They are estimated to take the workload's power from 136.8 mW to about
-104 mW. No layout has been made of that RTL yet, so `make signoff` on
-those commits builds new layouts rather than release 1.0's.
+Release 1.2 is a new base layout of both levels that draws less power,
+holds far fewer hold buffers and carries spare cells for metal-only ECOs,
+with release 1.0's outlines, pins, bumps and M8/M9 grid (checked by
+`make pin-compare-partition pin-compare-top`), and revision 2 carried onto
+it by the same ECO. Its figures below come from this checkout's build of
+the scripts of commit `8048395` (runs NP4, NT7 and E4,
+[runs/new_base.rst](runs/new_base.rst)), signed off as runs SO20, SO21 and
+SO22: the partition gives SIGNOFF PASS, and the top and the ECO'd top give
+SIGNOFF OPEN on the two 'tool:' rows alone, as in release 1.1. What release 1.2 still needs is `make signoff` on a clean
+checkout, which rebuilds and judges all three in one run, and the
+hand-off with its check (see What is open).
 
-The ECO (runs E2 and SO16, [runs/eco.rst](runs/eco.rst)) keeps release
-1.0's RTL, scripts, bench and constraints as they are and works on a
-patched copy. It added 34 cells and removed 27 in the central square,
-moved or resized none, and rerouted 158 nets. Its own sign-off
-configuration (`signoff/cascavel_eco.toml`) holds the ports, pins, outline,
-clock tree, placement and the M8 and M9 supply layers to release 1.0's,
-with the new flop's clock sink and the replaced cones' cells listed as
-exceptions. `make signoff` rebuilds release 1.0 and then the ECO, and
-`make handoff` ships the ECO'd top with release 1.0's partition.
+The changes, each measured against release 1.1:
 
-Release 1.0's run R1 took a clean clone of `00b5214` through the same
-targets, all passing, with layouts byte-identical to runs P5 and N13.
+- Clock gates on every memory macro, opened by the macro's own chip enable,
+  on each lane's shadow set and on the access logic's capture registers
+  ([doc/rtl_changes.rst](doc/rtl_changes.rst)), with proofs that every
+  gate passes each edge that its macro or registers act on (`make
+  gate-proofs`), and the locked bench passing unchanged. Power at the
+  workload fell from 136.8 mW to 104.6 mW
+  ([runs/power.rst](runs/power.rst)).
+- The top's hold buffers fell from 2,738 to 466: chains ordered by
+  clock leaf after the tree, no padding beyond the margin, an AXI and
+  partition-pin balance judged on estimates that foretell the router's
+  extraction, the kit's hold cells, and a hold step after the detailed
+  route that times the routed layout on sign-off's extraction
+  ([runs/top_hold.rst](runs/top_hold.rst),
+  [runs/top_balance.rst](runs/top_balance.rst),
+  [runs/hold_stage.rst](runs/hold_stage.rst)).
+- Spare cells in both levels, in groups of eight gates and a flop on a
+  17.28 um grid ([runs/spares.rst](runs/spares.rst)), listed with their
+  places in the hand-off. The revision 2 ECO took 15 of them.
+- A power and leakage recovery stage after global route, which swaps
+  thresholds and downsizes on the slack above the setup margin.
+- The ECO now derives its changed registers by an equivalence check of the
+  two syntheses, writes its frozen exceptions from its own record, times
+  hold on the routed layout with extracted parasitics, and takes spare
+  cells of the same function within 20 um ([runs/eco.rst](runs/eco.rst)).
 
 ## Targets
 
-Both levels stand on the outline that the specification's sizing rule
-gives for the synthesized RTL: a 51.84 um notch, a 119.232 x 112.32 um
-partition and a 247.104 x 233.28 um die. Figures come from the runs named
-in each row: the partition's from its layout of commit `107af8c` (runs P5
-and SO13), which releases 1.0 and 1.1 share, and the top's from the ECO'd
-layout of revision 2 (runs E2 and SO16, made with the scripts and patches
-of commit `a580ff5`; the release run RE1 at `f324443` gave the same
-layouts and figures). Release 1.0's top (runs N13 and SO15) gave the
-same figures where the table does not name it. Runs are recorded in
-[runs/](runs/runs.rst), and the sign-off figures in
+Both levels stand on the outline that the specification's sizing rule gave
+at RTL freeze: a 51.84 um notch, a 119.232 x 112.32 um partition and a
+247.104 x 233.28 um die. Figures of the new base come from the runs named
+in each row; release 1.1's are given beside them where they moved. Runs are
+recorded in [runs/](runs/runs.rst), and the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv).
 
-| target | limit | measured | run |
+| target | limit | release 1.2 base, measured | run |
 |---|---|---|---|
-| setup, every mode, SS, extracted | no negative slack | partition +49.8 ps, top +66.1 ps, flat +39.3 ps | SO13, SO16, `make eco-flat-timing` |
-| hold, every mode, FF, extracted | no negative slack | partition +17.1 ps, top +12.5 ps, flat +12.4 ps (release 1.0: top +12.6 ps, flat +13.2 ps) | SO13, SO16, `make eco-flat-timing` |
-| SLVT share | at most 35% per level | partition 4.8%, top 3.7% | layout checks on P5, E2 |
-| static IR drop at 1.25 x peak power | 3% per rail over both levels | VDD 2.06%, VSS 1.71% (0.20% + 1.45% on VDD and 0.22% + 1.14% on VSS at workload power, against 0.6% and 1.8%) | SO13, SO16, `make eco-ir-check` |
-| scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops, top 8 x 540 to 541 (chain 28 holds the new flop); every chain shifts in final-netlist simulation | P5, E2, `make scan-shift-partition eco-scan-shift` |
-| lockup latches | at every domain change and partition chain end | 6 per partition, 4 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | P5, E2 |
-| March C- BIST through the TAP | within 20,000 core cycles in final-netlist simulation | 7,351 cycles in sign-off's gate-level bench; 3,620 cycles for the tester's TAP sequence on both final netlists together | SO13, SO16, `make eco-bist-tap` |
-| no unknown control output after reset | four-state, playback off and on | none unknown at either level | `make reset-check-partition eco-reset-check` |
-| trigger latency | at most 40 core cycles | 33 from the trigger pin (32 from the sampling edge) | SO16 bench `+test=workload` |
-| trigger latency spread | at most 1 cycle | 0 | SO16 bench `+test=latency` |
-| cycles per sample within a pulse | exactly 8 | 8 | SO16 bench `+test=workload` |
-| partition utilization | 54% of the L at the start | 53.9% at the floorplan, 55.0% after placement | P5, floorplan check |
-| channels between partitions | at most 10 um | 8.616 um; every top cell and memory in the central square | E2, `make eco-floorplan-check` |
-| die area (goals) | partition 13,600 um2, top 58,500 um2 | 13,392 and 57,644 um2 | SO13, SO16 |
-| clock trees (specification's targets) | register spread 25 ps, partition pins 10 ps, partition registers within 20 ps of the top's, AXI with core 25 ps | partition 19.8 ps; top 16.5 ps, pins 8.6 ps, +11.5 ps, 16.5 ps | layout checks on P5, E2 |
-| cells per partition and in the top | 24,000 and 16,000 planned | 19,942 and 18,536 at synthesis; 22,844 and 23,428 logic cells placed and routed | SO13, SO16, layout checks |
-| ECO (own goals) | no released cell moved; cells removed only in the replaced cones | 0 moved, 0 resized, 27 removed (all in the replaced cones), 34 added, 158 nets rerouted | SO16 |
+| power at the workload, TT | at most 123.1 mW (10% under release 1.1's 136.8 mW); neither share higher | block 104.6 mW: partition 22.08 mW (was 28.28), top's own share 16.3 mW (was 23.7) | SO20, SO21 |
+| hold buffers in the final netlist | top at most 1,369 (half of 2,738); partition not more than release 1.1 | top 466 (461 after the ECO); partition 1,117 (P5's final netlist holds 1,135; the 1,046 given for P5 before counted the repair after the tree alone) | NT7, E4, NP4 |
+| spare cells | in both levels, a few percent of the logic cells | partition 25 groups, 275 cells (1.18%); top 21 groups, 231 cells (1.06%), 15 taken by the ECO | layout checks on NP4, NT7, E4 |
+| setup, every mode, SS, extracted | no negative slack | partition +23.7 ps, top +25.7 ps, ECO'd top +25.7 ps, flat +11.4 ps | SO20, SO21, SO22, `make eco-flat-timing` |
+| hold, every mode, FF, extracted | no negative slack | partition +17.4 ps, top +6.0 ps, ECO'd top +5.7 ps, flat +6.1 ps | SO20, SO21, SO22, `make eco-flat-timing` |
+| SLVT share | at most 35% per level | partition 1.4%, top 1.0% | layout checks on NP4, NT7 |
+| static IR drop at 1.25 x peak power | 3% per rail over both levels | VDD 1.58%, VSS 1.29% (0.13% + 1.13% on VDD and 0.14% + 0.89% on VSS at workload power, against 0.6% and 1.8%); release 1.1 2.06% and 1.71% | SO20, SO22, `make eco-ir-check` |
+| scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops, top 8 x 540 to 541 (542 in chain 29 with the ECO's spare flop); every chain shifts in final-netlist simulation | NP4, E4, `make eco-scan-shift` |
+| lockup latches | at every domain change and partition chain end | 6 per partition, 4 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | NP4, NT7 |
+| March C- BIST through the TAP | within 20,000 core cycles in final-netlist simulation | 7,351 cycles in sign-off's gate-level bench; 3,620 cycles for the tester's TAP sequence on both final netlists | SO21, `make eco-bist-tap` |
+| no unknown control output after reset | four-state, playback off and on | none unknown | `make eco-reset-check` |
+| trigger latency | at most 40 core cycles | 33 from the trigger pin | SO21 bench `+test=workload` |
+| trigger latency spread | at most 1 cycle | 0 | SO21 bench `+test=latency` |
+| cycles per sample within a pulse | exactly 8 | 8 | SO21 bench `+test=workload` |
+| partition utilization | 54% of the L at the start | 54.3% at the floorplan (release 1.0's outline kept) | NP4 |
+| channels between partitions | at most 10 um | 8.616 um; every top cell and memory in the central square | NT7, E4, floorplan checks |
+| die area (goals) | partition 13,600 um2, top 58,500 um2 | 13,392 and 57,644 um2 | SO20, SO21 |
+| clock trees (specification's targets) | register spread 25 ps, partition pins 10 ps, partition registers within 20 ps of the top's, AXI with core 25 ps | partition 23.6 ps; top 11.1 ps, pins 4.8 ps, -4.2 ps, 20.9 ps | layout checks on NP4, NT7 |
+| ECO (own goals) | no released cell moved; cells removed only in the replaced cones | 0 moved, 26 removed, 102 added and 15 spares wired in, 223 by pins (270 by wiring) nets rerouted | SO22 |
 
 Figures that involve the SRAMs are estimates, because the kit's memories
-have typical timing only (10% derate) and their power is the specification's
-allowance.
+have typical timing only (10% derate) and their power is the Liberty view's
+plus the specification's allowance.
 
 ## What is open
 
+- Release 1.2 is not made: `make signoff` has not been run on a clean
+  checkout of these commits, and neither have `make handoff` and
+  `make handoff-check` on the new base. The figures above come from stage
+  by stage builds in this checkout, whose final databases the flow rebuilds
+  byte for byte from the same inputs (NP4 was rebuilt unchanged twice).
 - Sign-off's placement and macro checks at the top (`signoff/pending`,
-  faults of the command). The macro check compares bounding boxes, and the
-  placement check runs its legality check on a database in which the
-  partition's master is its bounding box, so every top cell and memory in
-  a notch counts as an overlap (730 and 52,694 in SO15, and the same again
-  with the command's version 1.6d in run V1,
-  [runs/signoff_tool_rows.rst](runs/signoff_tool_rows.rst); 731 and 52,700
-  on the ECO'd top in SO16).
-  `scripts/check_floorplan.tcl` (`make floorplan-checks`, and
-  `make eco-floorplan-check` on the ECO'd top) stands in:
-  every top cell and memory stands in the central square, none reaches
-  into a partition's L, and the legality check passes with each partition
-  placed as the rectangle at the outer corner of its L, as the flow places
-  it ([runs/outline.rst](runs/outline.rst)).
-- The partition's die is its bounding box, and its L is made by keeping
-  the notch free of rows, cells and wires. With the L as a polygonal die
-  (run P3), the router counted the die's notch as an obstruction against
-  the 300 pins on the notch edges, 600 faults that no wire mends
-  ([runs/partition_die.rst](runs/partition_die.rst)).
-- Hold buffers. Leaves formed from the scan chains took the partition's
-  buffers after the tree from 2,460 to 1,046 (runs C4 and C6), but the
-  same leaves at the top broke the clock-tree targets, so the top keeps the
-  tree builder's own leaves and 2,744 hold buffers in its final netlist (run N13;
-  2,738 after the ECO, which removed nine with the replaced cones and added three)
-  ([runs/clock_trees.rst](runs/clock_trees.rst),
-  [runs/axi_clock_scan.rst](runs/axi_clock_scan.rst)).
-- The least hold slack at the top is +12.6 ps at FF in shift and capture
-  (`scan_in[31]` to `u_param_engine.param_phase[1]`, run SO15), held by the
-  common 20 ps repair margin alone. The AXI registers' clock arrives
-  +3.5 ps after the core registers' mean at FF in shift under sign-off's
-  extraction (run A3,
-  [runs/axi_clock_extraction.rst](runs/axi_clock_extraction.rst)); the
-  13 ps read earlier was one hold pair's late-against-early figure, not a
-  difference between extractions.
-- The block holds 96 targets and 15 macros (`LANES = 3`, chosen for the
-  planned partition size), where the headline figures speak of 64 and 11.
-- The ECO's list of changed registers (the new field, the two DAC sign
-  bits and read data bits 0, 1 and 4) now comes from a register-by-register
-  equivalence check of the released and the patched synthesis, and must
-  equal the list that `eco/eco.mk` gives from the RTL change (run E3). The
-  command's `equiv` check proves the ECO'd netlist equal to the patched
-  synthesis at every register.
-- The clock-gated RTL after release 1.1 has no layout yet, and its power
-  figures are estimates from release 1.1's reports. What the flow needs to
-  look at is listed in [doc/rtl_changes.rst](doc/rtl_changes.rst), Layout.
-  The top's mutant draw on it keeps two survivors that change no output of
-  the top (91 and 95), so its control score is 17 of 20, against 19 in
-  release 1.1 ([runs/clock_gates.rst](runs/clock_gates.rst)).
-- The proofs of the partition's mutant survivors pass on release 1.0's RTL
-  (`make mutant-proofs`) and on the patched copy that ships
-  (`make eco-mutant-proofs`, run MP1,
-  [runs/eco_bench.rst](runs/eco_bench.rst)). The command's mutants on the
-  patched RTL keep release 1.0's score, 28 of 30, with the same three
-  survivors; they were not run again with the bench of run EB1.
-- On the released ECO'd top (E2) the least hold at FF in `func` and `bist`
-  is a patched read data pin (`s_axi_rdata[1]`, +13.8 ps, SO16), where
-  the ECO's estimate over placement read +24.7 ps. The ECO script now
-  times the patched pins on the routed layout with OpenROAD's extraction,
-  within 1 ps of sign-off's, and buffers them to the 20 ps margin (run E3:
-  +19.5 ps or more at every patched pin, with four more hold buffers).
-  Release 1.1 ships E2. E3, which the scripts now make, passed the
-  command's slack, frozen, equiv, structure, electrical and routing checks
-  and the project's floorplan, scan shift, reset, BIST and test-mode
-  checks, but has not been through the whole sign-off.
+  faults of the command, tried again with version 1.6d in run V2,
+  [runs/signoff_tool_rows.rst](runs/signoff_tool_rows.rst)). They read a
+  hardened partition as its bounding box, so every top cell and memory in a
+  notch counts as an overlap (689 and 51,345 on the new base).
+  `scripts/check_floorplan.tcl` (`make floorplan-checks`,
+  `make eco-floorplan-check`) stands in.
+- The partition's die is its bounding box, and its L is made by keeping the
+  notch free of rows, cells and wires ([runs/partition_die.rst](runs/partition_die.rst)).
+- The clock-tree check's partition figure was 46 ps late in releases 1.0
+  and 1.1, since it counted the partition's insertion through a driving
+  cell on its clock port; it now counts it from the pin at the top tree's
+  50 ps slew limit ([runs/new_base.rst](runs/new_base.rst)).
+- The top's mutant draw on the clock-gated RTL scores 28 of 30 as release
+  1.1 did, with 17 of 20 control mutants against 19: mutant 91 (a memory
+  gate's BIST-active term inverted) changes no output, and mutant 95 (the
+  shadow gate's reset term inverted) is shown harmless by the
+  `shadow_reset` proof ([runs/clock_gates.rst](runs/clock_gates.rst)). The
+  partition's own bench, a new extra bench at its pins, was written with
+  the clock gates and by the same hand.
+- A stuck-at-0 on a memory gate's chip-enable term would stop the macro in
+  mission mode while March C- still passes, since BIST holds the gate open
+  (design review CG-3). No change was made.
+- The power recovery stage gains little at TT (leakage is 0.4 mW a level)
+  and spends the setup slack above the 10 ps margin: the partition's least
+  setup went from +46.6 to +23.7 ps.
+- The block holds 96 targets and 15 macros (`LANES = 3`), where the
+  headline figures speak of 64 and 11.
 
 ## Layout of the repository
 
@@ -196,10 +166,10 @@ the tools named in [tools/README.rst](tools/README.rst), and the machine's
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command |
 | `make ci` | the same without the installs: model tests, bench with coverage and mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels, and the patched model's tests and bench of revision 2 |
-| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing, the floorplan, layout (clock-tree targets, SLVT) and drop checks, the scan shift, reset, BIST-through-TAP and test-mode simulations, each with a broken copy that must fail, and the mutant and clock gate proofs; then the ECO on the routed top, its sign-off and the same checks of the ECO'd top (`eco-*` steps) |
-| `make eco-route` | the ECO on release 1.0's routed top: the patched copy, its synthesis, the ECO script and the final database, GDS and views in `build/eco/layout` |
+| `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing, the floorplan, layout (clock-tree targets, SLVT, spares), drop and pin checks, the scan shift, reset, BIST-through-TAP and test-mode simulations, each with a broken copy that must fail, and the mutant and clock gate proofs; then the ECO on the routed top, its sign-off and the same checks of the ECO'd top (`eco-*` steps); last the hand-off, its check and its broken copy |
+| `make eco-route` | the ECO on the base's routed top: the patched copy, its synthesis, the changed registers, the ECO script and the final database, GDS and views in `build/eco/layout` |
 | `make eco-pin-slack` | hold at FF and setup at SS at the ECO's patched data pins under sign-off's extraction (`ECO_PIN_SIGNOFF`, its run folder), beside the ECO script's own figures |
-| `make handoff RUN=NAME` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain order and bump list of the partition and the ECO'd top in `build/handoff`, with a manifest of the run and commit |
+| `make handoff RUN=NAME` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain order, spare-cell list and bump list of the partition and the ECO'd top in `build/handoff`, with a manifest of the run and commit |
 | `make handoff-check` | each hand-off SDC (one for each mode and corner) read alone in OpenSTA against sign-off's slack, and the partition's Liberty against flat timing ([runs/handoff.rst](runs/handoff.rst)) |
 | `make test-figures integration-figures` | the layout's tables in the test and integration notes, from the final layouts and the sign-off runs |
 | `make synth-partition synth-top` | synthesis of both levels |
