@@ -4,7 +4,7 @@ The new base layout of both levels (runs NP1 to NP4, NT1 to NT7, E4)
 The new base takes the clock-gated RTL (synthesis run S3), the spare
 cells, the power recovery stage, the top's tree and hold changes of runs
 TH1, TH2, TB4 and HS2, and release 1.0's outlines and pins. Each level was
-built from its synthesized netlist with four threads. Laypnr took about
+built from its synthesized netlist with four threads. The router took about
 3 minutes for the partition and 8 to 12 for the top.
 
 Partition
