@@ -360,3 +360,17 @@ What was not checked
   ``make handoff`` does.
 - The chain order files were not simulated again here. ``make
   scan-shift-partition scan-shift-top`` shifts the same netlists.
+
+Run NB1: the new base's hand-off
+--------------------------------
+
+``make handoff RUN=NB1`` built the views of the new base in this checkout,
+from the partition of run NP4 and the ECO'd top of run E4, with their
+sign-off runs SO20 and SO22: 54 files in the manifest, both levels'
+spare-cell lists (``spares.tsv``) and chain orders among them. It took 16
+minutes beside other runs.
+``make handoff-check`` then passed: every hand-off SDC, read alone in
+OpenSTA, gave sign-off's slack within 0.01 ps in all 48 rows (``HANDOFF SDC
+PASS``), and the partition's Liberty gave the paths across its pins within
+1.37 ps of flat timing (``HANDOFF LIBERTY PASS``). ``make
+handoff-check-broken`` was not run on these views.

@@ -1350,6 +1350,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 18,486
      -
      - new_base_
+   * - NB1
+     - echo_partition and cascavel, hand-off of NP4 and the ECO'd top of E4
+     - hand-off built (54 files, spare-cell lists and chain orders of both levels), hand-off check passed (SDC within 0.01 ps, Liberty within 1.37 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst

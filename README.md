@@ -10,8 +10,9 @@ its target and antenna-pattern tables, the clutter generator with its
 profile memory, the noise source, the adder tree and the DAC outputs. Scan,
 March C- memory BIST on all 15 macros and an IEEE 1149.1 TAP are built in.
 Revision 2 (`ID` `0xCA5C0002`) adds a register field that switches the DAC
-outputs to offset binary. It is made as an ECO on release 1.0's routed top,
-with the partition as released ([eco/](eco/), [runs/eco.rst](runs/eco.rst)).
+outputs to offset binary. It is made as an ECO on the routed top of a base
+layout, release 1.0's in release 1.1 and the new base in release 1.2
+([eco/](eco/), [runs/eco.rst](runs/eco.rst)).
 
 ![cascavel routed](doc/images/cascavel_routed.png)
 
@@ -106,8 +107,10 @@ plus the specification's allowance.
 ## What is open
 
 - Release 1.2 is not made: `make signoff` has not been run on a clean
-  checkout of these commits, and neither have `make handoff` and
-  `make handoff-check` on the new base. The figures above come from stage
+  checkout of these commits. `make handoff RUN=NB1` built the new base's
+  hand-off in this checkout (the partition of NP4 and the ECO'd top of E4,
+  with both levels' spare-cell lists and chain orders; 54 files in the
+  manifest), and `make handoff-check` on it passed (48 SDC rows within 0.01 ps of sign-off, the partition's Liberty within 1.37 ps of flat timing); its broken copy was not run. The figures above come from stage
   by stage builds in this checkout, whose final databases the flow rebuilds
   byte for byte from the same inputs (NP4 was rebuilt unchanged twice).
 - Sign-off's placement and macro checks at the top (`signoff/pending`,
@@ -128,8 +131,9 @@ plus the specification's allowance.
   gate's BIST-active term inverted) changes no output, and mutant 95 (the
   shadow gate's reset term inverted) is shown harmless by the
   `shadow_reset` proof ([runs/clock_gates.rst](runs/clock_gates.rst)). The
-  partition's own bench, a new extra bench at its pins, was written with
-  the clock gates and by the same hand.
+  partition's own bench, a new extra bench at its pins, was written
+  together with the clock gates, not apart from the RTL as the top's bench
+  was.
 - A stuck-at-0 on a memory gate's chip-enable term would stop the macro in
   mission mode while March C- still passes, since BIST holds the gate open
   (design review CG-3). No change was made.
