@@ -724,14 +724,9 @@ source [file join [file dirname [info script]] spare_cells.tcl]
 set chained_spares [lsearch -all -inline -glob [dict keys $chained] $::spare_prefix*]
 # A spare flop that a metal-only change has taken joins a chain, and the
 # change's record lists it.
-if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
-    set channel [open $::env(SPARES_TAKEN)]
-    foreach line [split [read $channel] "\n"] {
-        if {[lindex $line 0] eq "spare"} {
-            set chained_spares [lsearch -all -inline -exact -not $chained_spares [lindex $line 1]]
-        }
-    }
-    close $channel
+source [file join [file dirname [info script]] spares_taken.tcl]
+foreach name [dict keys [spares_taken]] {
+    set chained_spares [lsearch -all -inline -exact -not $chained_spares $name]
 }
 if {[llength $chained_spares] > 0} {
     fail "[llength $chained_spares] spare cells are in a chain, first [lindex $chained_spares 0]"

@@ -46,16 +46,8 @@ set unknown {}
 set spares {}
 # Spares that a metal-only change has taken serve as logic now. The change's
 # record lists them, one line each: spare NAME ...
-set taken {}
-if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
-    set channel [open $::env(SPARES_TAKEN)]
-    foreach line [split [read $channel] "\n"] {
-        if {[lindex $line 0] eq "spare"} {
-            dict set taken [lindex $line 1] 1
-        }
-    }
-    close $channel
-}
+source [file join [file dirname [info script]] spares_taken.tcl]
+set taken [spares_taken]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
