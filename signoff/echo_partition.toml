@@ -42,13 +42,15 @@ load_ff = 4.0
 
 # PARTITION BENCH
 # The top's bench reaches the partition only through the load engine, which
-# writes every shadow slot in order before a commit. This bench drives the
-# partition's own pins, so that reset values and out-of-order writes of the
-# shadow sets, and bist_fail during a reset, are seen.
+# writes every shadow slot in order before a commit, and through the access
+# logic, which sends no request near a reset. This bench drives the
+# partition's own pins: reset values and out-of-order writes of the shadow
+# sets, code accesses back to back, after idle gaps and around resets, sums
+# against its own reference at every ring phase, and BIST around resets.
 [[extra_bench]]
 top = "echo_partition_tb"
 files = ["tests/echo_partition_tb.sv"]
-plusargs = ["+test=shadow"]
+plusargs = ["+test=shadow", "+test=code", "+test=playback", "+test=bist"]
 
 # MACROS
 [[macro]]
