@@ -533,6 +533,13 @@ models.
   holds one read bit of the target table and one of code memory 10 at 0,
   and passes only when the testbench fails and names exactly memories 10
   and 12.
+- The partition's own bench (``tests/echo_partition_tb.sv``) drives its
+  pins on the RTL. Its ``bist`` run starts BIST after playback, with done
+  already set and in the first cycle after a reset, and requires done 2,560
+  to 2,570 core cycles after ``bist_start``, every word at 0 afterwards and
+  the code access port working again. Its ``code``, ``playback`` and
+  ``shadow`` runs check code accesses and sums around the memory and shadow
+  clock gates (run PT1, Partition bench at its own pins).
 - Sign-off's gate-level group runs the bench's ``bist`` run, among the
   others, on each level's final netlist from three random starts and from
   all ones. At the top the partitions are simulated as their RTL, and at

@@ -1361,6 +1361,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - handoff_
+   * - PT1
+     - echo_partition, clock-gated RTL and the final netlist of NP4, with the extended partition bench
+     - bench runs ``shadow``, ``code``, ``playback`` and ``bist`` passed on both, eight planted faults failed them; coverage 100% and 100%, mutants 30 of 30 and 20 of 20; ``reset_requests`` fails (a code write during a reset is performed)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - partition_bench_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -1387,3 +1398,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _top_balance: top_balance.rst
 .. _hold_stage: hold_stage.rst
 .. _new_base: new_base.rst
+.. _partition_bench: partition_bench.rst

@@ -755,8 +755,8 @@ module echo_partition_tb;
     for (int delay = 0; delay <= CODE_READ_LATENCY; delay++) begin
       code_access(1'b1, delay % LANES, 40 + delay, draw_word());
       code_access(1'b0, (delay + 1) % LANES, 41 + delay);
-      if (delay > 0)
-        wait_cycles(delay - 1);
+      repeat (delay)
+        wait_cycles(1);
       reset_only();
       code_access(1'b0, delay % LANES, 40 + delay);
       code_access(1'b0, (delay + 1) % LANES, 41 + delay);
