@@ -94,6 +94,32 @@ sim-rtl:
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 
+# PARTITION BENCH
+# The partition's bench at its own pins, on the RTL in the simulator from X:
+# the runs that its sign-off configuration lists, which must pass, and the
+# runs listed as misses in signoff/pending, which are expected to fail until
+# they are mended.
+PARTITION_BENCH_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(run for bench in tomllib.load(open("signoff/echo_partition.toml", "rb"))["extra_bench"] for run in bench["plusargs"]))')
+PARTITION_BENCH_MISSES := +test=reset_requests
+
+# $(1) names the runs. A run passes only when it ends with the bench's PASS line.
+define partition_bench_runs
+	mkdir -p build/sim/partition
+	{ printf '%s\n' $(PARTITION_RTL) models/*.v; printf -- '-v %s\n' $(CELL_MODELS); printf '%s\n' +incdir+. tests/echo_partition_tb.sv; } > build/sim/partition/rtl.f
+	status=0; for run in $(1); do \
+	    poppy sim -f build/sim/partition/rtl.f -nospecify --timescale 1ns/1ps --top echo_partition_tb --seed 1 $$run +period_ns=1 > build/sim/partition/$${run//[=+]/_}.log 2>&1; \
+	    result=$$(grep -h "^BENCH " build/sim/partition/$${run//[=+]/_}.log | tail -1); echo "$$run: $${result:-no verdict}"; \
+	    [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+endef
+
+.PHONY: partition-bench partition-bench-misses
+partition-bench:
+	$(call partition_bench_runs,$(PARTITION_BENCH_RUNS))
+
+partition-bench-misses:
+	$(call partition_bench_runs,$(PARTITION_BENCH_MISSES))
+
 # KIT CELL MODELS FOR NETLISTS
 # The kit models its RVT cells only. The final netlists also use LVT and
 # SLVT cells of the same function, so the scan shift and reset checks read a
