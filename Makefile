@@ -123,11 +123,11 @@ early-top: place-top
 	signoff run signoff/cascavel.toml -j 4 -D partition_views=build/flow/echo_partition/abstract --early build/flow/cascavel/early/placed.def
 
 # CONTINUOUS INTEGRATION
-# The bench with its coverage and mutants at both levels, the partition
-# through global placement with its own checks and a proof against the RTL,
+# The bench with its coverage and mutants at both levels, the partition's
+# own bench in the simulator from X, the partition through global placement with its own checks and a proof against the RTL,
 # and the early sign-off of both levels' constraints.
 .PHONY: ci model-tests function-partition function-top function-eco placed-checks-partition equiv-placed-partition
-CI_STEPS := model-tests function-top function-partition placed-checks-partition equiv-placed-partition early-partition early-top \
+CI_STEPS := model-tests partition-bench function-top function-partition placed-checks-partition equiv-placed-partition early-partition early-top \
 	function-eco
 ci: $(CI_STEPS)
 
