@@ -540,6 +540,7 @@ proc scan_clock_leaf {inst} {
 proc scan_order_by_leaf {first_port chain_count chain_file} {
     set block [ord::get_db_block]
     set listing {}
+    set renamed {}
     set links 0
     set crossings_before 0
     set crossings_after 0
@@ -657,6 +658,22 @@ proc scan_order_by_leaf {first_port chain_count chain_file} {
                 }
             }
         }
+
+        # The net that synthesis named after the scan output can stay on the
+        # old last element. A netlist writer takes a net of a port's name for
+        # the port, which sign-off read as a loop and two drivers on
+        # scan_out[24] and scan_out[30] (run NT6), so the port's net takes
+        # that name and the old net another.
+        set port_name "scan_out\[$port\]"
+        set port_net [[$block findBTerm $port_name] getNet]
+        if {[$port_net getName] ne $port_name} {
+            set other [$block findNet $port_name]
+            if {$other ne "NULL"} {
+                $other rename ${port_name}_chain
+            }
+            $port_net rename $port_name
+            lappend renamed $port_name
+        }
     }
 
     # Chain file: the other chains as stitched, this level's in the new order.
@@ -683,6 +700,7 @@ proc scan_order_by_leaf {first_port chain_count chain_file} {
     }
     close $file
     utl::report "Scan: $links elements in $chain_count chains ordered by clock leaf, $crossings_before links between leaves before and $crossings_after after"
+    utl::report "Scan: [llength $renamed] port nets named after their ports again: $renamed"
 }
 
 # A buffer left without loads by the new order is removed.

@@ -6,29 +6,6 @@
 source [file join [file dirname [info script]] .. .. scripts scan_chains.tcl]
 scan_order_by_leaf $::env(SCAN_FIRST_PORT) $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_FILE)
 
-# PORT NET NAMES
-# A chain's last element now drives its port buffer on a net of its own,
-# while the net that synthesis named after the scan output stays on the old
-# element. A netlist writer takes a net of a port's name for the port, which
-# sign-off read as a loop and two drivers on scan_out[24] and scan_out[30]
-# (run NT6). Each port's net takes the port's name back.
-set block [ord::get_db_block]
-set renamed {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [$net getName] eq $name} {
-        continue
-    }
-    set other [$block findNet $name]
-    if {$other ne "NULL"} {
-        $other rename ${name}_chain
-    }
-    $net rename $name
-    lappend renamed $name
-}
-utl::report "Scan: [llength $renamed] port nets named after their ports again: $renamed"
-
 # ESTIMATES
 # From here on the estimates foretell the router's extraction. By the wire
 # values alone, the axi_clk port's 68 um wire in the west channel read 12 ps
