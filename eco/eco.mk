@@ -75,7 +75,7 @@ ECO_HOLD_ROUNDS ?= 4
 ECO_HOLD_MARGIN ?= 20
 ECO_THREADS ?= 4
 $(ECO)/layout.inputs: $(ECO)/patch.tcl FORCE
-	@$(call content_stamp,$(ECO_START_RESULTS)/6_1_fill.odb $(ECO_START_RESULTS)/6_1_fill.sdc $(ECO_START)/scan_chains.tsv $(ECO)/patch.tcl eco/eco.tcl flow/extract.tcl)
+	@$(call content_stamp,$(ECO_START_RESULTS)/6_1_fill.odb $(ECO_START_RESULTS)/6_1_fill.sdc $(ECO_START)/scan_chains.tsv $(ECO)/patch.tcl eco/eco.tcl flow/routed_rounds.tcl flow/extract.tcl)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.inputs
 	rm -rf $(ECO_LAYOUT)

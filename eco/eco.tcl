@@ -1,4 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] .. flow routed_rounds.tcl]
 
 # LIBRARIES
 # The slow corner times setup and the fast one hold, as in the flow.
@@ -422,20 +423,10 @@ foreach inst $new_cells {
 # Every net whose pins changed loses its wires and is routed again.
 set rerouted {}
 proc route_touched {round} {
-    foreach net [lsort -unique $::touched_nets] {
-        if {[catch {$net getName} name]} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-            odb::dbNet_destroy $net
-            continue
-        }
+    foreach name [route_again $::touched_nets $::env(REPORTS)/eco_route_drc_$round.rpt] {
         dict set ::rerouted $name 1
     }
     set ::touched_nets {}
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS)/eco_route_drc_$round.rpt -verbose 1
 }
 route_touched 0
 
@@ -445,17 +436,6 @@ route_touched 0
 # 11 ps more hold at a read data pin than sign-off did (run E2). A pin that
 # holds less than the flow's margin gets a buffer in front of it, beside its
 # register, and the touched nets are routed and extracted again.
-proc extract_routed {round} {
-    set def $::env(WORK)/eco_round_$round.def
-    set spef $::env(WORK)/eco_round_$round.spef
-    write_def $def
-    set ::env(DEF) $def
-    set ::env(SPEF_FILES) $spef
-    set ::env(BLOCK_LEFS) $::env(EXTRACT_LEFS)
-    exec openroad -exit -no_init -no_splash -threads $::env(THREADS) flow/extract.tcl > $::env(WORK)/eco_extract_$round.log 2>@1
-    read_spef $spef
-}
-
 set_propagated_clock [all_clocks]
 set endpoints {}
 foreach entry $eco_data_pins {
@@ -469,7 +449,8 @@ foreach inst $register_cells {
 set hold_buffers {}
 set hold_figures {}
 for {set round 1} {1} {incr round} {
-    extract_routed $round
+    extract_routed $::env(WORK)/eco_round_$round.def $::env(WORK)/eco_round_$round.spef \
+        $::env(WORK)/eco_extract_$round.log $::env(EXTRACT_LEFS) $::env(THREADS)
     set short {}
     foreach inst $endpoints {
         set pin [get_pins "[$inst getName]/D"]
@@ -487,20 +468,11 @@ for {set round 1} {1} {incr round} {
     foreach inst $short {
         set pin [get_pins "[$inst getName]/D"]
         lassign [inst_center $inst] x y
-        insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-        foreach buffer [$block getInsts] {
-            if {[string match eco_hold* [$buffer getName]] && [lsearch -exact $hold_buffers $buffer] < 0} {
-                lappend hold_buffers $buffer
-                lappend new_cells $buffer
-                $buffer setPlacementStatus PLACED
-                foreach iterm [$buffer getITerms] {
-                    if {[$iterm getSigType] eq "SIGNAL"} {
-                        lappend touched_nets [$iterm getNet]
-                    }
-                }
-            }
-        }
+        lassign [insert_hold_buffer $pin $::env(HOLD_BUFFER) [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] eco_hold] buffer nets
+        lappend hold_buffers $buffer
+        lappend new_cells $buffer
+        $buffer setPlacementStatus PLACED
+        lappend touched_nets {*}$nets
         utl::report "ECO: [$inst getName]/D takes hold buffer [llength $hold_buffers]"
     }
     detailed_placement

@@ -21,7 +21,7 @@ LOGS := $(WORK)/logs/asap7/$(DESIGN)/base
 STAMPS := $(WORK)/stamps
 CONFIG := flow/$(DESIGN)/config.mk
 HOOKS := $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard tools/$(DESIGN)_*.tcl) flow/tapcell.tcl flow/pin_groups.tcl flow/scan_modes.tcl \
-	flow/spares.tcl flow/recover_power.tcl flow/routed_hold.tcl flow/extract.tcl
+	flow/spares.tcl flow/recover_power.tcl flow/routed_hold.tcl flow/routed_rounds.tcl flow/extract.tcl
 PLACED := $(RESULTS)/3_5_place_dp.odb
 ROUTED := $(RESULTS)/6_final.def
 CORES := 4
@@ -134,7 +134,7 @@ inputs.4_1_cts := $(filter %/cts_setup.tcl %/cts.tcl %_leaf_gates.tcl %_estimate
 inputs.5_1_grt := $(filter %/route.tcl %_global_route.tcl %_estimates.tcl %/scan_modes.tcl %/recover_power.tcl,$(HOOKS))
 # The hold step after the detailed route is a stage input only where the
 # level's settings run it.
-inputs.5_2_route := $(if $(call config_value,POST_DETAIL_ROUTE_TCL),$(filter %/routed_hold.tcl %/extract.tcl %/scan_modes.tcl,$(HOOKS)))
+inputs.5_2_route := $(if $(call config_value,POST_DETAIL_ROUTE_TCL),$(filter %/routed_hold.tcl %/routed_rounds.tcl %/extract.tcl %/scan_modes.tcl,$(HOOKS)))
 inputs.5_3_fillcell :=
 inputs.6_1_fill :=
 inputs.6_final := $(filter %/final_report.tcl %/own_partitions.tcl %/placement_outline.tcl %/partition_area.tcl,$(HOOKS))

@@ -16,18 +16,13 @@ set ::routed_hold_work $::env(OBJECTS_DIR)/routed_hold
 file mkdir $::routed_hold_work
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] routed_rounds.tcl]
 
-proc extract_routed {round} {
+proc extract_round {round} {
     set work $::routed_hold_work
-    set def $work/round_$round.def
-    set spef $work/round_$round.spef
-    write_def $def
-    set ::env(DEF) $def
-    set ::env(SPEF_FILES) $spef
-    set ::env(BLOCK_LEFS) [expr {[info exists ::env(STAND_IN_LEF)] ? $::env(STAND_IN_LEF) : ""}]
-    exec openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) $::env(FLOW_DIR)/extract.tcl > $work/extract_$round.log 2>@1
-    read_spef $spef
-    file delete $def
+    set lefs [expr {[info exists ::env(STAND_IN_LEF)] ? $::env(STAND_IN_LEF) : ""}]
+    extract_routed $work/round_$round.def $work/round_$round.spef $work/extract_$round.log $lefs $::env(NUM_CORES)
+    file delete $work/round_$round.def
 }
 
 # Short endpoints and their largest shortfall against the margin, over
@@ -82,7 +77,7 @@ proc record_endpoints {round} {
 # wires, as in sign-off.
 set ::routed_hold_record [open $::env(REPORTS_DIR)/5_routed_hold.tsv w]
 set record $::routed_hold_record
-extract_routed 0
+extract_round 0
 source $::env(SCAN_MODES_TCL)
 read_spef $::routed_hold_work/round_0.spef
 foreach mode {shift capture} {
@@ -105,7 +100,7 @@ set buffer_setup 25.0
 set added {}
 for {set round 0} {1} {incr round} {
     if {$round > 0} {
-        extract_routed $round
+        extract_round $round
     }
     report_scenes $round
     set setup_slack [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
@@ -147,15 +142,9 @@ for {set round 0} {1} {incr round} {
         set box [[$iterm getInst] getBBox]
         set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
         for {set i 0} {$i < $count} {incr i} {
-            set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
-                -buffer_name hold_routed -net_name hold_routed_net]
-            set inst [$block findInst [get_full_name $buffer]]
+            lassign [insert_hold_buffer $pin $buffer_cell $location hold_routed] inst nets
             lappend new_cells $inst
-            foreach buffer_pin [$inst getITerms] {
-                if {[$buffer_pin getSigType] eq "SIGNAL"} {
-                    lappend touched [$buffer_pin getNet]
-                }
-            }
+            lappend touched {*}$nets
         }
         puts $record "buffered\t$round\t$name\t[format %.2f $shortfall]\t$count"
     }
@@ -176,14 +165,8 @@ for {set round 0} {1} {incr round} {
     }
     check_placement
 
-    foreach net [lsort -unique $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
     set drc_report $::env(REPORTS_DIR)/5_routed_hold_drc_$round.rpt
-    detailed_route -output_drc $drc_report -verbose 1
+    route_again $touched $drc_report
     set channel [open $drc_report]
     set violations [regexp -all -line {^violation type:} [read $channel]]
     close $channel
