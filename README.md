@@ -142,12 +142,6 @@ plus the specification's allowance.
   setup went from +46.6 to +23.7 ps.
 - The block holds 96 targets and 15 macros (`LANES = 3`), where the
   headline figures speak of 64 and 11.
-- Two pieces of the flow are written twice or mended late: the hold step
-  after the top's detailed route (`flow/routed_hold.tcl`) repeats the
-  ECO's extract, time and buffer rounds (`eco/eco.tcl`) instead of sharing
-  them, and the top's port nets are renamed after the chain order
-  (`flow/cascavel/cts.tcl`) where the order itself
-  (`scripts/scan_chains.tcl`) should keep the port's net on the chain end.
 
 ## Layout of the repository
 
