@@ -130,10 +130,16 @@ plus the specification's allowance.
   1.1 did, with 17 of 20 control mutants against 19: mutant 91 (a memory
   gate's BIST-active term inverted) changes no output, and mutant 95 (the
   shadow gate's reset term inverted) is shown harmless by the
-  `shadow_reset` proof ([runs/clock_gates.rst](runs/clock_gates.rst)). The
-  partition's own bench, a new extra bench at its pins, was written
-  together with the clock gates, not apart from the RTL as the top's bench
-  was.
+  `shadow_reset` proof ([runs/clock_gates.rst](runs/clock_gates.rst)).
+- The partition's own bench at its pins was first written together with
+  the clock gates. Its code access, playback and BIST runs were then
+  written from the specification apart from the RTL (run PT1,
+  [runs/partition_bench.rst](runs/partition_bench.rst)). They pass on the
+  RTL and on NP4's netlist and fail on eight planted faults. Their
+  `reset_requests` run fails: the partition performs a code write that is
+  presented at its pins during its reset (`make partition-bench-misses`,
+  listed in `signoff/pending`). The top forwards no request while the
+  partitions are in reset, so the block's ports are not affected.
 - A stuck-at-0 on a memory gate's chip-enable term would stop the macro in
   mission mode while March C- still passes, since BIST holds the gate open
   (design review CG-3). No change was made.
