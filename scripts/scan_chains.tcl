@@ -678,8 +678,12 @@ proc scan_order_by_leaf {first_port chain_count chain_file} {
 
     # Chain file: the other chains as stitched, this level's in the new order.
     # The file as stitched at placement is kept beside it, for the check of
-    # the placed database.
-    file copy -force $chain_file [file rootname $chain_file]_placed.tsv
+    # the placed database. Stitching deletes that copy, so a clock tree run
+    # again on the same placement keeps it instead of copying its own order.
+    set placed_file [file rootname $chain_file]_placed.tsv
+    if {![file exists $placed_file]} {
+        file copy $chain_file $placed_file
+    }
     set kept {}
     set file [open $chain_file]
     set header [gets $file]
