@@ -158,7 +158,7 @@ Each level was then judged with ``--record``, the partition first:
      - +25.7 ps
      - +25.7 ps
    * - least hold slack, FF
-     - +17.4 ps
+     - +15.2 ps
      - +6.0 ps
      - +5.7 ps
    * - mutants, all and control

@@ -1256,7 +1256,7 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - sign-off, SIGNOFF PASS (SO20, recorded); 1,117 hold buffers, 22.08 mW
      - +23.7
      - 0
-     - +17.4 (FF)
+     - +15.2 (FF)
      -
      - 0
      - 23,362
