@@ -1033,9 +1033,9 @@ the flow may use:
   blockage. The rows are exactly where the level's logic stands, so the
   groups cover the partition's L, never its notch, and the top's central
   square, never the partitions.
-- The partition holds 25 groups, 275 cells or 1.2% of its 22,854 logic
-  cells (run SP2), and the top 21 groups, 231 cells or 1.0% of its 23,550
-  (run SP4). The layout checks hold the share under 2% of the logic
+- The partition holds 25 groups, 275 cells or 1.18% of its 23,362 logic
+  cells (run NP4), and the top 21 groups, 231 cells or 1.09% of its 21,191
+  (run NT7). The layout checks hold the share under 2% of the logic
   cells.
 - Spares are put in after global placement, before every repair. Their
   gates and tie cells are dont_touch, so no repair resizes or removes them.

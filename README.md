@@ -82,10 +82,10 @@ recorded in [runs/](runs/runs.rst), and the sign-off figures in
 |---|---|---|---|
 | power at the workload, TT | at most 123.1 mW (10% under release 1.1's 136.8 mW); neither share higher | block 104.6 mW: partition 22.08 mW (was 28.28), top's own share 16.3 mW (was 23.7) | SO20, SO21 |
 | hold buffers in the final netlist | top at most 1,369 (half of 2,738); partition not more than release 1.1 | top 466 (461 after the ECO); partition 1,117 (P5's final netlist holds 1,135; the 1,046 given for P5 before counted the repair after the tree alone) | NT7, E4, NP4 |
-| spare cells | in both levels, a few percent of the logic cells | partition 25 groups, 275 cells (1.18%); top 21 groups, 231 cells (1.06%), 15 taken by the ECO | layout checks on NP4, NT7, E4 |
+| spare cells | in both levels, a few percent of the logic cells | partition 25 groups, 275 cells (1.18%); top 21 groups, 231 cells (1.09%), 15 taken by the ECO | layout checks on NP4, NT7, E4 |
 | setup, every mode, SS, extracted | no negative slack | partition +23.7 ps, top +25.7 ps, ECO'd top +25.7 ps, flat +11.4 ps | SO20, SO21, SO22, `make eco-flat-timing` |
 | hold, every mode, FF, extracted | no negative slack | partition +15.2 ps, top +6.0 ps, ECO'd top +5.7 ps, flat +6.1 ps | SO20, SO21, SO22, `make eco-flat-timing` |
-| SLVT share | at most 35% per level | partition 1.4%, top 1.0% | layout checks on NP4, NT7 |
+| SLVT share | at most 35% per level | partition 1.4%, top 0.9% | layout checks on NP4, NT7 |
 | static IR drop at 1.25 x peak power | 3% per rail over both levels | VDD 1.58%, VSS 1.29% (0.13% + 1.13% on VDD and 0.14% + 0.89% on VSS at workload power, against 0.6% and 1.8%); release 1.1 2.06% and 1.71% | SO20, SO22, `make eco-ir-check` |
 | scan chains | 32: 6 per partition copy, 8 in the top, each within 5% of its level's mean | partition 6 x 1,000 to 1,001 flops, top 8 x 540 to 541 (542 in chain 29 with the ECO's spare flop); every chain shifts in final-netlist simulation | NP4, E4, `make eco-scan-shift` |
 | lockup latches | at every domain change and partition chain end | 6 per partition, 4 in the top, plus 24 end flops ahead of the partition chains' `scan_out` | NP4, NT7 |
