@@ -18,7 +18,7 @@ into ``doc/generated/``, and included here. Each generated file names the
 files that it was made from, and the text below names the run. They must
 be made again after every layout (see `Figures that follow the layout`_).
 
-The figures here are those of the new base prepared for release 1.2: the
+The figures here are those of release 1.2: the
 partition's final layout, run NP4, and the ECO'd top of run E4, their
 layout checks, and the sign-off runs SO20 (``build/signoff/echo_partition``)
 and SO22 (``build/signoff/cascavel_eco``). Release 1.1's were those of runs
@@ -480,25 +480,26 @@ memories end with SLVERR while it runs.
 Status
 ------
 
-Release 1.1, revision 2, is commit ``f324443``. Its release run (RE1)
-rebuilt release 1.0 and the ECO from a clean checkout with ``make
-signoff``, built every view above from the partition of release 1.0 and
-the ECO'd top with ``make handoff``, and ``make handoff-check`` passed on
-those views. The layouts are those of runs P5, N13 and E2, byte for byte.
-Release 1.0 is commit ``00b5214`` (run R1).
-
-Release 1.2 is in preparation. Its new base keeps release 1.0's outlines,
+Release 1.2 is commit ``4051e56``: the new base of both levels with
+revision 2 made on it by the ECO. Its release run (RE2) rebuilt both
+levels and the ECO from a clean checkout with ``make signoff``, which built
+every view above from the new base's partition and the ECO'd top and
+passed ``make handoff-check`` on them. The layouts are those of runs NP4,
+NT7 and E4, byte for byte. The new base keeps release 1.0's outlines,
 partition pins, top ports, bumps and M8 and M9 straps (``make
 pin-compare-partition pin-compare-top``), so a chip floorplan made for
-release 1.1 takes it unchanged. Its partition gives SIGNOFF PASS (SO20).
-Neither a clean-checkout ``make signoff`` nor its hand-off has been run.
+release 1.1 takes it unchanged.
 
-- The partition gives SIGNOFF PASS (runs SO13 and RE1).
-- The ECO'd top gives SIGNOFF OPEN (runs SO16 and RE1) on its placement
-  and macro checks alone, as release 1.0's top did. Both read a partition
-  as its bounding box, so every top cell and memory in a notch counts as
-  an overlap. These are faults of the sign-off command, and the project's
-  floorplan check stands in for them. The top is therefore not signed off.
+Release 1.1, revision 2 on release 1.0's layout, is commit ``f324443``
+(run RE1), and release 1.0 is commit ``00b5214`` (run R1).
+
+- The partition gives SIGNOFF PASS (runs SO20 and RE2).
+- The ECO'd top gives SIGNOFF OPEN (runs SO22 and RE2) on its placement
+  and macro checks alone, as the tops of releases 1.0 and 1.1 did. Both
+  read a partition as its bounding box, so every top cell and memory in a
+  notch counts as an overlap. These are faults of the sign-off command, and
+  the project's floorplan check stands in for them. The top is therefore
+  not signed off.
 - Figures that rest on the SRAMs' typical-only views are estimates.
 
 Figures that follow the layout

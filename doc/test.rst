@@ -15,7 +15,7 @@ Figures that depend on the layout are written from the routed layouts, the
 final netlists and the logs of the runs by ``scripts/test_figures.py`` into
 ``doc/generated/``, and included here. They must be made again after every
 layout (see `Figures that follow the layout`_). The figures here are those
-of the new base prepared for release 1.2, run NP4 for the partition and the
+of release 1.2, run NP4 for the partition and the
 ECO'd top of run E4, and of the gate-level bench in the sign-off runs SO20
 and SO22. Release 1.1's were those of P5, E2, SO13 and SO16.
 

@@ -1,3 +1,119 @@
+Release 1.2 (run RE2)
+=====================
+
+Release 1.2 is the new base layout of both levels with revision 2 carried
+onto it by the ECO, at commit ``4051e56`` (tag ``v1.2``). RE2 is its
+release run, on a clean clone of that commit with an empty build folder::
+
+   make signoff RUN=RE2
+   make test-figures integration-figures
+
+``make signoff`` now ends with the hand-off, its check and its broken
+copy, so one command built and judged everything. The sign-off command was
+version 1.6d.
+
+Sign-off
+--------
+
+``make signoff`` rebuilt both levels of the new base from their RTL, the
+ECO on the routed top, and the hand-off, and ran every step in 174
+minutes, ending with "signoff: every step passed".
+
+.. code-block:: text
+
+   SIGNOFF PASS echo_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN cascavel (not signed off): 28 passed; open: placement, macros; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF OPEN cascavel-eco (not signed off): 30 passed; open: placement, macros; not applicable: antenna, rebuilt
+
+The open checks of both tops are the rows of ``signoff/pending`` whose
+reasons start with 'tool:'. They were tried again in this run and read as
+before: 689 overlaps in the placement check of either top, and 51,345 and
+51,405 in the macro check. The ``record`` check passed at every level,
+against the rows that SO20, SO21 and SO22 wrote.
+
+The final DEFs and netlists of the partition, the top and the ECO'd top
+are byte-identical to those of runs NP4, NT7 and E4, and so are the top's
+chain file and the ECO's record, so every figure that the documents take
+from those runs and from SO20 to SO22 holds for the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+     - ECO'd top
+   * - least setup slack, SS
+     - +23.7 ps
+     - +25.7 ps
+     - +25.7 ps
+   * - least hold slack, FF
+     - +15.2 ps
+     - +6.0 ps
+     - +5.7 ps
+   * - power at the workload, TT
+     - 22.08 mW
+     - 104.6 mW
+     - 104.6 mW
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+The project's steps all passed: flat timing of the top and of the ECO'd
+top (+11.4 ps setup at SS, +6.1 ps hold at FF on the ECO'd top), the
+floorplan, layout and pin checks (303 partition pins and 927 top rows equal
+to release 1.0's), the drop check (1.58% on VDD and 1.29% on VSS at 1.25
+times peak power), the scan shift, reset, BIST-through-TAP and test-mode
+simulations with their broken copies, and the mutant and gate proofs on
+both RTLs.
+
+Hand-off
+--------
+
+The hand-off's manifest reads ``run RE2``, the commit and ``tree clean``,
+with 49 files: the partition of NP4 and the ECO'd top of E4, with both
+levels' chain orders and spare-cell lists. Against the hand-off built in
+the working checkout (NB1), its netlists, LEFs, Liberty, chain and spare
+files are byte-identical. The GDS files differ only in their library and
+structure dates, and the SPEF and SDC files in their date lines.
+
+``make handoff-check`` passed. Every one of the 48 SDC rows came within
+0.01 ps of sign-off's slack, flat timing of the hand-off's netlists and
+SPEF passed, and the partition's Liberty came within 1.37 ps of flat
+timing across the partition pins. The fast view's hold across those pins
+is +15.65 ps against +15.30 ps flat, so the view, written in a session of
+its own for its corner, keeps the fast corner's delays.
+``make handoff-check-broken`` failed on its broken SDC (+100 ps of setup at
+``func`` slow), as it must.
+
+``make test-figures integration-figures`` then wrote the generated tables
+of the test and integration notes unchanged, and the clone's working tree
+was still clean.
+
+After the release
+-----------------
+
+Later commits change no layout. The partition's bench got runs written
+from the specification (run PT1), and two flow scripts were tidied: the
+hold step after the top's route shares its rounds with the ECO, and the
+chain order keeps each scan output's net name itself. Both levels and the
+ECO were rebuilt from those scripts in a separate build folder, and their
+final DEFs, netlists, chain files and ECO record are byte-identical to
+RE2's. The flow also no longer overwrites the placed chain file when the
+clock tree stage runs twice on one placement; the top's tree was run twice
+to try it, and the final DEF did not change.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on ``b2930ca``,
+which holds those changes: "ci: 9 passed, 0 failed", in 19 minutes.
+
+What was not done
+-----------------
+
+- ``signoff run --release`` was not run, since it allows no open item.
+- The partition bench's new runs are not part of the release's sign-off,
+  which ran the bench of ``4051e56``.
+
 Release 1.1 (run RE1)
 =====================
 

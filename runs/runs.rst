@@ -1372,6 +1372,28 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - partition_bench_
+   * - RE2
+     - echo_partition and cascavel, release 1.2, clean clone of ``4051e56``
+     - make signoff with the hand-off (partition SIGNOFF PASS, both tops SIGNOFF OPEN on the two 'tool:' rows, every project step passed), handoff-check passed; layouts byte-identical to NP4, NT7 and E4
+     - +23.7 and +25.7
+     - 0
+     - +15.2 and +5.7 (FF)
+     -
+     - 0
+     - 23,362 and 21,191
+     -
+     - release_
+   * - RF1
+     - echo_partition, cascavel and the ECO, rebuilt from synthesis with the shared hold rounds and the chain order that keeps the scan output's net name
+     - routed, ECO; final DEFs, netlists, chain files and ECO record byte-identical to RE2's; floorplan, layout, scan shift and the ECO's checks passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst

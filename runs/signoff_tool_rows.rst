@@ -46,3 +46,17 @@ on the ECO'd top of run E2::
            fail overlap: 52700 overlaps: u_antenna_table.u_macro and u_part_sw at (0, 0), ...
 
 The counts are those of SO16, so the rows stay open.
+
+The release run RE2 tried both checks again on the new base, with version
+1.6d, in the full sign-off of the top and of the ECO'd top:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 22 s
+           fail legal: check_placement: overlap (689): u_part_ne (echo_partition) overlaps PHY_EDGE_ROW_635_0_Right_623 (TAPCELL_ASAP7_75t_R), ...
+   OPEN  macros       18 of 19 items passed, 895 s
+           fail overlap: 51345 overlaps: u_antenna_table.u_macro and u_part_sw at (0, 0), ...
+
+The ECO'd top read 689 and 51,405. The cause is unchanged, so the rows stay
+open. In the new base's views the same delay of ``sum_valid`` is 361.5 ps
+at SS, 252.1 ps at TT and 190.1 ps at FF.

@@ -25,22 +25,26 @@ reduced to 800 pixels and 256 colours.
 `doc/images/echo_partition_routed.png` shows the new base's partition (run
 NP4) the same way.*
 
-**Release 1.1 is commit `f324443` and stays the released block (release
-1.0 is commit `00b5214`). Release 1.2 is in preparation and not yet made.**
-Either release rebuilds from its commit: check it out into a clean clone
-and run `make signoff` there, then `make handoff RUN=NAME`.
+**Release 1.2 is commit `4051e56` (tag `v1.2`, run RE2). Release 1.1 is
+commit `f324443` and release 1.0 commit `00b5214`.** Each release
+rebuilds from its commit: check it out into a clean clone and run `make
+signoff RUN=NAME` there (release 1.0 and 1.1 then take `make handoff
+RUN=NAME` as well). The block is not signed off: the top's placement and
+macro checks stay open on faults of the sign-off command (see What is
+open).
 
 Release 1.2 is a new base layout of both levels that draws less power,
 holds far fewer hold buffers and carries spare cells for metal-only ECOs,
 with release 1.0's outlines, pins, bumps and M8/M9 grid (checked by
 `make pin-compare-partition pin-compare-top`), and revision 2 carried onto
-it by the same ECO. Its figures below come from this checkout's build of
-the scripts of commit `8048395` (runs NP4, NT7 and E4,
-[runs/new_base.rst](runs/new_base.rst)), signed off as runs SO20, SO21 and
-SO22: the partition gives SIGNOFF PASS, and the top and the ECO'd top give
-SIGNOFF OPEN on the two 'tool:' rows alone, as in release 1.1. What release 1.2 still needs is `make signoff` on a clean
-checkout, which rebuilds and judges all three in one run, and the
-hand-off with its check (see What is open).
+it by the same ECO. Its figures below come from runs NP4, NT7 and E4
+([runs/new_base.rst](runs/new_base.rst)) and their sign-off runs SO20,
+SO21 and SO22. The release run RE2 ([runs/release.rst](runs/release.rst))
+rebuilt all three byte for byte from a clean checkout with one `make
+signoff`, hand-off included, and gave the same verdicts: SIGNOFF PASS for
+the partition, and SIGNOFF OPEN on the two 'tool:' rows alone for the top
+and the ECO'd top. Later commits change no layout: they add partition
+bench runs and tidy two flow scripts, rebuilt byte for byte in run RF1.
 
 The changes, each measured against release 1.1:
 
@@ -106,15 +110,8 @@ plus the specification's allowance.
 
 ## What is open
 
-- Release 1.2 is not made: `make signoff` has not been run on a clean
-  checkout of these commits. `make handoff RUN=NB1` built the new base's
-  hand-off in this checkout (the partition of NP4 and the ECO'd top of E4,
-  with both levels' spare-cell lists and chain orders; 54 files in the
-  manifest), and `make handoff-check` on it passed (48 SDC rows within 0.01 ps of sign-off, the partition's Liberty within 1.37 ps of flat timing); its broken copy was not run. The figures above come from stage
-  by stage builds in this checkout, whose final databases the flow rebuilds
-  byte for byte from the same inputs (NP4 was rebuilt unchanged twice).
 - Sign-off's placement and macro checks at the top (`signoff/pending`,
-  faults of the command, tried again with version 1.6d in run V2,
+  faults of the command, tried again with version 1.6d in runs V2 and RE2,
   [runs/signoff_tool_rows.rst](runs/signoff_tool_rows.rst)). They read a
   hardened partition as its bounding box, so every top cell and memory in a
   notch counts as an overlap (689 and 51,345 on the new base).
@@ -146,8 +143,15 @@ plus the specification's allowance.
 - The power recovery stage gains little at TT (leakage is 0.4 mW a level)
   and spends the setup slack above the 10 ps margin: the partition's least
   setup went from +46.6 to +23.7 ps.
+- Hold at the top is thin at FF: +6.0 ps on the base, +5.7 ps on the
+  ECO'd top (in `shift` and `capture`) and +6.1 ps in flat timing.
+- The partition's hold buffers are 1,117 in the final netlist. Release
+  1.1's final netlist holds 1,135 by the same count; the 1,046 given for
+  it before counted the repair after the tree alone.
 - The block holds 96 targets and 15 macros (`LANES = 3`), where the
   headline figures speak of 64 and 11.
+- The SRAM figures are estimates, and the supply netlist has not been
+  through LVS.
 
 ## Layout of the repository
 
