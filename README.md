@@ -179,13 +179,14 @@ the tools named in [tools/README.rst](tools/README.rst), and the machine's
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the landing checks, the project's test command |
-| `make ci` | the same without the installs: model tests, bench with coverage and mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels, and the patched model's tests and bench of revision 2 |
+| `make ci` | the same without the installs: model tests, the partition's own bench, bench with coverage and mutants at both levels, partition through global placement with its placed, floorplan and scan checks, the placed netlist proved equal to the RTL, early sign-off of both levels, and the patched model's tests and bench of revision 2 |
 | `make signoff` | both levels from RTL to GDS, the sign-off command on each, then flat timing, the floorplan, layout (clock-tree targets, SLVT, spares), drop and pin checks, the scan shift, reset, BIST-through-TAP and test-mode simulations, each with a broken copy that must fail, and the mutant and clock gate proofs; then the ECO on the routed top, its sign-off and the same checks of the ECO'd top (`eco-*` steps); last the hand-off, its check and its broken copy |
 | `make eco-route` | the ECO on the base's routed top: the patched copy, its synthesis, the changed registers, the ECO script and the final database, GDS and views in `build/eco/layout` |
 | `make eco-pin-slack` | hold at FF and setup at SS at the ECO's patched data pins under sign-off's extraction (`ECO_PIN_SIGNOFF`, its run folder), beside the ECO script's own figures |
 | `make handoff RUN=NAME` | GDS, LEF, Liberty, netlists, SPEF, SDC, chain order, spare-cell list and bump list of the partition and the ECO'd top in `build/handoff`, with a manifest of the run and commit |
 | `make handoff-check` | each hand-off SDC (one for each mode and corner) read alone in OpenSTA against sign-off's slack, and the partition's Liberty against flat timing ([runs/handoff.rst](runs/handoff.rst)) |
 | `make test-figures integration-figures` | the layout's tables in the test and integration notes, from the final layouts and the sign-off runs |
+| `make partition-bench` | the partition's bench at its own pins, in the simulator from X; `make partition-bench-misses` runs its listed miss, which fails |
 | `make synth-partition synth-top` | synthesis of both levels |
 | `make route-partition route-top` | both levels to GDS and timing views |
 | `python3 model/gen_cases.py` | writes the bench's vectors again |
