@@ -84,41 +84,37 @@ $(PLACED_EQUIVALENCE)/equivalence.log: build/flow/echo_partition/placed.def scri
 CELL_MODELS := $(foreach group,SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(arguments.replace(" ", ",") for arguments in json.load(open("designs/cascavel.json"))["bench"]["plusargs"]))')
 
-.PHONY: sim-rtl
-sim-rtl:
-	mkdir -p build/sim
-	{ printf '%s\n' $(TOP_RTL) models/*.v; printf -- '-v %s\n' $(CELL_MODELS); printf '%s\n' +incdir+. tb/cascavel_tb.sv; } > build/sim/rtl.f
-	status=0; for run in $(BENCH_RUNS); do \
-	    poppy sim -f build/sim/rtl.f -nospecify --top cascavel_tb --seed 1 $${run//,/ } +period_ns=1 > build/sim/$${run//[=+,]/_}.log 2>&1; \
-	    result=$$(tail -1 build/sim/$${run//[=+,]/_}.log); echo "$$run: $$result"; \
-	    [ "$$result" = "BENCH PASS" ] || status=1; \
-	done; exit $$status
-
-# PARTITION BENCH
-# The partition's bench at its own pins, on the RTL in the simulator from X:
-# the runs that its sign-off configuration lists, which must pass, and the
-# runs listed as misses in signoff/pending, which are expected to fail until
-# they are mended.
-PARTITION_BENCH_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(run for bench in tomllib.load(open("signoff/echo_partition.toml", "rb"))["extra_bench"] for run in bench["plusargs"]))')
-PARTITION_BENCH_MISSES := +test=reset_requests
-
-# $(1) names the runs. A run passes only when it ends with the bench's PASS line.
-define partition_bench_runs
-	mkdir -p build/sim/partition
-	{ printf '%s\n' $(PARTITION_RTL) models/*.v; printf -- '-v %s\n' $(CELL_MODELS); printf '%s\n' +incdir+. tests/echo_partition_tb.sv; } > build/sim/partition/rtl.f
-	status=0; for run in $(1); do \
-	    poppy sim -f build/sim/partition/rtl.f -nospecify --timescale 1ns/1ps --top echo_partition_tb --seed 1 $$run +period_ns=1 > build/sim/partition/$${run//[=+]/_}.log 2>&1; \
-	    result=$$(grep -h "^BENCH " build/sim/partition/$${run//[=+]/_}.log | tail -1); echo "$$run: $${result:-no verdict}"; \
+# $(1) is the run folder, $(2) the RTL, $(3) the bench's file and $(4) its
+# module, $(5) the runs, with the arguments of one run joined by commas. A
+# run passes only when its log ends with the bench's PASS line.
+define bench_runs
+	mkdir -p $(1)
+	{ printf '%s\n' $(2) models/*.v; printf -- '-v %s\n' $(CELL_MODELS); printf '%s\n' +incdir+. $(3); } > $(1)/rtl.f
+	status=0; for run in $(5); do \
+	    log=$(1)/$${run//[=+,]/_}.log; \
+	    poppy sim -f $(1)/rtl.f -nospecify --top $(4) --seed 1 $${run//,/ } +period_ns=1 > $$log 2>&1; \
+	    result=$$(tail -1 $$log); echo "$$run: $$result"; \
 	    [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 endef
 
+.PHONY: sim-rtl
+sim-rtl:
+	$(call bench_runs,build/sim,$(TOP_RTL),tb/cascavel_tb.sv,cascavel_tb,$(BENCH_RUNS))
+
+# PARTITION BENCH
+# The partition's bench at its own pins, in the same way: the runs that its
+# sign-off configuration lists, which must pass, and the runs listed as
+# misses in signoff/pending, which fail until they are mended.
+PARTITION_BENCH_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(run for bench in tomllib.load(open("signoff/echo_partition.toml", "rb"))["extra_bench"] for run in bench["plusargs"]))')
+PARTITION_BENCH_MISSES := +test=reset_requests
+
 .PHONY: partition-bench partition-bench-misses
 partition-bench:
-	$(call partition_bench_runs,$(PARTITION_BENCH_RUNS))
+	$(call bench_runs,build/sim/partition,$(PARTITION_RTL),tests/echo_partition_tb.sv,echo_partition_tb,$(PARTITION_BENCH_RUNS))
 
 partition-bench-misses:
-	$(call partition_bench_runs,$(PARTITION_BENCH_MISSES))
+	$(call bench_runs,build/sim/partition,$(PARTITION_RTL),tests/echo_partition_tb.sv,echo_partition_tb,$(PARTITION_BENCH_MISSES))
 
 # KIT CELL MODELS FOR NETLISTS
 # The kit models its RVT cells only. The final netlists also use LVT and
