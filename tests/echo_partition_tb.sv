@@ -85,6 +85,7 @@ module echo_partition_tb;
   endtask
 
   int reads_checked = 0;
+  int reads_unknown = 0;
   int reads_either = 0;
   int writes_taken = 0;
   int requests_refused = 0;
@@ -367,7 +368,7 @@ module echo_partition_tb;
         if (!entry.optional)
           error($sformatf("no code_rvalid %0d cycles after a read", CODE_READ_LATENCY));
       end else if (!entry.known) begin
-        reads_checked++;
+        reads_unknown++;
       end else if (entry.either && (code_rdata === entry.data || code_rdata === entry.other)) begin
         reads_either++;
       end else if (code_rdata !== entry.data) begin
@@ -993,8 +994,8 @@ module echo_partition_tb;
       default: error($sformatf("no run named %s", test));
     endcase
 
-    $display("COUNTS reads %0d, reads of a word cut by a reset %0d, writes %0d, requests refused in reset %0d",
-             reads_checked, reads_either, writes_taken, requests_refused);
+    $display("COUNTS reads %0d, reads of a word never written %0d, reads of a word cut by a reset %0d, writes %0d, requests refused in reset %0d",
+             reads_checked, reads_unknown, reads_either, writes_taken, requests_refused);
     $display("COUNTS sums %0d (%0d not zero), optional sums at a stop %0d, BIST runs %0d, bist_done after %0d cycles",
              sums_checked, sums_nonzero, sums_optional, bist_runs_passed, bist_cycles);
     if (errors == 0) begin
