@@ -498,18 +498,6 @@ module echo_partition_tb;
     wait_cycles(3);
   endtask
 
-  task automatic write_target(input int lane, input int slot, input logic [15:0] gain);
-    param_valid = 1'b1;
-    param_target = TARGET_BITS'(8 * lane + slot);
-    param_delay = '0;
-    param_step = '0;
-    param_gain = gain;
-    param_phase = '0;
-    wait_cycles(1);
-    param_valid = 1'b0;
-    param_gain = '0;
-  endtask
-
   task automatic write_full_target(input int lane, input int slot, input target_t target);
     param_valid = 1'b1;
     param_target = TARGET_BITS'(8 * lane + slot);
@@ -523,6 +511,10 @@ module echo_partition_tb;
     param_step = '0;
     param_gain = '0;
     param_phase = '0;
+  endtask
+
+  task automatic write_target(input int lane, input int slot, input logic [15:0] gain);
+    write_full_target(lane, slot, '{delay: '0, step: '0, gain: gain, phase: '0});
   endtask
 
   task automatic wait_for_checks();
