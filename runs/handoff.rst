@@ -366,7 +366,7 @@ Run NB1: the new base's hand-off
 
 ``make handoff RUN=NB1`` built the views of the new base in this checkout,
 from the partition of run NP4 and the ECO'd top of run E4, with their
-sign-off runs SO20 and SO22: 54 files in the manifest, both levels'
+sign-off runs SO20 and SO22: 49 files in the manifest, both levels'
 spare-cell lists (``spares.tsv``) and chain orders among them. It took 16
 minutes beside other runs.
 ``make handoff-check`` then passed: every hand-off SDC, read alone in

@@ -1352,7 +1352,7 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - new_base_
    * - NB1
      - echo_partition and cascavel, hand-off of NP4 and the ECO'd top of E4
-     - hand-off built (54 files, spare-cell lists and chain orders of both levels), hand-off check passed (SDC within 0.01 ps, Liberty within 1.37 ps)
+     - hand-off built (49 files, spare-cell lists and chain orders of both levels), hand-off check passed (SDC within 0.01 ps, Liberty within 1.37 ps)
      -
      -
      -
