@@ -26,13 +26,13 @@ module clutter_gen
   // pulse_start that began its pulse, plus 8n. Tracking a delayed copy of the
   // pulse keeps the last samples of a pulse that a new trigger ends.
   localparam int FETCH_DELAY = 12;
-  localparam int ENABLE_DELAY = 24;
+  localparam int ENABLE_DELAY = 25;
   localparam int BINS = 2048;
 
   logic                    gate_enable;
   logic                    gated_clk;
-  logic                    enable_previous;
-  logic [4:0]              settle_count;
+  logic [ENABLE_DELAY-1:0] enable_history;
+  logic                    enable_pending;
   logic                    active;
   logic                    contribute;
   logic                    commit;
@@ -55,6 +55,8 @@ module clutter_gen
   logic signed [15:0]      y2_q;
   logic signed [15:0]      next_i;
   logic signed [15:0]      next_q;
+  logic signed [15:0]      scaled_y_i;          // the value that the scale multipliers took
+  logic signed [15:0]      scaled_y_q;
 
   logic [31:0]             a1_copy;
   logic [31:0]             a2_copy;
@@ -74,33 +76,24 @@ module clutter_gen
   logic signed [32:0]      scaled_q;
 
   // ENABLE AND CLOCK GATE
-  // A sample's source is enabled or not as the enable stood when its window
-  // began, about 22 cycles before its sums reach the adder tree. The enable
-  // is therefore followed once it has held for ENABLE_DELAY cycles, which
-  // also lets the gated pipeline refresh its output before the first use.
+  // The enable is taken ENABLE_DELAY cycles late in every cycle, as the
+  // noise source takes its own, so one CONTROL write switches both at the
+  // same sample and no value that was written is skipped. The gate opens
+  // with the enable and stays open while a set value is still in the delay,
+  // so the gated pipeline and the scale have caught up before the first
+  // sample that uses them.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      enable_previous <= 1'b0;
-      settle_count <= '0;
-      active <= 1'b0;
+      enable_history <= '0;
     end else begin
-      enable_previous <= enable;
-      if (enable != enable_previous) begin
-        settle_count <= '0;
-      end else if (settle_count != 5'(ENABLE_DELAY)) begin
-        settle_count <= settle_count + 5'd1;
-      end
-      if (settle_count == 5'(ENABLE_DELAY - 1)) begin
-        active <= enable_previous;
-      end
+      enable_history <= {enable_history[ENABLE_DELAY-2:0], enable};
     end
   end
 
+  assign active = enable_history[ENABLE_DELAY-1];
+  assign enable_pending = enable || |enable_history;
   assign commit = sample_valid && active;
-
-  // The gate stays open for the cycle after the enable falls, in which active
-  // can still rise and the scale load for its first sample can fall.
-  assign gate_enable = enable || enable_previous || active || !reset_n || bist_active;
+  assign gate_enable = enable_pending || !reset_n || bist_active;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -139,7 +132,7 @@ module clutter_gen
         end
       end
       fetch_now <= tracking && fetch_phase == 3'd6;
-      fetch_done <= fetch_now;
+      fetch_done <= fetch_now && enable_pending;
     end
   end
 
@@ -151,7 +144,8 @@ module clutter_gen
     end
   end
 
-  assign profile_read = fetch_now && !scale_zero && (enable || active);
+  // The scale loads only after a row was read for it, with the gate open.
+  assign profile_read = fetch_now && !scale_zero && enable_pending;
 
   always_ff @(posedge gated_clk) begin
     if (fetch_done) begin
@@ -186,8 +180,8 @@ module clutter_gen
       y2_i <= '0;
       y2_q <= '0;
     end else if (commit) begin
-      y1_i <= next_i;
-      y1_q <= next_q;
+      y1_i <= scaled_y_i;
+      y1_q <= scaled_y_q;
       y2_i <= y1_i;
       y2_q <= y1_q;
     end
@@ -298,13 +292,18 @@ module clutter_gen
   // Sample n commits in cycle t, and the next sample at t+8 at the earliest.
   // The products of the new y1 and y2 are registered at the end of t+2, the
   // rows at t+3 with the draw that is in place from t+2, and next_i holds
-  // the following value from t+6, a cycle before the scale multiplier reads
-  // it.
+  // the following value from t+6. The coefficients follow their registers
+  // in every cycle, so next_i can change again before the commit. The
+  // commit therefore stores the copy of next_i from the cycle before, the
+  // one that the scale multipliers read, and the output and the filter
+  // state of a sample come from one value.
   always_ff @(posedge gated_clk) begin
     sum_i <= sum_row_i + {carry_row_i, 1'b0};
     sum_q <= sum_row_q + {carry_row_q, 1'b0};
     next_i <= saturate(21'(sum_i >>> 14));
     next_q <= saturate(21'(sum_q >>> 14));
+    scaled_y_i <= next_i;
+    scaled_y_q <= next_q;
   end
 
   function automatic logic signed [15:0] saturate(input logic signed [20:0] value);

@@ -11,12 +11,12 @@ module noise_gen (
   output logic signed [14:0] noise_q
 );
 
-  localparam int ENABLE_DELAY = 24;
+  localparam int ENABLE_DELAY = 25;
 
   logic               gate_enable;
   logic               gated_clk;
-  logic               enable_previous;
-  logic [4:0]         settle_count;
+  logic [ENABLE_DELAY-1:0] enable_history;
+  logic               enable_pending;
   logic               active;
   logic               commit;
   logic signed [10:0] draw_i;
@@ -26,30 +26,23 @@ module noise_gen (
   logic signed [27:0] scaled_q;
 
   // ENABLE AND CLOCK GATE
-  // A sample's source is enabled or not as the enable stood when its window
-  // began, about 22 cycles before its sums reach the adder tree. The enable
-  // is therefore followed once it has held for ENABLE_DELAY cycles, which
-  // also lets the gated pipeline refresh its output before the first use.
+  // The enable is taken ENABLE_DELAY cycles late in every cycle, as the
+  // clutter source takes its own, so one CONTROL write switches both at the
+  // same sample and no value that was written is skipped. The gate opens
+  // with the enable and stays open while a set value is still in the delay,
+  // so the gated pipeline has caught up before the first sample that uses it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      enable_previous <= 1'b0;
-      settle_count <= '0;
-      active <= 1'b0;
+      enable_history <= '0;
     end else begin
-      enable_previous <= enable;
-      if (enable != enable_previous) begin
-        settle_count <= '0;
-      end else if (settle_count != 5'(ENABLE_DELAY)) begin
-        settle_count <= settle_count + 5'd1;
-      end
-      if (settle_count == 5'(ENABLE_DELAY - 1)) begin
-        active <= enable_previous;
-      end
+      enable_history <= {enable_history[ENABLE_DELAY-2:0], enable};
     end
   end
 
+  assign active = enable_history[ENABLE_DELAY-1];
+  assign enable_pending = enable || |enable_history;
   assign commit = sample_valid && active;
-  assign gate_enable = enable || active || !reset_n || bist_active;
+  assign gate_enable = enable_pending || !reset_n || bist_active;
 
   clock_gate u_clock_gate (
     .clk         (clk),
