@@ -690,14 +690,13 @@ edge ``c``.
   write for a target that arrives before that pass would be lost, so the
   top sends the first parameter of a load no earlier than 10 cycles after
   the ``pulse_start`` that started it.
-- Code memory requests come only while the lanes are stopped and the
-  partition's reset is released. The partition does not refuse a request
-  during its reset: a write presented then is performed, and a read in
-  the reset's last cycle is answered (run PT1). The top's access logic
-  forwards no request while the partitions' reset is asserted, so the
-  block's own ports accept nothing in reset. At the partition's pins this
-  falls short of the rule that no port accepts a transfer in reset, and it
-  is listed as open.
+- Code memory requests come only while the lanes are stopped. The
+  partition performs a request only in a cycle in which its input reset
+  register reads released, so a request that meets the reset at the input
+  registers, or that they hold from their start state, is dropped. The
+  top's access logic sends no request in the cycle in which the core reset
+  reaches the partitions. An access whose request would leave then is not
+  answered, and the reset ends it with SLVERR.
 
 The top registers ``pulse_start`` and ``core_rst_n`` once before the
 partition pins and once more inside the partition, so the head slot in

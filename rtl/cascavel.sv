@@ -52,6 +52,7 @@ module cascavel
   // CLOCK AND RESET NETS
   logic                                   axi_side_clk;
   logic                                   core_reset_n;
+  logic                                   core_reset_early_n;
   logic                                   axi_reset_n;
   logic                                   axi_port_reset_n;
   logic                                   access_reset_n;
@@ -216,7 +217,7 @@ module cascavel
     .test_mode     (test_mode),
     .reset_in_n    (core_rst_n),
     .reset_out_n   (core_reset_n),
-    .reset_early_n ()
+    .reset_early_n (core_reset_early_n)
   );
 
   reset_sync u_axi_reset_sync (
@@ -318,6 +319,7 @@ module cascavel
   core_access u_core_access (
     .clk                     (core_clk),
     .reset_n                 (access_logic_reset_n),
+    .core_reset_next_n       (core_reset_early_n),
     .test_mode               (test_mode),
     .request                 (core_request),
     .request_write           (core_write),

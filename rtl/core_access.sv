@@ -4,6 +4,7 @@ module core_access
 (
   input  logic                                clk,
   input  logic                                reset_n,    // core reset and the core copy of the AXI reset
+  input  logic                                core_reset_next_n,   // the core reset one cycle ahead
   input  logic                                test_mode,
 
   // REQUEST FROM THE AXI SIDE
@@ -183,6 +184,11 @@ module core_access
           end else if (access_write && !last_word) begin
             state <= DONE;
             acknowledge <= 1'b1;
+          end else if (code_selected && !core_reset_next_n) begin
+            // A request sent now would reach the partitions with their
+            // reset and be dropped there, so none is sent and none is
+            // answered. The reset that follows ends the access with SLVERR.
+            state <= DECODE;
           end else if (code_selected) begin
             code_request[code_partition] <= 1'b1;
             if (access_write) begin

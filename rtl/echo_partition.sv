@@ -138,7 +138,7 @@ module echo_partition
     logic [63:0] bist_wdata;
 
     assign param_write = param_valid_q && ((param_target_q >> 3) == TARGET_BITS'(l));
-    assign access_valid = code_req_q && (code_lane_q == LANE_BITS'(l));
+    assign access_valid = code_req_q && rst_q && (code_lane_q == LANE_BITS'(l));
 
     march_c #(
       .WIDTH (64)
@@ -197,8 +197,10 @@ module echo_partition
   logic [LANE_BITS-1:0] read_lane;
   logic [63:0]          read_data;
 
+  // A request that meets the reset at the input registers is dropped, as is
+  // one that the registers hold from their start state at power-up.
   always_ff @(posedge core_clk) begin
-    read_pending <= code_req_q && !code_write_q;
+    read_pending <= code_req_q && !code_write_q && rst_q;
     read_lane <= code_lane_q;
   end
 

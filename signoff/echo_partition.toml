@@ -43,14 +43,15 @@ load_ff = 4.0
 # PARTITION BENCH
 # The top's bench reaches the partition only through the load engine, which
 # writes every shadow slot in order before a commit, and through the access
-# logic, which sends no request near a reset. This bench drives the
+# logic, which sends no request that meets a reset. This bench drives the
 # partition's own pins: reset values and out-of-order writes of the shadow
-# sets, code accesses back to back, after idle gaps and around resets, sums
-# against its own reference at every ring phase, and BIST around resets.
+# sets, code accesses back to back, after idle gaps and around resets,
+# requests presented during a reset, sums against its own reference at
+# every ring phase, and BIST around resets.
 [[extra_bench]]
 top = "echo_partition_tb"
 files = ["tests/echo_partition_tb.sv"]
-plusargs = ["+test=shadow", "+test=code", "+test=playback", "+test=bist"]
+plusargs = ["+test=shadow", "+test=code", "+test=playback", "+test=bist", "+test=reset_requests"]
 
 # MACROS
 [[macro]]
