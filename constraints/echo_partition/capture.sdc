@@ -2,10 +2,12 @@ set period 10000
 source constraints/echo_partition/clocks.sdc
 
 # MODE
-# Capture at the shift rate: test_mode holds the clock gates open and
-# scan_en is low, so every flop takes its functional input.
+# Capture at the shift rate: test_mode holds the clock gates open. scan_en
+# is left free, because the tester turns it from shift to capture and back
+# between two edges of the scan clock, within the budget of scan_in. Its
+# paths to every scan flop's enable are timed here, and so are the shift
+# paths that it selects.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 source constraints/echo_partition/drivers.sdc
 source constraints/echo_partition/ports.sdc
