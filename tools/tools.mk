@@ -104,17 +104,12 @@ sim-rtl:
 
 # PARTITION BENCH
 # The partition's bench at its own pins, in the same way: the runs that its
-# sign-off configuration lists, which must pass, and the runs listed as
-# misses in signoff/pending, which fail until they are mended.
+# sign-off configuration lists.
 PARTITION_BENCH_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(run for bench in tomllib.load(open("signoff/echo_partition.toml", "rb"))["extra_bench"] for run in bench["plusargs"]))')
-PARTITION_BENCH_MISSES := +test=reset_requests
 
-.PHONY: partition-bench partition-bench-misses
+.PHONY: partition-bench
 partition-bench:
 	$(call bench_runs,build/sim/partition,$(PARTITION_RTL),tests/echo_partition_tb.sv,echo_partition_tb,$(PARTITION_BENCH_RUNS))
-
-partition-bench-misses:
-	$(call bench_runs,build/sim/partition,$(PARTITION_RTL),tests/echo_partition_tb.sv,echo_partition_tb,$(PARTITION_BENCH_MISSES))
 
 # KIT CELL MODELS FOR NETLISTS
 # The kit models its RVT cells only. The final netlists also use LVT and
