@@ -142,10 +142,11 @@ Registers
 
 All registers are 32 bits wide and lie on the AXI side unless marked core.
 A write whose ``s_axi_wstrb`` is not ``1111``, or whose address is not a
-multiple of four, is not performed and gets SLVERR. A read of an address
-that is not a multiple of four gets SLVERR. An address that the tables below
-do not name gets DECERR, and a read then returns 0. Bits not named read 0
-and ignore writes.
+multiple of four, is not performed and gets SLVERR, also at an address that
+the tables below do not name. So does a read of an address that is not a
+multiple of four. Any other access to an address that the tables do not
+name gets DECERR, and a read then returns 0. Bits not named read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +206,10 @@ This note describes revision 2, whose ``ID`` reads ``0xCA5C0002``. Revision
 1 read ``0xCA5C0001`` and had no ``DAC_FORMAT``, so ``CONTROL`` bit 4 read 0
 and ignored writes. Nothing else differs between the two.
 
-``STATUS`` and ``SCAN_POS`` are kept in the core domain. While the core side
-is in reset ``STATUS`` reads ``0x8`` (only ``CORE_RESET`` set), and
-``SCAN_POS`` gets SLVERR like every other core-side address.
+``STATUS`` and ``SCAN_POS`` are kept in the core domain. A write to ``ID`` or
+``SCAN_POS`` is ignored and gets OKAY. While the core side is in reset
+``STATUS`` reads ``0x8`` (only ``CORE_RESET`` set), and ``SCAN_POS`` gets
+SLVERR like every other core-side address.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -260,23 +262,23 @@ and its data may arrive in either order.
    * - case
      - outcome
    * - AXI access to the target or antenna table while ``LOAD_BUSY``
-     - waits until the load ends, then completes OKAY. This covers writes to the latched bank. Loads never overlap, so the wait is at most one load.
+     - waits until the load ends, then completes OKAY. This covers writes to the latched bank. Loads never overlap, so the wait is at most one load. A table write answered before a load's first cycle is in that load's parameters, and one answered after its eighth cycle is not.
    * - AXI access to the clutter profile during playback
-     - completes OKAY within 16 core cycles. The clutter generator reads a whole row, so a sample uses the row either before or after the write, never part of each; which one is free for the row being read in that window.
-   * - AXI access to a code memory while ``RUN`` is 1, or within 40 core cycles after it was cleared
-     - SLVERR, not performed. Software waits 40 core cycles after clearing ``RUN``.
+     - completes OKAY within 16 core cycles. The clutter generator reads a whole row, so a sample uses the row either before or after the write, never part of each. Sample ``n`` of the pulse of edge ``T`` reads its row in cycle ``T + 22 + 8n``, and whether it gets the row before or after the write is free when that cycle falls between the write's acceptance and its response.
+   * - AXI access to a code memory while ``RUN`` is 1 or after it is cleared
+     - SLVERR, not performed, for an access accepted while ``RUN`` is 1. One accepted 40 or more core cycles after the response of the write that clears ``RUN`` is performed, and in between either may happen. Software waits 40 core cycles after clearing ``RUN``.
    * - AXI access to any memory while BIST runs
      - SLVERR, not performed
    * - AXI access to a core-side address while the core side is in reset
-     - SLVERR, not performed. An access in flight when the core reset asserts also ends with SLVERR, and if it was a write, the memory word may or may not have been written.
-   * - trigger during a load
+     - SLVERR, not performed. An access in flight when the core reset asserts ends with SLVERR unless it is answered within four core cycles of the assertion, and then it was performed. After SLVERR a write's word may or may not have been written.
+   * - trigger during a load that a pulse started
      - a pulse starts, the lanes keep their active parameter set and ``OVERRUN`` is set. The load is not restarted, its bank and scan position do not change, and no new load starts.
    * - bank select while ``RUN`` is 0
      - starts a load of the selected bank, unless a load is running. A select during a load is taken by the next load.
    * - bank select while ``RUN`` is 1
      - taken by the next load, which starts at the next accepted pulse, so it plays from the trigger after that
    * - ``RUN`` rising
-     - starts a load with scan position 0. Triggers are accepted from the cycle after the load ends.
+     - starts a load with scan position 0. Triggers are accepted from the cycle after the load ends, and earlier ones are ignored and do not set ``OVERRUN``.
 
 Playback
 --------
@@ -288,10 +290,20 @@ A load copies the parameters of every target into the lanes' shadow
 registers. It latches ``BANK`` and the scan position as it starts, and takes
 exactly ``LOAD_CYCLES = 32*LANES + 32`` core cycles (128 with ``LANES = 3``),
 during which ``LOAD_BUSY`` reads 1. A load starts when ``RUN`` rises, when
-``BANK`` is written while ``RUN`` is 0, and at every accepted pulse that
-does not fall in a load. A pulse whose trigger is sampled at edge ``T'``
-falls in the load started by the pulse of edge ``T`` when
-``T' - T < LOAD_CYCLES``.
+a ``CONTROL`` write changes ``BANK`` while ``RUN`` is 0 and stays 0, and at
+every accepted pulse that does not fall in a load. A pulse whose trigger is
+sampled at edge ``T'`` falls in the load started by the pulse of edge ``T``
+when ``T' - T < LOAD_CYCLES``.
+
+The load of a pulse whose trigger is sampled at edge ``T`` runs in cycles
+``T + 3`` to ``T + 2 + LOAD_CYCLES``. A load that ``RUN`` starts begins in
+cycle ``r + 3`` after the response edge ``r`` of its write, one that a bank
+select starts in cycle ``r + 1``, and one that waits for a running load in
+the second cycle after that load's last. ``LATCHED_BANK`` and ``SCAN_POS``
+change in a load's first cycle, and a trigger sampled at ``T'`` that falls
+in a load sets ``OVERRUN`` in cycle ``T' + 2``. ``STATUS`` and ``SCAN_POS``
+return the state of one core cycle between a read's acceptance and its
+response.
 
 For target ``k`` the load reads entry ``128b + k`` of the target table and
 entry ``(beam + P) mod 256`` of the antenna table, with ``P`` the load's scan
@@ -310,8 +322,8 @@ A load started by a bank select keeps ``P``.
 Pulses
 ~~~~~~
 
-While ``RUN`` is 1 and no load started by ``RUN`` is running, a rising edge
-on ``trigger`` starts a pulse. The trigger must stay high, and then low,
+While ``RUN`` is 1 and the load that its rise started has ended, a rising
+edge on ``trigger`` starts a pulse. The trigger must stay high, and then low,
 for at least two core cycles each. Let ``T`` be the first ``core_clk`` rising
 edge at which the trigger is seen high, counted as in the timing reference
 below. The pulse's sample ``n`` (``n = 0, 1, 2 ...``) has its accumulation
@@ -325,7 +337,8 @@ number saturates at 8191, where no target and no clutter contribute.
 At the start of every pulse whose trigger did not fall in a load, each
 lane copies the shadow set into its active set. A target takes its new
 parameters at its first ring pass in window 0, so its Doppler phase runs on
-across the change.
+across the change. The copy takes the eight cycles from ``T + 5``, and
+neither a new trigger nor a stop in them cuts it short.
 
 The sample whose window was cut short by a pulse start is discarded: it has
 no ``dac_valid``, and the clutter filter and noise source do not advance on
@@ -363,6 +376,10 @@ and its code memory ``g``:
 - phase ``theta = (phi[31:22] + 4*q + phase[15:6]) mod 1024``,
 - ``I = (C(theta) * gain) >>> 14`` and ``Q = (S(theta) * gain) >>> 14``.
 
+A ``CODE_LENGTH`` write during playback takes effect at a pass within 8
+cycles of its response, so the sample in progress may sum passes under
+either value.
+
 Sine and cosine
 ~~~~~~~~~~~~~~~
 
@@ -399,11 +416,13 @@ core reset) advances:
 
 While ``NOISE_EN`` is 1 the noise generators draw once each for each output
 sample, giving ``v``, and noise ``w = (v * NOISE_LEVEL) >>> 12``. A disabled
-source contributes 0 and keeps its state. A change of an enable, a
-coefficient or the level takes effect at a sample whose window begins at
-least 40 cycles after the write's response. One ``CONTROL`` write switches
-clutter and noise at the same sample, and a sample whose window began
-before the write started keeps the old setting.
+source contributes 0 and keeps its state.
+
+A change of an enable, a coefficient or the level takes effect at one
+sample, and every later sample has it. A sample whose window begins 40 or
+more cycles after the write's response has the change, and one whose window
+began 20 or more cycles before the response does not. One ``CONTROL`` write
+switches clutter and noise at the same sample.
 
 Output
 ~~~~~~
@@ -471,8 +490,8 @@ Resets
 ------
 
 Each reset may be asserted at any time and on its own. Assertion reaches
-every port of its domain within four cycles of that domain's clock, and
-release is synchronised to the clock. No port
+every port of its domain within four cycles of that domain's clock. The
+release of the core and AXI resets is synchronised to their clocks. No port
 accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
