@@ -259,7 +259,7 @@ is an estimate.
      - ``fakeram_256x128``
      - 16.72 x 84.0
      - 1
-     - ``clutter_gen`` one row per eight samples, AXI, BIST
+     - ``clutter_gen`` the row of each sample's bin once per sample, AXI, BIST
      - AXI, BIST
 
 - A code memory word holds eight 8-bit code phases, 2,048 phases in all.
@@ -446,22 +446,26 @@ Resets
      - ``tck``
      - the TAP controller, its instruction register and the BIST control register
 
-Each reset asserts asynchronously and is released through a two-stage
-synchroniser whose flops it clears directly. For the core and AXI resets,
-two flops without asynchronous reset follow the synchroniser, and every
-synchronous reset and every clock gate's reset term is taken from the
-second. A reset that asserts in mid cycle therefore reaches the logic only
-at a clock edge, and cannot cut a memory access or a gate enable short and
-so corrupt a word. The AXI slave's ready and valid outputs alone are gated
-by the first of the two flops, so its handshakes close one stage ahead of its
-synchronous reset and no transfer is taken from the second ``axi_clk`` edge
-after ``axi_rst_n`` falls. The slave's logic may still count a handshake in
-that cycle, and the reset clears it at the next edge before it writes
-anything. ``trst_n`` instead clears its registers directly through
-its synchroniser, so that it works with ``tck`` stopped. The minimum reset
-lengths in the Interface of cascavel-rtg, Resets, cover these stages, the
-two registers to the partitions and the synchroniser of the AXI reset's
+The core and AXI resets assert asynchronously and are released through a
+two-stage synchroniser whose flops they clear directly. Two flops without
+asynchronous reset follow each synchroniser, and every synchronous reset and
+every clock gate's reset term is taken from the second. A reset that asserts
+in mid cycle therefore reaches the logic only at a clock edge, and cannot
+cut a memory access or a gate enable short and so corrupt a word. The AXI
+slave's ready and valid outputs alone are gated by the first of the two
+flops, so its handshakes close one stage ahead of its synchronous reset and
+no transfer is taken from the second ``axi_clk`` edge after ``axi_rst_n``
+falls. The slave's logic may still count a handshake in that cycle, and the
+reset clears it at the next edge before it writes anything. The minimum
+reset lengths in the Interface of cascavel-rtg, Resets, cover these stages,
+the two registers to the partitions and the synchroniser of the AXI reset's
 core-side copy.
+
+``trst_n`` clears the TAP's registers directly, without a synchroniser, so
+that it works with ``tck`` stopped. A release at a ``tck`` edge leaves the
+TAP in Test-Logic-Reset or Run-Test/Idle, because in Test-Logic-Reset every
+register's next value is its reset value but the state's lowest bit with
+TMS low.
 
 - Functional flops have a synchronous reset or none, because no ASAP7 scan
   flop has an asynchronous reset. Asynchronous-reset flops are used only in
@@ -477,7 +481,8 @@ core-side copy.
   so no loop starts from an unknown value.
 - The AXI slave takes a register of the partitions' reset, which is released
   last. While it is set, core-side accesses end with SLVERR and are not
-  forwarded, and an access in flight ends with SLVERR.
+  forwarded, and an access in flight that the core side has not answered
+  ends with SLVERR.
 - The AXI reset cancels every pending core-side access through its copy in
   the core domain. The slave accepts nothing until both the reset and that
   copy have ended, so no stale response can answer a later read.
@@ -578,9 +583,11 @@ path.
 The other exceptions are on the asynchronous inputs (``trigger``, the three
 resets) and on the two TAP crossings into and out of the core domain. Each
 is bounded to one core period, or ``trst_n`` to the TAP's 8 ns, without the
-clock trees' latency, and has no hold or removal check, because it enters
-its domain through a synchroniser or, as the BIST fail bits do, is held
-steady behind a synchronised bit.
+clock trees' latency, and has no hold or removal check. Each enters its
+domain through a synchroniser or, as the BIST fail bits do, is held steady
+behind a synchronised bit, except ``trst_n``, which has no synchroniser and
+whose release at a ``tck`` edge can only leave the TAP in Test-Logic-Reset
+or Run-Test/Idle (Resets).
 
 Partition interface
 -------------------
@@ -734,8 +741,8 @@ that the partition's timing views give.
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - ``shift``, ``capture``
      - 10.0 ns
-     - 7.0 ns
-     - 3.0 ns
+     - 6.0 ns
+     - 4.0 ns
    * - ``scan_out``
      - ``shift``, ``capture``
      - 10.0 ns
@@ -743,11 +750,14 @@ that the partition's timing views give.
      - 7.0 ns
 
 The minimum outside delay is 0 on every port, so the partition meets hold
-at its pins on its own. The scan inputs' outside share is the top's 6 ns at its pins plus
-1 ns for the wire to the notch. A partition chain ends on a lockup latch
-that passes data at the falling edge, so ``scan_out`` changes about 5 ns
-after the rising edge and the 7 ns inside share holds it. The top's wire to
-the end flop then has 3 ns.
+at its pins on its own. The scan inputs get the same 60% as the other
+inputs, which equals the top's outside share at its scan pins. The top's
+wire from its south pins to the notch therefore has no share of its own in
+the partition's budget, and the top's shift-mode timing, through the
+partition's timing views, covers it. A partition chain ends on a lockup
+latch that passes data at the falling edge, so ``scan_out`` changes about
+5 ns after the rising edge and the 7 ns inside share holds it. The top's
+wire to the end flop then has 3 ns.
 
 Top ports
 ---------
