@@ -164,7 +164,7 @@ so the block meets hold at its pins on its own.
    * - ``scan_en``
      - ``core_clk``
      - held at 0
-     - 1 in shift and 0 in capture, changed between them within the budget of ``scan_in``
+     - 4 ns and 6 ns, timed in ``capture``, in which the tester turns it from 1 for shift to 0 for capture and back, and held at 1 in ``shift``
    * - ``test_mode``
      - none
      - held at 0
@@ -190,8 +190,10 @@ Resets and trigger
 ------------------
 
 Each reset may be asserted at any time and on its own. Assertion is
-asynchronous and release is synchronised inside the block. A minimum length
-counts cycles of a running clock.
+asynchronous. The release of ``core_rst_n`` and ``axi_rst_n`` is
+synchronised inside the block, and ``trst_n`` clears the TAP's registers
+directly, so that it works with ``tck`` stopped. A minimum length counts
+cycles of a running clock.
 
 .. list-table::
    :header-rows: 1
