@@ -111,6 +111,15 @@ PARTITION_BENCH_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(run fo
 partition-bench:
 	$(call bench_runs,build/sim/partition,$(PARTITION_RTL),tests/echo_partition_tb.sv,echo_partition_tb,$(PARTITION_BENCH_RUNS))
 
+# PORT BENCH
+# The top's bench at its own pins, in the same way: clutter coefficient and
+# enable changes during playback, and code writes around a core reset.
+PORT_BENCH_RUNS := +test=coefficients +test=enables +test=profile +test=code_reset
+
+.PHONY: port-bench
+port-bench:
+	$(call bench_runs,build/sim/port,$(TOP_RTL),tests/cascavel_port_tb.sv,cascavel_port_tb,$(PORT_BENCH_RUNS))
+
 # KIT CELL MODELS FOR NETLISTS
 # The kit models its RVT cells only. The final netlists also use LVT and
 # SLVT cells of the same function, so the scan shift and reset checks read a
