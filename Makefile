@@ -124,11 +124,11 @@ early-top: place-top
 
 # CONTINUOUS INTEGRATION
 # The bench with its coverage and mutants at both levels, the partition's
-# own bench in the simulator from X, the partition through global placement
-# with its own checks and a proof against the RTL, and the early sign-off of
-# both levels' constraints.
+# own bench and the top's port bench in the simulator from X, the partition
+# through global placement with its own checks and a proof against the RTL,
+# and the early sign-off of both levels' constraints.
 .PHONY: ci model-tests function-partition function-top function-eco placed-checks-partition equiv-placed-partition
-CI_STEPS := model-tests partition-bench function-top function-partition placed-checks-partition equiv-placed-partition early-partition early-top \
+CI_STEPS := model-tests partition-bench port-bench function-top function-partition placed-checks-partition equiv-placed-partition early-partition early-top \
 	function-eco
 ci: $(CI_STEPS)
 
