@@ -28,7 +28,7 @@ module cascavel_port_tb;
   localparam int WINDOW_START = 5;              // T to the first cycle of window 0
   localparam int SAMPLE_LATENCY = 32;           // T to dac_valid of sample 0
   localparam int SETTLE = 40;                   // write response to the first window that must follow it
-  localparam int KEEP = 20;                     // a window this far ahead of a coefficient's response keeps the old one
+  localparam int KEEP = 20;                     // a window this far ahead of a response keeps the old setting
   localparam int CORE_RESET_LENGTH = 16;        // core cycles
   localparam int AXI_RESET_LENGTH = 16;         // core cycles, eight AXI cycles
   localparam int AXI_WAIT = 200;                // AXI cycles before an access counts as hung
@@ -52,7 +52,7 @@ module cascavel_port_tb;
   localparam int LOG_LEVEL = 3;
   localparam int LOGS = 4;
   localparam int MAX_ALTERNATIVES = 8;
-  localparam int MAX_MODELS = 16;
+  localparam int MAX_MODELS = 32;
   localparam int SPLIT_SAMPLES = 4;             // samples that a split state is followed for
 
   // PORTS
@@ -331,8 +331,8 @@ module cascavel_port_tb;
     int response;
     axi_write(address, data, response);
     if (response == OKAY)
-      logs[which].push_back('{start: write_start, response: write_response,
-                              keep: which == LOG_CONTROL ? write_start : write_response - KEEP + 1, value: data});
+      logs[which].push_back('{start: write_start, response: write_response, keep: write_response - KEEP + 1,
+                              value: data});
     else
       error($sformatf("write of %h to %h answered %0d, expected OKAY", data, address, response));
   endtask
@@ -362,9 +362,8 @@ module cascavel_port_tb;
 
   // axi_rst_n falls a quarter period after the given edge, for the minimum
   // length. The settings clear at the third AXI edge after the fall. A reset
-  // has no response, and the rule for a write's start does not bind it, so
-  // the windows that must keep the old settings are counted back from its
-  // fall as for a coefficient.
+  // has no response, so the windows that must keep the old settings are
+  // counted back from its fall.
   task automatic axi_reset_after(input int fall_edge);
     int clearing_edge;
     wait_edge(fall_edge);
@@ -496,6 +495,7 @@ module cascavel_port_tb;
     int          split_state_a1;
     int          split_state_a2;
     int          split_age;                     // samples fitted since the split
+    int          floor [LOGS];                  // oldest log entry that later samples may have
   } model_t;
 
   model_t models [$];
@@ -513,6 +513,7 @@ module cascavel_port_tb;
     model.fitted_sources = 0;
     model.split_cycle = -1;
     model.split_age = 0;
+    model.floor = '{0, 0, 0, 0};
     return model;
   endfunction
 
@@ -575,34 +576,37 @@ module cascavel_port_tb;
     return 1'b1;
   endfunction
 
-  // Every setting in the ranges, against one sample. Fits go to fitted. With
-  // every_source set, all four source combinations are tried, written or not.
+  // Every setting in the ranges against one sample, from one state. Fits go
+  // to fitted. A state does not go back to a setting older than one that an
+  // earlier sample had, unless every_setting is set, which also tries the four
+  // source combinations whether they were written or not.
   function automatic void try_sample(input model_t base, input int low [LOGS], input int high [LOGS],
                                      input int scale, input int observed_i, input int observed_q,
-                                     input bit every_source);
+                                     input bit every_setting);
     model_t after;
     model_t found [$];
+    int     first [LOGS];
+    int     sources [$];
+    int     controls [$];                       // CONTROL entry of each source combination, -1 if none
     int     out_i;
     int     out_q;
     int     alternatives;
     int     alternative_y [MAX_ALTERNATIVES][2];
     int     alternative_a1 [MAX_ALTERNATIVES];
     int     alternative_a2 [MAX_ALTERNATIVES];
-    bit     [3:0] tried;
     bit     clutter;
     bit     noise;
-    int     sources [$];
+    bit     known;
 
-    tried = '0;
-    if (every_source) begin
+    for (int which = 0; which < LOGS; which++)
+      first[which] = every_setting || base.floor[which] < low[which] ? low[which] : base.floor[which];
+    if (every_setting) begin
       sources = '{0, 1, 2, 3};
+      controls = '{-1, -1, -1, -1};
     end else begin
-      for (int entry = low[LOG_CONTROL]; entry <= high[LOG_CONTROL]; entry++) begin
-        int pair;
-        pair = {logs[LOG_CONTROL][entry].value[2], logs[LOG_CONTROL][entry].value[3]};
-        if (!tried[pair])
-          sources.push_back(pair);
-        tried[pair] = 1'b1;
+      for (int entry = first[LOG_CONTROL]; entry <= high[LOG_CONTROL]; entry++) begin
+        sources.push_back({logs[LOG_CONTROL][entry].value[2], logs[LOG_CONTROL][entry].value[3]});
+        controls.push_back(entry);
       end
     end
 
@@ -610,35 +614,48 @@ module cascavel_port_tb;
     foreach (sources[index]) begin
       clutter = sources[index][1];
       noise = sources[index][0];
-      for (int a1 = low[LOG_A1]; a1 <= (clutter ? high[LOG_A1] : low[LOG_A1]); a1++)
-        for (int a2 = low[LOG_A2]; a2 <= (clutter ? high[LOG_A2] : low[LOG_A2]); a2++)
-          for (int level = low[LOG_LEVEL]; level <= (noise ? high[LOG_LEVEL] : low[LOG_LEVEL]); level++) begin
+      for (int a1 = first[LOG_A1]; a1 <= (clutter ? high[LOG_A1] : first[LOG_A1]); a1++)
+        for (int a2 = first[LOG_A2]; a2 <= (clutter ? high[LOG_A2] : first[LOG_A2]); a2++)
+          for (int level = first[LOG_LEVEL]; level <= (noise ? high[LOG_LEVEL] : first[LOG_LEVEL]); level++) begin
             advance(base, clutter, noise, logs[LOG_A1][a1].value, logs[LOG_A2][a2].value,
                     logs[LOG_LEVEL][level].value[15:0], scale, after, out_i, out_q);
-            if (clutter && level == low[LOG_LEVEL] && alternatives < MAX_ALTERNATIVES) begin
-              alternative_y[alternatives] = after.y1;
-              alternative_a1[alternatives] = a1;
-              alternative_a2[alternatives] = a2;
-              alternatives++;
+            if (clutter && level == first[LOG_LEVEL]) begin
+              known = 1'b0;
+              for (int other = 0; other < alternatives; other++)
+                if (alternative_a1[other] == a1 && alternative_a2[other] == a2)
+                  known = 1'b1;
+              if (!known && alternatives < MAX_ALTERNATIVES) begin
+                alternative_y[alternatives] = after.y1;
+                alternative_a1[alternatives] = a1;
+                alternative_a2[alternatives] = a2;
+                alternatives++;
+              end
             end
             if (out_i == observed_i && out_q == observed_q) begin
               after.fitted_a1 = clutter ? a1 : -1;
               after.fitted_a2 = clutter ? a2 : -1;
               after.fitted_sources = sources[index];
+              if (controls[index] >= 0)
+                after.floor[LOG_CONTROL] = controls[index];
+              if (clutter) begin
+                after.floor[LOG_A1] = a1;
+                after.floor[LOG_A2] = a2;
+              end
+              if (noise)
+                after.floor[LOG_LEVEL] = level;
               found.push_back(after);
             end
           end
     end
 
     foreach (found[index]) begin
-      bit known;
       found[index].alternatives = alternatives;
       found[index].alternative_y = alternative_y;
       found[index].alternative_a1 = alternative_a1;
       found[index].alternative_a2 = alternative_a2;
       known = 1'b0;
       foreach (fitted[other])
-        if (same_state(fitted[other], found[index]))
+        if (same_state(fitted[other], found[index]) && fitted[other].floor == found[index].floor)
           known = 1'b1;
       if (!known)
         fitted.push_back(found[index]);
@@ -647,9 +664,7 @@ module cascavel_port_tb;
 
   // The settings that a sample whose window begins at window may have. A
   // change must be taken by the window that begins SETTLE cycles after its
-  // response. A CONTROL write is not taken by a window that began before the
-  // write started, and a coefficient or level write not by one that began
-  // KEEP or more cycles before its response.
+  // response, and not by one that began KEEP or more cycles before it.
   function automatic void allowed(input int window, output int low [LOGS], output int high [LOGS]);
     for (int which = 0; which < LOGS; which++) begin
       low[which] = 0;
@@ -688,6 +703,16 @@ module cascavel_port_tb;
     text = describe_entry(which, low);
     for (int entry = low + 1; entry <= high; entry++)
       text = {text, " or ", describe_entry(which, entry)};
+    return text;
+  endfunction
+
+  // The settings that an earlier sample already had, where they narrow the rules' range.
+  function automatic string describe_floor(input model_t model, input int low [LOGS]);
+    string text;
+    text = "";
+    for (int which = 0; which < LOGS; which++)
+      if (model.floor[which] > low[which])
+        text = {text, ". An earlier sample had ", describe_entry(which, model.floor[which])};
     return text;
   endfunction
 
@@ -829,7 +854,7 @@ module cascavel_port_tb;
           error({name, " fits ", describe_fit(fitted[0]), ", which the rules do not allow here. Allowed: ",
                  describe_range(LOG_CONTROL, low[LOG_CONTROL], high[LOG_CONTROL]), ". ",
                  describe_range(LOG_A1, low[LOG_A1], high[LOG_A1]), ". ",
-                 describe_range(LOG_A2, low[LOG_A2], high[LOG_A2])});
+                 describe_range(LOG_A2, low[LOG_A2], high[LOG_A2]), describe_floor(models[0], low)});
         consistent = fitted;
       end
 
