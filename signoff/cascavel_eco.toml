@@ -16,7 +16,7 @@ gds = "build/eco/layout/final.gds"
 # flop, a spare flop wired in, is the one sink added to the AXI clock tree.
 # The cells removed are those of the replaced cones that drove nothing once
 # the patched logic took their registers' data pins. The list below was
-# written from the record of run E4, the ECO on the new base; make signs
+# written from the record of run E5, the ECO on the repaired base; make signs
 # off a copy of this file whose list comes from the ECO's record, and stops
 # where the record and the list below differ.
 [frozen]
@@ -24,33 +24,28 @@ start = "build/flow/cascavel/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
 except = [
-    "spare_7_flop",
-    "hold2778",
-    "hold2899",
-    "hold2900",
-    "hold2907",
-    "hold2908",
-    "u_adder_tree._1393_",
-    "u_adder_tree._1394_",
-    "u_adder_tree._1770_",
-    "u_adder_tree._1771_",
-    "u_axi_lite_slave._0301_",
+    "spare_10_flop",
+    "hold2709",
+    "hold2710",
+    "hold2719",
+    "hold2720",
+    "hold2725",
+    "hold2726",
+    "u_adder_tree._1381_",
+    "u_adder_tree._1382_",
+    "u_adder_tree._1797_",
+    "u_adder_tree._1798_",
     "u_axi_lite_slave._0302_",
-    "u_axi_lite_slave._0303_",
-    "u_axi_lite_slave._0304_",
-    "u_axi_lite_slave._0305_",
     "u_axi_lite_slave._0306_",
-    "u_axi_lite_slave._0307_",
     "u_axi_lite_slave._0308_",
+    "u_axi_lite_slave._0309_",
     "u_axi_lite_slave._0310_",
     "u_axi_lite_slave._0311_",
     "u_axi_lite_slave._0312_",
     "u_axi_lite_slave._0313_",
-    "u_axi_lite_slave._0314_",
-    "u_axi_lite_slave._0315_",
+    "u_axi_lite_slave._0328_",
+    "u_axi_lite_slave._0329_",
     "u_axi_lite_slave._0330_",
-    "u_axi_lite_slave._0331_",
-    "u_axi_lite_slave._0332_",
 ]
 reason = "a functional ECO on the routed base: the new register's clock sink, and the cells of the replaced cones that the patched logic left without a load"
 
