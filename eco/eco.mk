@@ -67,15 +67,20 @@ $(ECO)/patch.tcl: $(ECO)/synth/cascavel.v $(ECO_START_SYNTH) $(ECO_START)/final.
 # of its inputs changes. A new cell takes a spare of its function within
 # ECO_SPARE_DISTANCE (um, along x plus y) of its place. The patched pins'
 # hold is extracted after each route, with the stand-in LEF that the fill
-# stage's database names.
+# stage's database names. A load of the patch farther than
+# ECO_LOAD_DISTANCE (um, along x plus y) from its net's driver is buffered
+# beside the driver. An x1 gate drives 50 um of wire well within the slew
+# limit, and on the repaired base the patch's loads lie either within 35 um
+# of their drivers or 89 and 104 um away (run E5).
 ECO_SPARE_DISTANCE ?= 20
+ECO_LOAD_DISTANCE ?= 50
 ECO_HOLD_ROUNDS ?= 4
 # The patched pins keep the 20 ps hold margin of runs E2 and E3, which was
 # the top's margin before routing until run HS2 lowered that to 10 ps.
 ECO_HOLD_MARGIN ?= 20
 ECO_THREADS ?= 4
 $(ECO)/layout.inputs: $(ECO)/patch.tcl FORCE
-	@$(call content_stamp,$(ECO_START_RESULTS)/6_1_fill.odb $(ECO_START_RESULTS)/6_1_fill.sdc $(ECO_START)/scan_chains.tsv $(ECO)/patch.tcl eco/eco.tcl flow/routed_rounds.tcl flow/extract.tcl)
+	@$(call content_stamp,$(ECO_START_RESULTS)/6_1_fill.odb $(ECO_START_RESULTS)/6_1_fill.sdc $(ECO_START)/scan_chains.tsv $(ECO)/patch.tcl eco/eco.tcl eco/eco.mk flow/routed_rounds.tcl flow/extract.tcl)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.inputs
 	rm -rf $(ECO_LAYOUT)
@@ -92,10 +97,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.inputs
 	    EXTRA_LIBS_SLOW="build/flow/echo_partition/views/echo_partition_slow.lib $(ECO_START)/kit/echo_partition_placement_slow.lib" \
 	    EXTRA_LIBS_FAST="build/flow/echo_partition/views/echo_partition_fast.lib $(ECO_START)/kit/echo_partition_placement_fast.lib" \
 	    HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	    LOAD_DISTANCE=$(ECO_LOAD_DISTANCE) LOAD_BUFFER=BUFx4_ASAP7_75t_R \
 	    MIN_ROUTING_LAYER=$(call eco_config,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call eco_config,MAX_ROUTING_LAYER) \
 	    MIN_CLK_ROUTING_LAYER=$(call eco_config,MIN_CLK_ROUTING_LAYER) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(ECO_THREADS) eco/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -5 $(ECO_LAYOUT)/eco.log; exit 1; }
-	grep -h "^cells_\|^nets_\|^hold" $(ECO_LAYOUT)/eco_record.txt
+	grep -h "^cells_\|^nets_\|^load\|^hold" $(ECO_LAYOUT)/eco_record.txt
 	mv $@.tmp $@
 	md5sum $@ > $(ECO_LAYOUT)/eco.md5
 

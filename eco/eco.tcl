@@ -419,6 +419,65 @@ foreach inst $new_cells {
     utl::report "ECO: [$inst getName] at ([expr {[$box xMin] / 1000.0}], [expr {[$box yMin] / 1000.0}])"
 }
 
+# FAR LOADS
+# The patch joins its cells to any net of the base that carries the same
+# function, wherever that net's driver stands, and a new flop may drive
+# loads across the central square. On the repaired base (run E5) a far
+# branch of the base's reset inverter cost a clock gate's enable 139 ps and
+# its setup, and a spare flop drove 83 um with too slow an edge. A load of
+# the patch farther than LOAD_DISTANCE from its net's driver therefore sits
+# behind a buffer beside that driver, which then sees one near input.
+set patch_cells {}
+foreach inst $new_cells {
+    dict set patch_cells [$inst getName] 1
+}
+set load_distance [expr {$::env(LOAD_DISTANCE) * [$block getDbUnitsPerMicron]}]
+set load_buffers {}
+set nets_seen {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [dict exists $nets_seen [$net getName]]} continue
+        dict set nets_seen [$net getName] 1
+        set driver {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq {}} continue
+        lassign [inst_center $driver] driver_x driver_y
+        set far {}
+        set farthest 0
+        foreach other [$net getITerms] {
+            set load [$other getInst]
+            if {![$other isInputSignal] || ![dict exists $patch_cells [$load getName]]} continue
+            lassign [inst_center $load] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > $load_distance} {
+                lappend far [get_pins "[$load getName]/[[$other getMTerm] getName]"]
+                set farthest [expr {max($farthest, $distance)}]
+            }
+        }
+        if {![llength $far]} continue
+        set location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]]
+        lassign [insert_hold_buffer $far $::env(LOAD_BUFFER) $location eco_load] buffer nets
+        lappend load_buffers $buffer
+        lappend new_cells $buffer
+        $buffer setPlacementStatus PLACED
+        lappend touched_nets {*}$nets
+        foreach buffer_net $nets {
+            dict set nets_seen [$buffer_net getName] 1
+        }
+        set farthest_um [expr {$farthest / double([$block getDbUnitsPerMicron])}]
+        utl::report "ECO: [llength $far] loads of [$net getName] up to [format %.1f $farthest_um] um from [$driver getName], behind [$buffer getName]"
+    }
+}
+if {[llength $load_buffers]} {
+    detailed_placement
+    check_placement -verbose
+}
+
 # ROUTING
 # Every net whose pins changed loses its wires and is routed again.
 set rerouted {}
@@ -512,6 +571,7 @@ puts $record "cells_added [llength $added]"
 puts $record "cells_from_spares [llength $spare_cells]"
 puts $record "cells_removed [llength $removed]"
 puts $record "nets_rerouted [dict size $rerouted]"
+puts $record "load_buffers [llength $load_buffers]"
 puts $record "hold_buffers [llength $hold_buffers]"
 puts $record "hold_rounds $round"
 foreach inst $added {
