@@ -18,11 +18,11 @@ into ``doc/generated/``, and included here. Each generated file names the
 files that it was made from, and the text below names the run. They must
 be made again after every layout (see `Figures that follow the layout`_).
 
-The figures here are those of release 1.2: the
-partition's final layout, run NP4, and the ECO'd top of run E4, their
-layout checks, and the sign-off runs SO20 (``build/signoff/echo_partition``)
-and SO22 (``build/signoff/cascavel_eco``). Release 1.1's were those of runs
-P5, E2, SO13 and SO16.
+The figures here are those of the repaired base: the partition's final
+layout, run NP5, and the ECO'd top of run E5, their layout checks, and the
+sign-off runs SO24 (``build/signoff/echo_partition``) and SO28
+(``build/signoff/cascavel_eco``). Release 1.2's were those of runs NP4, E4,
+SO20 and SO22, and release 1.1's those of P5, E2, SO13 and SO16.
 
 Revision 2
 ----------
@@ -31,7 +31,8 @@ Revision 2 of the registers (``ID`` ``0xCA5C0002``) adds ``CONTROL[4]``
 ``DAC_FORMAT``, which switches ``dac_i`` and ``dac_q`` to offset binary
 (Interface of cascavel-rtg, Output format). It is made as an ECO on the
 base layout's routed top, with the base's partition: release 1.0's in
-release 1.1, and the new base in release 1.2. For integration:
+release 1.1, the new base in release 1.2, and now the repaired base. For
+integration:
 
 - Ports, pins, outline, clocks, port budgets, latency and the TAP are
   unchanged, and so are the partition's views. The block's LEF keeps its
@@ -40,8 +41,10 @@ release 1.1, and the new base in release 1.2. For integration:
 - The top's GDS, netlists, Liberty, SPEF and SDC are new, since cells
   were added and removed in the central square: 34 and 27 on release 1.0's
   base (run E2), 102 and 26 on the new base, where 15 spare cells were
-  wired in as well (run E4).
-- Chain 28 holds one more flop, and its ``scan_out`` changes polarity
+  wired in as well (run E4), and 36 and 21 on the repaired base, with 10
+  spare cells (run E5).
+- One top chain holds one more flop, and its ``scan_out`` changes polarity:
+  chain 28 on release 1.0's base, chain 29 on the new and repaired bases
   (Test notes for cascavel-rtg, Scan). Test programs must take the new
   order file.
 - Software that reads ``ID`` can tell the revision. Revision 1 reads
@@ -495,8 +498,18 @@ release 1.1 takes it unchanged.
 Release 1.1, revision 2 on release 1.0's layout, is commit ``f324443``
 (run RE1), and release 1.0 is commit ``00b5214`` (run R1).
 
-- The partition gives SIGNOFF PASS (runs SO20 and RE2).
-- The ECO'd top gives SIGNOFF OPEN (runs SO22 and RE2) on its placement
+After release 1.2 the RTL of both levels was repaired (clutter filter
+state, source enables, the profile read, code requests around a core
+reset), and ``scan_en`` is timed in ``capture``. Both levels were laid out
+again from it, and revision 2 was made on the new top by the same ECO
+(runs NP5, NT8 and E5). This repaired base is not released. It keeps the
+outlines, partition pins, top ports, bumps and M8 and M9 straps, and every
+view of both levels is new, the partition's included.
+
+- The partition gives SIGNOFF PASS (runs SO20 and RE2, and SO24 on the
+  repaired base).
+- The ECO'd top gives SIGNOFF OPEN (runs SO22 and RE2, and SO28 on the
+  repaired base) on its placement
   and macro checks alone, as the tops of releases 1.0 and 1.1 did. Both
   read a partition as its bounding box, so every top cell and memory in a
   notch counts as an overlap. These are faults of the sign-off command, and

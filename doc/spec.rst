@@ -216,9 +216,9 @@ behaviour at the pins is in the Interface of cascavel-rtg, Output format.
 
 Revision 2 is made as an ECO on the routed top of the base layout, so the
 RTL in ``rtl/`` stays revision 1 and ``eco/rtl.patch`` holds the change.
-Release 1.1 made it on release 1.0's top (run E2), and release 1.2 on the
-new base (run E4), where it wires in spare cells near its loads (Spare
-cells). The ECO and its figures are in the ECO's run records.
+Release 1.1 made it on release 1.0's top (run E2), release 1.2 on the
+new base (run E4), and it is made in the same way on the repaired base
+(run E5), where it wires in spare cells near its loads (Spare cells). The ECO and its figures are in the ECO's run records.
 
 Memories
 --------
@@ -299,15 +299,19 @@ own run's figure. The breakdown by unit and class is in the power record.
    * - share
      - release 1.1 (SO13, SO16)
      - release 1.2 base (SO20, SO21)
+     - repaired base (SO24, SO28)
    * - one partition copy
      - 28.28 mW
      - 22.08 mW
+     - 21.99 mW
    * - the top's own cells and memories, with their allowance
      - 23.7 mW
      - 16.3 mW
+     - 16.4 mW
    * - block
      - 136.8 mW
      - 104.6 mW
+     - 104.4 mW
 
 Clocks, resets and modes
 ------------------------
@@ -753,8 +757,8 @@ The minimum outside delay is 0 on every port, so the partition meets hold
 at its pins on its own. The scan inputs get the same 60% as the other
 inputs, which equals the top's outside share at its scan pins. The top's
 wire from its south pins to the notch therefore has no share of its own in
-the partition's budget, and the top's shift-mode timing, through the
-partition's timing views, covers it. A partition chain ends on a lockup
+the partition's budget, and the top's timing of the two scan modes,
+through the partition's timing views, covers it. A partition chain ends on a lockup
 latch that passes data at the falling edge, so ``scan_out`` changes about
 5 ns after the rising edge and the 7 ns inside share holds it. The top's
 wire to the end flop then has 3 ns.
@@ -1042,9 +1046,9 @@ the flow may use:
   blockage. The rows are exactly where the level's logic stands, so the
   groups cover the partition's L, never its notch, and the top's central
   square, never the partitions.
-- The partition holds 25 groups, 275 cells or 1.18% of its 23,362 logic
-  cells (run NP4), and the top 21 groups, 231 cells or 1.09% of its 21,191
-  (run NT7). The layout checks hold the share under 2% of the logic
+- The partition holds 25 groups, 275 cells or 1.22% of its 22,557 logic
+  cells (run NP5), and the top 21 groups, 231 cells or 1.08% of its 21,487
+  (run NT8). The layout checks hold the share under 2% of the logic
   cells.
 - Spares are put in after global placement, before every repair. Their
   gates and tie cells are dont_touch, so no repair resizes or removes them.
@@ -1223,6 +1227,14 @@ runs: ``workload``, ``ring_phase``, ``bank``, ``clutter``, ``latency``,
    * - ``bist_cycles``
      - core cycles from the first TAP reset to the read of a passing BIST status
      - at most 20,000
+
+Two more benches drive a level's own pins. The partition's
+bench (``tests/echo_partition_tb.sv``) runs as an extra bench of the
+partition's sign-off. The block's port bench (``tests/cascavel_port_tb.sv``)
+changes the clutter coefficients, the enables and ``CONTROL`` during
+playback, turns clutter on for 24 cycles, and resets the core side in each
+cycle around a code write. It reads the partitions' pins, so it runs in
+the simulator (``make port-bench``) and not in sign-off.
 
 Our own scripts measure what the sign-off command does not:
 

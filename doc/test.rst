@@ -15,9 +15,10 @@ Figures that depend on the layout are written from the routed layouts, the
 final netlists and the logs of the runs by ``scripts/test_figures.py`` into
 ``doc/generated/``, and included here. They must be made again after every
 layout (see `Figures that follow the layout`_). The figures here are those
-of release 1.2, run NP4 for the partition and the
-ECO'd top of run E4, and of the gate-level bench in the sign-off runs SO20
-and SO22. Release 1.1's were those of P5, E2, SO13 and SO16.
+of the repaired base, run NP5 for the partition and the ECO'd top of run
+E5, and of the gate-level bench in the sign-off runs SO24 and SO28.
+Release 1.2's were those of NP4, E4, SO20 and SO22, and release 1.1's
+those of P5, E2, SO13 and SO16.
 
 Test pins
 ---------
@@ -310,7 +311,7 @@ full.
 
 The sequence takes 181 ``tck`` cycles, 3,620 core cycles at 50 MHz, and
 184 with the reset by ``tms``, against the requirement of 20,000 core
-cycles. On the final netlists of runs P5 and E2 the two took
+cycles. On the final netlists of runs NP5 and E5 the two took
 |bist_sequence_cycles| and |bist_tms_sequence_cycles| core cycles and read
 a passing status at the first attempt. Polled every six ``tck`` cycles,
 done was first captured |bist_done_cycles| core cycles after the start
@@ -384,10 +385,11 @@ The chains hold |scan_flops| flops, and the longest is |longest_chain|.
 Revision 2 adds one flop to the top, ``u_register_file.dac_format``, the
 ``CONTROL[4]`` field (Specification of cascavel-rtg, Revision 2). It is an
 AXI register, so the ECO puts it on the chain of the AXI register beside it,
-chain 28 (``scan_in[28]``), right after ``u_register_file.clutter_a1[23]``
-and in the same clock domain, so no lockup latch is needed. Chain 28 grows
-by one flop, and every element after the new flop changes polarity, as
-does ``scan_out[28]``. The other 31 chains are unchanged. The tables below
+chain 29 (``scan_in[29]``) on the repaired base, right after
+``u_register_file.noise_level[6]`` and in the same clock domain, so no
+lockup latch is needed. Chain 29 grows by one flop, and every element after
+the new flop changes polarity, as does ``scan_out[29]``. The other 31
+chains are unchanged. The tables below
 are those of the ECO'd top.
 
 .. include:: generated/scan_chains.inc
@@ -511,7 +513,7 @@ Verification
 ------------
 
 Both structures were checked on the final netlists of the routed layouts,
-runs P5 and E2. Our two testbenches run in the simulator, four-state
+runs NP5 and E5. Our two testbenches run in the simulator, four-state
 from an unknown start, with the kit's cell models and the project's memory
 models.
 
@@ -552,9 +554,9 @@ models.
 Results
 ~~~~~~~
 
-The checks ran on the final netlists of runs P5 and E2, and the sign-off
-rows come from runs SO13 and SO16. Release 1.0's top (run N13) gave the
-same results before the ECO, with chain 28 one flop shorter.
+The checks ran on the final netlists of runs NP5 and E5, and the sign-off
+rows come from runs SO24 and SO28. The repaired base's top (run NT8) gave
+the same results before the ECO, with one chain a flop shorter.
 
 .. include:: generated/test_results.inc
 
