@@ -1394,6 +1394,50 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - release_
+   * - PB1
+     - cascavel, the port bench on release 1.2's RTL and on the repaired RTL
+     - RTL simulation; four runs fail before the repairs (4, 10, 1 and 1 errors) and pass after; the partition bench's reset_requests run passes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - repaired_base_
+   * - NP5, SO23, SO24
+     - echo_partition, repaired RTL, release 1.2's scripts
+     - sign-off, SIGNOFF PASS (SO24, recorded; SO23 failed only record, whose figures were release 1.2's); 1,074 hold buffers, 21.99 mW
+     - +20.3
+     - 0
+     - +16.0 (FF)
+     -
+     - 0
+     - 22,557
+     -
+     - repaired_base_
+   * - NT8, SO25, SO27
+     - cascavel, repaired RTL against NP5's views
+     - sign-off, SIGNOFF OPEN (placement and macros, faults of the command), recorded (SO27; SO25 failed levels, since the partition's folder was rewritten during it); 445 hold cells
+     - +23.4
+     - 0
+     - +5.4 (FF)
+     -
+     - 0
+     - 21,487
+     -
+     - repaired_base_
+   * - E5, SO26
+     - cascavel, DAC format ECO on NT8
+     - sign-off, SIGNOFF OPEN (placement and macros, faults of the command), recorded; 36 cells added, 10 spares wired in, 21 removed, none moved; flat timing +12.3 ps setup, +5.9 ps hold
+     - +23.4
+     - 0
+     - +5.4 (FF)
+     -
+     - 0
+     -
+     -
+     - repaired_base_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -1421,3 +1465,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _hold_stage: hold_stage.rst
 .. _new_base: new_base.rst
 .. _partition_bench: partition_bench.rst
+.. _repaired_base: repaired_base.rst

@@ -60,3 +60,16 @@ The release run RE2 tried both checks again on the new base, with version
 The ECO'd top read 689 and 51,405. The cause is unchanged, so the rows stay
 open. In the new base's views the same delay of ``sum_valid`` is 361.5 ps
 at SS, 252.1 ps at TT and 190.1 ps at FF.
+
+The repaired base's sign-off runs tried both checks again, with version
+1.6d, in the full sign-off of the top (SO27) and of the ECO'd top (SO26):
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 22 s
+           fail legal: check_placement: overlap (801): u_part_ne (echo_partition) overlaps ...
+   OPEN  macros       18 of 19 items passed, 1409 s
+           fail overlap: 52107 overlaps: u_antenna_table.u_macro and u_part_sw at (0, 0), ...
+
+The ECO'd top read 801 and 52,104. The cause is unchanged, so the rows stay
+open, and ``scripts/check_floorplan.tcl`` passed on both final databases.
