@@ -374,3 +374,17 @@ OpenSTA, gave sign-off's slack within 0.01 ps in all 48 rows (``HANDOFF SDC
 PASS``), and the partition's Liberty gave the paths across its pins within
 1.37 ps of flat timing (``HANDOFF LIBERTY PASS``). ``make
 handoff-check-broken`` was not run on these views.
+
+Run RB1: the repaired base's hand-off
+-------------------------------------
+
+``make handoff RUN=RB1`` built the views of the repaired base, from the
+partition of run NP5 and the ECO'd top of run E5, in the build folder of
+their sign-off runs, at commit ``40313b9`` (MANIFEST: ``tree clean``, 49
+files). Every view of both levels is new, the partition's included.
+``make handoff-check`` passed: all 48 SDC rows within 0.01 ps of sign-off's
+slack (``HANDOFF SDC PASS``; the ECO'd top's least hold, +5.38 ps at FF in
+``capture``, from the SDC read alone as from sign-off), and the
+partition's Liberty within 1.42 ps of flat timing across its pins
+(``HANDOFF LIBERTY PASS``). ``make handoff-check-broken`` failed on its
+broken copy, as it must.

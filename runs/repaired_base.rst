@@ -210,7 +210,7 @@ Sign-off
    * - verdict
      - SIGNOFF PASS, 28 passed
      - SIGNOFF OPEN, 27 passed, open on placement and macros
-     - SO28VERDICT
+     - SIGNOFF OPEN, 30 passed, open on placement and macros (SO28)
    * - least setup slack, SS
      - +20.3 ps
      - +23.4 ps
@@ -258,6 +258,8 @@ Not run
 -------
 
 - No clean-clone ``make signoff`` of the repaired base: every step above
-  ran in one build folder, the sign-offs with ``--record`` by the command
-  that ``make`` uses.
-- The hand-off was not rebuilt for the repaired base.
+  ran in one build folder, one step at a time as ``make signoff`` orders
+  them. SO24, SO26 and SO27 were the command that ``make`` runs, with
+  ``--record`` added.
+- The hand-off was rebuilt (run RB1, Hand-off views) in the same build
+  folder, not in a clean clone.

@@ -1427,9 +1427,9 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      - 21,487
      -
      - repaired_base_
-   * - E5, SO26
-     - cascavel, DAC format ECO on NT8
-     - sign-off, SIGNOFF OPEN (placement and macros, faults of the command), recorded; 36 cells added, 10 spares wired in, 21 removed, none moved; flat timing +12.3 ps setup, +5.9 ps hold
+   * - E5, SO26, SO28
+     - cascavel, DAC format ECO on NT8, far loads of the patch buffered
+     - sign-off, SIGNOFF OPEN (placement and macros, faults of the command) in SO28; SO26 recorded and failed only faults (a planted fault's patch no longer applied); 36 cells added, 10 spares wired in, 21 removed, none moved; flat timing +12.3 ps setup, +5.9 ps hold
      - +23.4
      - 0
      - +5.4 (FF)
@@ -1438,6 +1438,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - repaired_base_
+   * - RB1
+     - echo_partition and cascavel, hand-off of the repaired base (NP5, E5)
+     - hand-off, 49 files, handoff-check passed (48 SDC rows within 0.01 ps, Liberty within 1.42 ps), its broken copy failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
