@@ -34,11 +34,11 @@ macro checks stay open on faults of the sign-off command (see What is
 open).
 
 After release 1.2 the RTL was repaired at both levels, and both levels
-were laid out again from it with release 1.2's scripts, with revision 2
+were laid out again from it with release 1.2's flow, with revision 2
 carried onto the new top by the same ECO. This is the repaired base
-([runs/repaired_base.rst](runs/repaired_base.rst)). Its runs read the files
-of commit `abe0c03`, and later commits change only documents and records.
-It is not a release. The clutter filter now stores the value that
+([runs/repaired_base.rst](runs/repaired_base.rst)). Its runs read the
+files of commit `abe0c03`, and later commits change only documents and
+records. It is not a release. The clutter filter now stores the value that
 it scales, so a coefficient change no longer splits a sample from the
 state that it leaves. Clutter and noise take every `CONTROL` value through
 one fixed delay, so they switch at the same sample, and the profile row is
@@ -47,11 +47,11 @@ its reset, and the access logic sends none as the core reset reaches the
 partitions. `scan_en` is timed in `capture` mode at both levels. The ECO
 now puts a load of the patch that lies more than 50 um from its net's
 driver behind a buffer beside the driver, which two far taps on the
-repaired base needed. The block's port bench (`make port-bench`) drives each of these cases, and
-fails on release 1.2's RTL. The figures below come from runs NP5, NT8 and
-E5 and their sign-off runs SO24, SO27 and SO28. Release 1.2's figures are
-in [runs/new_base.rst](runs/new_base.rst) and
-[runs/release.rst](runs/release.rst).
+repaired base needed. The block's port bench (`make port-bench`) drives
+each of the RTL's cases, and fails on release 1.2's RTL. The figures below
+come from runs NP5, NT8 and E5 and their sign-off runs SO24, SO27 and
+SO28. Release 1.2's figures are in [runs/new_base.rst](runs/new_base.rst)
+and [runs/release.rst](runs/release.rst).
 
 Release 1.2 is a new base layout of both levels that draws less power,
 holds far fewer hold buffers and carries spare cells for metal-only ECOs,
