@@ -148,8 +148,9 @@ ECO
 ---
 
 The ECO (E5) derived the same six changed registers as E4 from the two
-syntheses, took 10 spare cells and removed 21 cells. Its first sign-off
-(SO26, stopped once these showed) failed slack and electrical:
+syntheses, took 10 spare cells and removed 21 cells. Its first sign-off,
+stopped once these showed and not counted as a run, failed slack and
+electrical:
 
 .. code-block:: text
 
@@ -158,12 +159,12 @@ syntheses, took 10 spare cells and removed 21 cells. Its first sign-off
         to u_clutter_gen.u_clock_gate.u_icg/ENA; 1 of 9756 endpoints miss
 
 The patch joins its cells to any net of the base whose logic is the same,
-wherever its driver stands. It took the inverted core reset for the two
-new DAC register inputs from ``_4967_``, an ``INVx1`` in the middle of the
+wherever its driver stands. It took the inverted core reset for the logic
+of the two DAC sign bits from ``_4967_``, an ``INVx1`` in the middle of the
 square whose one load was on the path to the clutter gate's enable. The
 new branch, 104 um long, raised its load from 0.5 to 13.9 fF and its slew
 to 219 ps, and the path from 115.6 ps of slack to -23.8 ps. The
-``DAC_FORMAT`` flop, a spare ``DFFHQNx1``, drove its two XOR gates 89 um
+``DAC_FORMAT`` flop, a spare ``SDFHx1``, drove its two XOR gates 89 um
 away at 341 ps. The ECO script now puts a load of the patch that lies more
 than 50 um from its net's driver behind a ``BUFx4`` beside that driver.
 With 20 um, 20 nets of the AXI slave and the adder tree, 21 to 34 um
