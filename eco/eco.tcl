@@ -422,11 +422,11 @@ foreach inst $new_cells {
 # FAR LOADS
 # The patch joins its cells to any net of the base that carries the same
 # function, wherever that net's driver stands, and a new flop may drive
-# loads across the central square. On the repaired base (run E5) a far
-# branch of the base's reset inverter cost a clock gate's enable 139 ps and
-# its setup, and a spare flop drove 83 um with too slow an edge. A load of
-# the patch farther than LOAD_DISTANCE from its net's driver therefore sits
-# behind a buffer beside that driver, which then sees one near input.
+# loads across the central square. A weak driver on another path would then
+# slow that path, and a small flop would drive a long wire with too slow an
+# edge. A load of the patch farther than LOAD_DISTANCE from its net's
+# driver therefore sits behind a buffer beside that driver, which then sees
+# one near input.
 set patch_cells {}
 foreach inst $new_cells {
     dict set patch_cells [$inst getName] 1
