@@ -37,8 +37,8 @@ After release 1.2 the RTL was repaired at both levels, and both levels
 were laid out again from it with release 1.2's flow, with revision 2
 carried onto the new top by the same ECO. This is the repaired base
 ([runs/repaired_base.rst](runs/repaired_base.rst)). Its runs read the
-files of commit `abe0c03`, and later commits change only documents and
-records. It is not a release. The clutter filter now stores the value that
+files of commit `abe0c03`, and later commits change only documents,
+records and a comment of the ECO script. It is not a release. The clutter filter now stores the value that
 it scales, so a coefficient change no longer splits a sample from the
 state that it leaves. Clutter and noise take every `CONTROL` value through
 one fixed delay, so they switch at the same sample, and the profile row is
