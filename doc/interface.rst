@@ -262,7 +262,7 @@ and its data may arrive in either order.
    * - case
      - outcome
    * - AXI access to the target or antenna table while ``LOAD_BUSY``
-     - waits until the load ends, then completes OKAY. This covers writes to the latched bank. Loads never overlap, so the wait is at most one load. A table write answered before a load's first cycle is in that load's parameters, and one answered after its eighth cycle is not.
+     - waits while the load reads the tables, in its first ``32*LANES + 6`` cycles, then completes OKAY, so it may complete while ``LOAD_BUSY`` still reads 1. A write of a word that is not an entry's last only fills the buffer and does not wait. This covers writes to the latched bank. Loads never overlap, so the wait is at most one load. A table write answered before a load's first cycle is in that load's parameters, and one answered after its eighth cycle is not.
    * - AXI access to the clutter profile during playback
      - completes OKAY within 16 core cycles. The clutter generator reads a whole row, so a sample uses the row either before or after the write, never part of each. Sample ``n`` of the pulse of edge ``T`` reads its row in cycle ``T + 22 + 8n``, and whether it gets the row before or after the write is free when that cycle falls between the write's acceptance and its response.
    * - AXI access to a code memory while ``RUN`` is 1 or after it is cleared
