@@ -1449,6 +1449,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - handoff_
+   * - V3
+     - cascavel, the repaired base's final top (as SO27) with the sign-off command 1.6d
+     - placement and macro checks again, both still fail on the partitions' bounding boxes (801 and 52,107 overlaps, as in SO27)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_tool_rows_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst

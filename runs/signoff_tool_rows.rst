@@ -73,3 +73,21 @@ The repaired base's sign-off runs tried both checks again, with version
 
 The ECO'd top read 801 and 52,104. The cause is unchanged, so the rows stay
 open, and ``scripts/check_floorplan.tcl`` passed on both final databases.
+
+Run V3 tried both checks again, with version 1.6d, on the repaired base's
+final top (the databases that SO27 read)::
+
+   signoff run signoff/cascavel.toml --only placement,macros -j 4 --out build/signoff/retry_tool
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 10 s
+           fail legal: check_placement: overlap (801): u_part_ne (echo_partition) overlaps PHY_EDGE_ROW_635_0_Right_623 (TAPCELL_ASAP7_75t_R), ...
+   OPEN  macros       18 of 19 items passed, 70 s
+           fail overlap: 52107 overlaps: u_antenna_table.u_macro and u_part_sw at (0, 0), ...
+
+The counts are SO27's, so the rows stay open. The command's notes now say
+again that a block's views must be written one corner a session; the
+repaired base's partition views are (``flow/flow.mk``), and the rising
+delay of ``sum_valid`` from ``core_clk`` in the first entry of its table
+is 352.0 ps at SS, 245.7 ps at TT and 185.7 ps at FF.
