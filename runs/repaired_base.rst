@@ -1,5 +1,5 @@
-The repaired base (runs PB1, NP5, NT8, E5, SO23 to SO26)
-========================================================
+The repaired base (runs PB1, NP5, NT8, E5, SO23 to SO28, RB2)
+=============================================================
 
 Release 1.2's RTL had four faults that show at the block's or the
 partition's pins, and its constraints never timed ``scan_en``. The RTL
@@ -255,12 +255,43 @@ timing (+12.3 ps setup, +5.9 ps hold), the drop check (1.57% and 1.49%),
 scan shift (chain 29 at 550 flops), reset, BIST-through-TAP, test-mode
 and the mutant proofs.
 
+Clean-clone rebuild (run RB2)
+-----------------------------
+
+RB2 rebuilt the repaired base on a clean clone of commit ``5de2d19``
+(whose design files are those of ``abe0c03``) with an empty build folder,
+with the sign-off command 1.6d::
+
+   make signoff RUN=RB2
+   make test-figures integration-figures
+
+``make signoff`` ran every step in 209 minutes, ending with "signoff:
+every step passed".
+
+.. code-block:: text
+
+   SIGNOFF PASS echo_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN cascavel (not signed off): 28 passed; open: placement, macros; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF OPEN cascavel-eco (not signed off): 30 passed; open: placement, macros; not applicable: antenna, rebuilt
+
+The ``record`` check passed at each level (18, 19 and 19 items) against
+the rows that SO24, SO27 and SO26 wrote, and the ECO'd top's ``faults``
+check passed (3 of 3). The open checks are the two tool rows, at 801 and
+52,107 overlaps on the top. The final DEFs and netlists of the partition,
+the top and the ECO'd top, the top's chain and spare files and the ECO's
+record are byte-identical to those of NP5, NT8 and E5. Flat timing read
++12.3 ps setup and +6.4 ps hold on the top and +12.3 ps and +5.9 ps on
+the ECO'd top, the drop check 1.57% on VDD and 1.49% on VSS, and the
+BIST-through-TAP bench 3,620 core cycles, as before. The hand-off's
+views differ from RB1's only in the dates written into the SDC and SPEF
+headers and the GDS, and in the MANIFEST's run and commit; klayout's
+layout comparison finds both GDS files equal to RB1's. ``handoff-check``
+passed and its broken copy failed. The generated tables came out equal to
+the committed ones.
+
 Not run
 -------
 
-- No clean-clone ``make signoff`` of the repaired base: every step above
-  ran in one build folder, one step at a time as ``make signoff`` orders
-  them. SO24, SO26 and SO27 were the command that ``make`` runs, with
-  ``--record`` added.
-- The hand-off was rebuilt (run RB1, Hand-off views) in the same build
-  folder, not in a clean clone.
+- ``signoff run --release`` was not run on the repaired base. By the
+  command's help, a release run fails on any open item, and the two tool
+  rows are open.

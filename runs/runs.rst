@@ -1460,6 +1460,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - signoff_tool_rows_
+   * - RB2
+     - echo_partition and cascavel, clean-clone ``make signoff`` of the repaired base (commit 5de2d19)
+     - every step passed in 209 minutes; partition SIGNOFF PASS, both tops SIGNOFF OPEN on the two tool rows alone; DEFs, netlists and ECO record byte-identical to NP5, NT8 and E5; generated tables unchanged
+     - +20.3 (partition), +23.4 (top)
+     - 0
+     - +16.0, +5.4 (FF)
+     -
+     - 0
+     -
+     -
+     - repaired_base_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst

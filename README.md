@@ -38,7 +38,10 @@ were laid out again from it with release 1.2's flow, with revision 2
 carried onto the new top by the same ECO. This is the repaired base
 ([runs/repaired_base.rst](runs/repaired_base.rst)). Its runs read the
 files of commit `abe0c03`, and later commits change only documents,
-records and a comment of the ECO script. It is not a release. The clutter filter now stores the value that
+records and a comment of the ECO script. Run RB2 rebuilt it with `make
+signoff` on a clean clone of `5de2d19`: every step passed, and the final
+layouts, netlists and generated tables came out the same. It is not a
+release. The clutter filter now stores the value that
 it scales, so a coefficient change no longer splits a sample from the
 state that it leaves. Clutter and noise take every `CONTROL` value through
 one fixed delay, so they switch at the same sample, and the profile row is
