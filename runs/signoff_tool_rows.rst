@@ -86,8 +86,9 @@ final top (the databases that SO27 read)::
    OPEN  macros       18 of 19 items passed, 70 s
            fail overlap: 52107 overlaps: u_antenna_table.u_macro and u_part_sw at (0, 0), ...
 
-The counts are SO27's, so the rows stay open. The command's notes now say
-again that a block's views must be written one corner a session; the
-repaired base's partition views are (``flow/flow.mk``), and the rising
+The counts are SO27's, so the rows stay open, and the clean-clone run RB2
+read them again. The command's notes say that a block's views must be
+written one corner a session; the repaired base's partition views are
+(``flow/flow.mk``), and the rising
 delay of ``sum_valid`` from ``core_clk`` in the first entry of its table
 is 352.0 ps at SS, 245.7 ps at TT and 185.7 ps at FF.

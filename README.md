@@ -134,7 +134,7 @@ plus the specification's allowance.
 
 - Sign-off's placement and macro checks at the top (`signoff/pending`,
   faults of the command, tried again with version 1.6d in runs V2, RE2,
-  SO27 and V3, [runs/signoff_tool_rows.rst](runs/signoff_tool_rows.rst)). They read
+  SO27, V3 and RB2, [runs/signoff_tool_rows.rst](runs/signoff_tool_rows.rst)). They read
   a hardened partition as its bounding box, so every top cell and memory in
   a notch counts as an overlap (801 and 52,107 on the repaired base).
   `scripts/check_floorplan.tcl` (`make floorplan-checks`,
