@@ -258,9 +258,10 @@ and the mutant proofs.
 Clean-clone rebuild (run RB2)
 -----------------------------
 
-RB2 rebuilt the repaired base on a clean clone of commit ``5de2d19``
-(whose design files are those of ``abe0c03``) with an empty build folder,
-with the sign-off command 1.6d::
+RB2 rebuilt the repaired base on a clean clone of commit ``5de2d19``,
+whose files differ from ``abe0c03``'s only in documents, records and a
+comment of the ECO script, with an empty build folder and the sign-off
+command 1.6d::
 
    make signoff RUN=RB2
    make test-figures integration-figures
@@ -276,7 +277,9 @@ every step passed".
 
 The ``record`` check passed at each level (18, 19 and 19 items) against
 the rows that SO24, SO27 and SO26 wrote, and the ECO'd top's ``faults``
-check passed (3 of 3). The open checks are the two tool rows, at 801 and
+check passed (3 of 3). Its reports give the same least slacks as SO24,
+SO27 and SO28: setup at SS +20.3 ps in the partition and +23.4 ps at both
+tops, hold at FF +16.0 ps in the partition and +5.4 ps at both tops. The open checks are the two tool rows, at 801 and
 52,107 overlaps on the top. The final DEFs and netlists of the partition,
 the top and the ECO'd top, the top's chain and spare files and the ECO's
 record are byte-identical to those of NP5, NT8 and E5. Flat timing read
