@@ -1053,9 +1053,13 @@ module cascavel_port_tb;
 
   // PROFILE RUN
   task automatic run_profile();
-    int pulse_edge;
-    int start;
-    int gap [2];
+    int          pulse_edge;
+    int          start;
+    int          gap [2];
+    int          row;
+    int          word;
+    int          bin;
+    logic [31:0] data;
 
     power_up();
     write_scene();
@@ -1081,8 +1085,31 @@ module cascavel_port_tb;
       end
       wait_cycles(8 * 10);
     end
-    stop_playback();
     report("CLUTTER_EN held exactly 24 cycles, at every cycle of a sample and every bin of a profile row");
+
+    // Profile reads with clutter on. A read puts another row on the memory's
+    // output, and no sample may take its scale from there, so reads of a row
+    // 16 rows away from the one in use start in each cycle of a sample.
+    set_register(LOG_CONTROL, CONTROL, RUN | CLUTTER_EN);
+    wait_cycles(SETTLE);
+    for (int phase = 0; phase < 8; phase++) begin
+      trigger_pulse(phase % 2, pulse_edge);
+      for (int step = 0; step < 8; step++) begin
+        start = pulse_edge + WINDOW_START + 8 * (4 + 6 * step) + 2 * (phase / 2);
+        start += start % 2;
+        row = ((start - pulse_edge) / 64 + 16) % PROFILE_ROWS;
+        word = (phase + step) % 4;
+        bin = 8 * row + 2 * word;
+        wait_edge(start - 1);
+        read_okay(CLUTTER_PROFILE + 16'(16 * row + 4 * word), data);
+        if (data !== {16'(bin_scale(bin + 1)), 16'(bin_scale(bin))})
+          error($sformatf("clutter profile row %0d word %0d reads %h during playback, written %h", row, word, data,
+                          {16'(bin_scale(bin + 1)), 16'(bin_scale(bin))}));
+      end
+      wait_cycles(8 * 4);
+    end
+    stop_playback();
+    report("clutter profile rows read back during playback with clutter on, starting in every cycle of a sample");
 
     check_samples();
     report("every sample against the clutter reference and its bin's scale");
