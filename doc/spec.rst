@@ -1232,9 +1232,10 @@ Two more benches drive a level's own pins. The partition's
 bench (``tests/echo_partition_tb.sv``) runs as an extra bench of the
 partition's sign-off. The block's port bench (``tests/cascavel_port_tb.sv``)
 changes the clutter coefficients, the enables and ``CONTROL`` during
-playback, turns clutter on for 24 cycles, and resets the core side in each
-cycle around a code write. It reads the partitions' pins, so it runs in
-the simulator (``make port-bench``) and not in sign-off.
+playback, turns clutter on for 24 cycles, reads the clutter profile while
+clutter plays, and resets the core side in each cycle around a code
+write. It reads the partitions' pins, so it runs in the simulator
+(``make port-bench``) and not in sign-off.
 
 Our own scripts measure what the sign-off command does not:
 

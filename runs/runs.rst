@@ -1471,6 +1471,17 @@ unless the record says otherwise. Cell counts exclude fill and taps.
      -
      -
      - repaired_base_
+   * - PB2
+     - cascavel, the port bench's profile run with profile reads during playback
+     - RTL simulation; passes on the repository's RTL (1,073 samples, 64 reads); fails with 24 errors on a copy whose scale register loads whenever no fetch completes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - profile_reads_
 
 .. _sizing: sizing.rst
 .. _placement: placement.rst
@@ -1499,3 +1510,4 @@ unless the record says otherwise. Cell counts exclude fill and taps.
 .. _new_base: new_base.rst
 .. _partition_bench: partition_bench.rst
 .. _repaired_base: repaired_base.rst
+.. _profile_reads: profile_reads.rst

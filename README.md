@@ -38,7 +38,8 @@ were laid out again from it with release 1.2's flow, with revision 2
 carried onto the new top by the same ECO. This is the repaired base
 ([runs/repaired_base.rst](runs/repaired_base.rst)). Its runs read the
 files of commit `abe0c03`, and later commits change only documents,
-records and a comment of the ECO script. Run RB2 rebuilt it with `make
+records, a comment of the ECO script and the block's port bench, which no
+layout or sign-off run reads. Run RB2 rebuilt it with `make
 signoff` on a clean clone of `5de2d19`: every step passed, and the final
 layouts, netlists and generated tables came out the same. It is not a
 release. The clutter filter now stores the value that
@@ -212,7 +213,7 @@ the tools named in [tools/README.rst](tools/README.rst), and the machine's
 | `make handoff-check` | each hand-off SDC (one for each mode and corner) read alone in OpenSTA against sign-off's slack, and the partition's Liberty against flat timing ([runs/handoff.rst](runs/handoff.rst)) |
 | `make test-figures integration-figures` | the layout's tables in the test and integration notes, from the final layouts and the sign-off runs |
 | `make partition-bench` | the partition's bench at its own pins, in the simulator from X |
-| `make port-bench` | the block's port bench: clutter coefficient and enable changes during playback, a short clutter enable, and code writes around a core reset, in the simulator from X |
+| `make port-bench` | the block's port bench: clutter coefficient and enable changes during playback, a short clutter enable, clutter profile reads with clutter on, and code writes around a core reset, in the simulator from X |
 | `make synth-partition synth-top` | synthesis of both levels |
 | `make route-partition route-top` | both levels to GDS and timing views |
 | `python3 model/gen_cases.py` | writes the bench's vectors again |
