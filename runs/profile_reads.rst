@@ -17,8 +17,8 @@ The runs that check every sample's scale passed, so the scale multipliers
 take it in one of the cycles in which both agree. The two differ there
 only when another row reaches the memory's output after the fetch, and
 only an AXI read of the clutter profile does that. The block's bench reads
-the profile during playback with clutter and noise off, and the port bench
-did not read it at all.
+the profile while playback is stopped and once during playback with
+clutter and noise off. The port bench did not read it at all.
 
 The Interface of cascavel-rtg makes a profile access during playback
 complete OKAY within 16 core cycles (Outcomes where requests meet) and
