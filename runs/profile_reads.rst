@@ -1,8 +1,9 @@
 Clutter profile reads during playback (run PB2)
 ===============================================
 
-A fault planted in a copy of the RTL passed every CI test: the clutter
-generator's scale register loaded in every cycle in which no fetch
+A fault planted in a copy of the RTL passed the block's bench (sign-off's
+bench check, 16 of 16 items) and the four runs of the port bench: the
+clutter generator's scale register loaded in every cycle in which no fetch
 completed, instead of in the cycle after the fetch's row read
 (``if (!(fetch_done))`` for ``if (fetch_done)`` at the scale register).
 
@@ -64,8 +65,8 @@ cycles after the fetch of sample ``n``'s row (cycles ``T + 23 + 8n`` and
 ``T + 24 + 8n``), and the 40 reads of the other five pulses three to seven
 cycles after it, where no sample failed. The check of the read data was
 seen to fail once, on a copy of the bench that expected another bin's
-scale in the upper half of each word. The other three port
-bench runs pass unchanged, in 1.8 s for all four.
+scale in the upper half of each word. The other three port bench runs
+pass unchanged, in 1.8 s for all four.
 
 Not run: the fault is not in sign-off's mutant draw, and the port bench
 runs on RTL only, not on the netlists.
