@@ -64,8 +64,8 @@ memory's enable in the faulty copy placed all 24 of their reads one or two
 cycles after the fetch of sample ``n``'s row (cycles ``T + 23 + 8n`` and
 ``T + 24 + 8n``), and the 40 reads of the other five pulses three to seven
 cycles after it, where no sample failed. The check of the read data was
-seen to fail once, on a copy of the bench that expected another bin's
-scale in the upper half of each word. The other three port bench runs
+seen to fail, with 64 errors, on a copy of the bench that expected the
+next word of each row. The other three port bench runs
 pass unchanged, in 1.8 s for all four.
 
 Not run: the fault is not in sign-off's mutant draw, and the port bench

@@ -408,6 +408,10 @@ module cascavel_port_tb;
     return 8192 + (bin * 7919) % 57344;
   endfunction
 
+  function automatic logic [31:0] profile_word(input int row, input int word);
+    return {16'(bin_scale(8 * row + 2 * word + 1)), 16'(bin_scale(8 * row + 2 * word))};
+  endfunction
+
   // Silent targets, so the DAC carries clutter and noise alone, and distinct scales in every bin.
   task automatic write_scene();
     for (int target = 0; target < TARGETS; target++) begin
@@ -421,7 +425,7 @@ module cascavel_port_tb;
       for (int word = 0; word < 4; word++) begin
         int bin;
         bin = 8 * row + 2 * word;
-        write_okay(CLUTTER_PROFILE + 16'(16 * row + 4 * word), {16'(bin_scale(bin + 1)), 16'(bin_scale(bin))});
+        write_okay(CLUTTER_PROFILE + 16'(16 * row + 4 * word), profile_word(row, word));
         profile_scale[bin] = bin_scale(bin);
         profile_scale[bin + 1] = bin_scale(bin + 1);
       end
@@ -1058,7 +1062,6 @@ module cascavel_port_tb;
     int          gap [2];
     int          row;
     int          word;
-    int          bin;
     logic [31:0] data;
 
     power_up();
@@ -1099,12 +1102,11 @@ module cascavel_port_tb;
         start += start % 2;
         row = ((start - pulse_edge) / 64 + 16) % PROFILE_ROWS;
         word = (phase + step) % 4;
-        bin = 8 * row + 2 * word;
         wait_edge(start - 1);
         read_okay(CLUTTER_PROFILE + 16'(16 * row + 4 * word), data);
-        if (data !== {16'(bin_scale(bin + 1)), 16'(bin_scale(bin))})
+        if (data !== profile_word(row, word))
           error($sformatf("clutter profile row %0d word %0d reads %h during playback, written %h", row, word, data,
-                          {16'(bin_scale(bin + 1)), 16'(bin_scale(bin))}));
+                          profile_word(row, word)));
       end
       wait_cycles(8 * 4);
     end
